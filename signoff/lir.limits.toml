@@ -1,0 +1,83 @@
+# ==============================================================================
+# lir.limits.toml      Bergerac-LIR sign-off limits from the specification
+# ==============================================================================
+
+kind  = "block"
+kit   = "asap7"
+cells = 96000                  # twice the planned 48,000
+
+# The macros' Liberty power (about 3.1 mW each at 1.1 GHz) exceeds the
+# specification's 2.5, 1.5 and 2.0 mW, and power.macro_mw would add to it,
+# so it is left out and the drop is judged at the higher power.
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = "apb_clk"
+modes          = ["func"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name     = ["in_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name      = ["out_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name      = ["apb_p*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name   = ["clk", "apb_clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ------------------------------------------------------------------------------
+# Bench figures
+# ------------------------------------------------------------------------------
+[[goal]]
+figure = "bench_lookup_rate_mlps"
+min    = 990
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max    = 30
