@@ -1,0 +1,134 @@
+..
+   ===========================================================================
+   design_review.rst Findings of the plan reviews
+   ===========================================================================
+
+##########################
+Bergerac-LIR Design Review
+##########################
+
+==========
+1 Findings
+==========
+
+Before design work the plan was reviewed against the requirements alone. The
+review worked concrete cases through it step by step, recomputed its budgets
+and reported only faults that it could show with a failing case. The seven
+findings are listed in the following table, and the plan was changed for
+each. The handshake and pipeline models named in the last column are
+described in Protocol models.
+
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++=====+==========================================+==========+==========================================+========================+
+| R1  | The macros power up, or gate simulation  | high     | After rst_n the update engine sweeps the | +test=core_reset,      |
+|     | starts, full of ones. Every exact entry  |          | table with 256 clear tokens in at most   | +test=model, the       |
+|     | then reads valid with key {63, 4095,     |          | 2,560 cycles. Lookups that enter before  | pipeline model         |
+|     | 4095} and index 2047, so an untagged     |          | the last one ignore exact hits, and      |                        |
+|     | frame on port 63 just after rst_n hits   |          | commands wait for the sweep.             |                        |
+|     | in all four ways and returns kind 3. In  |          |                                          |                        |
+|     | four-state simulation the hit flag is    |          |                                          |                        |
+|     | unknown for every lookup.                |          |                                          |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| R2  | A read command is in flight when         | high     | A request withdrawn before its           | +test=apb_reset,       |
+|     | apb_rst_n pulses. The APB side starts a  |          | acknowledge is abandoned, and an issued  | +test=core_reset,      |
+|     | new transfer, the core sees the request  |          | token completes without an acknowledge.  | +test=model, the       |
+|     | high when it finishes and raises the     |          | After its reset the core ignores the     | handshake model        |
+|     | acknowledge, and the new transfer        |          | request until it has seen it low. The    |                        |
+|     | completes with the old read data. A      |          | APB side raises a request only while the |                        |
+|     | short rst_n pulse does the same the      |          | synchronized acknowledge is low.         |                        |
+|     | other way.                               |          |                                          |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| R3  | Outer A (100 to 199, priority 6) has     | high     | No hardware change, because a second     | +test=priority         |
+|     | inner 10 to 19 giving 100, and outer B   |          | inner walk would take 12 more cycles (41 |                        |
+|     | (0 to 4094, priority 1) has inner 0 to   |          | in all). The specification states the    |                        |
+|     | 4095 giving 200. For key (150, 30) A     |          | outer-winner-only rule, the control      |                        |
+|     | wins, its inner tree misses, and the     |          | plane compiles overlapping outer ranges, |                        |
+|     | default is returned although B's pair    |          | and the reference model follows the      |                        |
+|     | matches.                                 |          | hardware.                                |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| R4  | A (100 to 199) and B (150 to 249) have   | medium   | The specification states the tie-break   | +test=priority         |
+|     | equal priority. With root split 160 both |          | (level, then slot), the reference model  |                        |
+|     | sit in the root and A wins key 170 on    |          | walks the same nodes, and the control    |                        |
+|     | slot order. After an unrelated rebuild   |          | plane gives distinct priorities to       |                        |
+|     | with split 210, A moves to level 1 and B |          | overlapping ranges whose order matters.  |                        |
+|     | wins key 170.                            |          |                                          |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| R5  | rst_n pulses for 20 cycles between APB   | medium   | STATUS.CORE_RESET is set by every core   | +test=core_reset,      |
+|     | transfers. Roots and defaults are        |          | reset and cleared by software.           | +test=apb              |
+|     | cleared and nothing readable tells the   |          |                                          |                        |
+|     | control plane, so every frame without an |          |                                          |                        |
+|     | exact hit returns kind 0.                |          |                                          |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| R6  | The sign-off adds power.macro_mw to each | medium   | power.macro_mw is left out, and the drop | sign-off static IR     |
+|     | macro's Liberty power, which is already  |          | is judged at the Liberty power, which    | drop, with the         |
+|     | about 3.1 mW at 1.1 GHz. Adding 2.5, 1.5 |          | exceeds the specification's figure for   | activity of            |
+|     | and 2.0 mW would count 113 mW of macros  |          | every macro. IR figures are marked as    | +test=workload         |
+|     | against the specification's 48 mW.       |          | estimates.                               |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| R7  | Counting flops (about 6,300) and logic   | medium   | RANGES_PER_NODE is set to 6, the first   | first synthesis        |
+|     | (about 10,500) from the stages and       |          | synthesis count becomes the planned      |                        |
+|     | tables gives about 17,000 cells at       |          | size, and nothing is added to reach a    |                        |
+|     | synthesis, not 48,000. RANGES_PER_NODE   |          | size.                                    |                        |
+|     | is the only lever and can only lower the |          |                                          |                        |
+|     | count from 6.                            |          |                                          |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+
+================
+2 Second review
+================
+
+A second review of the plan found the three cases of the following table.
+Each changed the rules of the control plane or of the handshake, and none
+changed the lookup pipeline.
+
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++=====+==========================================+==========+==========================================+========================+
+| S1  | Copying inner ranges between partly      | high     | The control plane's compiler splits      | +test=priority         |
+|     | overlapping outer ranges makes false     |          | outer ranges wherever the set of         |                        |
+|     | matches. Outer A (100 to 200, priority   |          | overlapping ranges changes, each piece   |                        |
+|     | 5) has inner 10 to 20 and outer B (150   |          | with its own inner tree, and checks      |                        |
+|     | to 300, priority 3) has inner 30 to 40.  |          | every compiled tree against a search of  |                        |
+|     | Copied into A's tree, B's inner range    |          | the original range list. The hardware    |                        |
+|     | matches key (120, 35), although B does   |          | does not change.                         |                        |
+|     | not contain 120.                         |          |                                          |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| S2  | A core reset shorter than one apb_clk    | high     | The APB side holds a core-in-reset flag, | +test=core_reset, the  |
+|     | period arrives during an open APB        |          | which rst_n sets asynchronously and a    | handshake model        |
+|     | transfer. After its reset the core       |          | two-stage apb_clk synchronizer releases. |                        |
+|     | ignores the request until it has seen it |          | While it is set, any open transfer ends  |                        |
+|     | low, while the APB side holds the        |          | with apb_pslverr and the request is      |                        |
+|     | request until it is acknowledged, so     |          | lowered.                                 |                        |
+|     | apb_pready stays at 0 and the port       |          |                                          |                        |
+|     | hangs.                                   |          |                                          |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| S3  | apb_rst_n pulses while a root commit is  | high     | A command counts only when its APB write | +test=apb_reset, the   |
+|     | open, so the commit is abandoned before  |          | completes without an error, and the      | handshake model        |
+|     | its token is issued. Software counts the |          | acknowledge of a CMD write comes after   |                        |
+|     | commit as done and writes old nodes that |          | its token is taken. After an APB reset   |                        |
+|     | the still committed tree uses, and       |          | an unfinished commit is repeated before  |                        |
+|     | lookups walk a mixture of trees.         |          | old nodes are written.                   |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+
+=============
+3 Found sound
+=============
+
+The reviews found the following parts of the plan sound:
+
+* the stage schedule and the latency of 29 cycles, with the hand-off from
+  level 3 to level 4
+* the order of tokens and lookups at every stage, through commits with keys
+  in flight, splits and merges by copy, and node reuse right after a commit
+* the field widths (node 256 bits at six ranges, exact entry 42 of 64 bits,
+  descriptor 96 bits, result 92 bits)
+* the port budgets, the floorplan arithmetic, the pin counts, routing over
+  the macros and the SLVT cap
+* the throughput of 990.1 M lookups/s against 990, which leaves so little
+  margin that the testbench measures whole ten-cycle frames at exactly 909 ps
+* clock insertion from the corner at about 270 to 320 ps with LVT trunk
+  buffers, against more than 350 ps with RVT
+
+Any later change to the architecture is reviewed in the same way before it
+is built.

@@ -1,0 +1,691 @@
+..
+   ===========================================================================
+   plan.rst          Bergerac-LIR specification, floorplan and clocking
+   ===========================================================================
+
+##########################
+Bergerac-LIR Specification
+##########################
+
+========
+1 Design
+========
+
+Bergerac-LIR is the logical interface resolver of one 600 Gb/s ingress
+pipeline of the carrier edge router, which carries eight instances. Each
+cycle it can take one 96-bit descriptor from the parser, and 29 cycles later
+it returns a 92-bit result that names the descriptor's subinterface. The
+pipeline never stalls, so the lookup rate equals the input rate.
+
+The block is one flat level, ``lir``, in ASAP7 at 1.1 GHz (909 ps) with 21
+SRAM macros. Because there is no hierarchy, timing across a hierarchy does
+not arise and the IR-drop limit is not shared between levels. The control
+plane writes the tables over a 32-bit APB port on its own 200 MHz clock. The
+ports, registers and commands are specified in Bergerac-LIR Interface.
+
+The units of ``lir`` are listed in the following table.
+
+==============  =========================================================
+Instance        Contents
+==============  =========================================================
+``u_ingress``   IN stage
+``u_root``      ROOT stage and the root table
+``u_level0-7``  one tree level each, with ``u_sram_hi`` and ``u_sram_lo``
+``u_exact``     exact search, with ``u_way0`` to ``u_way3``
+``u_merge``     MERGE stage and the default table
+``u_record``    record macro ``u_sram``, REC.A and OUT stages
+``u_control``   APB bridge, register file and update engine
+==============  =========================================================
+
+==========
+2 Function
+==========
+
+2.1 Searches and priority
+-------------------------
+
+Every lookup uses the key {port, outer VID, inner VID}. A tag flagged absent
+is looked up as VID 4095 in every search, so single-tagged and untagged
+frames need no special case. Note that a present tag carrying VID 4095 is
+therefore looked up exactly as an absent one.
+
+Three searches run on each key and the best result is kept. An exact match
+wins over a range match, a range match wins over the port default, and a key
+that finds none of the three returns kind 0.
+
+2.2 Range search
+----------------
+
+Each port owns an outer interval tree on node levels 0 to 3. The result of
+every outer range is the root of an inner tree on levels 4 to 7. The walk is
+the same in both trees:
+
+1. The outer walk searches the outer VID, starting at the port's root node
+   when the root entry is valid. The inner walk searches the inner VID,
+   starting at node ``result[7:0]`` of the outer winner, and ``result[10:8]``
+   is ignored. Without a valid root or an outer winner the walk has no start
+   node.
+2. At a node with a nonzero index, range r matches key k when
+   low <= k <= high, for every r below RANGES_PER_NODE. A range with
+   low > high is empty.
+3. The walk continues to the left child when k < split and to the right
+   child otherwise, so a key equal to the split point goes right.
+4. Index 0 is the null link. A level given index 0 reads nothing and
+   matches nothing, and so do the levels below it in that tree.
+
+Among the matches of one walk, the higher priority wins, then the shallower
+level, then the lower slot. The tie-break depends on where the control plane
+placed each range, so the control plane gives distinct priorities to
+overlapping ranges whose order matters. A range hit exists when the inner
+walk has a winner, and its result is the subinterface index.
+
+Only the outer winner's inner tree is searched. An inner miss falls to the
+exact result or the default, even where a lower-priority outer range also
+contains the outer VID and holds a matching inner range. A second inner walk
+would add 12 cycles (41 in all) against the specification's limit of 30. The
+testbench's reference model follows this rule and walks the same nodes as
+the hardware.
+
+2.3 Compiling overlapping outer ranges
+--------------------------------------
+
+The control plane keeps, for each port, a list of outer ranges with
+priorities, each holding a list of inner ranges. The intended answer is the
+best inner match of the highest-priority outer range that contains the outer
+VID and has an inner match. The control plane compiles the list into trees
+that give exactly this answer under the rule of section 2.2:
+
+1. The outer VID space of the port is split at every point where the set of
+   outer ranges containing it changes. The pieces do not overlap, so every
+   outer VID lies in at most one piece.
+2. Each piece gets its own inner tree, which holds the inner ranges of every
+   original outer range that covers the piece. Priorities are assigned so
+   that a range taken from a higher-priority outer range beats every
+   overlapping range taken from a lower one, and the original order holds
+   within one outer range. A list that needs more than the eight priority
+   values among overlapping inner ranges is rejected.
+3. Every compiled tree is checked against a direct search of the original
+   range list before it is committed.
+
+Copying the inner ranges of lower-priority outer ranges into the whole of the
+winner's tree is not enough. With outer A (100 to 200, priority 5, inner 10
+to 20) and outer B (150 to 300, priority 3, inner 30 to 40), a copy of B's
+inner range in A's tree makes key (120, 35) match, although B does not
+contain 120. Split at 150 and 201, the pieces are 100 to 149 (A only), 150 to
+200 (A, then B) and 201 to 300 (B only). Key (120, 35) then reaches the first
+piece, whose tree holds only 10 to 20, and misses as the original list does.
+The hardware is not changed by this rule.
+
+2.4 Exact search
+----------------
+
+The exact table has four ways of 256 entries. Way w is indexed by a hash of
+the 30-bit key {port, outer VID, inner VID}, taken after the VID 4095
+substitution:
+
+.. code-block:: text
+
+   r   = rotate_left_30(key, 7 * w)
+   h_w = r[7:0] ^ r[15:8] ^ r[23:16] ^ {2'b00, r[29:24]}
+
+A way hits when its entry at ``h_w`` is valid and holds the key. When several
+ways hit, the lowest way wins. Software places an entry in a way of its
+choice at that way's hash index, and the hardware never checks the index
+against the hash. For tests, key ``30'h010640C8`` (port 1, outer 100, inner
+200) hashes to 143, 69, 37 and 186 in ways 0 to 3, and the all-ones key
+hashes to 192 in every way.
+
+2.5 Result
+----------
+
+The merge picks the result kind as in the following table. For kinds 1 to 3
+the record at the subinterface index is read and its bits 14:0 leave with the
+result.
+
+====  =======  ===============================================  ===================
+Kind  Name     Condition                                        Subinterface index
+====  =======  ===============================================  ===================
+3     exact    exact search enabled and a way hits              entry of that way
+2     range    otherwise, the inner walk has a winner           inner winner's result
+1     default  otherwise, the port's default entry is valid     default entry
+0     none     otherwise                                        0, record bits 0
+====  =======  ===============================================  ===================
+
+The context of the descriptor leaves unchanged. The field layout of both
+descriptors is in Bergerac-LIR Interface, section 2.
+
+=================
+3 Lookup pipeline
+=================
+
+Each cycle one slot enters the pipeline and every slot moves one stage a
+cycle. A slot is idle, a lookup or an update token. Nothing stalls and
+nothing overtakes. Edge 1 is the clk edge that samples ``in_valid``, and the
+following table gives the edge at which each stage loads its register.
+
+=====================  ==========  ===========  ================================================
+Stage                  Edge        Unit         Work
+=====================  ==========  ===========  ================================================
+IN                     1           u_ingress    registers ``in_valid`` and ``in_desc``, absent
+                                                VIDs replaced by 4095
+ROOT                   2           u_root       reads the port's root entry, or puts a pending
+                                                token into an idle slot
+Ln.A (n = 0 to 7)      3 + 3n      u_leveln     level n's macro pair captures the node index
+Ln.R                   4 + 3n      u_leveln     split compare and twelve bound compares on
+                                                the 256-bit word
+Ln.P                   5 + 3n      u_leveln     six-way priority pick against the best so far,
+                                                next child selected
+EX.H                   23          u_exact      four hashes
+EX.A                   24          u_exact      each way's macro captures its index
+EX.R                   25          u_exact      key compares in four ways
+EX.P                   26          u_exact      way pick
+MERGE                  27          u_merge      exact, range or default chosen, default read
+REC.A                  28          u_record     record macro captures the subinterface index
+OUT                    29          u_record     record read registered with the result
+=====================  ==========  ===========  ================================================
+
+The output register loads at edge 29, so every lookup takes 29 cycles,
+within the specification's limit of 30. A fourth stage per level would make
+it 37. The register of Ln.P addresses level n+1, and L3.P holds the outer
+winner whose ``result[7:0]`` addresses level 4. The exact search runs beside
+levels 6 and 7 and takes the key from the slot registers.
+
+A macro is read only for a slot that needs it (chip enable low otherwise).
+Its read data in the cycle after a disabled read is selected away, so that
+four-state simulation stays free of unknown values at the outputs.
+
+=======================
+4 Memories and formats
+=======================
+
+4.1 Memories
+------------
+
+The tables are held as in the following table. RANGES_PER_NODE is 6, the
+largest value the specification accepts (4 to 6).
+
+==============  ====================  ======  ===============================  ===========
+Table           Held in               Macros  Words                            Owner stage
+==============  ====================  ======  ===============================  ===========
+Tree nodes      ``fakeram_256x128``   16      8 levels of 256 nodes, 256 bits  Ln.A
+Exact table     ``fakeram_256x64``    4       4 ways of 256 entries, 64 bits   EX.A
+Records         ``fakeram7_2048x39``  1       2,048 records, 39 bits           REC.A
+Roots           flops                 0       64 entries, 9 bits               ROOT
+Defaults        flops                 0       64 entries, 12 bits              MERGE
+==============  ====================  ======  ===============================  ===========
+
+Every macro is behind a wrapper (``lir_sram_256x128``, ``lir_sram_256x64``,
+``lir_sram_2048x39``), and so are clock gates (``lir_clock_gate``) and
+synchronizers (``lir_sync``, ``lir_reset_sync``). The kit's simulation model
+of the macros ORs a write into the old word, so the testbench uses models of
+its own.
+
+4.2 Node
+--------
+
+A node is 256 bits. The ``u_sram_hi`` macro of a level holds bits 255:128
+and ``u_sram_lo`` holds bits 127:0. The fields are listed in the following
+table.
+
+==========  ================  =============================================
+Bits        Field             Notes
+==========  ================  =============================================
+255:244     split             12 bits
+243:236     left child        8 bits, 0 is the null link
+235:228     right child       8 bits, 0 is the null link
+227:190     range 0           38 bits each, range r at ``[227-38r -: 38]``
+189:152     range 1
+151:114     range 2
+113:76      range 3
+75:38       range 4
+37:0        range 5
+==========  ================  =============================================
+
+Each range holds the fields of the following table. With RANGES_PER_NODE
+below 6 the ranges from that number up are ignored. In the outer tree
+``result`` holds the inner root, and in the inner tree the subinterface
+index. Node 0 of every level is never reached, since index 0 is the null
+link.
+
+==========  ==========
+Range bits  Field
+==========  ==========
+37:26       low
+25:14       high
+13:11       priority
+10:0        result
+==========  ==========
+
+4.3 Exact entry, record, root and default
+-----------------------------------------
+
+The exact entry is laid out as in the following table.
+
+======  ===================================================
+Bits    Field
+======  ===================================================
+63:42   zero
+41      valid
+40:11   key (port 40:35, outer VID 34:23, inner VID 22:11)
+10:0    subinterface index
+======  ===================================================
+
+A record is 39 bits and opaque to the block, and its bits 14:0 go out with
+the result. A root entry is {valid, level-0 node[7:0]} and a default entry is
+{valid, subinterface[10:0]}. Bit 12 of the default's command data is reserved
+for the late change (section 9). It is written 0 and is not stored in the
+frozen design.
+
+4.4 Capacity
+------------
+
+Each level has 255 usable nodes. An outer tree of four levels holds at most
+15 nodes (1 + 2 + 4 + 8), so a port has at most 90 outer ranges, and the 64
+ports share 255 nodes on each of levels 0 to 3. The inner trees share levels
+4 to 7 in the same way. The exact table holds 1,024 entries, though a key can
+only be placed at its four hash indices. There are 2,048 records.
+
+===========================
+5 Updates and consistency
+===========================
+
+5.1 Update tokens
+-----------------
+
+The control plane writes nodes into free indices over APB, then commits the
+root of one port. Each command becomes one update token, and one command is
+in flight at a time. A token takes the slot at ROOT in a cycle when the IN
+register holds no lookup. It performs its write or read at the table's owner
+stage (section 4.1), in the cycle a lookup would read there. A node write
+writes both macros of its level in one cycle, and a root commit writes the
+root entry at ROOT.
+
+A read token captures the selected 64 bits into its context field in the
+next stage and hands them to the control unit at OUT. It never raises
+``out_valid``. The node data of a write (256 bits) stays on the write bus
+from the north until its token has written.
+
+5.2 Consistency
+---------------
+
+Tokens and lookups never overtake one another, so a lookup sees the writes
+of exactly those tokens that entered ROOT ahead of it. A tree is changed by
+copy. Every changed node and its ancestors are written to free indices, and
+then the new root is committed. A lookup ahead of the commit walks old nodes
+only, and none of them has been written. A lookup behind the commit reads the
+new root, and every new node was written ahead of it. Every lookup therefore
+sees the whole old tree or the whole new one, through range splits and
+merges alike.
+
+Old nodes can be reused by any token that enters after the commit. Every
+lookup that can reach an old node entered ahead of the commit, so it passes
+each level before a later write reaches that level. The software rule that
+follows from this is in Bergerac-LIR Interface, section 8.
+
+5.3 Exact sweep
+---------------
+
+The exact table has no reset. After ``rst_n`` is released, the update engine
+issues 256 clear tokens, and token i writes index i of all four ways to zero
+at EX.A. The sweep takes idle slots like any token, so it ends within 2,560
+cycles (2.3 us) while the input keeps one idle slot in ten. ROOT marks a
+lookup as exact-enabled only once the last clear token has entered, and
+lookups before that ignore exact hits. Commands wait for the sweep. Because
+roots and defaults also reset to invalid, every lookup returns kind 0 until
+the control plane writes the tables.
+
+5.4 Control and pipeline
+------------------------
+
+The control unit and the pipeline meet through the following signals, all in
+the clk domain and registered at their source.
+
+================  =====  ========  ================================================
+Signal            Width  To        Meaning
+================  =====  ========  ================================================
+``tok_pending``   1      pipeline  a token waits, held until ``tok_taken``
+``tok_op``        3      pipeline  1 node write, 2 exact write, 3 record write,
+                                   4 default write, 5 root commit, 6 read,
+                                   7 exact clear
+``tok_sel``       4      pipeline  level, way or read space
+``tok_word``      2      pipeline  64-bit word of a node read (0 is bits 63:0)
+``tok_index``     11     pipeline  node, exact index, record or port
+``wbus_data``     256    pipeline  staging buffer, stable while a token is in
+                                   flight
+``exact_ready``   1      pipeline  the last clear token has been taken
+``tok_taken``     1      control   ROOT took the token at this edge
+``tok_done``      1      control   a token left the pipeline at OUT
+``rd_valid``      1      control   with ``tok_done`` for a read token
+``rd_data``       64     control   the read token's data
+================  =====  ========  ================================================
+
+The data of an exact write is ``wbus_data[41:0]``, of a record write
+``wbus_data[38:0]``, of a default write ``wbus_data[11:0]`` and of a root
+commit ``wbus_data[8:0]``.
+
+5.5 Handshake
+-------------
+
+APB accesses cross to the core domain by a four-phase request and acknowledge
+handshake. The address and write data are held in apb_clk registers, and the
+read data and error flag in clk registers, for the whole handshake. The
+register file, the staging buffer and the update engine are all in the core
+domain. Three rules keep the handshake sound through a reset of either side:
+
+1. The APB side raises a request only while the synchronized acknowledge is
+   low.
+2. After its own reset the core ignores the request until it has seen it low
+   once.
+3. A request withdrawn before its acknowledge is abandoned. The core finishes
+   a token it has already issued but raises no acknowledge for it.
+
+A CMD write is acknowledged in the cycle after its token is taken at ROOT,
+so every lookup sampled after the APB write completes sees the command. The
+handshake and the update pipeline are model-checked with both one-sided
+resets and the exact sweep. Protocol models gives what the models check,
+what they leave out and what they found.
+
+============================
+6 Clocks, resets and modes
+============================
+
+6.1 Clocks
+----------
+
+The two clocks are listed in the following table. They are asynchronous to
+each other.
+
+===========  ======  =========  =============================================
+Clock        Period  Frequency  Domain
+===========  ======  =========  =============================================
+``clk``      909 ps  1.1 GHz    pipeline, register file and update engine
+``apb_clk``  5 ns    200 MHz    APB side of the handshake
+===========  ======  =========  =============================================
+
+Uncertainty is 27 ps for setup and 8 ps for hold on both clocks, with 5% OCV
+on cells and nets and 10% on the macros, which have only a typical view.
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS, TT and FF. Only
+the request, the acknowledge and the core-in-reset flag cross between the
+domains through two-stage synchronizers. The held address, write data, read
+data and error flag are sampled only after the synchronized request or
+acknowledge, and their paths carry a maximum delay of one clk period
+(909 ps), which is shorter than the two synchronizer stages.
+
+6.2 Resets
+----------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through ``lir_reset_sync`` (two stages). Functional flops use the
+synchronized reset synchronously or have none, because no ASAP7 scan flop has
+an asynchronous reset. The synchronizer stretches a pulse of any width to at
+least two clock cycles, so every pulse resets the whole domain. In
+``test_mode`` the synchronizers are bypassed.
+
+The effect of each reset alone is given in the following table.
+
+==============  =============================================================
+Reset           Effect
+==============  =============================================================
+``rst_n``       Lookups in flight are lost, descriptors are dropped and
+                ``out_valid`` is 0. Roots and defaults become invalid, the
+                register file clears and STATUS.CORE_RESET is set. Nodes and
+                records keep their contents but are unreachable. A token in
+                flight may or may not have written. Every APB transfer ends
+                with ``apb_pslverr``. After release the exact sweep runs.
+``apb_rst_n``   The APB side gives no ``apb_pready`` and lowers its request.
+                Lookups go on with the tables as they stand, and the register
+                file and STATUS keep their values. A token already issued
+                completes without an acknowledge.
+==============  =============================================================
+
+The APB side holds a core-in-reset flag, which ``rst_n`` sets asynchronously
+and a two-stage apb_clk synchronizer releases. While it is set, any open
+transfer ends with ``apb_pslverr`` and the request is lowered. Because the
+apb_clk period (5 ns) is longer than two clk periods, the flag is released
+only after the core has left reset. STATUS.CORE_RESET is set by every core
+reset and cleared by software, so the control plane learns that the roots
+and defaults were lost.
+
+6.3 Modes and scan
+------------------
+
+Two modes are timed, as in the following table. There is no capture mode in
+the sign-off set.
+
+=========  ===========  =============  ================  ====================
+Mode       ``scan_en``  ``test_mode``  ``clk``           ``apb_clk``
+=========  ===========  =============  ================  ====================
+``func``   0            0              909 ps            5 ns
+``shift``  1            1              10 ns (100 MHz)   10 ns (100 MHz)
+=========  ===========  =============  ================  ====================
+
+Register banks that load only on a command (the staging buffer, CMD, the
+root and default entries and the read data) are clock-gated, and every clock
+gate takes ``scan_en`` on its test pin. Scan is full, and the chains are
+assigned as in the following table. No chain mixes clocks or ends on a
+synchronizer's first stage. The chains are stitched by location after
+the first global placement, so ``scan_out`` is 0 in the RTL.
+
+=======  ===========  =================================
+Chain    Clock        Flops
+=======  ===========  =================================
+0 to 6   ``clk``      core domain, balanced in length
+7        ``apb_clk``  APB side
+=======  ===========  =================================
+
+==========================
+7 Floorplan and clocking
+==========================
+
+7.1 Outline
+-----------
+
+The core is a 4:3 rectangle, wider east to west, at 52% utilization counting
+the standard cells of the scan netlist and the macros. The macros take the
+area of the following table.
+
+=====================  =================  =====  ==========
+Macro                  Size (um)          Count  Area (um2)
+=====================  =================  =====  ==========
+``fakeram_256x128``    16.72 x 84.0       16     22,472
+``fakeram_256x64``     16.72 x 42.0       4      2,809
+``fakeram7_2048x39``   20.33 x 166.6      1      3,387
+Total                                     21     28,668
+=====================  =================  =====  ==========
+
+With a standard-cell area A, the core area is (28,668 + A) / 0.52, its width
+W is the square root of 4/3 of that, and its height is 0.75 W. The
+standard-cell area is not known yet. The planned outline of about 300 by
+225 um (67,500 um2) holds 35,100 um2 of cells, which leaves 6,432 um2 for
+standard cells, or 0.134 um2 a cell at the estimate of 48,000. At the 17,000
+cells counted from the structure (section 8.4, about 3,100 um2) the outline
+would be about 285 by 214 um. The outline is fixed at RTL freeze from the
+scan netlist's cell area.
+
+7.2 Columns and channels
+------------------------
+
+The macros stand in ten columns in data-flow order from west to east: levels
+0 to 7, the exact table and the records. The two macros of a level are
+stacked with ``u_sram_hi`` to the north, the four exact ways are stacked with
+way 0 to the north, and the record macro stands alone. Every column is about
+168 um tall (two 84 um macros, four 42 um macros, or 166.6 um).
+
+Macro pins lie on the west edge of an unflipped macro, and each column faces
+its channel. Columns pair up across the channels of the following table, and
+neighbouring pairs abut back to back (L1 with L2, L3 with L4, L5 with L6, L7
+with the exact column).
+
+=======  ====================================  ===========================
+Channel  West side, east side                  Holds
+=======  ====================================  ===========================
+west     west edge, L0                         IN, ROOT, root table
+A        L0 (pins east), L1 (pins west)        levels 0 and 1
+B        L2 (pins east), L3 (pins west)        levels 2 and 3
+C        L4 (pins east), L5 (pins west)        levels 4 and 5
+D        L6 (pins east), L7 (pins west)        levels 6 and 7
+E        exact (pins east), records (pins      exact search, MERGE,
+         west)                                 defaults, REC.A, OUT
+=======  ====================================  ===========================
+
+The columns are 170.8 um wide together (nine of 16.72 um and one of
+20.33 um). At a width of 300 um that leaves 129.2 um, or 18.5 um on average,
+for seven strips: the west channel, channels A to E and a strip east of the
+records. Every channel and band is at least 14 um wide so that every row
+gets taps. The columns and strips need at least 268.8 um of width and 196 um
+of height, and the macros alone at 52% already give 271 by 203 um, so the
+minimums hold at any cell count. Channel E is given the largest share,
+because it also keeps free area and spare gates for the late change.
+
+The columns leave 57 um of height at 225 um. A band along the north edge
+holds the APB side, the register file, the update engine and the write bus,
+which drops into every channel. A band along the south edge carries the clock
+trunk and the test ports. The north band holds logic and takes the larger
+share.
+
+7.3 Pins
+--------
+
+The ports are placed on the edges of the following table, 293 in all.
+
+=====  =================================================================  =====
+Edge   Ports                                                              Count
+=====  =================================================================  =====
+West   ``in_valid``, ``in_desc``                                          97
+East   ``out_valid``, ``out_desc``                                        93
+North  APB ports, ``apb_clk``, ``apb_rst_n``                              83
+South  ``clk`` and ``rst_n`` at the west corner, ``scan_en``,             20
+       ``test_mode``, ``scan_in``, ``scan_out``
+=====  =================================================================  =====
+
+7.4 Power grid
+--------------
+
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 rails,
+straps on M5 and M6 that also reach the macros' M4 supply pins, and a mesh on
+M8 and M9.
+
+7.5 Clock tree
+--------------
+
+The clock enters at the southwest corner, runs east along the south band on
+M6 and M7 with a non-default rule, and branches north up every channel. The
+macros' clock pins hang on the register tree. The farthest macro clock pin is
+about 450 um from the clock pin, so the trunk uses LVT or SLVT buffers. With
+these, insertion is expected at about 270 to 320 ps, against more than 350 ps
+with RVT. ``apb_clk`` enters on the north edge and feeds the north band
+alone.
+
+Hold at the macro inputs is the main repair risk. The write bus and the
+addresses reach 21 macros with about 2,600 inputs, each needing 50 ps of hold
+at every corner. The write bus and address
+registers are therefore clocked and placed to meet hold by arrival where they
+can.
+
+=========
+8 Budgets
+=========
+
+8.1 Timing
+----------
+
+The tightest stage is Ln.R, which starts at the macro's clock and ends at the
+register after the compares. Its budget at the slow corner is derived in the
+following table.
+
+=================================================  ========
+Item                                               ps
+=================================================  ========
+Period                                             909
+Setup uncertainty                                  -27
+Macro read, 218 ps with the 10% macro derate       -240
+Capture setup and clock derate, about              -40
+Left for wires out of the macro and the compares   about 600
+=================================================  ========
+
+The other budgets follow from the port delays. An input has 909 - 410 - 27
+= 472 ps to the IN register, and an output has 909 - 365 - 27 = 517 ps from
+the OUT register's clock. Each APB port has 2.5 ns of its 5 ns period. The
+address pins of a macro need 50 ps of setup. From
+L1.P, L3.P, L5.P and L7.P the path to the next stage crosses two abutting
+columns (about 34 um) into the next channel, which the rest of the period
+covers easily.
+
+8.2 Latency and throughput
+--------------------------
+
+The latency is 29 cycles for every lookup. The input has at least one idle
+slot in every ten cycles, so the pipeline carries nine lookups in ten slots
+at 909 ps, which is 990.1 M lookups/s against the specification's 990. The
+margin is 0.01%, so the testbench measures whole ten-cycle frames in steady
+state at exactly 909 ps.
+
+8.3 Power for IR drop
+---------------------
+
+The macros' Liberty gives each about 3.1 mW at 1.1 GHz, mostly from its
+clock pin (1.345 pJ on each edge). That is more than the specification's
+2.5 mW per ``fakeram_256x128``, 1.5 mW per ``fakeram_256x64`` and 2.0 mW for
+the ``fakeram7_2048x39``, which assume a read every cycle. Together the 21
+macros draw about 65 mW against the specification's 48 mW. The sign-off adds
+``power.macro_mw`` to the Liberty power, which would give 113 mW, so that
+setting is left out and the drop is judged at the higher Liberty power. The
+limit is 3% of the supply on each rail. IR-drop figures rest on the
+typical-only macro models and are estimates.
+
+8.4 Size
+--------
+
+The structure counts about 6,300 flops and 10,500 logic cells, about 17,000
+cells at synthesis, against the specification's estimate of 48,000. The flops
+by unit are estimated in the following table, mostly from the slot register
+of about 115 bits (context 64, key 30, control and best-so-far) that every
+stage carries. RANGES_PER_NODE is set to 6, its largest value, and can only
+lower the count. The first synthesis count replaces the estimate as the
+planned size, and nothing is added to reach a size.
+
+==============  ==================================  ============  =====================
+Unit            Largest part                        Flops, about  Cells, first synthesis
+==============  ==================================  ============  =====================
+u_ingress       IN register                         100           not yet measured
+u_root          root table (64 x 9)                 680           not yet measured
+u_level0-7      three stage registers and compare   470 each      not yet measured
+                results per level
+u_exact         hashes and way compares             100           not yet measured
+u_merge         default table (64 x 12)             870           not yet measured
+u_record        REC.A and OUT registers             200           not yet measured
+u_control       staging buffer, RDATA, APB side     500           not yet measured
+Total                                               6,300         not yet measured
+==============  ==================================  ============  =====================
+
+The last column is filled from the report of the first synthesis run.
+
+8.5 Targets
+-----------
+
+The targets of the specification are listed in the following table.
+
+=========================  ==================================  ===========================
+Item                       Target                              Measured by
+=========================  ==================================  ===========================
+Setup and hold             met in ``func`` and ``shift``       sign-off
+Latency                    at most 30 cycles                   testbench, workload run
+Throughput                 at least 990 M lookups/s            testbench, workload run
+Clock insertion delay      at most 350 ps                      own script
+Clock skew                 at most 80 ps                       own script
+SLVT share                 at most 32% of cells                own script
+Static IR drop             at most 3% per rail                 sign-off, Liberty power
+Size                       about 48,000 cells, estimated       first synthesis
+=========================  ==================================  ===========================
+
+=============
+9 Late change
+=============
+
+After the block closes, the exact-versus-range priority becomes a per-port
+option, stored beside the port defaults in the reserved bit 12 of the
+default's command data. MERGE is written so that the option joins as one
+select between the exact-first and range-first orders. The change lands as
+an ECO on the closed database with the outline, pins and macro placement
+unchanged and under the same limits, and channel E keeps free area and spare
+gates for it.
