@@ -290,7 +290,7 @@ Event                  At the ports
                        transfer ends with ``apb_pslverr``.
 ``rst_n`` rises        Descriptors at the first three rising edges of ``clk``
                        may be dropped, and later ones are accepted. Transfers
-                       are served from the second rising edge of ``apb_clk``.
+                       are served from the fourth rising edge of ``apb_clk``.
                        STATUS reads 0x4 until the sweep ends, then 0x6.
 ``apb_rst_n`` falls    ``apb_pready`` is 0 from the next rising edge of
                        ``apb_clk``, and no transfer completes. Lookups go on.
@@ -391,16 +391,16 @@ Protocol models.
 | when rst_n falls               | not have written, which is free.                                         |
 +--------------------------------+--------------------------------------------------------------------------+
 | A transfer that completes at   | It ends normally or with apb_pslverr, which is free. The core's state is |
-| the first apb_clk edge after   | lost either way.                                                         |
-| rst_n falls                    |                                                                          |
+| the first two apb_clk edges    | lost either way.                                                         |
+| after rst_n falls              |                                                                          |
 +--------------------------------+--------------------------------------------------------------------------+
 | A descriptor at the first      | It may be dropped, which is free. From the fourth edge every descriptor  |
 | three clk edges after rst_n    | is accepted, and until the tables are written it returns kind 0.         |
 | rises                          |                                                                          |
 +--------------------------------+--------------------------------------------------------------------------+
 | A transfer that starts within  | It ends with apb_pslverr or is served normally, which is free. Later     |
-| two apb_clk cycles after rst_n | transfers are served, with CMD, DATA and RDATA held until READY is 1.    |
-| rises                          |                                                                          |
+| four apb_clk cycles after      | transfers are served, with CMD, DATA and RDATA held until READY is 1.    |
+| rst_n rises                    |                                                                          |
 +--------------------------------+--------------------------------------------------------------------------+
 | A transfer open when apb_rst_n | It never completes. A token already issued completes without an          |
 | falls                          | acknowledge, and whether the command took effect is free. Lookups are    |

@@ -439,8 +439,12 @@ Reset           Effect
 ==============  =============================================================
 
 The APB side holds a core-in-reset flag, which ``rst_n`` sets asynchronously
-and a two-stage apb_clk synchronizer releases. While it is set, any open
-transfer ends with ``apb_pslverr`` and the request is lowered. Because the
+and a two-stage apb_clk synchronizer releases. The flag is resampled by two
+more apb_clk flops before it reaches the bridge's state, because it can fall
+at any moment. While it is set, any open transfer ends with ``apb_pslverr``
+and the request is lowered. The handshake needs at least two clk edges
+between any two apb_clk edges, which the ratio of 5.5 gives (see Protocol
+models). Because the
 apb_clk period (5 ns) is longer than two clk periods, the flag is released
 only after the core has left reset. STATUS.CORE_RESET is set by every core
 reset and cleared by software, so the control plane learns that the roots
