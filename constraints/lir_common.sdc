@@ -1,0 +1,24 @@
+# ==============================================================================
+# lir_common.sdc       Drivers, loads and derates of both modes
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Port drivers and loads
+# ------------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk apb_clk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they carry 10% where the
+# cells carry 5%.
+set sram_masters [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_2048x39}]
+set_timing_derate -early 0.90 -cell_delay $sram_masters
+set_timing_derate -late  1.10 -cell_delay $sram_masters

@@ -1,0 +1,78 @@
+# ==============================================================================
+# pins.tcl             Ports on the edges that the data flow sets
+# ==============================================================================
+
+source flow/config.tcl
+source flow/util.tcl
+
+open_stage 4_pdn
+
+proc ports {pattern} {
+    set names {}
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+    }
+    return [lsort -dictionary $names]
+}
+
+set die [[block] getDieArea]
+set die_ux [microns [$die xMax]]
+set die_uy [microns [$die yMax]]
+set core [[block] getCoreArea]
+set core_lx [microns [$core xMin]]
+set core_ux [microns [$core xMax]]
+set column_y [expr {[microns [$core yMin]] + [south_band]}]
+
+# ------------------------------------------------------------------------------
+# Core clock and reset, southwest corner
+# ------------------------------------------------------------------------------
+set x [expr {$core_lx + $clock_pin_offset}]
+foreach name {clk rst_n scan_en test_mode} {
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+    set x [expr {$x + 2.0}]
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains, south edge
+# ------------------------------------------------------------------------------
+# The core chains take the clk flops in slices from west to east, so each
+# chain's pair of pins sits under its slice. The APB chain's flops lie in the
+# middle of the north band, so its pins sit at the middle of the edge.
+set slot [expr {($core_ux - $core_lx) / $core_chains}]
+for {set chain 0} {$chain <= $core_chains} {incr chain} {
+    if {$chain == $apb_chain} {
+        set x [expr {($core_lx + $core_ux) / 2 + 4.0}]
+    } else {
+        set x [expr {$core_lx + ($chain + 0.5) * $slot}]
+    }
+    place_pin -pin_name "scan_in\[$chain\]"  -layer $pin_layer_vertical -location [list [expr {$x - 1.0}] 0] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$x + 1.0}] 0] -force_to_die_boundary
+}
+
+# ------------------------------------------------------------------------------
+# Results, east edge
+# ------------------------------------------------------------------------------
+# The record macro stands against the east edge and blocks M1 to M4, so the
+# result pins sit on M6, which crosses it.
+set results [ports out_*]
+set step [expr {[column_height] / [llength $results]}]
+set y [expr {$column_y + $step / 2}]
+foreach name $results {
+    place_pin -pin_name $name -layer $pin_layer_east -location [list $die_ux $y] -force_to_die_boundary
+    set y [expr {$y + $step}]
+}
+
+# ------------------------------------------------------------------------------
+# Descriptor and APB
+# ------------------------------------------------------------------------------
+set column_top [expr {$column_y + [column_height]}]
+set_io_pin_constraint -region left:$column_y-$column_top -pin_names [ports in_*]
+
+set third [expr {($core_ux - $core_lx) / 3}]
+set_io_pin_constraint -region top:[expr {$core_lx + $third}]-[expr {$core_ux - $third}] \
+    -pin_names [ports apb_*]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+save_stage 5_pins

@@ -1,0 +1,263 @@
+# ==============================================================================
+# util.tcl             Procedures shared by the layout stages
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Stage input and output
+# ------------------------------------------------------------------------------
+proc read_libraries {} {
+    foreach lib $::slow_libs { read_liberty $lib }
+}
+
+proc open_stage {stage} {
+    set_thread_count $::threads
+    read_libraries
+    read_db $::build_dir/$stage.odb
+    set_dont_use $::dont_use
+}
+
+# Reads a mode's constraints and stops where a command matched nothing.
+proc read_constraints {sdc} {
+    with_output_to_variable text { read_sdc $sdc }
+    puts -nonewline $text
+    if {[regexp -line {^.*(not found|does nothing).*$} $text line]} {
+        error "$sdc names nothing: $line"
+    }
+}
+
+# Stops at any endpoint or input that the constraints leave untimed.
+proc check_constrained {} {
+    with_output_to_variable text { check_setup -verbose }
+    if {[string trim $text] ne ""} {
+        puts $text
+        error "the constraints leave paths untimed"
+    }
+}
+
+# Names use dots between levels, as the power check's activity reader stops
+# at '/'. Cells that repair adds take their module's path with slashes.
+proc dotted_names {} {
+    foreach inst [[block] getInsts] {
+        if {[string first / [$inst getName]] >= 0} { $inst rename [string map {/ .} [$inst getName]] }
+    }
+    foreach net [[block] getNets] {
+        if {[string first / [$net getName]] >= 0} { $net rename [string map {/ .} [$net getName]] }
+    }
+}
+
+proc save_stage {stage} {
+    dotted_names
+    write_db $::build_dir/$stage.odb
+}
+
+# A hook from the tool set, named by LIR_HOOK_<STAGE>, runs where a stage
+# calls it.
+proc run_hook {stage} {
+    set name LIR_HOOK_[string toupper $stage]
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        uplevel #0 [list source $::env($name)]
+    }
+}
+
+proc block {} { ord::get_db_block }
+
+proc microns {dbu} { expr {double($dbu) / [[block] getDbUnitsPerMicron]} }
+
+# ------------------------------------------------------------------------------
+# Names
+# ------------------------------------------------------------------------------
+# Flattened names may use '/' or '.', so names are compared with dots.
+proc dotted {name} { string map {/ . \\ {}} $name }
+
+# The unit is the first level of a name; cells of the top itself have none.
+proc unit_of {name} {
+    set parts [split [dotted $name] .]
+    expr {[llength $parts] > 1 ? [lindex $parts 0] : "top"}
+}
+
+proc sram_instances {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] in $::sram_masters} { lappend found $inst }
+    }
+    return $found
+}
+
+proc find_sram {prefix} {
+    set found {}
+    foreach inst [sram_instances] {
+        if {[string match "$prefix.*" [dotted [$inst getName]]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+        error "[llength $found] macros match $prefix, where one is expected"
+    }
+    return [lindex $found 0]
+}
+
+# ------------------------------------------------------------------------------
+# Areas
+# ------------------------------------------------------------------------------
+proc master_area {master} {
+    expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+# Standard cell area by unit, with each flop that the scan stage will swap
+# counted at its twin's area.
+proc unit_areas {} {
+    set areas {}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        set twin [scan_twin $inst]
+        set area [master_area [expr {$twin eq "" ? $master : $twin}]]
+        set unit [unit_of [$inst getName]]
+        dict set areas $unit [expr {[dict exists $areas $unit] ? [dict get $areas $unit] + $area : $area}]
+    }
+    return $areas
+}
+
+proc sram_area {} {
+    set area 0.0
+    foreach inst [sram_instances] { set area [expr {$area + [master_area [$inst getMaster]]}] }
+    return $area
+}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+proc find_master {name} {
+    foreach lib [[ord::get_db] getLibs] {
+        set master [$lib findMaster $name]
+        if {$master ne "NULL"} { return $master }
+    }
+    return ""
+}
+
+# The scan master that replaces this flop, or "" for a cell that stays.
+proc scan_twin {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(\w+?)_ASAP7_75t_(\w+)$} $name -> base tag]} { return "" }
+    if {![dict exists $::scan_twins $base]} { return "" }
+    foreach pattern $::scan_exclude {
+        if {[string match $pattern [dotted [$inst getName]]]} { return "" }
+    }
+    find_master [dict get $::scan_twins $base]_ASAP7_75t_$tag
+}
+
+# The port whose clock reaches this clock pin, through buffers, inverters and
+# clock gates.
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set iterm ""
+        foreach name {CLK A} {
+            set pin [$inst findITerm $name]
+            if {$pin ne "NULL"} { set iterm $pin; break }
+        }
+        if {$iterm eq ""} { return "" }
+    }
+    return ""
+}
+
+# ------------------------------------------------------------------------------
+# Channel plan
+# ------------------------------------------------------------------------------
+proc column_width {column} {
+    set width 0.0
+    foreach prefix [lindex $column 2] {
+        set width [expr {max($width, [microns [[[find_sram $prefix] getMaster] getWidth]])}]
+    }
+    return $width
+}
+
+# The tallest column's stacked macros
+proc column_height {} {
+    set tallest 0.0
+    foreach column $::columns {
+        if {[llength $column] == 1} continue
+        set height 0.0
+        foreach prefix [lindex $column 2] {
+            set height [expr {$height + [microns [[[find_sram $prefix] getMaster] getHeight]]}]
+        }
+        set tallest [expr {max($tallest, $height)}]
+    }
+    return $tallest
+}
+
+# The south band holds the clock trunk and one row area with taps.
+proc south_band {} { expr {ceil(($::row_min + $::halo_y) / 0.27) * 0.27} }
+
+proc macro_row_width {} {
+    set width 0.0
+    foreach column $::columns {
+        if {[llength $column] > 1} { set width [expr {$width + [column_width $column]}] }
+    }
+    return $width
+}
+
+# Rows start and end on whole sites counted from the core's edge, and the
+# macros are not on that grid, so four sites are added to keep every row
+# piece at the least row width.
+proc least_channel {} { expr {(ceil(($::row_min + 2 * $::halo_x) / 0.054) + 4) * 0.054} }
+
+# Channel widths in microns: the free width shared by logic area, with channel
+# E enlarged for the late change and none under the least width.
+proc channel_plan {core_width areas} {
+    set free [expr {$core_width - [macro_row_width]}]
+    set least [least_channel]
+    set demand {}
+    dict for {channel units} $::channel_units {
+        set area 0.0
+        foreach unit $units {
+            if {[dict exists $areas $unit]} { set area [expr {$area + [dict get $areas $unit]}] }
+        }
+        if {$channel eq "E"} { set area [expr {$area * (1 + $::eco_reserve)}] }
+        dict set demand $channel $area
+    }
+
+    set floored {}
+    while {1} {
+        set open {}
+        foreach channel [dict keys $demand] {
+            if {$channel ni $floored} { lappend open $channel }
+        }
+        set left [expr {$free - $least * [llength $floored]}]
+        set total 0.0
+        foreach channel $open { set total [expr {$total + [dict get $demand $channel]}] }
+        set widths {}
+        set changed 0
+        foreach channel [dict keys $demand] {
+            if {$channel in $floored} {
+                dict set widths $channel $least
+                continue
+            }
+            set share [expr {$total > 0 ? $left * [dict get $demand $channel] / $total : $left / [llength $open]}]
+            if {$share < $least} {
+                lappend floored $channel
+                set changed 1
+            }
+            dict set widths $channel $share
+        }
+        if {!$changed} break
+    }
+
+    # Snap to whole sites; channel E takes the rest so the record column
+    # ends on the core's east edge.
+    set site_width 0.054
+    set used 0.0
+    foreach channel [dict keys $widths] {
+        if {$channel eq "E"} continue
+        dict set widths $channel [expr {max($least, floor([dict get $widths $channel] / $site_width) * $site_width)}]
+        set used [expr {$used + [dict get $widths $channel]}]
+    }
+    dict set widths E [expr {$free - $used}]
+    return $widths
+}

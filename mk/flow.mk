@@ -1,0 +1,131 @@
+# ==============================================================================
+# flow.mk              Synthesis and layout stages through placement
+# ==============================================================================
+
+BUILD       := build/lir
+STAMPS      := $(BUILD)/stamps
+LOGS        := $(BUILD)/logs
+SYNTH_RTL   := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/config.tcl flow/util.tcl
+FLOW_LIBS    = $(shell echo 'source flow/config.tcl; puts $$slow_libs' | tclsh)
+
+# A stage runs again when the content of its inputs changes, not their dates:
+# its stamp holds their hashes and is rewritten only when one differs.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs a command with its output in a log, and shows the log's end on failure.
+# $(call logged,NAME,COMMAND)
+define logged
+	@mkdir -p $(LOGS)
+	@echo "$(1): $(LOGS)/$(1).log"
+	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; exit 1; }
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+$(STAMPS)/synth.sha256: $(SYNTH_RTL) $(SDC_FILES) $(SYNTH_SCRIPT) FORCE
+	$(content_stamp)
+
+$(BUILD)/synth/lir_synth.v: $(STAMPS)/synth.sha256
+	@mkdir -p $(@D)
+	$(call logged,synth,$(call run_synthesis,$(@D),lir,constraints/lir_func.sdc,$(SYNTH_RTL)))
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+# Each stage reads the database of the one before and writes its own.
+LAYOUT_STAGES := 1_floorplan 2_macros 3_tapcells 4_pdn 5_pins 6_scan 7_gplace 8_stitch 9_place
+
+script_of = flow/$(word 2,$(subst _, ,$(1))).tcl
+HOOK_FILES = $(foreach name,$(filter LIR_HOOK_%,$(.VARIABLES)),$($(name)))
+
+define layout_stage
+$(STAMPS)/$(2).sha256: $(call script_of,$(2)) $(HOOK_FILES) $(FLOW_COMMON) $(SDC_FILES) $(1) FORCE
+	$$(content_stamp)
+
+$(BUILD)/$(2).odb: $(STAMPS)/$(2).sha256
+	$$(call logged,$(2),$$(call run_layout,$(call script_of,$(2))))
+endef
+
+$(eval $(call layout_stage,$(BUILD)/synth/lir_synth.v,1_floorplan))
+$(foreach index,2 3 4 5 6 7 8 9,$(eval $(call layout_stage,$(BUILD)/$(word $(shell expr $(index) - 1),$(LAYOUT_STAGES)).odb,$(word $(index),$(LAYOUT_STAGES)))))
+
+$(BUILD)/lir_place.def: $(BUILD)/9_place.odb
+	@test -f $@
+
+# ------------------------------------------------------------------------------
+# Checks and views
+# ------------------------------------------------------------------------------
+$(BUILD)/lir_place.png: $(BUILD)/lir_place.def flow/picture.tcl
+	$(call logged,picture,LIR_PICTURE_DEF=$< LIR_PICTURE=$@ $(call run_picture,flow/picture.tcl))
+
+CHECK_DEF ?= $(BUILD)/lir_place.def
+
+MODE_SDCS := constraints/lir_func.sdc constraints/lir_shift.sdc
+
+# Each mode's constraints must match what they name and leave no endpoint
+# untimed on the placed design.
+.PHONY: check-modes check-modes-fails
+check-modes: $(BUILD)/9_place.odb
+	@for sdc in $(MODE_SDCS); do \
+	  LIR_MODE_SDC=$$sdc $(call run_layout,flow/check_mode.tcl) > $(LOGS)/mode_$$(basename $$sdc .sdc).log 2>&1 \
+	    || { tail -n 20 $(LOGS)/mode_$$(basename $$sdc .sdc).log; exit 1; }; \
+	  tail -n 1 $(LOGS)/mode_$$(basename $$sdc .sdc).log; \
+	done
+
+check-modes-fails: $(BUILD)/9_place.odb
+	@if LIR_MODE_SDC=tests/cases/unmatched.sdc $(call run_layout,flow/check_mode.tcl) \
+	      > $(LOGS)/mode_unmatched.log 2>&1; then \
+	    echo "check-modes passed constraints that match nothing"; exit 1; \
+	else tail -n 1 $(LOGS)/mode_unmatched.log; echo "check-modes failed on unmatched constraints, as it must"; fi
+
+.PHONY: check-floorplan check-floorplan-fails
+check-floorplan: $(CHECK_DEF)
+	LIR_CHECK_DEF=$(CHECK_DEF) $(call run_layout,flow/check_floorplan.tcl)
+
+# The check must fail on a placement with one macro turned away from its
+# channel.
+check-floorplan-fails: $(BUILD)/lir_place.def
+	@mkdir -p $(BUILD)/tests
+	tclsh tests/cases/flip_macro.tcl $< $(BUILD)/tests/flipped.def u_level3
+	@if LIR_CHECK_DEF=$(BUILD)/tests/flipped.def $(call run_layout,flow/check_floorplan.tcl) \
+	      > $(LOGS)/check_flipped.log 2>&1; then \
+	    echo "check-floorplan passed a flipped macro"; exit 1; \
+	else grep FAIL $(LOGS)/check_flipped.log; echo "check-floorplan failed on the flipped macro, as it must"; fi
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+EQ_DIR := $(BUILD)/equivalence
+
+$(EQ_DIR)/net/lir.v: $(BUILD)/9_place.odb flow/export_netlist.tcl
+	@mkdir -p $(@D)
+	$(call logged,export_netlist,LIR_EXPORT=$@ $(call run_layout,flow/export_netlist.tcl))
+
+$(EQ_DIR)/ref/lir_ref.v: $(SYNTH_RTL)
+	@mkdir -p $(@D)
+	$(call logged,reference,$(call run_reference,$@,$(SYNTH_RTL)))
+
+.PHONY: synth floorplan place picture ci-flow equivalence early
+synth: $(BUILD)/synth/lir_synth.v
+floorplan: $(BUILD)/5_pins.odb
+place: $(BUILD)/9_place.odb
+picture: $(BUILD)/lir_place.png
+
+ci-flow: place check-modes check-floorplan
+
+equivalence: $(EQ_DIR)/net/lir.v $(EQ_DIR)/ref/lir_ref.v
+	$(call prepare_proof,$(EQ_DIR),$(BUILD)/synth)
+	$(call run_proof,$$(realpath $(EQ_DIR)))
+
+early: $(BUILD)/lir_place.def
+	signoff run signoff/lir.toml --early $<

@@ -1,0 +1,12 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
+r01_macro_grid,a5063f4-dirty,5_pins,,,,,,21,
+r02_first_place,5dc4f62-dirty,9_place,19.3,0.0,,,,19325,3856.7
+r03_reset_bounds_before,5dc4f62-dirty,9_place,-20.0,-43.0,,,,19295,3854.3
+r03_reset_bounds_after,5dc4f62-dirty,9_place,-13.1,-13.1,,,,19358,
+r04_aim_before,5dc4f62-dirty,9_place,-437.5,-23596.2,,,,19358,
+r04_aim_placement,5dc4f62-dirty,9_place,-179.7,-2618.5,,,,20293,3943.1
+r04_aim_repair,5dc4f62-dirty,9_place,6.3,0.0,,,,20245,3931.2
+r05_place,5dc4f62-dirty,9_place,58.9,0.0,,,,20241,3674.2
+r06_regions_merge_control,5dc4f62-dirty,9_place,-293.7,-3219.8,,,,20865,
+r06_regions_e_control,5dc4f62-dirty,9_place,-135.0,-3474.8,,,,20967,
+r06_region_control,5dc4f62-dirty,9_place,73.0,0.0,,,,20374,3679.7
