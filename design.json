@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/config.tcl",
     "sdc": [
-      "constraints/lir_func.sdc",
-      "constraints/lir_shift.sdc"
+      "constraints/lir_func.sdc"
     ]
   },
   "goal": {

@@ -44,3 +44,35 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_bridge.request", "u_control.u_regfile.acknowledge"]
+reason = "four-phase request and acknowledge of the APB handshake, each through lir_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_bridge.request_addr", "u_control.u_bridge.request_wdata", "u_control.u_bridge.request_write"]
+reason = "held in apb_clk flops from the request's rise until the acknowledge falls; the core copies them when the synchronized request first reads high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_regfile.response_data", "u_control.u_regfile.response_error"]
+reason = "held in clk flops while the acknowledge is high; the bridge takes them when the synchronized acknowledge reads high"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core_reset.meta", "u_core_reset.held", "u_control.u_core_flag.meta", "u_control.u_core_flag.held", "u_control.u_core_flag_sync.meta"]
+reason = "the core reset is released through its clk synchronizer, and raises the core-in-reset flag on apb_clk, which a second synchronizer resamples"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["apb_rst_n"]
+to     = ["u_control.u_apb_reset.meta", "u_control.u_apb_reset.held"]
+reason = "the APB reset is released through its apb_clk synchronizer"

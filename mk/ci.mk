@@ -1,0 +1,32 @@
+# ==============================================================================
+# ci.mk                Checks run on every landing
+# ==============================================================================
+
+CI_OUT := build/signoff/ci
+
+# Sign-off's function group: lock, design, bench, coverage and mutants
+.PHONY: ci-signoff ci-early ci
+ci-signoff:
+	signoff run signoff/lir.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT) -j 8
+
+ci-early: $(BUILD)/lir_place.def
+	signoff run signoff/lir.toml --early $< -j 8
+
+# Each step runs even when an earlier one fails, and the last line counts
+# them in the form that CI reads.
+CI_STEPS := ci-signoff ci-flow check-floorplan-fails check-modes-fails equivalence ci-early
+
+ci: SHELL := /bin/bash
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
