@@ -19,6 +19,6 @@ set_timing_derate -late  1.05 -net_delay
 
 # The SRAM macros have a typical view only, so they carry 10% where the
 # cells carry 5%.
-set sram_masters [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_2048x39}]
-set_timing_derate -early 0.90 -cell_delay $sram_masters
-set_timing_derate -late  1.10 -cell_delay $sram_masters
+set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_2048x39}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late  1.10 -cell_delay $macro_cells

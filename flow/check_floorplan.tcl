@@ -93,6 +93,54 @@ foreach first $srams {
 verdict "macro columns, order and orientation" $problems
 
 # ------------------------------------------------------------------------------
+# Macro grid and supplies
+# ------------------------------------------------------------------------------
+# Every macro sits on the manufacturing grid with its pins on M4 tracks, and
+# every supply pin, of cells and macros alike, is on its net. A macro's
+# supply pins must also meet a strap of that net.
+set problems {}
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set pitch [expr {round($macro_track_pitch * [[block] getDbUnitsPerMicron])}]
+foreach inst $srams {
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} { lappend problems "[$inst getName] is off the manufacturing grid" }
+    if {$y % $pitch} { lappend problems "[$inst getName] at y [microns $y] puts its pins off the M4 tracks" }
+}
+set open_pins 0
+foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [$iterm getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $want} {
+            if {[incr open_pins] <= 5} { lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is not on $want" }
+        }
+    }
+}
+if {$open_pins > 5} { lappend problems "[expr {$open_pins - 5}] more supply pins are open" }
+foreach inst $srams {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] ni {POWER GROUND} || $net eq "NULL"} continue
+        set reached 0
+        foreach geometry [$iterm getGeometries] {
+            set box [lindex $geometry 1]
+            foreach swire [$net getSWires] {
+                foreach shape [$swire getWires] {
+                    if {[$shape xMin] <= [$box xMax] && [$box xMin] <= [$shape xMax] &&
+                        [$shape yMin] <= [$box yMax] && [$box yMin] <= [$shape yMax]} { set reached 1; break }
+                }
+                if {$reached} break
+            }
+            if {$reached} break
+        }
+        if {!$reached} { lappend problems "[$inst getName]/[[$iterm getMTerm] getName] meets no strap of [$net getName]" }
+    }
+}
+verdict "macro grid and supplies" $problems
+
+# ------------------------------------------------------------------------------
 # Keep-outs and rows
 # ------------------------------------------------------------------------------
 set problems {}

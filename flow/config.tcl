@@ -17,19 +17,31 @@ set sram_masters  {fakeram_256x128 fakeram_256x64 fakeram7_2048x39}
 set site          asap7sc7p5t
 set tap_master    TAPCELL_ASAP7_75t_R
 
+# Libraries by corner. SS times setup, and SS, TT and FF time hold. The
+# macros have only a typical view, which serves at every corner.
+set corners {ss SS tt TT ff FF}
+set library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+
 set cell_lefs {}
-set slow_libs {}
 foreach tag $vt_tags {
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-    foreach group {AO INVBUF OA SIMPLE} {
-        lappend slow_libs [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_SS_nldm_2*.lib.gz]
+}
+foreach {corner suffix} $corners {
+    set corner_libs($corner) {}
+    foreach tag $vt_tags {
+        dict for {group date} $library_dates {
+            lappend corner_libs($corner) $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${suffix}_nldm_${date}.lib.gz
+        }
+        lappend corner_libs($corner) $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}VT_${suffix}_nldm_220123.lib
     }
-    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}VT_SS_nldm_220123.lib
 }
 foreach master $sram_masters {
     lappend cell_lefs $platform_dir/lef/$master.lef
-    lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+    foreach corner [dict keys $corners] {
+        lappend corner_libs($corner) $platform_dir/lib/NLDM/$master.lib
+    }
 }
+set slow_libs $corner_libs(ss)
 
 # Small cells crowd the pins, DFFHQx4 has no scan twin, and scan flops come
 # only from the swap.
@@ -40,7 +52,19 @@ set func_sdc      constraints/lir_func.sdc
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
+# The outline is fixed. It came from the scan netlist at 52% utilization in
+# a 4:3 core, then whole sites and rows:
+#   standard cells, scan flops at twin area      3,414.0 um2
+#   SRAM macros (21)                            28,667.6 um2
+#   core at 52%                                 61,695.4 um2
+#   4:3 outline                                  286.81 x 215.11 um
+#   core on sites (0.054) and rows (0.27)       286.848 x 215.190 um
+#   die, with 2.16 um margins                   291.168 x 219.510 um
+set core_size     {286.848 215.190}
 set utilization   0.52
+# Tree, repair and hold buffers may add to that up to this share, beyond
+# which detailed routing of the channels is at risk.
+set routed_utilization 0.60
 set aspect        0.75
 set core_margin   2.16
 set row_min       14.0
@@ -62,6 +86,10 @@ set north_units   {u_control}
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
+set macro_track_pitch 0.048
+# Stacked macros stand six M4 tracks apart, as pins at an abutting edge
+# leave the router no legal way in.
+set macro_gap         0.288
 # Columns west to east, each with its macros from north to south and the side
 # that its pins face. A channel name stands between the columns it separates.
 set columns {
@@ -140,3 +168,47 @@ set clock_layers   M4-M7
 set place_density  0.60
 set place_seed     1
 set slvt_cap       0.32
+
+# ------------------------------------------------------------------------------
+# Spare gates
+# ------------------------------------------------------------------------------
+# Spares for the late change stand in channel E beside the record macro, in
+# a strip kept at low density so that new logic has room.
+#                 master                  count
+set spare_cells {
+    NAND2x1_ASAP7_75t_R                   12
+    NOR2x1_ASAP7_75t_R                    12
+    INVx2_ASAP7_75t_R                     12
+    AOI21x1_ASAP7_75t_R                    6
+    AOI22x1_ASAP7_75t_R                    6
+    DFFHQNx1_ASAP7_75t_R                   6
+}
+set spare_tie     TIELOx1_ASAP7_75t_R
+set spare_strip   6.0
+set spare_density 40
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# LVT buffers keep the insertion from the southwest corner under the
+# specification's 350 ps, with SLVT at the root.
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew     55
+set clock_wire_layer   M5
+# Nets of the tree that span this much of the die are trunk nets, routed on
+# M6 and M7 at double width and spacing.
+set trunk_span         60.0
+set trunk_layers       M6-M7
+set hold_margin        10
+set setup_margin       10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+set route_layers       M2-M7
+# Fill goes in after routing, so decap cells, whose M1 shapes could meet
+# the routed pin wires, are left out.
+set filler_cells [concat {*}[lmap tag $vt_tags { list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag }]]
+set klayout_tech       $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap tag $vt_tags { string cat $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds }]

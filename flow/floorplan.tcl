@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan.tcl        Core outline from the netlist's area
+# floorplan.tcl        Fixed core outline and its derivation
 # ==============================================================================
 
 source flow/config.tcl
@@ -50,8 +50,12 @@ set scale [expr {max(1.0, $least_width / $width, $least_height / $height)}]
 
 set row_height 0.27
 set site_width 0.054
-set core_width  [expr {ceil($width  * $scale / $site_width) * $site_width}]
-set core_height [expr {ceil($height * $scale / $row_height) * $row_height}]
+set derived_width  [expr {ceil($width  * $scale / $site_width) * $site_width}]
+set derived_height [expr {ceil($height * $scale / $row_height) * $row_height}]
+lassign $core_size core_width core_height
+if {abs($derived_width * $derived_height / ($core_width * $core_height) - 1) > 0.02} {
+    puts [format "Warning: this netlist would give a core of %.3f x %.3f um, not the fixed one" $derived_width $derived_height]
+}
 
 puts "Floorplan derivation"
 puts [format "  standard cells, scan flops at twin area  %10.1f um2" $cell_area]
@@ -59,7 +63,8 @@ puts [format "  SRAM macros (%2d)                         %10.1f um2" [llength [
 puts [format "  core at %.0f%% utilization                 %10.1f um2" [expr {$utilization * 100}] $core_area]
 puts [format "  4:3 outline                              %6.1f x %5.1f um" $width $height]
 puts [format "  least outline for columns and channels   %6.1f x %5.1f um" $least_width $least_height]
-puts [format "  core, on sites and rows                  %6.3f x %6.3f um" $core_width $core_height]
+puts [format "  core from this netlist                    %6.3f x %6.3f um" $derived_width $derived_height]
+puts [format "  core, fixed                              %6.3f x %6.3f um" $core_width $core_height]
 puts [format "  utilization of this core                 %10.1f %%" \
           [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

@@ -51,8 +51,12 @@ foreach column $columns {
         set inst [find_sram $prefix]
         set height [microns [[$inst getMaster] getHeight]]
         set top [expr {$top - $height}]
+        # The pins sit on M4 tracks only if the macro's origin does. A
+        # column shorter than the tallest starts off that grid.
+        set top [expr {floor($top / $macro_track_pitch + 1e-6) * $macro_track_pitch}]
         place_macro -macro_name [$inst getName] -location [list $x $top] -orientation $orient -exact
         $inst setPlacementStatus LOCKED
+        set top [expr {$top - $macro_gap}]
         puts [format "  %-8s %-28s %-3s at %8.3f %8.3f" $name [$inst getName] $orient $x $top]
     }
     set x [expr {$x + [column_width $column]}]

@@ -9,5 +9,5 @@ foreach lef $cell_lefs { read_lef $lef }
 read_def $::env(LIR_PICTURE_DEF)
 
 # The supply mesh hides the cells, so only signal layers are drawn.
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(LIR_PICTURE)

@@ -45,6 +45,32 @@ proc dotted_names {} {
     }
 }
 
+# Stages from the clock tree on time hold at every corner, so they read
+# each corner's libraries into a scene of its own.
+proc read_corner_libraries {} {
+    define_corners {*}[dict keys $::corners]
+    foreach corner [dict keys $::corners] {
+        foreach lib $::corner_libs($corner) { read_liberty -corner $corner $lib }
+    }
+}
+
+proc open_corner_stage {stage} {
+    set_thread_count $::threads
+    read_corner_libraries
+    read_db $::build_dir/$stage.odb
+    set_dont_use $::dont_use
+}
+
+# Timing of every corner, one line each
+proc report_corners {title} {
+    puts $title
+    foreach corner [dict keys $::corners] {
+        puts [format "  %-3s setup WNS %8.1f ps  TNS %10.1f ps   hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+                  [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+                  [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+}
+
 proc save_stage {stage} {
     dotted_names
     write_db $::build_dir/$stage.odb
@@ -178,14 +204,14 @@ proc column_width {column} {
     return $width
 }
 
-# The tallest column's stacked macros
+# The tallest column's stacked macros with the gaps between them
 proc column_height {} {
     set tallest 0.0
     foreach column $::columns {
         if {[llength $column] == 1} continue
-        set height 0.0
+        set height [expr {-$::macro_gap}]
         foreach prefix [lindex $column 2] {
-            set height [expr {$height + [microns [[[find_sram $prefix] getMaster] getHeight]]}]
+            set height [expr {$height + [microns [[[find_sram $prefix] getMaster] getHeight]] + $::macro_gap}]
         }
         set tallest [expr {max($tallest, $height)}]
     }
@@ -260,4 +286,17 @@ proc channel_plan {core_width areas} {
     }
     dict set widths E [expr {$free - $used}]
     return $widths
+}
+
+# ------------------------------------------------------------------------------
+# Spare area
+# ------------------------------------------------------------------------------
+# The strip in channel E against the record macro's pin edge, over the
+# middle half of its height, in microns.
+proc spare_box {} {
+    set box [[find_sram u_record] getBBox]
+    set ux [expr {[microns [$box xMin]] - $::halo_x}]
+    set height [microns [$box dy]]
+    set ly [expr {[microns [$box yMin]] + $height / 4}]
+    list [expr {$ux - $::spare_strip}] $ly $ux [expr {$ly + $height / 2}]
 }

@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk              Synthesis and layout stages through placement
+# flow.mk              Synthesis, layout stages and checks
 # ==============================================================================
 
 BUILD       := build/lir
@@ -43,7 +43,8 @@ $(BUILD)/synth/lir_synth.v: $(STAMPS)/synth.sha256
 # Layout stages
 # ------------------------------------------------------------------------------
 # Each stage reads the database of the one before and writes its own.
-LAYOUT_STAGES := 1_floorplan 2_macros 3_tapcells 4_pdn 5_pins 6_scan 7_gplace 8_stitch 9_place
+LAYOUT_STAGES := 1_floorplan 2_macros 3_tapcells 4_pdn 5_pins 6_scan 7_gplace 8_stitch 9_place \
+                 10_cts 11_groute 12_droute 13_fill 14_eco
 
 script_of = flow/$(word 2,$(subst _, ,$(1))).tcl
 HOOK_FILES = $(foreach name,$(filter LIR_HOOK_%,$(.VARIABLES)),$($(name)))
@@ -57,16 +58,91 @@ $(BUILD)/$(2).odb: $(STAMPS)/$(2).sha256
 endef
 
 $(eval $(call layout_stage,$(BUILD)/synth/lir_synth.v,1_floorplan))
-$(foreach index,2 3 4 5 6 7 8 9,$(eval $(call layout_stage,$(BUILD)/$(word $(shell expr $(index) - 1),$(LAYOUT_STAGES)).odb,$(word $(index),$(LAYOUT_STAGES)))))
+$(foreach index,$(wordlist 2,$(words $(LAYOUT_STAGES)),1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16),$(eval $(call layout_stage,$(BUILD)/$(word $(shell expr $(index) - 1),$(LAYOUT_STAGES)).odb,$(word $(index),$(LAYOUT_STAGES)))))
 
 $(BUILD)/lir_place.def: $(BUILD)/9_place.odb
 	@test -f $@
+
+# ------------------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------------------
+FINAL := $(BUILD)/final
+
+$(FINAL)/lir.def $(FINAL)/lir.v $(FINAL)/lir.spef $(FINAL)/lir_func.sdc &: $(BUILD)/14_eco.odb flow/final.tcl
+	$(call logged,final,$(call run_layout,flow/final.tcl))
+
+$(FINAL)/lir.gds: $(FINAL)/lir.def flow/gds.py
+	$(call logged,gds,$(call run_gds,flow/gds.py,$<,$@))
+
+HANDOFF     := $(BUILD)/handoff
+HANDOFF_LIB := $(foreach corner,ss tt ff,$(HANDOFF)/lir_$(corner).lib)
+
+# One session a corner, one after the other.
+$(HANDOFF_LIB): $(HANDOFF)/lir_%.lib: $(FINAL)/lir.spef flow/handoff.tcl
+	$(call logged,handoff_$*,LIR_CORNER=$* $(call run_layout,flow/handoff.tcl))
+
+.PHONY: final gds handoff
+final: $(FINAL)/lir.def $(FINAL)/lir.v
+gds: $(FINAL)/lir.gds
+handoff: $(FINAL)/lir.gds $(FINAL)/lir.v $(FINAL)/lir.spef $(FINAL)/lir_func.sdc $(HANDOFF_LIB)
+	@ls -l $^ $(HANDOFF)/lir.lef
 
 # ------------------------------------------------------------------------------
 # Checks and views
 # ------------------------------------------------------------------------------
 $(BUILD)/lir_place.png: $(BUILD)/lir_place.def flow/picture.tcl
 	$(call logged,picture,LIR_PICTURE_DEF=$< LIR_PICTURE=$@ $(call run_picture,flow/picture.tcl))
+
+$(BUILD)/lir_route.png: $(FINAL)/lir.def flow/picture.tcl
+	$(call logged,picture_route,LIR_PICTURE_DEF=$< LIR_PICTURE=$@ $(call run_picture,flow/picture.tcl))
+
+# ------------------------------------------------------------------------------
+# Checks of the routed design
+# ------------------------------------------------------------------------------
+# Each prints one PASS or FAIL line with its figure. The -fails targets feed
+# each check a bad input from tests/cases and pass only if the check fails.
+ROUTED_DEF ?= $(FINAL)/lir.def
+CLOCK_DB   ?= $(BUILD)/14_eco.odb
+CLOCK_SPEF ?= $(FINAL)/lir.spef
+TESTS      := $(BUILD)/tests
+
+.PHONY: check-clock check-vt check-utilization check-routed
+.PHONY: check-clock-fails check-vt-fails check-utilization-fails
+check-clock:
+	@LIR_CHECK_DB=$(CLOCK_DB) LIR_CHECK_SPEF=$(CLOCK_SPEF) $(call run_layout,flow/check_clock.tcl) \
+	    > $(LOGS)/check_clock.log 2>&1; status=$$?; grep -E '^  |^(PASS|FAIL)' $(LOGS)/check_clock.log; exit $$status
+
+check-vt:
+	@LIR_CHECK_DEF=$(ROUTED_DEF) $(call run_layout,flow/check_vt.tcl) > $(LOGS)/check_vt.log 2>&1; \
+	    status=$$?; grep -E '^  |^(PASS|FAIL)' $(LOGS)/check_vt.log; exit $$status
+
+check-utilization:
+	@LIR_CHECK_DEF=$(ROUTED_DEF) $(call run_layout,flow/check_utilization.tcl) > $(LOGS)/check_utilization.log 2>&1; \
+	    status=$$?; grep -E '^  |^(PASS|FAIL)' $(LOGS)/check_utilization.log; exit $$status
+
+check-routed: check-clock check-vt check-utilization
+
+# $(call must_fail,TARGET,VARIABLE=BAD_INPUT,WHAT)
+define must_fail
+	@if $(MAKE) --no-print-directory $(1) $(2) > $(TESTS)/$(1).log 2>&1; then \
+	    cat $(TESTS)/$(1).log; echo "$(1) passed $(3)"; exit 1; \
+	else grep '^FAIL' $(TESTS)/$(1).log; echo "$(1) failed on $(3), as it must"; fi
+endef
+
+check-clock-fails: $(FINAL)/lir.spef
+	@mkdir -p $(TESTS)
+	tclsh tests/cases/slow_trunk.tcl $< $(TESTS)/slow_trunk.spef
+	$(call must_fail,check-clock,CLOCK_SPEF=$(TESTS)/slow_trunk.spef,a trunk net at fifty times its resistance)
+
+check-vt-fails: $(FINAL)/lir.def
+	@mkdir -p $(TESTS)
+	tclsh tests/cases/slvt_swap.tcl $< $(TESTS)/slvt_swap.def
+	$(call must_fail,check-vt,ROUTED_DEF=$(TESTS)/slvt_swap.def,cells swapped to SLVT)
+
+check-utilization-fails: $(FINAL)/lir.def
+	@mkdir -p $(TESTS)
+	tclsh tests/cases/shrink_core.tcl $< $(TESTS)/shrink_core.def
+	$(call must_fail,check-utilization,ROUTED_DEF=$(TESTS)/shrink_core.def,a core cut by a third)
 
 CHECK_DEF ?= $(BUILD)/lir_place.def
 
@@ -93,14 +169,19 @@ check-floorplan: $(CHECK_DEF)
 	LIR_CHECK_DEF=$(CHECK_DEF) $(call run_layout,flow/check_floorplan.tcl)
 
 # The check must fail on a placement with one macro turned away from its
-# channel.
+# channel, on illegal macros and on an open supply.
+BAD_PLACEMENTS := flipped macro_overlap macro_off_grid macro_outside supply_open
+
 check-floorplan-fails: $(BUILD)/lir_place.def
 	@mkdir -p $(BUILD)/tests
 	tclsh tests/cases/flip_macro.tcl $< $(BUILD)/tests/flipped.def u_level3
-	@if LIR_CHECK_DEF=$(BUILD)/tests/flipped.def $(call run_layout,flow/check_floorplan.tcl) \
-	      > $(LOGS)/check_flipped.log 2>&1; then \
-	    echo "check-floorplan passed a flipped macro"; exit 1; \
-	else grep FAIL $(LOGS)/check_flipped.log; echo "check-floorplan failed on the flipped macro, as it must"; fi
+	tclsh tests/cases/bad_floorplan.tcl $< $(BUILD)/tests
+	@for case in $(BAD_PLACEMENTS); do \
+	  if LIR_CHECK_DEF=$(BUILD)/tests/$$case.def $(call run_layout,flow/check_floorplan.tcl) \
+	        > $(LOGS)/check_$$case.log 2>&1; then \
+	      echo "check-floorplan passed $$case"; exit 1; \
+	  else grep FAIL $(LOGS)/check_$$case.log | head -3; echo "check-floorplan failed on $$case, as it must"; fi; \
+	done
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -119,7 +200,7 @@ $(EQ_DIR)/ref/lir_ref.v: $(SYNTH_RTL)
 synth: $(BUILD)/synth/lir_synth.v
 floorplan: $(BUILD)/5_pins.odb
 place: $(BUILD)/9_place.odb
-picture: $(BUILD)/lir_place.png
+picture: $(BUILD)/lir_place.png $(BUILD)/lir_route.png
 
 ci-flow: place check-modes check-floorplan
 

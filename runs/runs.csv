@@ -11,3 +11,5 @@ r06_regions_merge_control,5dc4f62-dirty,9_place,-293.7,-3219.8,,,,20865,
 r06_regions_e_control,5dc4f62-dirty,9_place,-135.0,-3474.8,,,,20967,
 r06_region_control,5dc4f62-dirty,9_place,73.0,0.0,,,,20374,3679.7
 r07_place,f12da4e,9_place,75.6,0.0,,,,19900,3654.7
+r07_route_first,f12da4e-dirty,12_droute,,,,,13,,
+r07_route,f12da4e-dirty,14_eco,52.2,0.0,7.4,0,0,30753,4583.1

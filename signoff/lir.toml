@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/lir/synth/lir_synth.v"
-def   = "build/lir/lir_place.def"
+def   = "build/lir/final/lir.def"
 gds   = "build/lir/final/lir.gds"
 
 # ------------------------------------------------------------------------------
