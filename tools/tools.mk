@@ -21,6 +21,13 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(1)
 
 export LIR_HOOK_TIMING := tools/hooks/timing.tcl
 
+# The GDS is merged from the routed DEF by KLayout.
+# $(call run_gds,SCRIPT,DEF,GDS)
+run_gds = klayout -zz -r $(1) -rd def_file=$(2) -rd gds_file=$(3) \
+          -rd tech_file=$(shell echo 'source flow/config.tcl; puts $$klayout_tech' | tclsh) \
+          -rd lef_files="$(shell echo 'source flow/config.tcl; puts [concat $$tech_lef $$cell_lefs]' | tclsh)" \
+          -rd cell_gds="$(shell echo 'source flow/config.tcl; puts $$cell_gds' | tclsh)"
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
