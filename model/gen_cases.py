@@ -458,6 +458,180 @@ def build_priority(script):
     sample = rng.sample(keys, 200)
     script.lookups(sample, "rand", 40)
 
+    build_slot_matrix(script)
+
+
+# Three orders of the six slots in which every pair of slots is adjacent once
+SLOT_ORDERS = ((0, 1, 5, 2, 4, 3), (1, 2, 0, 3, 5, 4), (2, 3, 1, 4, 0, 5))
+ORDER_PRIORITIES = ((0, 1, 2, 4, 6, 7), (7, 6, 4, 2, 1, 0), (3, 3, 3, 3, 3, 3))
+MATRIX_BASES = (10, 680, 1350, 2020)
+
+
+def take_index(script, level, index):
+    script.free[level].remove(index)
+    return index
+
+
+def matrix_node(order, priorities, results, base):
+    """Slots in a staircase along order, so that neighbours in it overlap in pairs."""
+    ranges = [None] * m.RANGES_PER_NODE
+    for position, slot in enumerate(order):
+        low = base + 100 * position
+        ranges[slot] = m.Range(low, low + 150, priorities[position], results[slot])
+    return m.Node(0, 0, 0, ranges)
+
+
+def matrix_keys(base):
+    keys = [base - 1, base + 651]
+    for position in range(6):
+        low = base + 100 * position
+        keys += [low, low + 25, low + 75, low + 150]
+    return keys
+
+
+def slot_winners(node, key, change=None):
+    """Winning slots of one node, where change = (slot, other, side, source) makes the
+    compare of slot against other take the priority of side ("other" or "slot") from
+    source, or drop it (source "never") or always exclude (source "always")."""
+    hits = [item.matches(key) for item in node.ranges]
+    priorities = [item.priority for item in node.ranges]
+    winners = []
+    for slot in range(len(hits)):
+        wins = hits[slot]
+        for other in range(len(hits)):
+            if other == slot:
+                continue
+            mine, theirs = priorities[slot], priorities[other]
+            if change is not None and change[:2] == (slot, other):
+                if change[3] == "never":
+                    continue
+                if change[3] == "always":
+                    wins = False
+                    continue
+                if change[2] == "other":
+                    theirs = priorities[change[3]]
+                else:
+                    mine = priorities[change[3]]
+            beaten = theirs >= mine if other < slot else theirs > mine
+            wins = wins and not (hits[other] and beaten)
+        winners.append(wins)
+    return winners
+
+
+def slot_compare_changes():
+    changes = []
+    for slot in range(m.RANGES_PER_NODE):
+        for other in range(m.RANGES_PER_NODE):
+            if other == slot:
+                continue
+            changes += [(slot, other, "", "never"), (slot, other, "", "always")]
+            for source in range(m.RANGES_PER_NODE):
+                if source != other:
+                    changes.append((slot, other, "other", source))
+                if source != slot:
+                    changes.append((slot, other, "slot", source))
+    return changes
+
+
+def matrix_variants(rng):
+    """Priority orders for the staircases: rising, falling and equal along each order, then
+    random ones until every compare of two slots decides some key in a way that the
+    priority of a third slot would not."""
+    variants = [(order, priorities) for order in SLOT_ORDERS for priorities in ORDER_PRIORITIES]
+    results = list(range(m.RANGES_PER_NODE))
+    keys = matrix_keys(MATRIX_BASES[0])
+
+    def decided(order, priorities):
+        node = matrix_node(order, priorities, results, MATRIX_BASES[0])
+        plain = [slot_winners(node, key) for key in keys]
+        return {change for change in open_changes
+                if any(slot_winners(node, key, change) != plain[n] for n, key in enumerate(keys))}
+
+    open_changes = set(slot_compare_changes())
+    for order, priorities in variants:
+        open_changes -= decided(order, priorities)
+    for attempt in range(400):
+        if not open_changes:
+            break
+        order = SLOT_ORDERS[attempt % len(SLOT_ORDERS)]
+        priorities = [rng.randrange(8) for _ in order]
+        found = decided(order, priorities)
+        if found:
+            variants.append((order, priorities))
+            open_changes -= found
+    if open_changes:
+        raise ValueError("slot compares left undecided: %r" % sorted(open_changes)[:4])
+    return variants
+
+
+def build_slot_matrix(script):
+    """Every pair of slots hit together at every level, under higher, lower and equal priority."""
+    rng = script.rng
+    script.note("slot pairs at every level under each priority order")
+    variants = matrix_variants(rng)
+
+    # Results differ in bits both ways, so a pick of two slots at once shows
+    markers = [take_index(script, 4, index) for index in (0x0F, 0x33, 0x55, 0x96, 0xA5, 0xC3)]
+    marker_subifs = [0x0F8, 0x1E3, 0x2D5, 0x3A6, 0x55A, 0x6C9]
+    slot_subifs = [0x71C, 0x0E7, 0x3D2, 0x59B, 0x6AD, 0x276]
+    commands = script.records_for(marker_subifs + slot_subifs)
+    for index, subif in zip(markers, marker_subifs):
+        commands.append(m.node_write(4, index, m.Node(0, 0, 0, [m.Range(0, 4095, 0, subif)])))
+    outer_results = [index | (rng.randrange(8) << 8) for index in markers]
+
+    def tree(level, test_level, group, results):
+        """Nodes that match nothing and split the group by key base down to its test nodes."""
+        index = script.take(level)
+        if level == test_level:
+            order, priorities, base = group[0]
+            commands.append(m.node_write(level, index, matrix_node(order, priorities, results, base)))
+            return index
+        if len(group) == 1:
+            node = m.Node(0, 0, tree(level + 1, test_level, group, results), [])
+        else:
+            half = (len(group) + 1) // 2
+            node = m.Node(group[half][2], tree(level + 1, test_level, group[:half], results),
+                          tree(level + 1, test_level, group[half:], results), [])
+        commands.append(m.node_write(level, index, node))
+        return index
+
+    def groups(first_level, test_level):
+        size = min(len(MATRIX_BASES), 1 << (test_level - first_level))
+        for first in range(0, len(variants), size):
+            chunk = variants[first:first + size]
+            yield [(order, priorities, base) for (order, priorities), base in zip(chunk, MATRIX_BASES)]
+
+    # Each entry is a root and its keys as (outer, inner) pairs
+    entries = []
+    for level in range(4):
+        for group in groups(0, level):
+            pairs = [(vid, rng.randrange(4096)) for _, _, base in group for vid in matrix_keys(base)]
+            entries.append((tree(0, level, group, outer_results), pairs))
+
+    inner = []
+    for level in range(4, 8):
+        for group in groups(4, level):
+            inner.append((tree(4, level, group, slot_subifs), [base for _, _, base in group]))
+    for first in range(0, len(inner), 6):
+        chains = inner[first:first + 6]
+        ranges = [m.Range(100 * n, 100 * n + 99, 0, chains[n][0] | (rng.randrange(8) << 8))
+                  for n in range(len(chains))]
+        root = script.take(0)
+        commands.append(m.node_write(0, root, m.Node(0, 0, 0, ranges)))
+        pairs = [(100 * n + 50, vid) for n, (_, bases) in enumerate(chains) for base in bases
+                 for vid in matrix_keys(base)]
+        entries.append((root, pairs))
+    script.phase([], [cmd(command) for command in commands], "none", 0, 0)
+
+    # Ports 12 to 63 take the roots in turns
+    ports = list(range(12, m.PORTS))
+    for first in range(0, len(entries), len(ports)):
+        batch = entries[first:first + len(ports)]
+        commits = [m.root_commit(port, True, root) for port, (root, _) in zip(ports, batch)]
+        script.phase([], [cmd(command) for command in commits], "none", 0, 0)
+        script.lookups([key_word(port, outer_vid, inner_vid)
+                        for port, (_, pairs) in zip(ports, batch) for outer_vid, inner_vid in pairs])
+
 
 # ------------------------------------------------------------------------------
 # race
@@ -881,6 +1055,22 @@ def build_apb(script):
     keys += [key_word(0, 1, 2), key_word(1, 5, 5)]
     script.phase(keys, steps, "rand", 70, 8)
 
+    # Root and default entries of every port after a write of one port, valid
+    # and then invalid, so that a write reaching any other entry shows
+    script.note("root and default entries of every port around writes of one port")
+    probe = script.tables.copy()
+    steps = []
+    for valid in (True, False):
+        for command in (m.root_commit(40, valid, 0x5A), m.default_write(41, valid, 0x2A5)):
+            steps.append(cmd(command))
+            probe.apply(command)
+        for space in (m.SPACE_ROOT, m.SPACE_DEFAULT):
+            for port in range(m.PORTS):
+                command = m.read_command(space, port)
+                steps += [cmd(command, reads=False),
+                          raw("r %03x %08x ffffffff 0" % (m.ADDR_RDATA, probe.read(command)))]
+    script.phase([], steps, "none", 0, 0)
+
     # Sticky status bit is left clear
     script.phase([], [raw("r %03x %08x ffffffff 0" % (m.ADDR_STATUS, m.STATUS_READY))], "none", 0, 0)
 
@@ -949,6 +1139,13 @@ def build_core_reset(script):
         script.phase(keys, steps, "full", 0, 40, core_reset=True)
         script.release(old)
         rebuild_all(script, defaults, exact)
+
+    # apb_rst_n while a DATA read is held by the sweep that a core reset started
+    script.note("apb_rst_n while an access is held by the exact sweep")
+    steps = [raw("idle 3"), raw("core_pulse 0 20000"), raw("core_wait"), raw("idle 8"),
+             raw("apb_pulse 15000 3000"),
+             raw("r %03x 00000000 00000000 2" % m.ADDR_DATA)] + after_reset()
+    script.phase(stale, steps, "full", 0, 40, core_reset=True)
 
     # Short pulse inside one apb_clk period while a held transfer is open.
     # The DATA write is held by the sweep that the first reset starts.
@@ -1030,6 +1227,36 @@ def build_apb_reset(script):
         script.tables = before
         script.phase(keys, [cmd(commit)], "full", 0, 24, FLAG_LOOSE)
         script.release(old)
+
+    # apb_rst_n falling in the last cycles before a transfer would complete,
+    # as a pulse inside one apb_clk period and as a longer one
+    script.note("apb_rst_n around the edge at which a transfer completes")
+    steps = []
+    for number, delay in enumerate(range(19000, 41000, 1000)):
+        width = 1500 if number % 2 == 0 else 7000
+        address = (m.ADDR_ID, m.ADDR_STATUS, m.ADDR_CONFIG)[number % 3]
+        steps += [raw("apb_pulse %d %d" % (delay, width)),
+                  raw("r %03x 00000000 00000000 2" % address),
+                  raw("r %03x %08x ffffffff 0" % (m.ADDR_ID, m.ID_VALUE))]
+    script.phase(keys, steps, "full", 0, 24)
+
+    # A command whose token waits for an idle slot: the request falls while
+    # the token is still pending, and the token completes without an acknowledge
+    script.note("apb_rst_n while a command waits behind a stream with no idle slot")
+    keys = script.port_keys(2, 12) + script.port_keys(3, 12)
+    for delay, subif in ((12000, 611), (18000, 612)):
+        command = m.default_write(2, True, subif)
+        records = script.records_for([subif])
+        if records:
+            script.stream(records, [])
+        stage(script, command)
+        before = script.tables.copy()
+        steps = [cmd(command, uncertain=True, before_cmd="apb_pulse %d 3000" % delay),
+                 raw("r %03x %08x ffffffff 0" % (m.ADDR_DATA, script.staging[0])),
+                 raw("r %03x %08x ffffffff 0" % (m.ADDR_ID, m.ID_VALUE))]
+        script.phase(keys, steps, "solid", 90, 24)
+        script.tables = before
+        script.phase(keys, [cmd(command)], "full", 0, 24, FLAG_LOOSE)
 
     script.lookups(keys + random_keys(script, 24))
 

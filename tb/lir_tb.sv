@@ -55,6 +55,7 @@ module lir_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
+  logic         test_mode;
   logic [7:0]   scan_out;
 
   lir dut (
@@ -75,7 +76,7 @@ module lir_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (8'h00),
     .scan_out    (scan_out)
   );
@@ -191,7 +192,8 @@ module lir_tb;
   bit      apb_pulse_busy;
   bit      apb_pulse_seen;
   longint  apb_release_ps;
-  int      apb_low_edges;
+  longint  apb_fall_ps;
+  longint  apb_edge_ps;
 
   always @(negedge rst_n) begin
     if (trace_apb)
@@ -207,8 +209,10 @@ module lir_tb;
     core_release_ps = now_ps();
   end
 
-  always @(negedge apb_rst_n)
+  always @(negedge apb_rst_n) begin
     apb_pulse_seen = 1'b1;
+    apb_fall_ps    = now_ps();
+  end
 
   always @(posedge apb_rst_n)
     apb_release_ps = now_ps();
@@ -617,14 +621,21 @@ module lir_tb;
     logic [31:0] read_data;
     bit          slverr;
     bit          completed;
+    bit          after_fall;
     longint      start_ps;
     start_ps = now_ps();
     apb_transfer(write, address, data, read_data, slverr, completed);
     if (!completed)
       return;
-    // A transfer that starts within two apb_clk cycles after rst_n rises may
-    // still end with pslverr.
-    if (slverr && outcome == 0 && start_ps - core_release_ps > 2 * APB_PERIOD_PS)
+    // The core-in-reset flag crosses to apb_clk late on both edges of rst_n.
+    // A transfer that starts within four apb_clk cycles after rst_n rises may
+    // end with pslverr, and one that completes at the first two apb_clk edges
+    // after rst_n falls may end either way, with data from before the reset.
+    after_fall = core_reset_count > 0 && now_ps() > core_fall_ps
+                 && now_ps() - core_fall_ps <= 2 * APB_PERIOD_PS;
+    if (after_fall)
+      return;
+    if (slverr && outcome == 0 && start_ps - core_release_ps > 4 * APB_PERIOD_PS)
       fail($sformatf("%s ended with apb_pslverr, %0d ps after rst_n rose", text, start_ps - core_release_ps));
     if (!slverr && outcome == 1)
       fail($sformatf("%s completed without apb_pslverr", text));
@@ -651,7 +662,7 @@ module lir_tb;
       if (!completed)
         continue;
       if (slverr) begin
-        if (start_ps > core_release_ps + 2 * APB_PERIOD_PS && rst_n === 1'b1)
+        if (start_ps > core_release_ps + 4 * APB_PERIOD_PS && rst_n === 1'b1)
           fail("STATUS read ended with apb_pslverr outside a core reset");
         continue;
       end
@@ -732,14 +743,14 @@ module lir_tb;
     apb_done = 1'b1;
   endtask
 
-  // pready must be low from the second apb_clk edge of an APB reset
+  // pready is loaded 0 at the first apb_clk edge after apb_rst_n falls and
+  // stays 0 until the APB side leaves reset, two edges after the release.
+  // This also holds for a pulse that ends before that first edge.
   always @(posedge apb_clk) begin
-    if (apb_rst_n !== 1'b1)
-      apb_low_edges++;
-    else
-      apb_low_edges = 0;
-    if (apb_low_edges >= 2 && apb_pready !== 1'b0)
-      fail($sformatf("apb_pready is %b while apb_rst_n is low", apb_pready));
+    if (apb_fall_ps < apb_edge_ps && apb_pready !== 1'b0
+        && (apb_rst_n !== 1'b1 || now_ps() - apb_release_ps < 2 * APB_PERIOD_PS))
+      fail($sformatf("apb_pready is %b after apb_rst_n fell at %0d ps", apb_pready, apb_fall_ps));
+    apb_edge_ps = now_ps();
   end
 
   // ============================================================================
@@ -817,6 +828,7 @@ module lir_tb;
   initial begin
     rst_n       = 1'b0;
     apb_rst_n   = 1'b0;
+    test_mode   = 1'b1;
     in_valid    = 1'b0;
     in_desc     = '0;
     apb_psel    = 1'b0;
@@ -838,7 +850,8 @@ module lir_tb;
     apb_pulse_busy           = 1'b0;
     apb_pulse_seen           = 1'b0;
     apb_release_ps           = 0;
-    apb_low_edges            = 0;
+    apb_fall_ps              = 0;
+    apb_edge_ps              = 0;
     pattern                  = "none";
     pattern_arg              = 0;
     after_target             = 0;
@@ -886,10 +899,14 @@ module lir_tb;
     $display("lir_tb: run %s, cases %s, clk %0d ps, apb_clk 5000 ps from %0d ps", test_name, case_file,
              clk_period_ps, apb_offset_ps);
 
-    // Both resets from time 0; rst_n is released first, apb_rst_n later
+    // Both resets from time 0; rst_n is released first, apb_rst_n later.
+    // test_mode is 1 for the first 10 ns, where the reset pins pass straight
+    // through the synchronizers, and 0 well before either reset is released.
     fork
       begin
-        #20ns;
+        #10ns;
+        test_mode = 1'b0;
+        #10ns;
         settle_off_edges();
         rst_n = 1'b1;
         #12ns;
