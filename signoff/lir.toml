@@ -5,10 +5,14 @@
 include = "signoff/lir.limits.toml"
 design  = "design.json"
 
+# A run on a saved copy of a layout gives -D build=FOLDER.
+[vars]
+build = "build/lir"
+
 [files]
-synth = "build/lir/synth/lir_synth.v"
-def   = "build/lir/final/lir.def"
-gds   = "build/lir/final/lir.gds"
+synth = "$build/synth/lir_synth.v"
+def   = "$build/final/lir.def"
+gds   = "$build/final/lir.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
