@@ -23,6 +23,10 @@ not arise and the IR-drop limit is not shared between levels. The control
 plane writes the tables over a 32-bit APB port on its own 200 MHz clock. The
 ports, registers and commands are specified in Bergerac-LIR Interface.
 
+The RTL is frozen at commit 02d780b, and the outline with it. Later changes
+of the function, the late change of section 9 first, are taken as ECOs on the
+closed database.
+
 The units of ``lir`` are listed in the following table.
 
 ==============  =========================================================
@@ -506,6 +510,12 @@ cells counted from the structure (section 8.4, about 3,100 um2) the outline
 would be about 285 by 214 um. The outline is fixed at RTL freeze from the
 scan netlist's cell area.
 
+At RTL freeze (RTL of commit 02d780b) the scan netlist holds 3,414.0 um2 of
+standard cells. With the macros that makes 32,081.6 um2, so the core at 52%
+is 61,695 um2. Rounded up to whole rows and sites, the core is 286.848 by
+215.190 um (61,726.8 um2), and the die, with a margin of 2.16 um on each
+side, is 291.168 by 219.510 um, a die area of 63,914.0 um2.
+
 7.2 Columns and channels
 ------------------------
 
@@ -651,18 +661,22 @@ planned size, and nothing is added to reach a size.
 ==============  ==================================  ============  =====================
 Unit            Largest part                        Flops, about  Cells, first synthesis
 ==============  ==================================  ============  =====================
-u_ingress       IN register                         100           not yet measured
-u_root          root table (64 x 9)                 680           not yet measured
-u_level0-7      three stage registers and compare   470 each      not yet measured
-                results per level
-u_exact         hashes and way compares             100           not yet measured
-u_merge         default table (64 x 12)             870           not yet measured
-u_record        REC.A and OUT registers             200           not yet measured
-u_control       staging buffer, RDATA, APB side     500           not yet measured
-Total                                               6,300         not yet measured
+u_ingress       IN register                         100           123
+u_root          root table (64 x 9)                 680           1,563
+u_level0-7      three stage registers and compare   470 each      10,761 (1,207 to
+                results per level                                 1,416 each)
+u_exact         hashes and way compares             100           955
+u_merge         default table (64 x 12)             870           1,815
+u_record        REC.A and OUT registers             200           414
+u_control       staging buffer, RDATA, APB side     500           1,202
+top level       reset synchronizer, glue                          469
+Total                                               6,300         17,302
 ==============  ==================================  ============  =====================
 
-The last column is filled from the report of the first synthesis run.
+The last column comes from the first synthesis of the whole design (run
+r02), which held 6,572 registers and 185 clock gates. The count of 17,302
+cells replaces the estimate of 48,000 as the planned size. The sign-off
+limits keep a ceiling of 96,000 cells.
 
 8.5 Targets
 -----------
