@@ -48,6 +48,7 @@ set slow_libs $corner_libs(ss)
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DHL* DLL*}
 
 set func_sdc      constraints/lir_func.sdc
+set mode_ports    {scan_en test_mode}
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -168,6 +169,7 @@ set clock_layers   M4-M7
 set place_density  0.60
 set place_seed     1
 set slvt_cap       0.32
+set port_buffer    BUFx2_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Spare gates
@@ -190,11 +192,20 @@ set spare_density 40
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# LVT buffers keep the insertion from the southwest corner under the
-# specification's 350 ps, with SLVT at the root.
+# SLVT buffers keep the insertion from the southwest corner to the east edge
+# under the specification's 350 ps at SS. The share of SLVT cells that they
+# add is under one percent.
 set clock_root_buffer  BUFx16f_ASAP7_75t_SL
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_max_skew     55
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_macro_buffer BUFx4f_ASAP7_75t_SL
+set clock_gate         ICGx2_ASAP7_75t_SL
+# One delay buffer adds this much at SS, in ps.
+set clock_delay_buffer BUFx4f_ASAP7_75t_SL
+set clock_delay_step   14.0
+set clock_buffers      {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_max_skew     40
+# Register clock pins must see at most 60 ps at TT, which is about 80 at SS.
+set clock_max_slew     60
 set clock_wire_layer   M5
 # Nets of the tree that span this much of the die are trunk nets, routed on
 # M6 and M7 at double width and spacing.

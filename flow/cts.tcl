@@ -13,94 +13,219 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook timing
 
 # ------------------------------------------------------------------------------
-# Macro clock pins off the tree
+# Channels
 # ------------------------------------------------------------------------------
-# Left on, the macros form a tree of their own that arrives well ahead of the
-# registers around them. They are taken off and hung on the register tree
-# afterwards.
-foreach inst [sram_instances] {
-    [$inst findITerm clk] disconnect
+# Each channel's span lies between the macro columns on either side of it.
+set core [[block] getCoreArea]
+set dbu [[block] getDbUnitsPerMicron]
+set edge [microns [$core xMin]]
+set channel_spans {}
+set open ""
+foreach column $columns {
+    if {[llength $column] == 1} {
+        set open $column
+        set start $edge
+        continue
+    }
+    set column_lx 1e9
+    set column_ux -1e9
+    foreach prefix [lindex $column 2] {
+        set box [[find_sram $prefix] getBBox]
+        set column_lx [expr {min($column_lx, [microns [$box xMin]])}]
+        set column_ux [expr {max($column_ux, [microns [$box xMax]])}]
+    }
+    if {$open ne ""} {
+        dict set channel_spans $open [list $start $column_lx]
+        set open ""
+    }
+    set edge $column_ux
+}
+
+proc nearest_channel {x} {
+    set best ""
+    set distance 1e9
+    dict for {channel span} $::channel_spans {
+        lassign $span lx ux
+        set gap [expr {$x < $lx ? $lx - $x : ($x > $ux ? $x - $ux : 0.0)}]
+        if {$gap < $distance} { set best $channel; set distance $gap }
+    }
+    return $best
+}
+
+proc place_cell {inst x y} {
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc new_buffer {master name input x y} {
+    set inst [odb::dbInst_create [block] [find_master $master] $name]
+    set output [odb::dbNet_create [block] $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    place_cell $inst $x $y
+    return $output
+}
+
+# ------------------------------------------------------------------------------
+# Trunk and channel taps
+# ------------------------------------------------------------------------------
+# The trunk runs east from the southwest pin along the south band. A trunk
+# buffer stands at every second channel and drives the taps of its own and
+# the next channel and the next trunk buffer, which takes three stages to
+# reach the east edge where one a channel took six. Each tap's tree climbs
+# its channel north.
+set clock_net [[[block] findBTerm clk] getNet]
+set band_y [expr {[microns [$core yMin]] + [south_band] / 2}]
+set trunk_net $clock_net
+set tap_nets {}
+set index 0
+dict for {channel span} $channel_spans {
+    lassign $span lx ux
+    set x [expr {($lx + $ux) / 2}]
+    if {$index % 2 == 0} {
+        set trunk_net [new_buffer $clock_trunk_buffer clk_trunk_$channel $trunk_net $x $band_y]
+    }
+    dict set tap_nets $channel [new_buffer $clock_trunk_buffer clk_tap_$channel $trunk_net $x [expr {$band_y + 2.16}]]
+    incr index
+}
+
+# ------------------------------------------------------------------------------
+# Sinks onto the taps
+# ------------------------------------------------------------------------------
+# Every register and clock gate on clk moves to the tap of the nearest
+# channel. Each macro gets a buffer of its own at its clock pin, since the
+# tree builder would otherwise put all macros on one tree that arrives far
+# ahead of the registers around them.
+set moved {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clk_trunk_* [$inst getName]]} continue
+    set box [$iterm getBBox]
+    set channel [nearest_channel [microns [$box xCenter]]]
+    $iterm disconnect
+    if {[[$inst getMaster] getName] in $sram_masters} {
+        set x [microns [$box xCenter]]
+        lassign [dict get $channel_spans $channel] lx ux
+        set offset [expr {$x < ($lx + $ux) / 2 ? $halo_x + 1.0 : -$halo_x - 1.0}]
+        set name clk_macro_[string map {. _} [dotted [$inst getName]]]
+        set macro_net [new_buffer $clock_macro_buffer $name \
+                           [dict get $tap_nets $channel] [expr {$x + $offset}] [microns [$box yCenter]]]
+        $iterm connect $macro_net
+    } else {
+        $iterm connect [dict get $tap_nets $channel]
+    }
+    dict incr moved $channel
+}
+puts "Clock sinks by channel"
+dict for {channel count} $moved {
+    puts [format "  %-5s %5d sinks, tap at x %6.1f um" $channel $count \
+              [expr {[tcl::mathop::+ {*}[dict get $channel_spans $channel]] / 2}]]
+}
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+# The wrappers instantiate RVT gates of the least drive. Every gated register
+# waits for its gate, so each becomes the SLVT gate of twice the drive, which
+# is about 30 ps faster at SS into the root of its tree.
+set gated_nets {}
+foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG*_R $master]} continue
+    $inst swapMaster [find_master $clock_gate]
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
 }
 
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
-clock_tree_synthesis \
-    -root_buf   $clock_root_buffer \
-    -buf_list   $clock_buffers \
-    -max_skew   $clock_max_skew \
-    -apply_ndr  none
+# Gated nets are built first, so that the tap trees see the delay behind
+# each gate and balance against it. A gated net left off the list would get
+# no tree at all.
+set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
+                      -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none]
+lappend gated_nets [[[block] findBTerm apb_clk] getNet]
+clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] {*}$tree_options
+clock_tree_synthesis -clk_nets [lmap net [dict values $tap_nets] { $net getName }] {*}$tree_options
 
 # ------------------------------------------------------------------------------
-# Macro clock pins on the register tree
+# Taps balanced
 # ------------------------------------------------------------------------------
-# The tree builder hangs open macro clock pins on the leaf of their address
-# register, which can be a gated branch across the die. Every macro is
-# therefore moved to the nearest ungated leaf that holds no other macro, as
-# a second 25 fF pin on one leaf slows it by far, and the tree is evened out
-# again.
-proc ungated {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}] }
+# The tap trees differ in depth and the trunk reaches the east taps last.
+# Each tap whose registers are reached early gets delay buffers in front of
+# it, so that the middle of every tap's register arrivals at SS meets the
+# latest. The macros, a little ahead of their tap, are left out.
+proc tap_of {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        if {[string match clk_tap_* [$net getName]]} { return [$net getName] }
         set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
         }
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return 0 }
-        set net [[$driver findITerm A] getNet]
-        if {$net eq "NULL"} { return 0 }
+        if {$driver eq ""} { return "" }
+        set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
     }
-    return 0
+    return ""
 }
 
-set leaves {}
-foreach net [[block] getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![ungated $net]} continue
-    set driver ""
-    set registers 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} { incr registers }
+proc tap_arrivals {} {
+    estimate_parasitics -placement
+    set spans {}
+    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set iterm [[block] findITerm [string map {\\ {}} [get_full_name $pin]]]
+        set tap [tap_of $iterm]
+        if {$tap eq ""} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![dict exists $spans $tap]} { dict set spans $tap [list $arrival $arrival] }
+        lassign [dict get $spans $tap] early late
+        dict set spans $tap [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
     }
-    if {$driver eq "" || $registers == 0} continue
-    lassign [$driver getLocation] x y
-    lappend leaves [list $net [microns $x] [microns $y]]
+    return $spans
 }
 
-set taken {}
-foreach inst [sram_instances] {
-    set pin [$inst findITerm clk]
-    if {[$pin getNet] ne "NULL"} { $pin disconnect }
-    set box [$pin getBBox]
-    set pin_x [microns [$box xCenter]]
-    set pin_y [microns [$box yCenter]]
-    set best ""
-    set distance 1e9
-    foreach leaf $leaves {
-        lassign $leaf net x y
-        if {[dict exists $taken [$net getName]]} continue
-        set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$length < $distance} { set best $net; set distance $length }
-    }
-    if {$best eq ""} { error "no ungated clock leaf for [$inst getName]" }
-    $pin connect $best
-    dict set taken [$best getName] 1
-    puts [format "  %-28s on %-22s %6.1f um away" [$inst getName] [$best getName] $distance]
+set_propagated_clock [all_clocks]
+set spans [tap_arrivals]
+set latest 0.0
+dict for {tap span} $spans {
+    set latest [expr {max($latest, [tcl::mathop::+ {*}$span] / 2)}]
 }
-repair_clock_tree
+dict for {tap span} $spans {
+    set count [expr {round(($latest - [tcl::mathop::+ {*}$span] / 2) / $clock_delay_step)}]
+    set tap_buffer [[[[block] findNet $tap] getFirstOutput] getInst]
+    set input [$tap_buffer findITerm A]
+    set net [$input getNet]
+    lassign [$tap_buffer getLocation] x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set net [new_buffer $clock_delay_buffer ${tap}_delay_$stage $net [microns $x] [expr {[microns $y] + 2.16}]]
+    }
+    $input disconnect
+    $input connect $net
+    puts [format "  %-14s %6.1f .. %6.1f ps at SS, %d delay buffers" $tap {*}$span $count]
+}
+global_connect
+detailed_placement
+puts "Taps after balancing"
+dict for {tap span} [tap_arrivals] {
+    puts [format "  %-14s %6.1f .. %6.1f ps at SS" $tap {*}$span]
+}
 
 # ------------------------------------------------------------------------------
-# Trunk
+# Trunk rule
 # ------------------------------------------------------------------------------
-# Tree nets that cross a large part of the die form the trunk from the
-# southwest pin. They route on M6 and M7 at double width and spacing, which
-# halves their resistance and their coupling.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# The trunk and the long nets of the tree route on M6 and M7 at double width
+# and spacing, which halves their resistance and their coupling.
+create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
 set trunk 0
 foreach net [[block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set box [$net getTermBBox]
-    if {[microns [$box dx]] + [microns [$box dy]] < $trunk_span} continue
+    if {[microns [$box dx]] + [microns [$box dy]] < $trunk_span && ![string match clk_trunk_* [$net getName]]} continue
     assign_ndr -ndr clock_trunk -net [$net getName]
     set_net_routing -layers $trunk_layers [get_nets [$net getName]]
     incr trunk
@@ -119,6 +244,7 @@ report_corners "Timing after the tree, before repair"
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+with_mode_ports_free { repair_design -case_ports }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-set_routing_layers -signal $route_layers -clock $route_layers
+set_routing_layers -signal $route_layers -clock $clock_layers
 run_hook timing
 
 set reports $build_dir/reports

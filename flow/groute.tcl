@@ -11,7 +11,7 @@ read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $route_layers -clock $route_layers
+set_routing_layers -signal $route_layers -clock $clock_layers
 run_hook timing
 
 set reports $build_dir/reports
@@ -24,7 +24,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_corners "Timing at global route, before repair"
 
-repair_design
+with_mode_ports_free { repair_design -case_ports }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -59,8 +59,46 @@ dict for {master count} $spare_cells {
 global_connect
 puts [format "  %d spare cells in %.1f %.1f %.1f %.1f" $spares $spare_lx $spare_ly $spare_ux $spare_uy]
 
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Both directions are named, as the tool would otherwise skip ports whose
+# driver and delay the constraints give. Inputs under case analysis are
+# skipped as well and get their buffer one by one.
+buffer_ports -inputs -outputs
+set port_buffers 0
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in {clk apb_clk}} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set master [[[lindex $loads 0] getInst] getMaster]
+        if {[string match BUF* [$master getName]]} continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+        -buffer_name port_[$bterm getName] -net_name [$bterm getName]_buffered
+    incr port_buffers
+}
+puts "  $port_buffers ports buffered one by one"
+
+# Repair would take a port buffer out again where it costs time, as it did
+# on apb_rst_n, so every one is held.
+set held 0
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk apb_clk}} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set_dont_touch [$inst getName]
+            incr held
+        }
+    }
+}
+puts "  $held port buffers held"
+
 estimate_parasitics -placement
-repair_design
+with_mode_ports_free { repair_design -case_ports }
 repair_timing -setup
 detailed_placement
 improve_placement

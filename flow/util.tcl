@@ -71,6 +71,18 @@ proc report_corners {title} {
     }
 }
 
+# The scan enable and test mode are held by case analysis in the functional
+# constraints, so their nets count as constant and escape slew repair. They
+# switch in shift mode, so the hold is lifted while a script repairs limits.
+proc with_mode_ports_free {script} {
+    set ports [get_ports $::mode_ports]
+    unset_case_analysis $ports
+    set status [catch { uplevel 1 $script } result]
+    foreach port $ports { set_case_analysis 0 $port }
+    if {$status} { error $result }
+    return $result
+}
+
 proc save_stage {stage} {
     dotted_names
     write_db $::build_dir/$stage.odb

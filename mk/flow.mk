@@ -85,7 +85,8 @@ $(HANDOFF_LIB): $(HANDOFF)/lir_%.lib: $(FINAL)/lir.spef flow/handoff.tcl
 final: $(FINAL)/lir.def $(FINAL)/lir.v
 gds: $(FINAL)/lir.gds
 handoff: $(FINAL)/lir.gds $(FINAL)/lir.v $(FINAL)/lir.spef $(FINAL)/lir_func.sdc $(HANDOFF_LIB)
-	@ls -l $^ $(HANDOFF)/lir.lef
+	@cp $(filter-out $(HANDOFF_LIB),$^) $(HANDOFF)/
+	@ls -l $(HANDOFF)
 
 # ------------------------------------------------------------------------------
 # Checks and views
@@ -131,7 +132,7 @@ endef
 
 check-clock-fails: $(FINAL)/lir.spef
 	@mkdir -p $(TESTS)
-	tclsh tests/cases/slow_trunk.tcl $< $(TESTS)/slow_trunk.spef
+	tclsh tests/cases/slow_trunk.tcl $< $(TESTS)/slow_trunk.spef clk_trunk_west
 	$(call must_fail,check-clock,CLOCK_SPEF=$(TESTS)/slow_trunk.spef,a trunk net at fifty times its resistance)
 
 check-vt-fails: $(FINAL)/lir.def

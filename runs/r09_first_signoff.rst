@@ -1,5 +1,5 @@
 ==========================================
-r08: First whole sign-off run
+r09: First whole sign-off run
 ==========================================
 
 1. Run
