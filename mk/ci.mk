@@ -9,8 +9,10 @@ CI_OUT := build/signoff/ci
 ci-signoff:
 	signoff run signoff/lir.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT) -j 8
 
-ci-early: $(BUILD)/lir_place.def
-	signoff run signoff/lir.toml --early $< -j 8
+# The layout's folder is set in flow.mk, which make reads after this file.
+ci-early:
+	$(MAKE) --no-print-directory $(BUILD)/lir_place.def
+	signoff run signoff/lir.toml --early $(BUILD)/lir_place.def -j 8
 
 # Each step runs even when an earlier one fails, and the last line counts
 # them in the form that CI reads.
