@@ -127,17 +127,23 @@ set tap_distance  25
 # ------------------------------------------------------------------------------
 # The rails draw little current, so the M5 and M6 straps stand 10.8 um apart
 # and leave those layers to the routes over the macros. Over each macro, M5
-# straps every 2.16 um pick up its M4 supply pins.
+# straps every 2.16 um pick up its M4 supply pins. M6 and M8 both run east to
+# west, so M7 straps stand under the M9 straps to join them, and leave the
+# rest of M7 to signals. The M7 straps are narrow, so M8 straps pass within
+# about 2 um of every M6 strap to keep the current off long runs of M7.
 #                 layer  width  spacing  pitch   offset
 set straps {
     core          {M5    0.12   0.072    10.8    1.5}
     core          {M6    0.288  0.096    10.8    1.5}
-    core          {M8    1.6    1.0      21.6    3.0}
+    core          {M7    0.544  2.056    21.6    3.528}
+    core          {M8    1.6    1.0      10.8    3.0}
     core          {M9    1.6    1.0      21.6    3.0}
     sram          {M5    0.12   0.072    2.16    1.0}
 }
-# Via arrays at the default pitch above M6 break the cut spacing rules.
-set cut_pitch_m6_m9 0.078
+# The layout deck wants 45 nm between cuts above M6, where the LEF allows
+# 34, so the via arrays there get pitches of their own.
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
 set cut_pitch_m8_m9 0.114
 
 # ------------------------------------------------------------------------------

@@ -57,8 +57,10 @@ proc place_cell {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# The buffer takes a suffix because a netlist reader refuses a cell and a net
+# of one name.
 proc new_buffer {master name input x y} {
-    set inst [odb::dbInst_create [block] [find_master $master] $name]
+    set inst [odb::dbInst_create [block] [find_master $master] ${name}_buffer]
     set output [odb::dbNet_create [block] $name]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
