@@ -16,3 +16,5 @@ r07_route,f12da4e-dirty,14_eco,52.2,0.0,7.4,0,0,30753,4583.1
 r08_trunk_first,b6a445f-dirty,14_eco,33.1,0.0,9.1,0,0,27195,4351.8
 r08_clock_tree,b6a445f-dirty,14_eco,42.6,0.0,8.5,0,0,27279,4372.5
 r09_first_signoff,f7b9ccb,signoff,146.7,0.0,12.3,0,1078,30753,4583.1
+r10_route,571c9d9,14_eco,49.6,0.0,3.9,0,0,27377,4379.3
+r10_signoff,571c9d9,signoff,149.2,0.0,12.1,0,0,27377,4379.3
