@@ -16,7 +16,8 @@ ci-early:
 
 # Each step runs even when an earlier one fails, and the last line counts
 # them in the form that CI reads.
-CI_STEPS := ci-signoff ci-flow check-floorplan-fails check-modes-fails equivalence ci-early
+CI_STEPS := ci-signoff ci-flow check-floorplan-fails check-modes-fails equivalence \
+            check-xprop check-xprop-fails check-scan check-scan-fails ci-early
 
 ci: SHELL := /bin/bash
 ci:

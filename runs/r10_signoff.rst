@@ -59,3 +59,15 @@ die's 660 windows, as the sign-off command samples it. The clock latency
 and skew of the sign-off command count from the mean arrival, and the own
 clock check reports the largest insertion and skew over the registers, so
 the two differ. Shift mode was timed by the sign-off command only.
+
+4. Repeat run
+=============
+
+With the stale row removed, the whole command ran again on the same saved
+layout (``full_r10b``, at commit 4c4a58c) and gave the block's first
+sign-off::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its check lines are kept in ``runs/excerpts/full_r10b.txt``.

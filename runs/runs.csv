@@ -18,3 +18,4 @@ r08_clock_tree,b6a445f-dirty,14_eco,42.6,0.0,8.5,0,0,27279,4372.5
 r09_first_signoff,f7b9ccb,signoff,146.7,0.0,12.3,0,1078,30753,4583.1
 r10_route,571c9d9,14_eco,49.6,0.0,3.9,0,0,27377,4379.3
 r10_signoff,571c9d9,signoff,149.2,0.0,12.1,0,0,27377,4379.3
+r10b_signoff,4c4a58c,signoff,149.2,0.0,12.1,0,0,27377,4379.3

@@ -6,41 +6,51 @@ resolves {port, outer VID, inner VID} to a subinterface by an exact match, a
 two-level interval-tree range search or the port default, and returns a
 92-bit result 29 cycles later. It is one flat ASAP7 block at 1.1 GHz with 21
 SRAM macros, and the control plane writes its tables over APB. The
-specification is in `doc/plan.rst` and the ports and registers in
-`doc/interface.rst`.
+specification is in `doc/plan.rst`, the ports and registers in
+`doc/interface.rst`, and the notes for chip integration in
+`doc/integration.rst`.
 
-![Placed layout](doc/images/lir_place.png)
+![Routed layout](doc/images/lir_route.png)
 
-The picture shows the placed design of run r07 (commit f12da4e): ten SRAM
-columns in data-flow order from west to east, logic in the channels between
-them, the control unit in the north band.
+The picture shows the routed block of run r10 (commit 571c9d9): ten SRAM
+columns in data-flow order from west to east with the logic in the channels
+between them, the control unit in the north band and the clock trunk along
+the south band. It is drawn by `make doc-picture`.
 
 ## Status
 
-The design is not signed off. The RTL, bench, protocol models and the flow
-through placement are in place; clock tree, routing, GDS and the whole
-sign-off run are open. The RTL is not frozen yet, so the outline is still
-computed from the netlist at each run.
+The RTL is frozen at commit 02d780b and the outline is fixed (core 286.848
+by 215.190 um, die 291.168 by 219.510 um). The closed block is signed
+off: the whole sign-off command gave SIGNOFF PASS on the layout of commit
+571c9d9 (run full_r10b, made at commit 4c4a58c), and every own check passed
+on the same build (`runs/r10_signoff.rst`). The
+late change has not been taken yet; its reserved bit, the merge select and
+the spare gates in channel E are in place.
 
 The following table gives the targets of the specification against what was
 measured, with the run and commit of each figure.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lookup latency | at most 30 cycles | 29 cycles | bench, all runs, 02d780b |
-| Lookup rate | at least 990 M lookups/s | 990.1 M lookups/s | bench workload, 02d780b |
-| Setup, func, SS, placed | WNS >= 0 | +75.6 ps (ideal clocks, no tree) | r07, f12da4e |
-| Setup and hold, both modes, routed | met | not run yet | |
-| Clock insertion, skew | 350 ps, 80 ps | not run yet | |
-| SLVT share of cells | at most 32% | 6.7% (placed) | r07, f12da4e |
-| Static IR drop | at most 3% per rail | not run yet | |
-| Cells | about 48,000 estimated | 17,221 at synthesis, 19,900 placed | r07, f12da4e |
+| Lookup latency | at most 30 cycles | 29 cycles | full_r10b, 571c9d9 |
+| Lookup rate | at least 990 M lookups/s | 990.1 M lookups/s | full_r10b, 571c9d9 |
+| Setup, func and shift, SS/TT/FF | slack >= 0 | +149.2 ps worst (func, SS) | full_r10b, 571c9d9 |
+| Hold, func and shift, SS/TT/FF | slack >= 0 | +12.1 ps worst (FF) | full_r10b, 571c9d9 |
+| Clock insertion of clk | at most 350 ps | 317.3 ps worst (SS) | r10 check-clock, 571c9d9 |
+| Clock skew of clk | at most 80 ps | 41.1 ps worst (SS) | r10 check-clock, 571c9d9 |
+| SLVT share of cells | at most 32% | 7.7% of 27,377 | r10 check-vt, 571c9d9 |
+| Static IR drop | at most 3% per rail | 2.86% (VSS), estimate | full_r10b, 571c9d9 |
+| Starting utilization | 52% | 52% at the floorplan, 54.0% routed | full_r10b, 571c9d9 |
+| Cells | about 48,000 estimated | 17,200 synthesized, 27,377 placed | full_r10b, 571c9d9 |
 
-The cell count is about a third of the estimate, as the design review
-predicted from the plan's structure (finding R7): RANGES_PER_NODE is at its
-largest value of 6 and nothing is added to reach a size.
+The IR drop and the power (80.6 mW) rest on the SRAMs' typical-only Liberty
+and are estimates; the SRAM timing paths carry 10% more derate for the same
+reason. The cell count is about a third of the estimate, as the design
+review predicted from the plan's structure (finding R7): RANGES_PER_NODE is
+at its largest value of 6 and nothing is added to reach a size. The DRC deck
+samples 132 of the die's 660 windows.
 
-Open items stand in `signoff/pending` with their figures.
+Open items would stand in `signoff/pending`; there are none.
 
 ## Use
 
@@ -50,24 +60,26 @@ The test command, which CI runs:
 
 It runs the sign-off command's function group (lock, design, bench,
 coverage, mutants), the flow from synthesis through placement with its
-floorplan and constraint checks, the equivalence proof of the placed netlist
-against the RTL, and the early sign-off of the placed design. Other targets:
+floorplan and constraint checks and their runs on bad inputs, the
+equivalence proof of the placed netlist against the RTL, and the early
+sign-off of the placed design. It takes about three minutes. Other targets:
 
 | Target | Result |
 |---|---|
-| `make synth`, `make place` | synthesized netlist, placed database and DEF in `build/lir/` |
-| `make picture` | picture of the placed design |
-| `make bench` | every bench run in the simulator, logs in `build/bench/` |
+| `make signoff` | the layout to GDS, the views, the whole sign-off and every own check; fails unless all pass |
+| `make gds`, `make handoff` | routed DEF, netlist, SPEF, GDS, and the hand-off views (LEF, Liberty at SS, TT and FF, SDC) in `build/lir/` |
+| `make check-routed`, `check-xprop`, `check-scan` | the project's own checks of clock, Vt, utilization, reset state and scan chains |
+| `make bench`, `make bench-poppy` | every bench run in two simulators |
 | `make model` | the protocol models (outside CI, about two minutes) |
-| `make equivalence` | proof of the placed netlist against the RTL |
 
 `build/` may be a link to a folder elsewhere; a clean checkout makes it.
+The runs and their records are in `runs/`.
 
 ## Tools
 
-The project needs the `signoff` command (the project's sign-off), Verilator,
-OpenROAD (pictures only), KLayout, the ASAP7 platform of OpenROAD-flow-scripts
-in `$FLOW_HOME`, rumur (`make model` only), Python 3 and Tcl. The synthesis,
-layout, simulation and equivalence tools, their versions and the step each
-one runs are listed in `tools/README.rst`; everything that names them lives in
-`tools/`.
+The project needs the `signoff` command (the project's sign-off),
+Verilator, OpenROAD (pictures only), KLayout (GDS merge), the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`, rumur (`make model`
+only), Python 3 and Tcl. The synthesis, layout, simulation and equivalence
+tools, their versions and the step each one runs are listed in
+`tools/README.rst`; everything that names them lives in `tools/`.
