@@ -6,9 +6,9 @@ resolves {port, outer VID, inner VID} to a subinterface by an exact match, a
 two-level interval-tree range search or the port default, and returns a
 92-bit result 29 cycles later. It is one flat ASAP7 block at 1.1 GHz with 21
 SRAM macros, and the control plane writes its tables over APB. The
-specification is in `doc/plan.rst`, the ports and registers in
-`doc/interface.rst`, and the notes for chip integration in
-`doc/integration.rst`.
+Bergerac-LIR Specification gives the design, its floorplan and clocking,
+Bergerac-LIR Interface the ports, registers and commands, and the
+Integration Notes what chip integration needs; all three are in `doc/`.
 
 ![Routed layout](doc/images/lir_route.png)
 
@@ -23,7 +23,7 @@ The RTL is frozen at commit 02d780b and the outline is fixed (core 286.848
 by 215.190 um, die 291.168 by 219.510 um). The closed block is signed
 off: the whole sign-off command gave SIGNOFF PASS on the layout of commit
 571c9d9 (run full_r10b, made at commit 4c4a58c), and every own check passed
-on the same build (`runs/r10_signoff.rst`). The
+on the same build (run record r10 in `runs/`). The
 late change has not been taken yet; its reserved bit, the merge select and
 the spare gates in channel E are in place.
 
@@ -81,5 +81,5 @@ The project needs the `signoff` command (the project's sign-off),
 Verilator, OpenROAD (pictures only), KLayout (GDS merge), the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, rumur (`make model`
 only), Python 3 and Tcl. The synthesis, layout, simulation and equivalence
-tools, their versions and the step each one runs are listed in
-`tools/README.rst`; everything that names them lives in `tools/`.
+tools, their versions and the step each one runs are listed in the README of
+`tools/`, where everything that names them lives.
