@@ -557,6 +557,28 @@ which drops into every channel. A band along the south edge carries the clock
 trunk and the test ports. The north band holds logic and takes the larger
 share.
 
+The fixed outline gives the channel and band widths of the following table,
+as the floorplan stage computes them from the cell area of each channel's
+units.
+
+=============  ==========  =============================================
+Strip          Width (um)  Units
+=============  ==========  =============================================
+west           18.576      ``u_ingress``, ``u_root``
+A, B, C, D     18.576      two tree levels each
+E              23.158      ``u_exact``, ``u_merge``, ``u_record``, spares
+south band     15.120      clock trunk
+north band     31.206      ``u_control``
+=============  ==========  =============================================
+
+The control unit is held to the north band by a region. The other units are
+left free, because a region keeps every other cell out, and a region over
+channel E pushed the output buffers away from their pins. Stacked macros
+stand 0.288 um apart and every macro origin lies on the 0.048 um M4 track
+grid, so that the router reaches every pin. Spare gates (NAND2, NOR2, INV,
+AOI21, AOI22) and six free flops on ``clk`` stand in a strip of channel E
+beside the record macro for the late change.
+
 7.3 Pins
 --------
 
@@ -575,20 +597,33 @@ South  ``clk`` and ``rst_n`` at the west corner, ``scan_en``,             20
 7.4 Power grid
 --------------
 
-Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 rails,
-straps on M5 and M6 that also reach the macros' M4 supply pins, and a mesh on
-M8 and M9.
+Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 rails
+(doubled on M2), straps on M5 and M6 at a pitch of 10.8 um, dense M5 straps
+every 2.16 um over each macro that pick up its M4 supply pins, and a mesh on
+M8 (10.8 um pitch) and M9 (21.6 um pitch) of 1.6 um straps. M6 and M8 both
+run east to west, so M7 straps of 0.544 um stand under the M9 straps and
+join M6 to M8. The via arrays above M6 are drawn at a cut pitch of 0.078 um
+(0.114 um from M8 to M9), because the layout deck wants 45 nm between cuts
+where the technology LEF allows 34. The static drop at the Liberty power of
+the macros is 2.86% on the worst rail (run r10), an estimate.
 
 7.5 Clock tree
 --------------
 
 The clock enters at the southwest corner, runs east along the south band on
-M6 and M7 with a non-default rule, and branches north up every channel. The
+M6 and M7 with a non-default rule, and branches north up every channel. A
+trunk buffer stands at every second channel and drives the taps of its own
+and the next channel, and each channel's tap drives the tree of the
+registers and clock gates in that channel. Each macro gets a buffer of its
+own at its clock pin on an ungated leaf. The gated branches are built first,
+and the early taps are padded with delay buffers from the arrivals at the
+slow corner. Every clock buffer and clock gate is SLVT. The
 macros' clock pins hang on the register tree. The farthest macro clock pin is
 about 450 um from the clock pin, so the trunk uses LVT or SLVT buffers. With
 these, insertion is expected at about 270 to 320 ps, against more than 350 ps
-with RVT. ``apb_clk`` enters on the north edge and feeds the north band
-alone.
+with RVT. Routed, the largest insertion is 317.3 ps and the skew 41.1 ps at
+the slow corner (run r10). ``apb_clk`` enters on the north edge and feeds
+the north band alone.
 
 Hold at the macro inputs is the main repair risk. The write bus and the
 addresses reach 21 macros with about 2,600 inputs, each needing 50 ps of hold
