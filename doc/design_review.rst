@@ -96,11 +96,11 @@ changed the lookup pipeline.
 +-----+------------------------------------------+----------+------------------------------------------+------------------------+
 | S2  | A core reset shorter than one apb_clk    | high     | The APB side holds a core-in-reset flag, | +test=core_reset, the  |
 |     | period arrives during an open APB        |          | which rst_n sets asynchronously and a    | handshake model        |
-|     | transfer. After its reset the core       |          | two-stage apb_clk synchronizer releases. |                        |
-|     | ignores the request until it has seen it |          | While it is set, any open transfer ends  |                        |
-|     | low, while the APB side holds the        |          | with apb_pslverr and the request is      |                        |
-|     | request until it is acknowledged, so     |          | lowered.                                 |                        |
-|     | apb_pready stays at 0 and the port       |          |                                          |                        |
+|     | transfer. After its reset the core       |          | two-stage apb_clk synchronizer releases, |                        |
+|     | ignores the request until it has seen it |          | resampled by two more apb_clk flops.     |                        |
+|     | low, while the APB side holds the        |          | While it is set, any open transfer ends  |                        |
+|     | request until it is acknowledged, so     |          | with apb_pslverr and the request is      |                        |
+|     | apb_pready stays at 0 and the port       |          | lowered.                                 |                        |
 |     | hangs.                                   |          |                                          |                        |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------+
 | S3  | apb_rst_n pulses while a root commit is  | high     | A command counts only when its APB write | +test=apb_reset, the   |
