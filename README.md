@@ -50,7 +50,23 @@ review predicted from the plan's structure (finding R7): RANGES_PER_NODE is
 at its largest value of 6 and nothing is added to reach a size. The DRC deck
 samples 132 of the die's 660 windows.
 
-Open items would stand in `signoff/pending`; there are none.
+Open items would stand in `signoff/pending`; there are none. The following
+limits of what was run are known:
+
+- The plan's non-default rule on the clock trunk is assigned, but the router
+  wrote the trunk at default width (run r10); the trunk still meets the
+  insertion and skew targets.
+- The static IR drop is 0.14 points under its limit, on estimated SRAM power.
+- One mutant survives in control logic (19 of 20 caught): the output clock
+  gate's reset term in `u_record`, which no port can observe because the
+  output register loads 0 whenever it would hold; the tool could not prove
+  it within its time limit.
+- The equivalence proof in CI is of the placed netlist; the final netlist is
+  proved by the sign-off command's equiv and rtl checks.
+- After reset, `scan_out` follows the last flop of each chain, which has no
+  reset, so the four-state check accepts X there on netlists.
+- The protocol models assert one reset at a time and leave out read commands;
+  their limits are listed in the protocol models document.
 
 ## Use
 
