@@ -84,7 +84,10 @@ $(HANDOFF_LIB): $(HANDOFF)/lir_%.lib: $(FINAL)/lir.spef flow/handoff.tcl
 .PHONY: final gds handoff
 final: $(FINAL)/lir.def $(FINAL)/lir.v
 gds: $(FINAL)/lir.gds
-handoff: $(FINAL)/lir.gds $(FINAL)/lir.v $(FINAL)/lir.spef $(FINAL)/lir_func.sdc $(HANDOFF_LIB)
+$(FINAL)/lir_shift.sdc: $(BUILD)/14_eco.odb flow/final_shift.tcl constraints/lir_shift.sdc constraints/lir_common.sdc
+	$(call logged,final_shift,$(call run_layout,flow/final_shift.tcl))
+
+handoff: $(FINAL)/lir.gds $(FINAL)/lir.v $(FINAL)/lir.spef $(FINAL)/lir_func.sdc $(FINAL)/lir_shift.sdc $(HANDOFF_LIB)
 	@cp $(filter-out $(HANDOFF_LIB),$^) $(HANDOFF)/
 	@ls -l $(HANDOFF)
 

@@ -1,0 +1,14 @@
+# ==============================================================================
+# final_shift.tcl      Shift-mode constraints of the routed block
+# ==============================================================================
+
+source flow/config.tcl
+source flow/util.tcl
+
+# A session of its own, because a second SDC read on top of the first would
+# add to its constraints rather than replace them.
+open_stage 14_eco
+set ::clock_tree_built 1
+read_constraints constraints/lir_shift.sdc
+set_propagated_clock [all_clocks]
+write_sdc -map_hpins $build_dir/final/${design}_shift.sdc
