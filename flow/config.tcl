@@ -214,9 +214,16 @@ set clock_max_skew     40
 set clock_max_slew     60
 set clock_wire_layer   M5
 # Nets of the tree that span this much of the die are trunk nets, routed on
-# M6 and M7 at double width and spacing.
+# M6 and M7 under their own rule.
 set trunk_span         60.0
 set trunk_layers       M6-M7
+# The kit allows only the widths of each layer's width table on M6 and M7
+# (0.032, 0.16, 0.288 um and up), and the router tapers a wire of any other
+# width back to 0.032 without the rule's spacing. The trunk therefore takes
+# 0.16 um, the least wide width, at the 0.072 um that the LEF asks of wide
+# metal, more than twice the default on both counts.
+set trunk_width        0.16
+set trunk_spacing      0.072
 set hold_margin        10
 set setup_margin       10
 

@@ -220,9 +220,12 @@ dict for {tap span} [tap_arrivals] {
 # ------------------------------------------------------------------------------
 # Trunk rule
 # ------------------------------------------------------------------------------
-# The trunk and the long nets of the tree route on M6 and M7 at double width
-# and spacing, which halves their resistance and their coupling.
-create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+# The trunk and the long nets of the tree route on M6 and M7 wide and far
+# apart, which cuts their resistance to a fifth and halves their coupling.
+# Every layer is named, so that the pin wires below keep the default width.
+create_ndr -name clock_trunk \
+    -width   [list M1:Pad *1 [string map {- :} $trunk_layers] $trunk_width] \
+    -spacing [list [string map {- :} $trunk_layers] $trunk_spacing]
 set trunk 0
 foreach net [[block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
