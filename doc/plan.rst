@@ -605,7 +605,7 @@ run east to west, so M7 straps of 0.544 um stand under the M9 straps and
 join M6 to M8. The via arrays above M6 are drawn at a cut pitch of 0.078 um
 (0.114 um from M8 to M9), because the layout deck wants 45 nm between cuts
 where the technology LEF allows 34. The static drop at the Liberty power of
-the macros is 2.86% on the worst rail (run r10), an estimate.
+the macros is 2.97% on the worst rail (run r11), an estimate.
 
 7.5 Clock tree
 --------------
@@ -617,12 +617,13 @@ and the next channel, and each channel's tap drives the tree of the
 registers and clock gates in that channel. Each macro gets a buffer of its
 own at its clock pin on an ungated leaf. The gated branches are built first,
 and the early taps are padded with delay buffers from the arrivals at the
-slow corner. Every clock buffer and clock gate is SLVT. The
+slow corner. Every clock buffer and clock gate is SLVT. The trunk's rule is
+0.16 um wide at 0.072 um spacing, the least wide width that M6 and M7 allow. The
 macros' clock pins hang on the register tree. The farthest macro clock pin is
 about 450 um from the clock pin, so the trunk uses LVT or SLVT buffers. With
 these, insertion is expected at about 270 to 320 ps, against more than 350 ps
-with RVT. Routed, the largest insertion is 317.3 ps and the skew 41.1 ps at
-the slow corner (run r10). ``apb_clk`` enters on the north edge and feeds
+with RVT. Routed, the largest insertion is 317.7 ps and the skew 52.9 ps at
+the slow corner (run r11). ``apb_clk`` enters on the north edge and feeds
 the north band alone.
 
 Hold at the macro inputs is the main repair risk. The write bus and the

@@ -19,3 +19,4 @@ r09_first_signoff,f7b9ccb,signoff,146.7,0.0,12.3,0,1078,30753,4583.1
 r10_route,571c9d9,14_eco,49.6,0.0,3.9,0,0,27377,4379.3
 r10_signoff,571c9d9,signoff,149.2,0.0,12.1,0,0,27377,4379.3
 r10b_signoff,4c4a58c,signoff,149.2,0.0,12.1,0,0,27377,4379.3
+r11_signoff,8b48c80,signoff,145.7,0.0,10.1,0,0,27208,4392.3

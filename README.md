@@ -12,7 +12,7 @@ Integration Notes what chip integration needs; all three are in `doc/`.
 
 ![Routed layout](doc/images/lir_route.png)
 
-The picture shows the routed block of run r10 (commit 571c9d9): ten SRAM
+The picture shows the routed block of run r11 (commit 8b48c80): ten SRAM
 columns in data-flow order from west to east with the logic in the channels
 between them, the control unit in the north band and the clock trunk along
 the south band. It is drawn by `make doc-picture`.
@@ -22,8 +22,9 @@ the south band. It is drawn by `make doc-picture`.
 The RTL is frozen at commit 02d780b and the outline is fixed (core 286.848
 by 215.190 um, die 291.168 by 219.510 um). The closed block is signed
 off: the whole sign-off command gave SIGNOFF PASS on the layout of commit
-571c9d9 (run full_r10b, made at commit 4c4a58c), and every own check passed
-on the same build (run record r10 in `runs/`). The
+8b48c80 (run full_r11), and every own check passed on the same build (run
+record r11 in `runs/`). The earlier layout of 571c9d9 had also passed
+(full_r10b) with the clock trunk at default width. The
 late change has not been taken yet; its reserved bit, the merge select and
 the spare gates in channel E are in place.
 
@@ -32,16 +33,16 @@ measured, with the run and commit of each figure.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lookup latency | at most 30 cycles | 29 cycles | full_r10b, 571c9d9 |
-| Lookup rate | at least 990 M lookups/s | 990.1 M lookups/s | full_r10b, 571c9d9 |
-| Setup, func and shift, SS/TT/FF | slack >= 0 | +149.2 ps worst (func, SS) | full_r10b, 571c9d9 |
-| Hold, func and shift, SS/TT/FF | slack >= 0 | +12.1 ps worst (FF) | full_r10b, 571c9d9 |
-| Clock insertion of clk | at most 350 ps | 317.3 ps worst (SS) | r10 check-clock, 571c9d9 |
-| Clock skew of clk | at most 80 ps | 41.1 ps worst (SS) | r10 check-clock, 571c9d9 |
-| SLVT share of cells | at most 32% | 7.7% of 27,377 | r10 check-vt, 571c9d9 |
-| Static IR drop | at most 3% per rail | 2.86% (VSS), estimate | full_r10b, 571c9d9 |
-| Starting utilization | 52% | 52% at the floorplan, 54.0% routed | full_r10b, 571c9d9 |
-| Cells | about 48,000 estimated | 17,200 synthesized, 27,377 placed | full_r10b, 571c9d9 |
+| Lookup latency | at most 30 cycles | 29 cycles | full_r11, 8b48c80 |
+| Lookup rate | at least 990 M lookups/s | 990.1 M lookups/s | full_r11, 8b48c80 |
+| Setup, func and shift, SS/TT/FF | slack >= 0 | +145.7 ps worst (func, SS) | full_r11, 8b48c80 |
+| Hold, func and shift, SS/TT/FF | slack >= 0 | +10.1 ps worst (FF) | full_r11, 8b48c80 |
+| Clock insertion of clk | at most 350 ps | 317.7 ps worst (SS) | r11 check-clock, 8b48c80 |
+| Clock skew of clk | at most 80 ps | 52.9 ps worst (SS) | r11 check-clock, 8b48c80 |
+| SLVT share of cells | at most 32% | 9.0% of 27,208 | r11 check-vt, 8b48c80 |
+| Static IR drop | at most 3% per rail | 2.97% worst rail, estimate | full_r11, 8b48c80 |
+| Starting utilization | 52% | 52% at the floorplan, 54.0% routed | full_r11, 8b48c80 |
+| Cells | about 48,000 estimated | 17,200 synthesized, 27,208 placed | full_r11, 8b48c80 |
 
 The IR drop and the power (80.6 mW) rest on the SRAMs' typical-only Liberty
 and are estimates; the SRAM timing paths carry 10% more derate for the same
@@ -53,10 +54,12 @@ samples 132 of the die's 660 windows.
 Open items would stand in `signoff/pending`; there are none. The following
 limits of what was run are known:
 
-- The plan's non-default rule on the clock trunk is assigned, but the router
-  wrote the trunk at default width (run r10); the trunk still meets the
-  insertion and skew targets.
-- The static IR drop is 0.14 points under its limit, on estimated SRAM power.
+- The clock trunk's rule is 0.16 um wide on M6 and M7, the least wide width
+  the kit allows, rather than twice the default, which the kit does not allow.
+- The static IR drop is 0.03 points under its limit, on estimated SRAM power.
+- The sign-off command's own skew figure (79.8 ps, not one of its checks)
+  is close to the specification's 80 ps, which the own clock check judges
+  at 52.9 ps.
 - One mutant survives in control logic (19 of 20 caught): the output clock
   gate's reset term in `u_record`, which no port can observe because the
   output register loads 0 whenever it would hold; the tool could not prove
