@@ -4,7 +4,10 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 96000                  # twice the planned 48,000
+# The planned size is the first synthesis count of the full design with
+# RANGES_PER_NODE at 6, 17,302 cells, which replaced the estimate of 48,000.
+# The ceiling is twice that.
+cells = 34600
 
 # The macros' Liberty power (about 3.1 mW each at 1.1 GHz) exceeds the
 # specification's 2.5, 1.5 and 2.0 mW, and power.macro_mw would add to it,
@@ -81,3 +84,12 @@ min    = 990
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 30
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# Fixed at RTL freeze at 52% starting utilization: core 286.848 x 215.190 um,
+# die 291.168 x 219.510 um (63,914.3 um2).
+[[goal]]
+figure = "die_area_um2"
+max    = 63915
