@@ -21,6 +21,11 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(1)
 
 export LIR_HOOK_TIMING := tools/hooks/timing.tcl
 
+# Path reports of the routed design read timing without the sign-off aim. The
+# hook is set on their command line alone, so the stages' stamps leave it out.
+# $(call run_report,SCRIPT)
+run_report = LIR_HOOK_REPORT=tools/hooks/report.tcl $(call run_layout,$(1))
+
 # The GDS is merged from the routed DEF by KLayout.
 # $(call run_gds,SCRIPT,DEF,GDS)
 run_gds = klayout -zz -r $(1) -rd def_file=$(2) -rd gds_file=$(3) \
