@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_clock.tcl      Insertion delay and skew of clk at every corner
+# check_clock.tcl      Insertion delay and skew over every leaf of clk
 # ==============================================================================
 
 source flow/config.tcl
@@ -7,6 +7,7 @@ source flow/util.tcl
 
 set max_insertion 350.0
 set max_skew      80.0
+set groups        {registers macros all}
 
 set database $::env(LIR_CHECK_DB)
 set parasitics $::env(LIR_CHECK_SPEF)
@@ -21,7 +22,7 @@ foreach path [list $database $parasitics] {
 # One session a corner
 # ------------------------------------------------------------------------------
 # Arrivals are read with one corner loaded, so the check runs itself again
-# for each corner and gathers their figures.
+# for each corner and gathers their figures. The verdict is on all leaves.
 if {![info exists ::env(LIR_CHECK_CORNER)]} {
     set failed 0
     set worst_insertion 0.0
@@ -33,19 +34,28 @@ if {![info exists ::env(LIR_CHECK_CORNER)]} {
             puts "FAIL  clock: the $corner session stopped"
             exit 1
         }
-        if {![regexp -line {^CORNER (\S+) insertion (\S+) skew (\S+) pins (\d+)$} $text -> name insertion skew count]} {
-            puts $text
-            puts "FAIL  clock: the $corner session gave no figures"
-            exit 1
+        foreach group $groups {
+            set pattern "^GROUP $corner $group (\\S+) (\\S+) (\\d+) (\\S+) (\\S+)\$"
+            if {![regexp -line $pattern $text -> insertion skew count latest earliest]} {
+                puts $text
+                puts "FAIL  clock: the $corner session gave no figures for $group"
+                exit 1
+            }
+            set line [format "  %-3s %-9s  insertion %6.1f ps  skew %6.1f ps  over %4d pins  latest %s  earliest %s" \
+                          $corner $group $insertion $skew $count $latest $earliest]
+            if {$group eq "all"} {
+                set verdict [expr {$insertion <= $max_insertion && $skew <= $max_skew ? "pass" : "fail"}]
+                if {$verdict eq "fail"} { incr failed }
+                set worst_insertion [expr {max($worst_insertion, $insertion)}]
+                set worst_skew [expr {max($worst_skew, $skew)}]
+                set leaves $count
+                append line "  $verdict"
+            }
+            puts $line
         }
-        set verdict [expr {$insertion <= $max_insertion && $skew <= $max_skew ? "pass" : "fail"}]
-        if {$verdict eq "fail"} { incr failed }
-        set worst_insertion [expr {max($worst_insertion, $insertion)}]
-        set worst_skew [expr {max($worst_skew, $skew)}]
-        puts [format "  %-3s insertion %6.1f ps  skew %6.1f ps  over %d register clock pins  %s" $corner $insertion $skew $count $verdict]
     }
-    set line [format "clock: insertion %.1f ps (at most %.0f), skew %.1f ps (at most %.0f), worst of %s" \
-                  $worst_insertion $max_insertion $worst_skew $max_skew [join [dict keys $corners] ", "]]
+    set line [format "clock: insertion %.1f ps (at most %.0f), skew %.1f ps (at most %.0f) over %d register and macro clock pins, worst of %s" \
+                  $worst_insertion $max_insertion $worst_skew $max_skew $leaves [join [dict keys $corners] ", "]]
     if {$failed} {
         puts "FAIL  $line"
         exit 1
@@ -64,19 +74,29 @@ set_propagated_clock [all_clocks]
 read_spef $parasitics
 
 # ------------------------------------------------------------------------------
-# Register clock pins
+# Leaves of clk
 # ------------------------------------------------------------------------------
-# Registers only: the macros hang on leaves of the register tree, and clock
-# gates sit part way up it.
-set pins {}
+# Clock gates sit part way up the tree and are not leaves, so they stay out.
+set leaves(registers) {}
+set leaves(macros) {}
 foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[string match fakeram* $master] || [string match ICG* $master]} continue
-    lappend pins $pin
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master]} continue
+    if {$master in $sram_masters} {
+        lappend leaves(macros) $pin
+    } else {
+        lappend leaves(registers) $pin
+    }
 }
-if {[llength $pins] < 1000} {
-    puts "only [llength $pins] register clock pins on clk"
+set leaves(all) [concat $leaves(registers) $leaves(macros)]
+
+if {[llength $leaves(registers)] < 1000} {
+    puts "only [llength $leaves(registers)] register clock pins on clk"
+    exit 1
+}
+set macro_count [llength [sram_instances]]
+if {[llength $leaves(macros)] != $macro_count} {
+    puts "[llength $leaves(macros)] macro clock pins on clk, where the design has $macro_count macros"
     exit 1
 }
 
@@ -85,15 +105,24 @@ if {[llength $pins] < 1000} {
 # ------------------------------------------------------------------------------
 # Each pin's latency is its late arrival with the sign-off derates, so the
 # insertion is the latest of them and the skew their spread.
-set earliest 1e9
-set latest -1e9
-foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-        puts "no arrival at [get_full_name $pin]"
-        exit 1
+foreach group $groups {
+    set earliest 1e9
+    set latest -1e9
+    foreach pin $leaves($group) {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            puts "no arrival at [get_full_name $pin]"
+            exit 1
+        }
+        if {$arrival < $earliest} {
+            set earliest $arrival
+            set earliest_pin [get_full_name $pin]
+        }
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin [get_full_name $pin]
+        }
     }
-    set earliest [expr {min($earliest, $arrival)}]
-    set latest [expr {max($latest, $arrival)}]
+    puts [format "GROUP %s %s %.1f %.1f %d %s %s" $corner $group $latest [expr {$latest - $earliest}] \
+              [llength $leaves($group)] $latest_pin $earliest_pin]
 }
-puts [format "CORNER %s insertion %.1f skew %.1f pins %d" $corner $latest [expr {$latest - $earliest}] [llength $pins]]

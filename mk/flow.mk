@@ -137,6 +137,8 @@ check-clock-fails: $(FINAL)/lir.spef
 	@mkdir -p $(TESTS)
 	tclsh tests/cases/slow_trunk.tcl $< $(TESTS)/slow_trunk.spef clk_trunk_west
 	$(call must_fail,check-clock,CLOCK_SPEF=$(TESTS)/slow_trunk.spef,a trunk net at fifty times its resistance)
+	tclsh tests/cases/slow_macro_clock.tcl $< $(TESTS)/slow_macro_clock.spef u_level0.u_sram_lo.u_macro 50
+	$(call must_fail,check-clock,CLOCK_SPEF=$(TESTS)/slow_macro_clock.spef,one macro clock net at fifty times its resistance)
 
 check-vt-fails: $(FINAL)/lir.def
 	@mkdir -p $(TESTS)
