@@ -66,7 +66,8 @@
       "+test=core_reset +sram_fill=ones",
       "+test=apb_reset",
       "+test=apb",
-      "+test=model"
+      "+test=model",
+      "+test=idle_output +idle_zero"
     ]
   },
   "spec": "doc/plan.rst",

@@ -88,7 +88,9 @@ Cycle c ends at that edge, and the result leaves in cycle c + 29, with
 the order of acceptance, so ``out_valid`` is ``in_valid`` delayed by 29
 cycles except around a core reset. There is no ready signal, and a descriptor
 can be accepted in every cycle. ``in_desc`` is ignored while ``in_valid`` is
-0, and ``out_desc`` is not defined while ``out_valid`` is 0.
+0. While ``out_valid`` is 0, ``out_desc`` is 0, except in the cycle after
+the first rising edge of ``clk`` at which a core reset is seen, when it may
+carry the result that was due at that edge.
 
 The parser must leave ``in_valid`` at 0 in at least one cycle of every ten
 consecutive cycles. Updates and the exact sweep use only these idle cycles.

@@ -22,6 +22,7 @@ core_reset +test=core_reset +sram_fill=ones
 apb_reset  +test=apb_reset
 apb        +test=apb
 model      +test=model
+idle_output +test=idle_output +idle_zero
 endef
 export BENCH_RUNS
 

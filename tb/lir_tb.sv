@@ -36,6 +36,7 @@ module lir_tb;
   int     apb_offset_ps;
   int     seed;
   bit     trace_apb;
+  bit     check_idle_zero;
   string  test_name;
   string  case_file;
 
@@ -89,6 +90,7 @@ module lir_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     trace_apb = $test$plusargs("trace_apb");
+    check_idle_zero = $test$plusargs("idle_zero");
     clk_period_ps = int'(period_ns * 1000.0);
     clk_high_ps   = clk_period_ps / 2;
     apb_offset_ps = 1234 + 811 * seed;
@@ -184,6 +186,7 @@ module lir_tb;
   // three edges after release may be dropped; from the fourth it must give a
   // result. Every rst_n pulse flushes the lookups in flight.
   int      core_edges_since_release;
+  int      core_edges_since_fall;
   bit      core_pulse_seen;
   int      core_reset_count;
   longint  core_release_ps;
@@ -198,8 +201,9 @@ module lir_tb;
   always @(negedge rst_n) begin
     if (trace_apb)
       $display("lir_tb: %0d ps: rst_n falls", now_ps());
-    core_pulse_seen = 1'b1;
-    core_fall_ps    = now_ps();
+    core_pulse_seen       = 1'b1;
+    core_fall_ps          = now_ps();
+    core_edges_since_fall = 0;
     core_reset_count++;
   end
 
@@ -385,6 +389,10 @@ module lir_tb;
     else begin
       if (outputs_armed && out_valid !== 1'b0)
         fail($sformatf("out_valid is %b", out_valid));
+      // The first edge of a core reset still loads the result that was due
+      // into out_desc, so that edge's value is not judged.
+      if (check_idle_zero && out_desc !== '0 && core_edges_since_fall != 2)
+        fail($sformatf("out_desc is %h while out_valid is 0", out_desc));
       if (in_flight.size() > 0 && in_flight[0].sample_cycle + LATENCY == cycle) begin
         if (!in_flight[0].optional)
           fail($sformatf("no result for %s sampled at cycle %0d", describe_key(in_flight[0].key),
@@ -401,6 +409,8 @@ module lir_tb;
     bit      in_reset;
 
     cycle++;
+    if (core_edges_since_fall < 1000)
+      core_edges_since_fall++;
     in_reset = (rst_n !== 1'b1) || core_pulse_seen;
     if (rst_n === 1'b1)
       core_pulse_seen = 1'b0;
@@ -842,6 +852,7 @@ module lir_tb;
     cycle                    = 0;
     last_progress_ps         = 0;
     core_edges_since_release = 0;
+    core_edges_since_fall    = 1000;
     core_pulse_seen          = 1'b0;
     core_reset_count         = 0;
     core_release_ps          = 0;
