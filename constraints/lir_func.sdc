@@ -72,20 +72,15 @@ set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$apb_edge  0 [get_ports apb_rst_n]
 
 # rst_n asserts asynchronously and is released through two clk flops, so one
-# core period bounds its wire to the synchronizers' clear pins.
+# core period bounds its wire to the synchronizers' clear pins. With test_mode
+# at 0 the bypass cell passes only the synchronized reset, so those pins are
+# the only endpoints that rst_n reaches.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n] -to [all_registers -async_pins]
-# With test_mode at 0 the bypass mux passes only the synchronized reset, but
-# synthesis builds it with a consensus term against glitches, so rst_n keeps
-# paths to data pins that cannot change them. Two core periods bound those.
-set_max_delay 1818 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 
-# apb_rst_n is released through two apb_clk flops, and its bypass mux has the
-# same consensus term, so it takes the same two bounds.
+# apb_rst_n is released through two apb_clk flops and takes the same bound.
 set_max_delay 909 -ignore_clock_latency -from [get_ports apb_rst_n] -to [all_registers -async_pins]
-# The consensus paths of apb_rst_n, as for rst_n above.
-set_max_delay 1818 -ignore_clock_latency -from [get_ports apb_rst_n]
 # apb_rst_n is asynchronous, so it has no hold requirement.
 set_false_path -hold -from [get_ports apb_rst_n]
 

@@ -423,7 +423,10 @@ released through ``lir_reset_sync`` (two stages). Functional flops use the
 synchronized reset synchronously or have none, because no ASAP7 scan flop has
 an asynchronous reset. The synchronizer stretches a pulse of any width to at
 least two clock cycles, so every pulse resets the whole domain. In
-``test_mode`` the synchronizers are bypassed.
+``test_mode`` the synchronizers are bypassed. The bypass select is an
+instantiated ASAP7 AND-OR cell (AO22x2), which synthesis keeps as written, so
+with ``test_mode`` at 0 the timer blocks each reset pin at that cell and the
+pin reaches only the synchronizers' clear pins.
 
 The effect of each reset alone is given in the following table.
 

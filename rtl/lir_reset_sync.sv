@@ -22,7 +22,20 @@ module lir_reset_sync (
     end
   end
 
-  // The pin drives the reset net directly in test mode, so the tester controls it
-  assign rst_n_sync = test_mode ? rst_n : held;
+  // Test bypass
+  logic functional;
+
+  assign functional = !test_mode;
+
+  // The select is a kit AND-OR cell, instantiated so that synthesis cannot add
+  // the consensus term (rst_n | held), which case analysis on test_mode does not
+  // block. In test mode the pin drives the reset net, so the tester controls it.
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (functional),
+    .B2 (held),
+    .Y  (rst_n_sync)
+  );
 
 endmodule

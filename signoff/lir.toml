@@ -71,8 +71,8 @@ reason = "held in clk flops while the acknowledge is high; the bridge takes them
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n"]
-to     = ["u_core_reset.meta", "u_core_reset.held", "u_control.u_core_flag.meta", "u_control.u_core_flag.held", "u_control.u_core_flag_sync.meta"]
-reason = "the core reset is released through its clk synchronizer, and raises the core-in-reset flag on apb_clk, which a second synchronizer resamples"
+to     = ["u_core_reset.meta", "u_core_reset.held", "u_control.u_core_flag.meta", "u_control.u_core_flag.held"]
+reason = "the core reset is released through its clk synchronizer, and raises the core-in-reset flag through a second synchronizer on apb_clk"
 
 [[crossing]]
 scheme = "reset"
