@@ -63,11 +63,10 @@
       "+test=race",
       "+test=priority",
       "+test=capacity",
-      "+test=core_reset +sram_fill=ones",
+      "+test=core_reset +sram_fill=ones +idle_zero",
       "+test=apb_reset",
       "+test=apb",
-      "+test=model",
-      "+test=idle_output +idle_zero"
+      "+test=model"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,7 +10,8 @@ BENCH_TB      := $(wildcard tb/models/*.sv) tb/lir_tb.sv
 BENCH_CASES   := $(wildcard tests/cases/*.txt)
 
 # One line a run: log name, then plusargs. The core_reset run starts from
-# macros full of ones, where every exact entry reads as valid.
+# macros full of ones, where every exact entry reads as valid, and checks
+# that out_desc is 0 while out_valid is 0.
 define BENCH_RUNS
 workload   +test=workload
 random_1   +test=random +seed=1
@@ -18,11 +19,10 @@ random_2   +test=random +seed=2
 race       +test=race
 priority   +test=priority
 capacity   +test=capacity
-core_reset +test=core_reset +sram_fill=ones
+core_reset +test=core_reset +sram_fill=ones +idle_zero
 apb_reset  +test=apb_reset
 apb        +test=apb
 model      +test=model
-idle_output +test=idle_output +idle_zero
 endef
 export BENCH_RUNS
 

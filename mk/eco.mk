@@ -9,17 +9,15 @@ ECO_COPY   := rtl model tb tests doc design.json
 ECO_INPUTS := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv tests/cases/* doc/*.rst)) \
               design.json mk/eco.mk
 
-# Patches apply in this order. The bench patch may be missing until it is
-# committed; take it off ECO_OPTIONAL then, so that a lost patch stops here.
+# Patches apply in this order, and a missing one stops the copy.
 ECO_ORDER    := model rtl tb doc
-ECO_OPTIONAL := tb
 ECO_PATCHES   = $(wildcard $(foreach name,$(ECO_ORDER),eco/$(name).patch))
 
 # ------------------------------------------------------------------------------
 # Patched copy
 # ------------------------------------------------------------------------------
 $(ECO_STAMPS)/src.sha256: $(ECO_INPUTS) $(ECO_PATCHES) FORCE
-	@for name in $(filter-out $(ECO_OPTIONAL),$(ECO_ORDER)); do \
+	@for name in $(ECO_ORDER); do \
 	  [ -f eco/$$name.patch ] || { echo "eco/$$name.patch is missing"; exit 1; }; \
 	done
 	$(content_stamp)
@@ -31,7 +29,7 @@ $(ECO_BUILD)/src.done: $(ECO_STAMPS)/src.sha256
 	@cp -r $(ECO_COPY) $(ECO_SRC)/
 	@find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	@for name in $(ECO_ORDER); do \
-	  [ -f eco/$$name.patch ] || continue; \
+	  [ -f eco/$$name.patch ] || exit 1; \
 	  echo "patch: eco/$$name.patch"; \
 	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < eco/$$name.patch || exit 1; \
 	done

@@ -82,7 +82,7 @@ mutant-proof: $(MUTANT_JOBS)
 # ------------------------------------------------------------------------------
 # Both runs start from zeros, so the mutant is caught at the core reset in
 # mid-traffic and not by the value out_desc takes at power-up.
-MUTANT_RUN    := +test=idle_output +idle_zero
+MUTANT_RUN    := +test=core_reset +sram_fill=ones +idle_zero
 MUTANT_BINARY := $(MUTANT_DIR)/bench/lir_tb
 
 $(MUTANT_BINARY): $(MUTANT_DIR)/rtl.stamp $(BENCH_TB)
@@ -94,7 +94,7 @@ $(MUTANT_BINARY): $(MUTANT_DIR)/rtl.stamp $(BENCH_TB)
 
 .PHONY: mutant-bench
 mutant-bench: SHELL := /bin/bash
-mutant-bench: $(BENCH_BINARY) $(MUTANT_BINARY) tests/cases/idle_output.txt
+mutant-bench: $(BENCH_BINARY) $(MUTANT_BINARY) tests/cases/core_reset.txt
 	@for design in original mutant; do \
 	  binary=$(BENCH_BINARY); [ $$design = mutant ] && binary=$(MUTANT_BINARY); \
 	  $$binary +verilator+rand+reset+0 $(MUTANT_RUN) +period_ns=$(BENCH_PERIOD) > $(MUTANT_DIR)/bench/$$design.log 2>&1; \
@@ -103,4 +103,4 @@ mutant-bench: $(BENCH_BINARY) $(MUTANT_BINARY) tests/cases/idle_output.txt
 	done; \
 	[ "$$(grep -v '^- ' $(MUTANT_DIR)/bench/original.log | tail -n 1)" = "BENCH PASS" ] \
 	  && [ "$$(grep -v '^- ' $(MUTANT_DIR)/bench/mutant.log | tail -n 1)" = "BENCH FAIL" ] \
-	  && echo "the idle_output run passes on the RTL and fails on the mutant"
+	  && echo "the core_reset run passes on the RTL and fails on the mutant"
