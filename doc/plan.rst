@@ -600,15 +600,37 @@ South  ``clk`` and ``rst_n`` at the west corner, ``scan_en``,             20
 7.4 Power grid
 --------------
 
-Signals route on M1 to M7, and M8 and M9 carry power. The grid has M1 rails
-(doubled on M2), straps on M5 and M6 at a pitch of 10.8 um, dense M5 straps
-every 2.16 um over each macro that pick up its M4 supply pins, and a mesh on
-M8 (10.8 um pitch) and M9 (21.6 um pitch) of 1.6 um straps. M6 and M8 both
-run east to west, so M7 straps of 0.544 um stand under the M9 straps and
-join M6 to M8. The via arrays above M6 are drawn at a cut pitch of 0.078 um
-(0.114 um from M8 to M9), because the layout deck wants 45 nm between cuts
-where the technology LEF allows 34. The static drop at the Liberty power of
-the macros is 2.97% on the worst rail (run r11), an estimate.
+Signals route on M1 to M7, and M8 and M9 carry power. The cells' M1 rails
+are doubled on M2 and join the M5 straps through a via stack at every
+crossing. M5 and M6 spread the current over the core, and dense M5 straps
+over each macro pick up its M4 supply pins. M6 and M8 both run east to west,
+so M7 straps stand under the M9 straps and join M6 to M8. The via arrays
+above M6 are drawn at a cut pitch of 0.078 um (0.114 um from M8 to M9),
+because the layout deck wants 45 nm between cuts where the technology LEF
+allows 34. The straps of each supply net are listed in the following table.
+
+=====  ===========  ==========  ==========  ==================================
+Layer  Direction    Width (um)  Pitch (um)  Placement
+=====  ===========  ==========  ==========  ==================================
+M5     north-south  0.12        8.64        over the rows, cut at the macros
+M5     north-south  0.12        2.16        over each macro
+M6     east-west    0.288       10.8        whole core
+M7     north-south  0.544       21.6        under the M9 straps
+M8     east-west    1.6         10.8        whole core
+M9     north-south  1.6         21.6        whole core, as the supply pins
+=====  ===========  ==========  ==========  ==================================
+
+Up to run r11 the core M5 straps stood 10.8 um apart. The channels repeat
+every 52 um, so at that pitch channels A and B each held a single strap
+pair, 7.4 and 9.4 um from the west end of their rows. That pair fed the
+whole channel through two-cut vias from M6, and the rails west of it were
+fed from one end, which gave 2.97% on VSS at the west edge of channel B. At
+8.64 um, a sixth of the channel period, the rows of every channel reach two
+pairs, and no point of a rail is more than 4.3 um from a strap in the
+channels, 4.9 um in the west strip or 5.7 um in the bands. The static drop
+at the Liberty power of the macros is now 1.29% on the worst rail (VDD, in
+channel B, run irgrid), an estimate, and the straps take about 5.6% of the
+M5 tracks over the rows instead of 4.4%.
 
 7.5 Clock tree
 --------------

@@ -125,15 +125,17 @@ set tap_distance  25
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
-# The rails draw little current, so the M5 and M6 straps stand 10.8 um apart
-# and leave those layers to the routes over the macros. Over each macro, M5
-# straps every 2.16 um pick up its M4 supply pins. M6 and M8 both run east to
-# west, so M7 straps stand under the M9 straps to join them, and leave the
-# rest of M7 to signals. The M7 straps are narrow, so M8 straps pass within
-# about 2 um of every M6 strap to keep the current off long runs of M7.
+# The core M5 straps stand at a sixth of the 52 um period of the channels,
+# so the rows of every channel reach two of them. At 10.8 um channels A and
+# B got one each, and the drop peaked at the far ends of their rails. Over
+# each macro, M5 straps every 2.16 um pick up its M4 supply pins. M6 and M8
+# both run east to west, so M7 straps stand under the M9 straps to join
+# them and leave the rest of M7 to signals. The M7 straps are narrow, so M8
+# straps pass within 4 um of every M6 strap to keep the current off long
+# runs of M7.
 #                 layer  width  spacing  pitch   offset
 set straps {
-    core          {M5    0.12   0.072    10.8    1.5}
+    core          {M5    0.12   0.072    8.64    4.7}
     core          {M6    0.288  0.096    10.8    1.5}
     core          {M7    0.544  2.056    21.6    3.528}
     core          {M8    1.6    1.0      10.8    3.0}

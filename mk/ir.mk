@@ -1,0 +1,17 @@
+# ==============================================================================
+# ir.mk                Static IR drop run and its map
+# ==============================================================================
+
+IR_RUN     ?= build/signoff/ir
+IR_MAP     ?= $(IR_RUN)/ir_map
+IR_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+MACRO_LEFS  = $(shell echo 'source flow/config.tcl; puts [lmap master $$sram_masters { string cat $$platform_dir/lef/$$master.lef }]' | tclsh)
+
+# The map is drawn whatever the verdict, and the verdict is kept.
+.PHONY: ir ir-map
+ir: $(FINAL)/lir.def
+	@signoff run signoff/lir.toml -D build=$(BUILD) --only power,ir --out $(IR_RUN) -j 4; status=$$?; \
+	$(MAKE) --no-print-directory ir-map IR_RUN=$(IR_RUN); exit $$status
+
+ir-map:
+	$(IR_PYTHON) flow/ir_map.py $(IR_RUN) $(IR_MAP).png $(IR_MAP).txt --lef $(MACRO_LEFS)
