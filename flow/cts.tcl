@@ -52,23 +52,6 @@ proc nearest_channel {x} {
     return $best
 }
 
-proc place_cell {inst x y} {
-    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-    $inst setPlacementStatus PLACED
-}
-
-# The buffer takes a suffix because a netlist reader refuses a cell and a net
-# of one name.
-proc new_buffer {master name input x y} {
-    set inst [odb::dbInst_create [block] [find_master $master] ${name}_buffer]
-    set output [odb::dbNet_create [block] $name]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    place_cell $inst $x $y
-    return $output
-}
-
 # ------------------------------------------------------------------------------
 # Trunk and channel taps
 # ------------------------------------------------------------------------------
@@ -160,39 +143,9 @@ clock_tree_synthesis -clk_nets [lmap net [dict values $tap_nets] { $net getName 
 # Each tap whose registers are reached early gets delay buffers in front of
 # it, so that the middle of every tap's register arrivals at SS meets the
 # latest. The macros, a little ahead of their tap, are left out.
-proc tap_of {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
-        if {[string match clk_tap_* [$net getName]]} { return [$net getName] }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
-        }
-        if {$driver eq ""} { return "" }
-        set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-    }
-    return ""
-}
-
-proc tap_arrivals {} {
-    estimate_parasitics -placement
-    set spans {}
-    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
-        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        set iterm [[block] findITerm [string map {\\ {}} [get_full_name $pin]]]
-        set tap [tap_of $iterm]
-        if {$tap eq ""} continue
-        set arrival [get_property $pin arrival_max_rise]
-        if {![dict exists $spans $tap]} { dict set spans $tap [list $arrival $arrival] }
-        lassign [dict get $spans $tap] early late
-        dict set spans $tap [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
-    }
-    return $spans
-}
-
 set_propagated_clock [all_clocks]
-set spans [tap_arrivals]
+estimate_parasitics -placement
+set spans [dict get [clock_leaf_arrivals] registers]
 set latest 0.0
 dict for {tap span} $spans {
     set latest [expr {max($latest, [tcl::mathop::+ {*}$span] / 2)}]
@@ -200,20 +153,14 @@ dict for {tap span} $spans {
 dict for {tap span} $spans {
     set count [expr {round(($latest - [tcl::mathop::+ {*}$span] / 2) / $clock_delay_step)}]
     set tap_buffer [[[[block] findNet $tap] getFirstOutput] getInst]
-    set input [$tap_buffer findITerm A]
-    set net [$input getNet]
-    lassign [$tap_buffer getLocation] x y
-    for {set stage 0} {$stage < $count} {incr stage} {
-        set net [new_buffer $clock_delay_buffer ${tap}_delay_$stage $net [microns $x] [expr {[microns $y] + 2.16}]]
-    }
-    $input disconnect
-    $input connect $net
+    delay_input [$tap_buffer findITerm A] $tap $count
     puts [format "  %-14s %6.1f .. %6.1f ps at SS, %d delay buffers" $tap {*}$span $count]
 }
 global_connect
 detailed_placement
 puts "Taps after balancing"
-dict for {tap span} [tap_arrivals] {
+estimate_parasitics -placement
+dict for {tap span} [dict get [clock_leaf_arrivals] registers] {
     puts [format "  %-14s %6.1f .. %6.1f ps at SS" $tap {*}$span]
 }
 

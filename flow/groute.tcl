@@ -18,10 +18,57 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # ------------------------------------------------------------------------------
-# Route and repair
+# Route
 # ------------------------------------------------------------------------------
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
+# Clock leaves balanced on routed estimates
+# ------------------------------------------------------------------------------
+# The tree was balanced on placement estimates, which miss the trunk's layers
+# and rule. Routed, one tap's registers came 30 ps after the others and the
+# macros 10 to 35 ps ahead of their channel's registers. Each tap is padded
+# so that the middle of its register arrivals at SS meets the latest tap's,
+# and each macro so that it meets the middle of its own tap's registers.
+proc report_leaves {title leaves} {
+    puts $title
+    dict for {tap span} [dict get $leaves registers] {
+        puts [format "  %-14s registers %6.1f .. %6.1f ps at SS" $tap {*}$span]
+    }
+    dict for {pin entry} [dict get $leaves macros] {
+        puts [format "  %-14s macro     %6.1f ps at SS  %s" {*}$entry $pin]
+    }
+}
+
+set leaves [clock_leaf_arrivals]
+report_leaves "Clock leaves at global route" $leaves
+set middles {}
+dict for {tap span} [dict get $leaves registers] {
+    dict set middles $tap [expr {[tcl::mathop::+ {*}$span] / 2}]
+}
+set latest [tcl::mathfunc::max {*}[dict values $middles]]
+dict for {tap middle} $middles {
+    set tap_buffer [[[[block] findNet $tap] getFirstOutput] getInst]
+    delay_input [$tap_buffer findITerm A] ${tap}_route \
+        [expr {round(($latest - $middle) / $clock_delay_step)}]
+}
+dict for {pin entry} [dict get $leaves macros] {
+    lassign $entry tap arrival
+    set iterm [[block] findITerm [string map {\\ {}} $pin]]
+    set macro_buffer [[[$iterm getNet] getFirstOutput] getInst]
+    delay_input [$macro_buffer findITerm A] [[$iterm getNet] getName]_route \
+        [expr {round(([dict get $middles $tap] - $arrival) / $clock_delay_step)}]
+}
+global_connect
+detailed_placement
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_leaves "Clock leaves after balancing" [clock_leaf_arrivals]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
 report_corners "Timing at global route, before repair"
 
 with_mode_ports_free { repair_design -case_ports }

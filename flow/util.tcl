@@ -206,6 +206,77 @@ proc clock_source {iterm} {
 }
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+proc place_cell {inst x y} {
+    set dbu [[block] getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+# The buffer takes a suffix because a netlist reader refuses a cell and a net
+# of one name.
+proc new_buffer {master name input x y} {
+    set inst [odb::dbInst_create [block] [find_master $master] ${name}_buffer]
+    set output [odb::dbNet_create [block] $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    place_cell $inst $x $y
+    return $output
+}
+
+# The channel tap that drives a clock pin, through buffers and clock gates
+proc tap_of {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        if {[string match clk_tap_* [$net getName]]} { return [$net getName] }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    }
+    return ""
+}
+
+# Late arrivals of clk at the current parasitics: for each tap the earliest
+# and latest of its register clock pins, and each macro clock pin with its
+# tap and arrival.
+proc clock_leaf_arrivals {} {
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+        set iterm [[block] findITerm [string map {\\ {}} [get_full_name $pin]]]
+        set tap [tap_of $iterm]
+        if {$tap eq ""} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            dict set macros [get_full_name $pin] [list $tap $arrival]
+            continue
+        }
+        if {![dict exists $registers $tap]} { dict set registers $tap [list $arrival $arrival] }
+        lassign [dict get $registers $tap] early late
+        dict set registers $tap [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+    }
+    return [dict create registers $registers macros $macros]
+}
+
+# Puts COUNT delay buffers in front of an instance's input pin, beside it.
+proc delay_input {iterm name count} {
+    if {$count <= 0} return
+    set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set net [new_buffer $::clock_delay_buffer ${name}_delay_$stage $net [microns $x] [expr {[microns $y] + 2.16}]]
+    }
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# ------------------------------------------------------------------------------
 # Channel plan
 # ------------------------------------------------------------------------------
 proc column_width {column} {
