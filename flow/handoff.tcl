@@ -1,5 +1,5 @@
 # ==============================================================================
-# handoff.tcl          Timing view of one corner and the abstract
+# handoff.tcl          Timing view of one corner
 # ==============================================================================
 
 source flow/config.tcl
@@ -9,8 +9,10 @@ source flow/util.tcl
 # the slow corner's clock-to-output at the fast one.
 set corner $::env(LIR_CORNER)
 set_thread_count $threads
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
 foreach lib $corner_libs($corner) { read_liberty $lib }
-read_db $build_dir/14_eco.odb
+read_def $build_dir/final/$design.def
 
 # The port drivers of the constraints name slow-corner cells, which a view
 # would count into every arc, so they are left out of the view's session.
@@ -20,11 +22,21 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final/$design.spef
-
 set handoff_dir $build_dir/handoff
-file mkdir $handoff_dir
-write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
-if {$corner eq "ss"} {
-    write_abstract_lef $handoff_dir/$design.lef
-}
+read_spef $handoff_dir/${design}_nom.spef
+
+set view $handoff_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $view
+
+# ------------------------------------------------------------------------------
+# Macro caveat
+# ------------------------------------------------------------------------------
+set file [open $view]
+set lines [split [read -nonewline $file] \n]
+close $file
+set note "/* The SRAM macros have typical-only Liberty data, so every power figure of\
+this block is an estimate. Their timing is the typical view with 10% derate\
+at every corner. */"
+set file [open $view w]
+puts $file [join [linsert $lines 1 $note] \n]
+close $file

@@ -19,11 +19,11 @@ define content_stamp
 endef
 
 # Runs a command with its output in a log, and shows the log's end on failure.
-# $(call logged,NAME,COMMAND)
+# $(call logged,NAME,COMMAND[,LOG_FOLDER])
 define logged
-	@mkdir -p $(LOGS)
-	@echo "$(1): $(LOGS)/$(1).log"
-	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; exit 1; }
+	@mkdir -p $(or $(3),$(LOGS))
+	@echo "$(1): $(or $(3),$(LOGS))/$(1).log"
+	@$(2) > $(or $(3),$(LOGS))/$(1).log 2>&1 || { tail -n 40 $(or $(3),$(LOGS))/$(1).log; exit 1; }
 endef
 
 .PHONY: FORCE
@@ -74,31 +74,11 @@ $(FINAL)/lir.def $(FINAL)/lir.v $(FINAL)/lir.spef $(FINAL)/lir_func.sdc &: $(BUI
 $(FINAL)/lir.gds: $(FINAL)/lir.def flow/gds.py
 	$(call logged,gds,$(call run_gds,flow/gds.py,$<,$@))
 
-HANDOFF     := $(BUILD)/handoff
-HANDOFF_LIB := $(foreach corner,ss tt ff,$(HANDOFF)/lir_$(corner).lib)
-
-# One session a corner, one after the other.
-$(HANDOFF_LIB): $(HANDOFF)/lir_%.lib: $(FINAL)/lir.spef flow/handoff.tcl
-	$(call logged,handoff_$*,LIR_CORNER=$* $(call run_layout,flow/handoff.tcl))
-
-.PHONY: final gds handoff
+.PHONY: final gds
 final: $(FINAL)/lir.def $(FINAL)/lir.v
 gds: $(FINAL)/lir.gds
 $(FINAL)/lir_shift.sdc: $(BUILD)/14_eco.odb flow/final_shift.tcl constraints/lir_shift.sdc constraints/lir_common.sdc
 	$(call logged,final_shift,$(call run_layout,flow/final_shift.tcl))
-
-handoff: $(FINAL)/lir.gds $(FINAL)/lir.v $(FINAL)/lir.spef $(FINAL)/lir_func.sdc $(FINAL)/lir_shift.sdc $(HANDOFF_LIB)
-	@cp $(filter-out $(HANDOFF_LIB),$^) $(HANDOFF)/
-	@ls -l $(HANDOFF)
-
-# ------------------------------------------------------------------------------
-# Checks and views
-# ------------------------------------------------------------------------------
-$(BUILD)/lir_place.png: $(BUILD)/lir_place.def flow/picture.tcl
-	$(call logged,picture,LIR_PICTURE_DEF=$< LIR_PICTURE=$@ $(call run_picture,flow/picture.tcl))
-
-$(BUILD)/lir_route.png: $(FINAL)/lir.def flow/picture.tcl
-	$(call logged,picture_route,LIR_PICTURE_DEF=$< LIR_PICTURE=$@ $(call run_picture,flow/picture.tcl))
 
 # ------------------------------------------------------------------------------
 # Checks of the routed design
@@ -202,11 +182,10 @@ $(EQ_DIR)/ref/lir_ref.v: $(SYNTH_RTL)
 	@mkdir -p $(@D)
 	$(call logged,reference,$(call run_reference,$@,$(SYNTH_RTL)))
 
-.PHONY: synth floorplan place picture ci-flow equivalence early
+.PHONY: synth floorplan place ci-flow equivalence early
 synth: $(BUILD)/synth/lir_synth.v
 floorplan: $(BUILD)/5_pins.odb
 place: $(BUILD)/9_place.odb
-picture: $(BUILD)/lir_place.png $(BUILD)/lir_route.png
 
 ci-flow: place check-modes check-floorplan
 

@@ -16,8 +16,9 @@ run_synthesis = gatesyn $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4)
 # $(call run_layout,SCRIPT)
 run_layout = laypnr -exit $(1)
 
-# Pictures come from the open tool, which draws without a display.
-run_picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(1)
+# Pictures come from the open tool, with its GUI offscreen so that no display
+# is needed. Highlights and labels work only in the GUI.
+run_picture = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit $(1)
 
 export LIR_HOOK_TIMING := tools/hooks/timing.tcl
 
