@@ -23,7 +23,7 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 set handoff_dir $build_dir/handoff
-read_spef $handoff_dir/${design}_nom.spef
+read_spef $handoff_dir/${design}_$corner.spef
 
 set view $handoff_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $view
