@@ -111,8 +111,43 @@ changed the lookup pipeline.
 |     | lookups walk a mixture of trees.         |          | old nodes are written.                   |                        |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------+
 
+==================
+3 Closure review
+==================
+
+A reading of the signed-off block's constraints, flow, run records and
+pictures found the cases of the following table. Each was fixed at its
+cause or shown fine, and no requirement was eased.
+
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++=====+==========================================+==========+==========================================+========================+
+| C1  | The own clock check left out the 21      | high     | The check judges every register and      | make check-clock and   |
+|     | macro clock pins. Counted with them, the |          | macro clock pin at SS, TT and FF. The    | check-clock-fails, run |
+|     | rebuilt block had 81.1 ps of skew at SS, |          | global-route stage pads taps and macro   | r12 (43.5 ps)          |
+|     | as tap delays were sized on placement    |          | buffers from routed estimates.           |                        |
+|     | estimates that miss the trunk's rule.    |          |                                          |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| C2  | Static drop 2.97% against 3% at the west | medium   | Core M5 straps at 8.64 um, a sixth of    | run r12 (1.28%),       |
+|     | ends of channels A and B, each fed by    |          | the channel period, so every channel's   | make ir-map            |
+|     | one M5 strap pair, before the late       |          | rows reach two pairs.                    |                        |
+|     | change adds cells in channel E.          |          |                                          |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| C3  | Synthesis built the reset bypass with a  | low      | The select is an instantiated AO22 cell  | sign-off exceptions,   |
+|     | consensus term, so case analysis on      |          | that the timer blocks, and the 1818 ps   | crossings, run r12     |
+|     | test_mode did not block rst_n, and two   |          | bounds are gone. The other 4,364         |                        |
+|     | 1818 ps bounds from the reset pins       |          | excepted endpoints are the shift mode's  |                        |
+|     | stood in the constraints.                |          | reset bound and the clear-pin bounds.    |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| C4  | A control mutant in u_record (the output | low      | None in the RTL. The mutant is           | +test=core_reset with  |
+|     | clock gate's reset term removed) was     |          | observable: out_desc keeps a result      | +idle_zero,            |
+|     | taken as unobservable without a proof.   |          | through a core reset. The interface now  | make mutant-proof,     |
+|     |                                          |          | states that out_desc is 0 while          | make mutant-bench      |
+|     |                                          |          | out_valid is 0, and the bench checks it. |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+
 =============
-3 Found sound
+4 Found sound
 =============
 
 The reviews found the following parts of the plan sound:

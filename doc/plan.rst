@@ -629,7 +629,7 @@ fed from one end, which gave 2.97% on VSS at the west edge of channel B. At
 pairs, and no point of a rail is more than 4.3 um from a strap in the
 channels, 4.9 um in the west strip or 5.7 um in the bands. The static drop
 at the Liberty power of the macros is now 1.29% on the worst rail (VDD, in
-channel B, run irgrid), an estimate, and the straps take about 5.6% of the
+channel B, run r12), an estimate, and the straps take about 5.6% of the
 M5 tracks over the rows instead of 4.4%.
 
 7.5 Clock tree
@@ -642,14 +642,34 @@ and the next channel, and each channel's tap drives the tree of the
 registers and clock gates in that channel. Each macro gets a buffer of its
 own at its clock pin on an ungated leaf. The gated branches are built first,
 and the early taps are padded with delay buffers from the arrivals at the
-slow corner. Every clock buffer and clock gate is SLVT. The trunk's rule is
-0.16 um wide at 0.072 um spacing, the least wide width that M6 and M7 allow. The
-macros' clock pins hang on the register tree. The farthest macro clock pin is
-about 450 um from the clock pin, so the trunk uses LVT or SLVT buffers. With
-these, insertion is expected at about 270 to 320 ps, against more than 350 ps
-with RVT. Routed, the largest insertion is 317.7 ps and the skew 52.9 ps at
-the slow corner (run r11). ``apb_clk`` enters on the north edge and feeds
-the north band alone.
+slow corner on placement estimates. Every clock buffer and clock gate is
+SLVT. The trunk's rule is 0.16 um wide at 0.072 um spacing, the least wide
+width that M6 and M7 allow. The farthest macro clock pin is about 450 um
+from the clock pin, so the trunk uses LVT or SLVT buffers. With these,
+insertion is expected at about 270 to 320 ps, against more than 350 ps with
+RVT.
+
+Placement estimates miss the trunk's layers and rule, so the tree is
+balanced a second time at global route. There, each tap gets delay buffers
+until the middle of its register arrivals at SS meets the latest tap's, and
+each macro's buffer until the macro meets the middle of its own tap's
+registers. The insertion and skew targets cover every leaf of ``clk``, the
+register and the macro clock pins, and the own clock check judges them at
+SS, TT and FF. The following table gives the routed figures of run r12.
+
+======  ==============  ===============  ====================  =================
+Corner  Insertion (ps)  Skew, all (ps)   Skew, registers (ps)  Skew, macros (ps)
+======  ==============  ===============  ====================  =================
+SS      324.4           43.5             43.5                  26.9
+TT      247.6           32.4             32.4                  19.1
+FF      206.3           26.2             26.2                  15.2
+======  ==============  ===============  ====================  =================
+
+Before the second balance the skew over every leaf was 81.1 ps at SS, as
+one tap's registers came 30 ps after the others and the macros 10 to 35 ps
+ahead of their channel's registers.
+
+``apb_clk`` enters on the north edge and feeds the north band alone.
 
 Hold at the macro inputs is the main repair risk. The write bus and the
 addresses reach 21 macros with about 2,600 inputs, each needing 50 ps of hold
@@ -737,7 +757,7 @@ Total                                               6,300         17,302
 The last column comes from the first synthesis of the whole design (run
 r02), which held 6,572 registers and 185 clock gates. The count of 17,302
 cells replaces the estimate of 48,000 as the planned size. The sign-off
-limits keep a ceiling of 96,000 cells.
+limits keep a ceiling of twice that, 34,600 cells.
 
 8.5 Targets
 -----------
@@ -750,8 +770,8 @@ Item                       Target                              Measured by
 Setup and hold             met in ``func`` and ``shift``       sign-off
 Latency                    at most 30 cycles                   testbench, workload run
 Throughput                 at least 990 M lookups/s            testbench, workload run
-Clock insertion delay      at most 350 ps                      own script
-Clock skew                 at most 80 ps                       own script
+Clock insertion delay      at most 350 ps, every leaf of clk   own script
+Clock skew                 at most 80 ps, every leaf of clk    own script
 SLVT share                 at most 32% of cells                own script
 Static IR drop             at most 3% per rail                 sign-off, Liberty power
 Size                       about 48,000 cells, estimated       first synthesis
