@@ -63,8 +63,13 @@ failed only on the four figures that the fixes moved::
             fail max_delays_ns: 6.909, recorded as 8.727 (within 0.175)
             fail setup_slack_ns: 0.12654, recorded as 0.14923 (within 0.0182)
 
-The figures were recorded (``rec_r12``, with ``--record``). The figures
-before and after are given in the following table.
+The figures were recorded (``rec_r12``, with ``--record``), and the whole
+command was run again on the same layout (``full_r12b``)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lir: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures before and after are given in the following table.
 
 ============================  ===============  ===============
 Figure                        r11              r12

@@ -22,3 +22,4 @@ r10b_signoff,4c4a58c,signoff,149.2,0.0,12.1,0,0,27377,4379.3
 r11_signoff,8b48c80,signoff,145.7,0.0,10.1,0,0,27208,4392.3
 r12_route,a305a22,14_eco,42.1,0.0,0.7,0,0,26396,4321.0
 r12_signoff,a305a22,signoff,126.5,0.0,3.8,0,0,26396,4321.0
+r12b_signoff,a305a22,signoff,126.5,0.0,3.8,0,0,26396,4321.0
