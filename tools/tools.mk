@@ -27,6 +27,11 @@ export LIR_HOOK_TIMING := tools/hooks/timing.tcl
 # $(call run_report,SCRIPT)
 run_report = LIR_HOOK_REPORT=tools/hooks/report.tcl $(call run_layout,$(1))
 
+# The ECO's hook is passed to its stages alone, as every closed stage counts
+# the exported hooks among its inputs.
+ECO_HOOK_FILES := tools/hooks/eco_netlist.tcl
+ECO_HOOKS       = LIR_HOOK_ECO_NETLIST=tools/hooks/eco_netlist.tcl
+
 # The GDS is merged from the routed DEF by KLayout.
 # $(call run_gds,SCRIPT,DEF,GDS)
 run_gds = klayout -zz -r $(1) -rd def_file=$(2) -rd gds_file=$(3) \
