@@ -5,7 +5,9 @@
 source flow/config.tcl
 source flow/util.tcl
 
-open_stage 14_eco
+# Another build, such as the ECO's, names its last stage.
+set final_stage [expr {[info exists ::env(LIR_FINAL_STAGE)] ? $::env(LIR_FINAL_STAGE) : "14_eco"}]
+open_stage $final_stage
 set final_dir $build_dir/final
 file mkdir $final_dir
 

@@ -7,7 +7,9 @@ source flow/util.tcl
 
 # A session of its own, because a second SDC read on top of the first would
 # add to its constraints rather than replace them.
-open_stage 14_eco
+# Another build, such as the ECO's, names its last stage.
+set final_stage [expr {[info exists ::env(LIR_FINAL_STAGE)] ? $::env(LIR_FINAL_STAGE) : "14_eco"}]
+open_stage $final_stage
 set ::clock_tree_built 1
 read_constraints constraints/lir_shift.sdc
 set_propagated_clock [all_clocks]

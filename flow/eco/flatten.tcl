@@ -1,0 +1,89 @@
+# ==============================================================================
+# flatten.tcl          New netlist with layout names and scan
+# ==============================================================================
+
+source flow/config.tcl
+source flow/util.tcl
+
+set_thread_count $threads
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_libraries
+read_verilog $netlist
+link_design $design
+dotted_names
+
+# ------------------------------------------------------------------------------
+# Scan swap
+# ------------------------------------------------------------------------------
+# Flops become their scan twins as in the closed block, so that only the
+# function differs between the two netlists.
+set scan_enable [[[block] findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [[block] getInsts] {
+    set twin [scan_twin $inst]
+    if {$twin eq ""} continue
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+    $inst rename "$name.plain"
+    set scan_flop [odb::dbInst_create [block] $twin $name]
+    dict for {pin net} $nets { [$scan_flop findITerm $pin] connect $net }
+    [$scan_flop findITerm SE] connect $scan_enable
+    odb::dbInst_destroy $inst
+    incr swapped
+}
+
+# ------------------------------------------------------------------------------
+# Closed block's chains
+# ------------------------------------------------------------------------------
+proc output_net {flop} {
+    set inst [[block] findInst $flop]
+    if {$inst eq "NULL"} { error "the new netlist lacks scan flop $flop" }
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} { $output connect [odb::dbNet_create [block] "$flop.scan_out"] }
+    $output getNet
+}
+
+set ties {}
+set file [open $build_dir/chains.txt]
+while {[gets $file line] >= 0} {
+    lassign $line kind name source_kind source
+    set net [expr {$source_kind eq "port" ? [[[block] findBTerm $source] getNet] : [output_net $source]}]
+    if {$kind eq "SI"} {
+        [[[block] findInst $name] findITerm SI] connect $net
+    } else {
+        set port [[block] findBTerm $name]
+        if {[$port getNet] ne "NULL"} { lappend ties [$port getNet] }
+        $port disconnect
+        $port connect $net
+    }
+}
+close $file
+
+# The RTL ties scan_out low.
+foreach net [lsort -unique $ties] {
+    if {[llength [$net getBTerms]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr loads }
+    }
+    if {$loads} continue
+    foreach iterm [$net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+    odb::dbNet_destroy $net
+}
+
+set open {}
+foreach inst [[block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+        lappend open [$inst getName]
+    }
+}
+puts "Scan"
+puts [format "  %5d flops swapped" $swapped]
+puts [format "  %5d flops left off the chains" [llength $open]]
+
+write_verilog $build_dir/synth/lir_layout.v
