@@ -9,6 +9,12 @@ CI_OUT := build/signoff/ci
 ci-signoff:
 	signoff run signoff/lir.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT) -j 8
 
+# The same group on the patched design of the late change
+.PHONY: ci-eco-signoff
+ci-eco-signoff:
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/lir_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)_eco -j 8
+
 # The layout's folder is set in flow.mk, which make reads after this file.
 ci-early:
 	$(MAKE) --no-print-directory $(BUILD)/lir_place.def
@@ -16,7 +22,7 @@ ci-early:
 
 # Each step runs even when an earlier one fails, and the last line counts
 # them in the form that CI reads.
-CI_STEPS := ci-signoff ci-flow check-floorplan-fails check-modes-fails equivalence \
+CI_STEPS := ci-signoff ci-eco-signoff ci-flow check-floorplan-fails check-modes-fails equivalence \
             check-xprop check-xprop-fails check-scan check-scan-fails ci-early
 
 ci: SHELL := /bin/bash
