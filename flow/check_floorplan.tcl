@@ -283,7 +283,7 @@ proc chain_step {net port} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} { return [list $inst 0] }
-            if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
                 set output [[$inst getFirstOutput] getNet]
                 if {$output ne "NULL"} { lappend nets $output }
             }
