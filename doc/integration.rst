@@ -12,62 +12,146 @@ Bergerac-LIR Integration Notes
 =========
 
 ``lir`` is a hard block with its pins on fixed edges, and each of the eight
-ingress pipelines gets one instance. The parser abuts the west edge, where
-the descriptor enters, and the results leave on the east edge. The APB port
-is on the north edge, and the clock, resets and test ports are on the south
-edge, with ``clk`` at the west end of it where the pipeline's clock spine
-ends. The outline and pin order are fixed at RTL freeze and do not change
-for the late change, which is taken as an ECO.
+ingress pipelines gets one instance. It is handed off as two databases of
+one outline and one pin order:
 
-Signals use M1 to M7 inside the block. M8 and M9 carry the supply mesh, and
-the chip's supply straps join it from above. Routing over the block is
-possible on M8 and M9 only between the mesh straps.
+- the closed block, signed off by ``signoff/lir.toml``;
+- the block after the late change (a per-port exact-versus-range priority
+  option), taken as an ECO on the closed database and signed off by
+  ``signoff/lir_eco.toml``.
 
-=========
-2 Timing
-=========
+The die is 291.168 by 219.510 um and the core 286.848 by 215.190 um. The
+parser abuts the west edge, where the descriptor enters, and the results
+leave on the east edge. The APB port is on the north edge, and the clock,
+resets and test ports are on the south edge, with ``clk`` at the west end
+of it where the pipeline's clock spine ends. Signals use M1 to M7 inside
+the block. M8 and M9 carry the supply mesh, and the chip's supply straps
+join it from above. Routing over the block is possible on M8 and M9 only
+between the mesh straps.
 
-The port budgets of the block are those of Bergerac-LIR Interface, section 2,
-and they count from the mean clock arrival at the block's port registers.
-The integrator's clock must therefore arrive at the ``clk`` pin with the
-latency that the block's timing views assume. Each view is written for one
-corner, from the block's own SDC without the driving cells of the slow
+=====================
+2 Pins and budgets
+=====================
+
+The pins and their budgets are those of Bergerac-LIR Interface, section 1,
+and they are the same on both databases. They are summarized in the
+following table.
+
+==============================  ==========  ========================================
+Pins                            Edge        Budget at the block's pins
+==============================  ==========  ========================================
+``in_valid``, ``in_desc``       west        410 ps input delay on ``clk``
+``out_valid``, ``out_desc``     east        365 ps output delay on ``clk``
+``apb_*``                       north       2.5 ns of the 5 ns ``apb_clk`` period
+``clk``, ``rst_n``              south, W    see section 3
+``apb_clk``, ``apb_rst_n``      north       see section 3
+``scan_*``, ``test_mode``       south       40% of the 10 ns shift period
+==============================  ==========  ========================================
+
+The budgets count from the mean clock arrival at the block's port
+registers. Each input is assumed driven by ``BUFx4_ASAP7_75t_R`` and each
+output loaded with 5 fF. The Liberty views are written for one corner each,
+from the block's own constraints without the driving cells of the slow
 library, so hold at the chip level is judged from the fast view itself.
+They leave out the bounds that end inside the block on the reset
+synchronizers' clear pins, so a parent times those resets only to the pin.
 
-``clk`` and ``apb_clk`` are asynchronous to each other. The handshake needs
-at least two ``clk`` edges between any two ``apb_clk`` edges, which the
-specified 909 ps and 5 ns give with a wide margin. In shift mode both clocks
-run at 10 ns.
+===================
+3 Clocks and resets
+===================
 
-====================
-3 Reset and software
-====================
+``clk`` enters at the southwest corner. Its insertion to every register
+and macro clock pin is at most 324.4 ps at SS on the closed block (run r12),
+with 43.5 ps of skew, and the timing views carry this latency, so the
+integrator's clock must reach the ``clk`` pin as the chip's other sinks of
+that spine do. ``apb_clk`` enters on the north edge and feeds the north
+band alone. The two clocks are asynchronous to each other, and the
+handshake needs at least two ``clk`` edges between any two ``apb_clk``
+edges, which 909 ps and 5 ns give with a wide margin. In shift mode both
+clocks run at 10 ns.
 
 Both resets are asserted asynchronously and released through synchronizers
 inside the block, so the integrator needs no reset synchronizer of its own.
-They can be released in either order. After a release of ``rst_n`` the
-software waits for STATUS.READY, clears STATUS.CORE_RESET, writes all tables
-and commits the roots last. A command counts as done only when its APB
-write has completed without ``apb_pslverr``, and after a reset of the APB
-side an unfinished command is repeated before any node of an old tree is
-reused. Bergerac-LIR Interface, sections 6 to 8, gives the details.
+They can be released in either order. With ``test_mode`` at 1 each reset
+pin drives its domain's reset net directly, for the tester.
+
+====================
+4 Software
+====================
+
+After a release of ``rst_n`` the software waits for STATUS.READY, clears
+STATUS.CORE_RESET, writes every table and commits the roots last. A command
+counts as done only when its APB write has completed without
+``apb_pslverr``, and after a reset of the APB side an unfinished command
+is repeated before any node of an old tree is reused. Bergerac-LIR
+Interface, sections 6 to 8, gives the details.
+
+On the ECO database, bit 12 of a default write's DATA0 is the port's
+range-first option, written with the port's default in one command. A core
+reset clears every option to 0 (exact first, the closed block's behaviour)
+with the defaults, and an APB reset alone leaves them as they stand. After
+a core reset the software writes every default again with its option. A
+read of space 13 returns the option in bit 12. On the closed database the
+bit is reserved, must be written 0 and reads 0.
 
 =========
-4 Power
+5 Power
 =========
 
-The block's static IR drop is judged against the specification's 3% per
-rail with its supply fed at the M9 mesh. In a hierarchy the drops of the
-levels add, so the chip's own grid must leave the block's share free. The
-SRAM power used in that check is the Liberty's, which is above the
-specification's figures, and it rests on typical-only SRAM models, so the
-IR figures are estimates.
+The supply pins are VDD and VSS, each as 14 M9 straps over the core. The
+static drop inside the block is judged against the specification's 3% per
+rail with the supply fed ideally at those straps. The drop of the closed
+block is 1.28% on VDD and 1.24% on VSS (run r12b), and that of the ECO
+database is given in the README. The chip's grid, from its bumps to the
+block's M9 straps, may therefore take 1.7% of the supply on each rail. The
+SRAM power in that check is the Liberty's, which is above the
+specification's figures and rests on typical-only SRAM models, so the drop
+and power figures (80.3 mW on the workload at TT) are estimates.
 
 ================
-5 Hand-off views
+6 Hand-off views
 ================
 
-For the closed database and for the ECO database, ``make handoff`` writes
-the GDS, the final netlist, the SDC of each mode, the LEF abstract, Liberty
-views for the slow, typical and fast corners and the SPEF. The runs table in
-``runs/runs.csv`` states the run and commit that made each set.
+For each database the hand-off views are built from its final DEF by
+``make handoff`` (``build/lir/handoff``) and ``make handoff-eco``
+(``build/eco/handoff``). Each set holds the files of the following table,
+and its ``MANIFEST.json`` gives each file's sha256, the commit and build
+folder, and for the ECO the hash of the closed database it started from.
+
+========================  ===================================================
+File                      Contents
+========================  ===================================================
+``lir.gds``               layout, the SRAM macros as their abstract cells
+``lir.lef``               abstract with pins and obstructions on M1 to M7
+``lir.v``                 netlist without physical-only cells, for simulation
+                          and timing
+``lir_physical.v``        netlist with fillers, tap cells and supply pins, for
+                          LVS
+``lir_ss/tt/ff.spef``     parasitics; the kit has one set of extraction rules,
+                          so the three files hold the same nominal extraction
+``lir_ss/tt/ff.lib``      timing views of ``func`` at SS, TT and FF
+``lir_func.sdc``,         constraints of the two modes
+``lir_shift.sdc``
+========================  ===================================================
+
+Each view is read back and compared with the DEF as part of the target.
+The instances that the ECO added, removed, resized or moved are listed by
+``make eco-instances`` in ``build/eco/reports/instances.txt``, with cell
+type and location, and the runs table in ``runs/runs.csv`` gives the run
+and commit of each database.
+
+=====================
+7 What is not checked
+=====================
+
+- The SRAMs are abstract models with typical-only timing and power, so
+  every figure that touches them is an estimate, and their timing carries
+  10% more derate.
+- The DRC deck runs on 132 of the die's 660 windows in each sign-off run.
+- The block's hold margin at FF is 3.8 ps on the closed database. Timed
+  flat inside a parent, hold can read a few picoseconds worse than the
+  block alone, so the parent must time the block flat or keep that margin.
+- No bench run pulses a reset with ``test_mode`` at 1, so the reset bypass
+  for the tester is not simulated.
+- The drop is judged with ideal supplies at the M9 straps, not from the
+  chip's bumps.

@@ -23,3 +23,5 @@ r11_signoff,8b48c80,signoff,145.7,0.0,10.1,0,0,27208,4392.3
 r12_route,a305a22,14_eco,42.1,0.0,0.7,0,0,26396,4321.0
 r12_signoff,a305a22,signoff,126.5,0.0,3.8,0,0,26396,4321.0
 r12b_signoff,a305a22,signoff,126.5,0.0,3.8,0,0,26396,4321.0
+r13_eco_route,2a437d8,eco,43.0,0.0,0.7,0,0,26524,4350.9
+r13_eco_signoff,2a437d8,signoff,126.5,0.0,3.8,0,0,26524,4350.9

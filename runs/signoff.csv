@@ -14,3 +14,18 @@ lir,setup_slack_ns,0.126541
 lir,synth_cells,17200
 lir,timed_endpoints,31894
 lir,wire_length_um,380848
+lir_eco,bench_latency_cycles,29
+lir_eco,bench_lookup_rate_mlps,990.1
+lir_eco,cell_area_um2,4350.92
+lir_eco,core_area_um2,61726.8
+lir_eco,die_area_um2,63914.3
+lir_eco,excepted_endpoints,4492
+lir_eco,exceptions,22
+lir_eco,hold_slack_ns,0.003829
+lir_eco,max_delays_ns,6.909
+lir_eco,period_ns,0.909
+lir_eco,power_mw,80.2632
+lir_eco,setup_slack_ns,0.126541
+lir_eco,synth_cells,17356
+lir_eco,timed_endpoints,32150
+lir_eco,wire_length_um,390856
