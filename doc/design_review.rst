@@ -146,8 +146,42 @@ cause or shown fine, and no requirement was eased.
 |     |                                          |          | out_valid is 0, and the bench checks it. |                        |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------+
 
+=====================
+4 Late change review
+=====================
+
+The late change, a per-port range-first option beside the defaults, was
+reviewed in the same way before its patch was written. The cases of the
+following table were found.
+
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++=====+==========================================+==========+==========================================+========================+
+| E1  | A default write with a new option and a  | high     | The option is written by the default     | +test=option and its   |
+|     | lookup of the same port one slot behind  |          | write's token at MERGE in the same cycle | slot check, run r13    |
+|     | it: an option written one cycle after    |          | as the default, from the same command    |                        |
+|     | the default gives the lookup the new     |          | data, so a lookup sees both or neither.  |                        |
+|     | default with the old order.              |          |                                          |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| E2  | The option's 64-to-1 read sits ahead of  | medium   | None needed. The patch is repaired alone | sign-off slack, run    |
+|     | MERGE's candidate pick, and synthesis    |          | on the routed database, and the block's  | eco_r01                |
+|     | estimated the worst MERGE endpoint       |          | worst setup path stays elsewhere         |                        |
+|     | (record_addr) at +7 ps against +72.      |          | (+126.5 ps).                             |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| E3  | The option flops placed in channel E's   | medium   | The new cells stand beside the default   | run r13                |
+|     | spare strip are 55 to 75 um from their   |          | table's entries in channel D, on their   |                        |
+|     | entries' clock branches in channel D:    |          | entries' gated clocks.                   |                        |
+|     | setup -164 ps after repair and 1,393     |          |                                          |                        |
+|     | hold buffers asked for.                  |          |                                          |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| E4  | A core reset that left the option set    | medium   | The option loads 0 through its entry's   | +test=option           |
+|     | would give range-first lookups on a port |          | clock gate during a core reset, and an   |                        |
+|     | whose default software has not yet       |          | APB reset alone leaves it.               |                        |
+|     | written again.                           |          |                                          |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+
 =============
-4 Found sound
+5 Found sound
 =============
 
 The reviews found the following parts of the plan sound:
