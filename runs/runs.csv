@@ -25,3 +25,5 @@ r12_signoff,a305a22,signoff,126.5,0.0,3.8,0,0,26396,4321.0
 r12b_signoff,a305a22,signoff,126.5,0.0,3.8,0,0,26396,4321.0
 r13_eco_route,2a437d8,eco,43.0,0.0,0.7,0,0,26524,4350.9
 r13_eco_signoff,2a437d8,signoff,126.5,0.0,3.8,0,0,26524,4350.9
+r14_release_lir,cad1ee9,signoff,126.5,0.0,3.8,0,0,26396,4321.0
+r14_release_eco,cad1ee9,signoff,126.5,0.0,3.8,0,0,26524,4350.9
