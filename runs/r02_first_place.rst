@@ -15,10 +15,9 @@ its 909 ps bound.
 ===========
 
 Synthesis keeps the modules, so the flattened names held '/' between levels.
-The layout tool warned of them::
-
-    [WARNING LPN-0147] 34945 names of ports, cells or nets, such as u_control/_0713_,
-    have other signs than letters, digits and _ . $ [ ]
+The layout tool warned that 34,945 names of ports, cells or nets, such as
+``u_control/_0713_``, held other signs than letters, digits and ``_ . $ [ ]``
+(the message is kept in ``tools/logs/names.txt``).
 
 Every stage now renames instances and nets with dots before it saves its
 database, because sign-off's activity reader stops at '/'. The floorplan
