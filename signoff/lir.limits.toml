@@ -6,7 +6,7 @@ kind  = "block"
 kit   = "asap7"
 # The planned size is the first synthesis count of the full design with
 # RANGES_PER_NODE at 6, 17,302 cells, which replaced the estimate of 48,000.
-# The ceiling is twice that.
+# The ceiling is twice that, and size_ratio makes it the bar itself.
 cells = 34600
 
 # The macros' Liberty power (about 3.1 mW each at 1.1 GHz) exceeds the
@@ -14,6 +14,7 @@ cells = 34600
 # so it is left out and the drop is judged at the higher power.
 [limits]
 ir_drop_pct = 3.0
+size_ratio  = 1.0
 
 [routing]
 top_layer        = "M7"
