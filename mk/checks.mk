@@ -4,13 +4,13 @@
 
 include tools/checks.mk
 
-CHECKS_DIR     := build/checks
+CHECKS_DIR     ?= build/checks
 CHECK_JOBS     := 3
 CHECK_LIMIT_S  := 600
-CHECK_RTL      := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECK_RTL      ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-# Either netlist can be the final one (build/lir/final/lir.v).
-XCHECK_NETLIST ?= build/lir/synth/lir_synth.v
+# Either netlist can be the final one ($(BUILD)/final/lir.v).
+XCHECK_NETLIST ?= $(BUILD)/synth/lir_synth.v
 XCHECK_CYCLES  ?= 3000
 SCAN_NETLIST   ?= $(CHECKS_DIR)/scan/lir_place.v
 BROKEN_CHAIN   := 3
@@ -102,7 +102,7 @@ check-xprop-fails: $(LOST_RESET)/synth/lir_synth.v $(VT_MODELS) tb/lir_xcheck_tb
 # ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
-$(CHECKS_DIR)/scan/lir_place.v: build/lir/lir_place.def flow/export_scan_netlist.tcl
+$(CHECKS_DIR)/scan/lir_place.v: $(BUILD)/lir_place.def flow/export_scan_netlist.tcl
 	@mkdir -p $(@D)
 	@LIR_SCAN_DEF=$< LIR_EXPORT=$@ $(call run_layout,flow/export_scan_netlist.tcl) > $(@D)/export.log 2>&1 \
 	  || { tail -n 20 $(@D)/export.log; exit 1; }

@@ -18,7 +18,7 @@ ci-eco-signoff:
 # The layout's folder is set in flow.mk, which make reads after this file.
 ci-early:
 	$(MAKE) --no-print-directory $(BUILD)/lir_place.def
-	signoff run signoff/lir.toml --early $(BUILD)/lir_place.def -j 8
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/lir_place.def --out $(BUILD)/signoff_early -j 8
 
 # Each step runs even when an earlier one fails, and the last line counts
 # them in the form that CI reads.

@@ -12,7 +12,7 @@ ECO_LOGS   := $(ECO_BUILD)/logs
 ECO_SRC    := $(ECO_BUILD)/src
 ECO_RTL     = $(filter %_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 ECO_FINAL  := $(ECO_BUILD)/final
-ECO_SDC    := $(sort $(wildcard constraints/*.sdc))
+ECO_SDC    := $(filter-out constraints/lir_fast_%,$(sort $(wildcard constraints/*.sdc)))
 ECO_FLOW   := flow/config.tcl flow/util.tcl
 ECO_COMMON := $(ECO_FLOW) flow/eco/common.tcl $(LIR_HOOK_TIMING)
 ECO_ENV     = LIR_BUILD=$(ECO_BUILD) LIR_ECO_START=$(ECO_START) $(ECO_HOOKS)

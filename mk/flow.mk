@@ -2,12 +2,14 @@
 # flow.mk              Synthesis, layout stages and checks
 # ==============================================================================
 
-BUILD       := build/lir
+# A speed grade's include sets the sources, constraints and settings of its
+# own build ahead of these.
 STAMPS      := $(BUILD)/stamps
 LOGS        := $(BUILD)/logs
-SYNTH_RTL   := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FILES   := $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/config.tcl flow/util.tcl
+SYNTH_RTL   ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC    ?= constraints/lir_func.sdc
+SDC_FILES   := $(filter-out constraints/lir_fast_%,$(sort $(wildcard constraints/*.sdc))) $(GRADE_SDC_FILES)
+FLOW_COMMON := flow/config.tcl flow/util.tcl $(GRADE_CONFIG) $(GRADE_FLOW_FILES)
 FLOW_LIBS    = $(shell echo 'source flow/config.tcl; puts $$slow_libs' | tclsh)
 
 # A stage runs again when the content of its inputs changes, not their dates:
@@ -37,7 +39,7 @@ $(STAMPS)/synth.sha256: $(SYNTH_RTL) $(SDC_FILES) $(SYNTH_SCRIPT) FORCE
 
 $(BUILD)/synth/lir_synth.v: $(STAMPS)/synth.sha256
 	@mkdir -p $(@D)
-	$(call logged,synth,$(call run_synthesis,$(@D),lir,constraints/lir_func.sdc,$(SYNTH_RTL)))
+	$(call logged,synth,$(call run_synthesis,$(@D),lir,$(FUNC_SDC),$(SYNTH_RTL)))
 
 # ------------------------------------------------------------------------------
 # Layout stages
@@ -61,6 +63,9 @@ $(eval $(call layout_stage,$(BUILD)/synth/lir_synth.v,1_floorplan))
 $(foreach index,$(wordlist 2,$(words $(LAYOUT_STAGES)),1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16),$(eval $(call layout_stage,$(BUILD)/$(word $(shell expr $(index) - 1),$(LAYOUT_STAGES)).odb,$(word $(index),$(LAYOUT_STAGES)))))
 
 $(BUILD)/lir_place.def: $(BUILD)/9_place.odb
+	@test -f $@
+
+$(BUILD)/lir_cts.def: $(BUILD)/10_cts.odb
 	@test -f $@
 
 # ------------------------------------------------------------------------------
@@ -132,7 +137,7 @@ check-utilization-fails: $(FINAL)/lir.def
 
 CHECK_DEF ?= $(BUILD)/lir_place.def
 
-MODE_SDCS := constraints/lir_func.sdc constraints/lir_shift.sdc
+MODE_SDCS := $(FUNC_SDC) constraints/lir_shift.sdc
 
 # Each mode's constraints must match what they name and leave no endpoint
 # untimed on the placed design.
@@ -162,7 +167,8 @@ check-floorplan-fails: $(BUILD)/lir_place.def
 	@mkdir -p $(BUILD)/tests
 	tclsh tests/cases/flip_macro.tcl $< $(BUILD)/tests/flipped.def u_level3
 	tclsh tests/cases/bad_floorplan.tcl $< $(BUILD)/tests
-	@for case in $(BAD_PLACEMENTS); do \
+	$(if $(GRADE_BAD_SCRIPT),tclsh $(GRADE_BAD_SCRIPT) $< $(BUILD)/tests)
+	@for case in $(BAD_PLACEMENTS) $(GRADE_BAD_PLACEMENTS); do \
 	  if LIR_CHECK_DEF=$(BUILD)/tests/$$case.def $(call run_layout,flow/check_floorplan.tcl) \
 	        > $(LOGS)/check_$$case.log 2>&1; then \
 	      echo "check-floorplan passed $$case"; exit 1; \
@@ -194,4 +200,4 @@ equivalence: $(EQ_DIR)/net/lir.v $(EQ_DIR)/ref/lir_ref.v
 	$(call run_proof,$$(realpath $(EQ_DIR)))
 
 early: $(BUILD)/lir_place.def
-	signoff run signoff/lir.toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff_early

@@ -10,7 +10,7 @@ MACRO_LEFS  = $(shell echo 'source flow/config.tcl; puts [lmap master $$sram_mas
 # The map is drawn whatever the verdict, and the verdict is kept.
 .PHONY: ir ir-map
 ir: $(FINAL)/lir.def
-	@signoff run signoff/lir.toml -D build=$(BUILD) --only power,ir --out $(IR_RUN) -j 4; status=$$?; \
+	@signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only power,ir --out $(IR_RUN) -j 4; status=$$?; \
 	$(MAKE) --no-print-directory ir-map IR_RUN=$(IR_RUN); exit $$status
 
 ir-map:

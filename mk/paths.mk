@@ -4,7 +4,7 @@
 
 PATHS_DB        ?= $(BUILD)/14_eco.odb
 PATHS_SPEF      ?= $(FINAL)/lir.spef
-PATHS_FUNC_SDC  ?= constraints/lir_func.sdc
+PATHS_FUNC_SDC  ?= $(FUNC_SDC)
 PATHS_SHIFT_SDC ?= constraints/lir_shift.sdc
 PATHS_REPORT    ?= $(BUILD)/reports/paths.txt
 
