@@ -116,6 +116,11 @@ set columns {
 set unit_regions {
     u_control north
 }
+# Units held to a channel for global placement alone, with the top's cells
+# that drive the named ports. The region is lifted before repair, so that
+# repair buffers and the cells around them stay free.
+set guided_units  {}
+set guided_ports  {}
 
 # ------------------------------------------------------------------------------
 # Tap cells
@@ -155,6 +160,8 @@ set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 set pin_layer_east       M6
 set clock_pin_offset     6.0
+# A table of pin shapes, where a grade must keep another's pins
+set pin_table            ""
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -196,6 +203,8 @@ set spare_cells {
 set spare_tie     TIELOx1_ASAP7_75t_R
 set spare_strip   6.0
 set spare_density 40
+# Spare groups in every channel replace the strip where a grade lists them.
+set spare_groups  {}
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -228,6 +237,11 @@ set trunk_width        0.16
 set trunk_spacing      0.072
 set hold_margin        10
 set setup_margin       10
+# Macro clock pins are balanced to this much ahead of their channel's
+# registers, in ps at SS.
+set macro_clock_lead   0
+# Chains are ordered again on the built tree when set.
+set restitch_on_tree   0
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -238,3 +252,11 @@ set route_layers       M2-M7
 set filler_cells [concat {*}[lmap tag $vt_tags { list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag }]]
 set klayout_tech       $platform_dir/KLayout/asap7.lyt
 set cell_gds [lmap tag $vt_tags { string cat $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds }]
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+# A speed grade's settings replace some of the above for its own build.
+if {[info exists ::env(LIR_GRADE_CONFIG)] && $::env(LIR_GRADE_CONFIG) ne ""} {
+    source $::env(LIR_GRADE_CONFIG)
+}

@@ -15,31 +15,9 @@ run_hook timing
 # ------------------------------------------------------------------------------
 # Channels
 # ------------------------------------------------------------------------------
-# Each channel's span lies between the macro columns on either side of it.
 set core [[block] getCoreArea]
 set dbu [[block] getDbUnitsPerMicron]
-set edge [microns [$core xMin]]
-set channel_spans {}
-set open ""
-foreach column $columns {
-    if {[llength $column] == 1} {
-        set open $column
-        set start $edge
-        continue
-    }
-    set column_lx 1e9
-    set column_ux -1e9
-    foreach prefix [lindex $column 2] {
-        set box [[find_sram $prefix] getBBox]
-        set column_lx [expr {min($column_lx, [microns [$box xMin]])}]
-        set column_ux [expr {max($column_ux, [microns [$box xMax]])}]
-    }
-    if {$open ne ""} {
-        dict set channel_spans $open [list $start $column_lx]
-        set open ""
-    }
-    set edge $column_ux
-}
+set channel_spans [channel_spans]
 
 proc nearest_channel {x} {
     set best ""
@@ -165,6 +143,17 @@ dict for {tap span} [dict get [clock_leaf_arrivals] registers] {
 }
 
 # ------------------------------------------------------------------------------
+# Chains on the tree
+# ------------------------------------------------------------------------------
+# Ordered by leaf, the chains cross between clock leaves far less often, so
+# hold repair has fewer scan hops to pad.
+if {$restitch_on_tree} {
+    source flow/restitch.tcl
+    puts "Scan chains ordered on the tree"
+    restitch_chains
+}
+
+# ------------------------------------------------------------------------------
 # Trunk rule
 # ------------------------------------------------------------------------------
 # The trunk and the long nets of the tree route on M6 and M7 wide and far
@@ -218,3 +207,4 @@ report_checks -path_delay min -group_path_count 10 -digits 1 -scene ff > $report
 check_constrained
 
 save_stage 10_cts
+write_def $build_dir/lir_cts.def

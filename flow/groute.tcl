@@ -30,7 +30,8 @@ estimate_parasitics -global_routing
 # and rule. Routed, one tap's registers came 30 ps after the others and the
 # macros 10 to 35 ps ahead of their channel's registers. Each tap is padded
 # so that the middle of its register arrivals at SS meets the latest tap's,
-# and each macro so that it meets the middle of its own tap's registers.
+# and each macro so that it meets the middle of its own tap's registers, less
+# any lead that the grade gives the macros.
 proc report_leaves {title leaves} {
     puts $title
     dict for {tap span} [dict get $leaves registers] {
@@ -58,7 +59,7 @@ dict for {pin entry} [dict get $leaves macros] {
     set iterm [[block] findITerm [string map {\\ {}} $pin]]
     set macro_buffer [[[$iterm getNet] getFirstOutput] getInst]
     delay_input [$macro_buffer findITerm A] [[$iterm getNet] getName]_route \
-        [expr {round(([dict get $middles $tap] - $arrival) / $clock_delay_step)}]
+        [expr {round(([dict get $middles $tap] - $macro_clock_lead - $arrival) / $clock_delay_step)}]
 }
 global_connect
 detailed_placement

@@ -108,4 +108,47 @@ foreach {unit place} $unit_regions {
     puts [format "  %-10s %5d cells in region %-6s %s" $unit $members $place [lmap value $box { format %.2f $value }]]
 }
 
+# ------------------------------------------------------------------------------
+# Guides for global placement
+# ------------------------------------------------------------------------------
+# Each guide spans its channel between the bands. Global placement keeps
+# other cells out of it as well, so the top's cells on the named ports join.
+foreach {unit place} $guided_units {
+    lassign [dict get $spans $place] x1 x2
+    set box [list [expr {$x1 + $halo_x}] $column_y [expr {$x2 - $halo_x}] [expr {$column_y + [column_height]}]]
+    set region [[block] findRegion ${place}_guide]
+    if {$region eq "NULL"} {
+        set region [odb::dbRegion_create [block] ${place}_guide]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu_per_micron)} }]
+    }
+    set members 0
+    foreach inst [[block] getInsts] {
+        if {[unit_of [$inst getName]] eq $unit && ![[$inst getMaster] isBlock]} {
+            $region addInst $inst
+            incr members
+        }
+    }
+    puts [format "  %-10s %5d cells in guide %-8s %s" $unit $members ${place}_guide [lmap value $box { format %.2f $value }]]
+}
+if {[llength $guided_ports]} {
+    set members 0
+    foreach inst [[block] getInsts] {
+        if {[unit_of [$inst getName]] ne "top" || [[$inst getMaster] isBlock]} continue
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        foreach bterm [[$output getNet] getBTerms] {
+            foreach pattern $guided_ports {
+                if {![string match $pattern [$bterm getName]]} continue
+                set region [[block] findRegion [lindex $guided_units 1]_guide]
+                if {[$inst getRegion] eq "NULL"} {
+                    $region addInst $inst
+                    incr members
+                }
+            }
+        }
+    }
+    puts [format "  %-10s %5d cells in guide %s" top $members [lindex $guided_units 1]_guide]
+}
+
 save_stage 2_macros

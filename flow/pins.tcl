@@ -16,63 +16,87 @@ proc ports {pattern} {
     return [lsort -dictionary $names]
 }
 
-set die [[block] getDieArea]
-set die_ux [microns [$die xMax]]
-set die_uy [microns [$die yMax]]
-set core [[block] getCoreArea]
-set core_lx [microns [$core xMin]]
-set core_ux [microns [$core xMax]]
-set column_y [expr {[microns [$core yMin]] + [south_band]}]
-
 # ------------------------------------------------------------------------------
-# Core clock and reset, southwest corner
+# Pins from a table
 # ------------------------------------------------------------------------------
-set x [expr {$core_lx + $clock_pin_offset}]
-foreach name {clk rst_n scan_en test_mode} {
-    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
-    set x [expr {$x + 2.0}]
-}
-
-# ------------------------------------------------------------------------------
-# Scan chains, south edge
-# ------------------------------------------------------------------------------
-# The core chains take the clk flops in slices from west to east, so each
-# chain's pair of pins sits under its slice. The APB chain's flops lie in the
-# middle of the north band, so its pins sit at the middle of the edge.
-set slot [expr {($core_ux - $core_lx) / $core_chains}]
-for {set chain 0} {$chain <= $core_chains} {incr chain} {
-    if {$chain == $apb_chain} {
-        set x [expr {($core_lx + $core_ux) / 2 + 4.0}]
-    } else {
-        set x [expr {$core_lx + ($chain + 0.5) * $slot}]
+# A grade that drops into the slot of another takes its pins, shape for shape.
+proc place_pins_from_table {table} {
+    set dbu [[block] getDbUnitsPerMicron]
+    set placed 0
+    set file [open $table]
+    while {[gets $file line] >= 0} {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        lassign [split $line \t] name layer x1 y1 x2 y2
+        set bterm [[block] findBTerm $name]
+        if {$bterm eq "NULL"} { error "$table names $name, which is no port of $::design" }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+            {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+        $bpin setPlacementStatus PLACED
+        incr placed
     }
-    place_pin -pin_name "scan_in\[$chain\]"  -layer $pin_layer_vertical -location [list [expr {$x - 1.0}] 0] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$x + 1.0}] 0] -force_to_die_boundary
+    close $file
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[llength [$bterm getBPins]] == 0} { error "$table leaves [$bterm getName] without a pin" }
+    }
+    puts "  $placed pins placed from $table"
 }
 
-# ------------------------------------------------------------------------------
-# Results, east edge
-# ------------------------------------------------------------------------------
-# The record macro stands against the east edge and blocks M1 to M4, so the
-# result pins sit on M6, which crosses it.
-set results [ports out_*]
-set step [expr {[column_height] / [llength $results]}]
-set y [expr {$column_y + $step / 2}]
-foreach name $results {
-    place_pin -pin_name $name -layer $pin_layer_east -location [list $die_ux $y] -force_to_die_boundary
-    set y [expr {$y + $step}]
+if {$pin_table ne ""} {
+    place_pins_from_table $pin_table
+} else {
+    set die [[block] getDieArea]
+    set die_ux [microns [$die xMax]]
+    set die_uy [microns [$die yMax]]
+    set core [[block] getCoreArea]
+    set core_lx [microns [$core xMin]]
+    set core_ux [microns [$core xMax]]
+    set column_y [expr {[microns [$core yMin]] + [south_band]}]
+
+    # Core clock and reset, southwest corner
+    set x [expr {$core_lx + $clock_pin_offset}]
+    foreach name {clk rst_n scan_en test_mode} {
+        place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+        set x [expr {$x + 2.0}]
+    }
+
+    # Scan chains, south edge
+    # The core chains take the clk flops in slices from west to east, so each
+    # chain's pair of pins sits under its slice. The APB chain's flops lie in the
+    # middle of the north band, so its pins sit at the middle of the edge.
+    set slot [expr {($core_ux - $core_lx) / $core_chains}]
+    for {set chain 0} {$chain <= $core_chains} {incr chain} {
+        if {$chain == $apb_chain} {
+            set x [expr {($core_lx + $core_ux) / 2 + 4.0}]
+        } else {
+            set x [expr {$core_lx + ($chain + 0.5) * $slot}]
+        }
+        place_pin -pin_name "scan_in\[$chain\]"  -layer $pin_layer_vertical -location [list [expr {$x - 1.0}] 0] -force_to_die_boundary
+        place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$x + 1.0}] 0] -force_to_die_boundary
+    }
+
+    # Results, east edge
+    # The record macro stands against the east edge and blocks M1 to M4, so the
+    # result pins sit on M6, which crosses it.
+    set results [ports out_*]
+    set step [expr {[column_height] / [llength $results]}]
+    set y [expr {$column_y + $step / 2}]
+    foreach name $results {
+        place_pin -pin_name $name -layer $pin_layer_east -location [list $die_ux $y] -force_to_die_boundary
+        set y [expr {$y + $step}]
+    }
+
+    # Descriptor and APB
+    set column_top [expr {$column_y + [column_height]}]
+    set_io_pin_constraint -region left:$column_y-$column_top -pin_names [ports in_*]
+
+    set third [expr {($core_ux - $core_lx) / 3}]
+    set_io_pin_constraint -region top:[expr {$core_lx + $third}]-[expr {$core_ux - $third}] \
+        -pin_names [ports apb_*]
+
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }
-
-# ------------------------------------------------------------------------------
-# Descriptor and APB
-# ------------------------------------------------------------------------------
-set column_top [expr {$column_y + [column_height]}]
-set_io_pin_constraint -region left:$column_y-$column_top -pin_names [ports in_*]
-
-set third [expr {($core_ux - $core_lx) / 3}]
-set_io_pin_constraint -region top:[expr {$core_lx + $third}]-[expr {$core_ux - $third}] \
-    -pin_names [ports apb_*]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 save_stage 5_pins

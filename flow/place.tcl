@@ -14,50 +14,52 @@ run_hook timing
 # ------------------------------------------------------------------------------
 # Spare gates
 # ------------------------------------------------------------------------------
-# Spares fill the low-density strip in rows, each row with its own tie cell
-# holding every input low. Gates are dont_touch. Flops stay free, as the
-# tree builder stops at a dont_touch flop, and hang on clk so that a change
-# can use them without a new tree.
-lassign [spare_box] spare_lx spare_ly spare_ux spare_uy
-set dbu [[block] getDbUnitsPerMicron]
-set clock_net [[[block] findBTerm clk] getNet]
-set x $spare_lx
-set y $spare_ly
-set row_load 0
-set tie_net NULL
-set spares 0
-dict for {master count} $spare_cells {
-    for {set index 0} {$index < $count} {incr index} {
-        if {$tie_net eq "NULL" || $row_load >= 8} {
-            set tie [odb::dbInst_create [block] [find_master $spare_tie] spare_tie_$spares]
-            set tie_net [odb::dbNet_create [block] spare_tie_$spares.low]
-            [$tie findITerm L] connect $tie_net
-            $tie setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-            $tie setPlacementStatus PLACED
-            set_dont_touch [$tie getName]
-            set x [expr {$x + 0.5}]
-            set row_load 0
-        }
-        set name spare_[string tolower [lindex [split $master _] 0]]_$index
-        set inst [odb::dbInst_create [block] [find_master $master] $name]
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[[$iterm getMTerm] getName] eq "CLK"} { $iterm connect $clock_net } else { $iterm connect $tie_net }
-        }
-        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        $inst setPlacementStatus PLACED
-        if {![[$inst getMaster] isSequential]} { set_dont_touch $name }
-        incr row_load
-        incr spares
-        set x [expr {$x + 1.2}]
-        if {$x > $spare_ux - 1.2} {
-            set x $spare_lx
-            set y [expr {$y + 2.16}]
+# Without spare groups, spares fill the low-density strip in rows, each row
+# with its own tie cell holding every input low. Gates are dont_touch. Flops
+# stay free, as the tree builder stops at a dont_touch flop, and hang on clk
+# so that a change can use them without a new tree.
+if {![llength $spare_groups]} {
+    lassign [spare_box] spare_lx spare_ly spare_ux spare_uy
+    set dbu [[block] getDbUnitsPerMicron]
+    set clock_net [[[block] findBTerm clk] getNet]
+    set x $spare_lx
+    set y $spare_ly
+    set row_load 0
+    set tie_net NULL
+    set spares 0
+    dict for {master count} $spare_cells {
+        for {set index 0} {$index < $count} {incr index} {
+            if {$tie_net eq "NULL" || $row_load >= 8} {
+                set tie [odb::dbInst_create [block] [find_master $spare_tie] spare_tie_$spares]
+                set tie_net [odb::dbNet_create [block] spare_tie_$spares.low]
+                [$tie findITerm L] connect $tie_net
+                $tie setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+                $tie setPlacementStatus PLACED
+                set_dont_touch [$tie getName]
+                set x [expr {$x + 0.5}]
+                set row_load 0
+            }
+            set name spare_[string tolower [lindex [split $master _] 0]]_$index
+            set inst [odb::dbInst_create [block] [find_master $master] $name]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[[$iterm getMTerm] getName] eq "CLK"} { $iterm connect $clock_net } else { $iterm connect $tie_net }
+            }
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $inst setPlacementStatus PLACED
+            if {![[$inst getMaster] isSequential]} { set_dont_touch $name }
+            incr row_load
+            incr spares
+            set x [expr {$x + 1.2}]
+            if {$x > $spare_ux - 1.2} {
+                set x $spare_lx
+                set y [expr {$y + 2.16}]
+            }
         }
     }
+    global_connect
+    puts [format "  %d spare cells in %.1f %.1f %.1f %.1f" $spares $spare_lx $spare_ly $spare_ux $spare_uy]
 }
-global_connect
-puts [format "  %d spare cells in %.1f %.1f %.1f %.1f" $spares $spare_lx $spare_ly $spare_ux $spare_uy]
 
 # ------------------------------------------------------------------------------
 # Port buffers

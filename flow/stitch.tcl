@@ -10,29 +10,6 @@ open_stage 7_gplace
 # ------------------------------------------------------------------------------
 # Ordering
 # ------------------------------------------------------------------------------
-# A chain climbs the west half of its flops and comes down the east half, in
-# bands of four rows that alternate direction, so it starts and ends at the
-# south edge where its pins are.
-proc serpentine {flops} {
-    set flops [lsort -real -index 1 $flops]
-    set half [expr {[llength $flops] / 2}]
-    set order {}
-    foreach lane [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] direction {up down} {
-        set bands {}
-        foreach flop $lane { dict lappend bands [expr {int([lindex $flop 2] / 1.08)}] $flop }
-        set keys [lsort -integer [dict keys $bands]]
-        if {$direction eq "down"} { set keys [lreverse $keys] }
-        set east 1
-        foreach key $keys {
-            set band [lsort -real -index 1 [dict get $bands $key]]
-            if {!$east} { set band [lreverse $band] }
-            foreach flop $band { lappend order [lindex $flop 0] }
-            set east [expr {!$east}]
-        }
-    }
-    return $order
-}
-
 proc port_net {name} {
     set bterm [[block] findBTerm $name]
     set net [$bterm getNet]
@@ -41,6 +18,12 @@ proc port_net {name} {
         $bterm connect $net
     }
     return $net
+}
+
+if {[llength $spare_groups]} {
+    source flow/spares.tcl
+    puts "Spare flops"
+    clock_spare_flops
 }
 
 set flops {}

@@ -205,6 +205,29 @@ proc clock_source {iterm} {
     return ""
 }
 
+# A chain climbs the west half of its flops and comes down the east half, in
+# bands of four rows that alternate direction, so it starts and ends at the
+# south edge where its pins are.
+proc serpentine {flops} {
+    set flops [lsort -real -index 1 $flops]
+    set half [expr {[llength $flops] / 2}]
+    set order {}
+    foreach lane [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] direction {up down} {
+        set bands {}
+        foreach flop $lane { dict lappend bands [expr {int([lindex $flop 2] / 1.08)}] $flop }
+        set keys [lsort -integer [dict keys $bands]]
+        if {$direction eq "down"} { set keys [lreverse $keys] }
+        set east 1
+        foreach key $keys {
+            set band [lsort -real -index 1 [dict get $bands $key]]
+            if {!$east} { set band [lreverse $band] }
+            foreach flop $band { lappend order [lindex $flop 0] }
+            set east [expr {!$east}]
+        }
+    }
+    return $order
+}
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -369,6 +392,33 @@ proc channel_plan {core_width areas} {
     }
     dict set widths E [expr {$free - $used}]
     return $widths
+}
+
+# Each channel's span lies between the macro columns on either side of it.
+proc channel_spans {} {
+    set edge [microns [[[block] getCoreArea] xMin]]
+    set spans {}
+    set open ""
+    foreach column $::columns {
+        if {[llength $column] == 1} {
+            set open $column
+            set start $edge
+            continue
+        }
+        set column_lx 1e9
+        set column_ux -1e9
+        foreach prefix [lindex $column 2] {
+            set box [[find_sram $prefix] getBBox]
+            set column_lx [expr {min($column_lx, [microns [$box xMin]])}]
+            set column_ux [expr {max($column_ux, [microns [$box xMax]])}]
+        }
+        if {$open ne ""} {
+            dict set spans $open [list $start $column_lx]
+            set open ""
+        }
+        set edge $column_ux
+    }
+    return $spans
 }
 
 # ------------------------------------------------------------------------------
