@@ -205,6 +205,121 @@ foreach {unit place} $unit_regions {
 verdict "unit registers in their bands" $problems
 
 # ------------------------------------------------------------------------------
+# Guided units
+# ------------------------------------------------------------------------------
+set spans [channel_spans]
+if {[llength $guided_units]} {
+    set problems {}
+    foreach {unit place} $guided_units {
+        lassign [dict get $spans $place] lx ux
+        set count 0
+        foreach inst [[block] getInsts] {
+            if {[unit_of [$inst getName]] ne $unit || ![[$inst getMaster] isSequential]} continue
+            incr count
+            lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+            if {$x1 < $lx - 0.001 || $x2 > $ux + 0.001} {
+                lappend problems [format "%s lies at x %.1f um, outside channel %s" [$inst getName] $x1 $place]
+            }
+        }
+        if {$count == 0} { lappend problems "$unit has no registers" }
+    }
+    verdict "guided unit registers in their channels" $problems
+}
+
+# ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+# Each planned group holds its cells within its channel or the north band,
+# its gates with every input tied low, and its flops on a gated branch of
+# clk. The scan chain check below finds each flop on a chain.
+proc tied_low {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match TIELO* $master]} { return 1 }
+        if {![string match BUF* $master]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc gated_clock {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return 0 }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return 1 }
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} { return 0 }
+    }
+    return 0
+}
+
+if {[llength $spare_groups]} {
+    set problems {}
+    set column_top 0.0
+    foreach inst $srams { set column_top [expr {max($column_top, [microns [[$inst getBBox] yMax]])}] }
+    set members {}
+    foreach inst [[block] getInsts] {
+        if {[regexp {^spare_([A-Za-z]+[0-9]+)_} [$inst getName] -> group]} { dict lappend members $group $inst }
+    }
+    set spares 0
+    dict for {place count} $spare_groups {
+        for {set index 1} {$index <= $count} {incr index} {
+            set group $place$index
+            if {![dict exists $members $group]} {
+                lappend problems "spare group $group is missing"
+                continue
+            }
+            set found {}
+            foreach inst [dict get $members $group] {
+                incr spares
+                set master [[$inst getMaster] getName]
+                dict incr found $master
+                lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+                if {$place eq "north"} {
+                    if {$y1 < $column_top} { lappend problems "[$inst getName] lies below the north band" }
+                } else {
+                    lassign [dict get $spans $place] lx ux
+                    if {$x1 < $lx - 0.001 || $x2 > $ux + 0.001} { lappend problems "[$inst getName] lies outside channel $place" }
+                }
+                if {[string match TIELO* $master]} continue
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+                    set pin [[$iterm getMTerm] getName]
+                    if {[[$inst getMaster] isSequential] && $pin in {CLK SI SE}} {
+                        if {$pin eq "CLK" && ([clock_source $iterm] ne "clk" || ![gated_clock $iterm])} {
+                            lappend problems "[$inst getName] is not on a gated branch of clk"
+                        }
+                        continue
+                    }
+                    if {![tied_low [$iterm getNet]]} { lappend problems "[$inst getName]/$pin is not tied low" }
+                }
+            }
+            dict for {master planned} $spare_group_cells {
+                set built [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+                if {$built != $planned} { lappend problems "spare group $group holds $built $master, not $planned" }
+            }
+        }
+    }
+    set cells 0
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} { incr cells }
+    }
+    puts [format "      %d spare groups, %d spare cells, %.2f %% of %d core cells" \
+              [dict size $members] $spares [expr {100.0 * $spares / $cells}] $cells]
+    verdict "spare groups" $problems
+}
+
+# ------------------------------------------------------------------------------
 # Pin sides
 # ------------------------------------------------------------------------------
 set problems {}

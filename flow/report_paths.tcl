@@ -243,6 +243,33 @@ if {$mode eq "func"} {
     section "$heading: resets" [worst $check [list -from $resets]] $cut
 }
 
+# The worst path into each stage, one line a stage, in pipeline order
+if {$mode eq "func"} {
+    set members {}
+    foreach cell [concat [get_cells [lmap instance [sram_instances] { $instance getName }]] [all_registers -edge_triggered]] {
+        set data [lindex [get_pins -of_objects $cell -filter {direction == input}] 0]
+        dict lappend members [stage_of $data] $cell
+    }
+    set order {IN ROOT}
+    foreach level {0 1 2 3 4 5 6 7} { lappend order L$level.A L$level.R L$level.P }
+    lappend order EX MERGE REC/OUT control
+    set rule [string repeat - 78]
+    append text "\n$rule\n$heading: worst path into each stage\n$rule\n"
+    append text [format "    %-9s %8s   %-9s %s\n" stage slack from endpoint]
+    foreach stage [concat $order [lsort [dict keys $members]]] {
+        if {![dict exists $members $stage]} continue
+        set path [worst $check [list -to [dict get $members $stage]]]
+        dict unset members $stage
+        if {![llength $path]} {
+            append text [format "    %-9s %8s\n" $stage "no path"]
+            continue
+        }
+        set path [lindex $path 0]
+        append text [format "    %-9s %+8.1f   %-9s %s\n" $stage [get_property $path slack] \
+                         [stage_of [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+
 set channel [open $report.$session w]
 puts -nonewline $channel $text
 close $channel
