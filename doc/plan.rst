@@ -574,13 +574,19 @@ south band     15.120      clock trunk
 north band     31.206      ``u_control``
 =============  ==========  =============================================
 
-The control unit is held to the north band by a region. The other units are
-left free, because a region keeps every other cell out, and a region over
-channel E pushed the output buffers away from their pins. Stacked macros
-stand 0.288 um apart and every macro origin lies on the 0.048 um M4 track
-grid, so that the router reaches every pin. Spare gates (NAND2, NOR2, INV,
-AOI21, AOI22) and six free flops on ``clk`` stand in a strip of channel E
-beside the record macro for the late change.
+The control unit is held to the north band by a region. In the 1.1 GHz
+database the other units are left free, because a region keeps every other
+cell out, and a region over channel E pushed the output buffers away from
+their pins (run r06). The placer put most of MERGE, with the default table,
+at the foot of channel D beside level 7 (median x of its cells 203 um, against
+193 to 212 um for channel D), so the exact results and the record address
+cross the level 7 and exact columns. The exact search and the record logic
+stand in channel E. Stacked macros stand 0.288 um apart and every macro
+origin lies on the 0.048 um M4 track grid, so that the router reaches every
+pin. Spare gates (NAND2, NOR2, INV, AOI21, AOI22) and six free flops on
+``clk`` without a scan input stand in a strip of channel E beside the record
+macro. The 1.3 GHz grade places MERGE in channel E as planned here
+(section 10.3).
 
 7.3 Pins
 --------
@@ -788,3 +794,141 @@ select between the exact-first and range-first orders. The change lands as
 an ECO on the closed database with the outline, pins and macro placement
 unchanged and under the same limits, and channel E keeps free area and spare
 gates for it.
+
+=======================
+10 Speed grade lir_fast
+=======================
+
+10.1 Grade
+----------
+
+The grade ``lir_fast`` runs the released function, the frozen RTL with the
+late change of section 9, at 1.3 GHz in the slot of the 1.1 GHz block. It is
+a new implementation from synthesis to GDS, built in ``build/fast`` and
+signed off by ``signoff/lir_fast.toml``. The outline, the pins and their
+order, the supply pins and the layers are those of the 1.1 GHz database, so
+the parent's floorplan does not change. The 1.1 GHz databases stay as they
+are and still build from the same scripts. The grade differs from the
+1.1 GHz block in the items of the following table.
+
+===============================  ====================  ====================
+Item                             1.1 GHz block         lir_fast
+===============================  ====================  ====================
+``clk`` period, ``func``         909 ps                769 ps
+``in_*`` input delay             410 ps                347 ps
+``out_*`` output delay           365 ps                309 ps
+Lookup rate                      at least 990 M/s      at least 1,170 M/s
+Crossing and reset bounds        909 ps                769 ps
+MERGE and default table          channel D, as placed  channel E
+Spare cells                      strip in channel E    groups in every
+                                                       channel and the
+                                                       north band
+Scan chain order                 by placement          by clock leaf on
+                                                       the built tree
+===============================  ====================  ====================
+
+The port delays keep the shares of the period that the 1.1 GHz budgets
+give (45.1% and 40.2%). ``apb_clk`` (5 ns), shift mode (10 ns), the
+uncertainty (27 ps setup, 8 ps hold), the derates, the latency of 29 cycles
+and the targets for the clock tree, the SLVT share and the IR drop do not
+change. The macros' Liberty power rises with the clock, and the drop is
+judged at that power.
+
+10.2 Budgets
+------------
+
+At 769 ps the period less the setup uncertainty is 742 ps. The macro read
+costs about 240 ps with its derate and the capture setup and clock derate
+about 40 ps, which leaves about 462 ps in Ln.R for the wires out of the macro
+and the twelve bound compares, against about 600 ps at 909 ps. Paths between
+registers lose the 140 ps by which the period shrinks, inputs lose 77 ps and
+outputs 84 ps, as their budgets shrink too. The following table gives the
+worst path into each class of the 1.1 GHz database (run r12) timed at both
+periods by ``make paths``, with the router's timer, and the lever that the
+grade applies.
+
+=====================  ==========  ==========  ===========================
+Class (capture stage)  At 909 ps   At 769 ps   Lever
+=====================  ==========  ==========  ===========================
+Ln.R, worst (L2.R)     +113.4 ps   -26.6 ps    SLVT on the compare cones,
+                                               macro clock lead
+L3.R, L4.R, L5.R,      +117 to     -23 to      as above
+L7.R                   +137 ps     -3 ps
+Ln.P, worst (L3.P)     +172.5 ps   +32.5 ps    none (macro lead would cost)
+MERGE                  +158.1 ps   +18.1 ps    MERGE in channel E
+Inputs (IN)            +146.1 ps   +69.1 ps    none
+ROOT                   +183.1 ps   +43.1 ps    none
+Macro inputs (Ln.A)    +238.7 ps   +98.7 ps    gives up to 30 ps to Ln.R
+Outputs (REC/OUT)      +275.5 ps   +191.5 ps   none
+=====================  ==========  ==========  ===========================
+
+The levers act in this order. Repair swaps the compare cones of every level
+to SLVT where a path needs it, within the SLVT cap of 32% (the 1.1 GHz block
+used 7.9%). The R-stage logic of each level is placed at its macros' pins
+by the timing-driven placer, which sees the shorter period. Useful skew is
+used only by clocking the macros earlier: each macro's clock buffer is
+balanced 30 ps ahead of the middle of its channel's registers (1.1 GHz: at
+the middle). A macro read then gains 30 ps towards Ln.R, and the paths into
+the macros' inputs, which keep about 100 ps at 769 ps, give up the same 30
+ps. A later capture in Ln.R would move the shortfall into Ln.P, which keeps
+only about +33 ps, so the registers are not skewed. An earlier macro clock
+also adds 30 ps of hold at the macro inputs, each of which needs 50 ps of
+hold at every corner. With a spread of about 45 ps across the registers, the
+lead keeps every leaf of ``clk`` within the 80 ps skew target.
+
+10.3 Floorplan
+--------------
+
+The macro columns, the channel widths, the power grid and the clock trunk
+are those of section 7. Three things change.
+
+MERGE with its default table and option flops, the exact search and the
+record logic, including REC.A, are held to channel E between the exact
+column and the record macro during global placement, together with the top
+level's result gates. The guide is lifted before repair, so that repair
+buffers and the cells around them stay free, and the cells then stay where
+global placement put them. This keeps the exact results, the range result
+from level 7 and the record address from crossing two macro columns, and
+it removes the output-buffer problem of run r06, since the result gates join
+the guide.
+
+Spare cells for a metal-only change stand in 23 groups: three along each of
+channels west, A, B, C and D at a sixth, a half and five sixths of the
+column height, four along channel E, and four along the north band. Each
+group holds four SDFHx1 scan flops and fourteen gates of the types that the
+merge and compare logic use most (two INVx1, two NAND2x1, two NOR2x1, and
+one each of AND2x2, OR2x2, XOR2x2, AO21x1, AO221x1, AO32x1, OAI22x1 and
+OA332x1), with every gate input tied low through the group's tie cell. The
+flops' D pins are tied low, their scan pins are stitched into the chains,
+and their clock pins join the nearest gated branch of ``clk``, so that a
+change can take a flop into service by its D and QN alone. Fixes of the
+control logic of the kind met in the design reviews (a gate term, an enable,
+a reset value) take one to four flops and up to about ten gates in one unit,
+so a group holds such a fix, and no row of a channel is more than about
+30 um from a group. The 23 groups are 437 cells, about 1.5% of the placed
+cells and 0.5% of the cell area. The late change of section 9 (64 flops and
+51 gates in one place) stays a change of the base layers.
+
+The scan chains keep their flops and ports, and are ordered again once the
+clock tree is built. Each chain visits the flops of one clock leaf net
+together, nearest first, and moves between leaves in the serpentine order
+of their middles. Only hops between leaves can then need hold buffers.
+
+10.4 Targets
+------------
+
+The targets of the grade are listed in the following table.
+
+=========================  ==================================  ===========================
+Item                       Target                              Measured by
+=========================  ==================================  ===========================
+Setup and hold             met in ``func`` and ``shift``       sign-off
+Latency                    at most 30 cycles                   testbench, workload run
+Throughput                 at least 1,170 M lookups/s          testbench at 769 ps
+Clock insertion delay      at most 350 ps, every leaf of clk   own script
+Clock skew                 at most 80 ps, every leaf of clk    own script
+SLVT share                 at most 32% of cells                own script
+Static IR drop             at most 3% per rail                 sign-off, Liberty power
+Size                       at most 34,600 synthesized cells    sign-off
+Outline and pins           those of the 1.1 GHz database       sign-off, frozen
+=========================  ==================================  ===========================
