@@ -230,8 +230,8 @@ if {[llength $guided_units]} {
 # Spare groups
 # ------------------------------------------------------------------------------
 # Each planned group holds its cells within its channel or the north band,
-# its gates with every input tied low, and its flops on a gated branch of
-# clk. The scan chain check below finds each flop on a chain.
+# its gates and its clock gate's enable tied low, and its flops and clock
+# gate on clk. The scan chain check below finds each flop on a chain.
 proc tied_low {net} {
     for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
         set driver ""
@@ -243,22 +243,6 @@ proc tied_low {net} {
         if {[string match TIELO* $master]} { return 1 }
         if {![string match BUF* $master]} { return 0 }
         set net [[$driver findITerm A] getNet]
-    }
-    return 0
-}
-
-proc gated_clock {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return 0 }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
-        }
-        if {$driver eq ""} { return 0 }
-        if {[string match ICG* [[$driver getMaster] getName]]} { return 1 }
-        set iterm [$driver findITerm A]
-        if {$iterm eq "NULL"} { return 0 }
     }
     return 0
 }
@@ -295,13 +279,18 @@ if {[llength $spare_groups]} {
                 foreach iterm [$inst getITerms] {
                     if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
                     set pin [[$iterm getMTerm] getName]
-                    if {[[$inst getMaster] isSequential] && $pin in {CLK SI SE}} {
-                        if {$pin eq "CLK" && ([clock_source $iterm] ne "clk" || ![gated_clock $iterm])} {
-                            lappend problems "[$inst getName] is not on a gated branch of clk"
-                        }
+                    if {$pin eq "CLK"} {
+                        if {[clock_source $iterm] ne "clk"} { lappend problems "[$inst getName] is not clocked by clk" }
                         continue
                     }
+                    if {[string match SDFH* $master] && $pin in {SI SE}} continue
                     if {![tied_low [$iterm getNet]]} { lappend problems "[$inst getName]/$pin is not tied low" }
+                }
+                if {[string match ICG* $master]} {
+                    set output [[$inst findITerm GCLK] getNet]
+                    if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+                        lappend problems "spare clock gate [$inst getName] drives a branch"
+                    }
                 }
             }
             dict for {master planned} $spare_group_cells {

@@ -99,7 +99,8 @@ foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match ICG*_R $master]} continue
     $inst swapMaster [find_master $clock_gate]
-    lappend gated_nets [[$inst findITerm GCLK] getNet]
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { lappend gated_nets $gated }
 }
 
 # ------------------------------------------------------------------------------

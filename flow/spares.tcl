@@ -81,13 +81,20 @@ proc placed_spans {} {
 # ------------------------------------------------------------------------------
 # Groups
 # ------------------------------------------------------------------------------
-# The flops' scan pins join the chains, and their clock pins join the gated
-# branch nearest to them once global placement has placed the clock gates
-# (clock_spare_flops), so a change can take a flop into service by its D
-# and QN alone. Every other input is tied low and the gates are dont_touch.
-# Flops stay free, as the tree builder stops at a dont_touch sink.
+# Each group's flops hang on clk, so the tree reaches them, and their scan
+# pins join the chains. The group's clock gate also hangs on clk, with its
+# enable tied low and its output open. A change takes flops into service by
+# their D and QN, and puts them on a gated branch by moving their clock pins
+# to the gate's output and its enable to the new condition. Every other input
+# is tied low and the gates are dont_touch. Flops and the clock gate stay
+# free, as the tree builder stops at a dont_touch sink.
+#
+# The flops are not put on a gated branch of the design itself. There a
+# flop tied low keeps its power-up value until the gate first opens, and the
+# sign-off's equivalence proof leaves such a register undecided.
 proc create_spare_groups {} {
     set dbu [[block] getDbUnitsPerMicron]
+    set clock_net [[[block] findBTerm clk] getNet]
     set scan_enable [[[block] findBTerm scan_en] getNet]
     set taken [placed_spans]
     set created 0
@@ -104,10 +111,11 @@ proc create_spare_groups {} {
                     if {[$iterm getSigType] in {POWER GROUND}} continue
                     set pin [[$iterm getMTerm] getName]
                     if {![$iterm isInputSignal]} continue
+                    set gate [string match ICG* $master]
                     switch $pin {
-                        CLK     {}
+                        CLK     { $iterm connect $clock_net }
                         SI      {}
-                        SE      { $iterm connect $scan_enable }
+                        SE      { $iterm connect [expr {$gate ? $low : $scan_enable}] }
                         default { $iterm connect $low }
                     }
                 }
@@ -137,44 +145,13 @@ proc create_spare_groups {} {
             $inst setPlacementStatus LOCKED
             dict lappend taken $row_y [list $free [expr {$free + $width}]]
             set x [expr {$free + $width}]
-            if {![[$inst getMaster] isSequential]} { set_dont_touch [$inst getName] }
+            if {![[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+                set_dont_touch [$inst getName]
+            }
             incr created
         }
         puts [format "  spare group %-7s at %7.2f %7.2f um, %d cells" $group $x0 $y0 [llength $cells]]
     }
     global_connect
     puts "  $created spare cells"
-}
-
-# ------------------------------------------------------------------------------
-# Clocks of the spare flops
-# ------------------------------------------------------------------------------
-# Each group's flops join the output of the nearest clock gate on clk.
-proc clock_spare_flops {} {
-    set gates {}
-    foreach inst [[block] getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} continue
-        if {[string match spare_* [$inst getName]]} continue
-        if {[clock_source [$inst findITerm CLK]] ne "clk"} continue
-        set box [$inst getBBox]
-        lappend gates [list [[$inst findITerm GCLK] getNet] [microns [$box xCenter]] [microns [$box yCenter]]]
-    }
-    set joined 0
-    foreach inst [[block] getInsts] {
-        if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
-        set box [$inst getBBox]
-        set x [microns [$box xCenter]]
-        set y [microns [$box yCenter]]
-        set best ""
-        set distance 1e9
-        foreach gate $gates {
-            lassign $gate net gate_x gate_y
-            set gap [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
-            if {$gap < $distance} { set distance $gap; set best $net }
-        }
-        [$inst findITerm CLK] connect $best
-        incr joined
-        puts [format "  %-26s on %-40s %6.1f um away" [$inst getName] [$best getName] $distance]
-    }
-    puts "  $joined spare flops on gated branches"
 }

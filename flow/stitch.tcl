@@ -20,12 +20,6 @@ proc port_net {name} {
     return $net
 }
 
-if {[llength $spare_groups]} {
-    source flow/spares.tcl
-    puts "Spare flops"
-    clock_spare_flops
-}
-
 set flops {}
 foreach inst [[block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue

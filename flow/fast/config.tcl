@@ -24,7 +24,7 @@ set guided_ports {out_*}
 # ------------------------------------------------------------------------------
 # Spare groups
 # ------------------------------------------------------------------------------
-# Each group holds four scan flops on the nearest gated branch and the gate
+# Each group holds four scan flops and a clock gate on clk, and the gate
 # types of the merge and compare logic, every input tied low. Groups stand
 # along every channel and the north band.
 #                 place   count
@@ -39,6 +39,7 @@ set spare_groups {
 }
 #                 master                  count
 set spare_group_cells {
+    ICGx2_ASAP7_75t_SL                     1
     SDFHx1_ASAP7_75t_R                     4
     INVx1_ASAP7_75t_R                      2
     NAND2x1_ASAP7_75t_R                    2
