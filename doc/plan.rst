@@ -552,7 +552,10 @@ records. Every channel and band is at least 14 um wide so that every row
 gets taps. The columns and strips need at least 268.8 um of width and 196 um
 of height, and the macros alone at 52% already give 271 by 203 um, so the
 minimums hold at any cell count. Channel E is given the largest share,
-because it also keeps free area and spare gates for the late change.
+because it also keeps free area and spare gates for the late change. As
+built, the record column stands against the east edge of the core and no
+strip lies east of it, so the six channels share the 116.0 um that the
+columns leave.
 
 The columns leave 57 um of height at 225 um. A band along the north edge
 holds the APB side, the register file, the update engine and the write bus,
@@ -862,19 +865,23 @@ Macro inputs (Ln.A)    +238.7 ps   +98.7 ps    gives up to 30 ps to Ln.R
 Outputs (REC/OUT)      +275.5 ps   +191.5 ps   none
 =====================  ==========  ==========  ===========================
 
-The levers act in this order. Repair swaps the compare cones of every level
-to SLVT where a path needs it, within the SLVT cap of 32% (the 1.1 GHz block
-used 7.9%). The R-stage logic of each level is placed at its macros' pins
-by the timing-driven placer, which sees the shorter period. Useful skew is
-used only by clocking the macros earlier: each macro's clock buffer is
-balanced 30 ps ahead of the middle of its channel's registers (1.1 GHz: at
-the middle). A macro read then gains 30 ps towards Ln.R, and the paths into
-the macros' inputs, which keep about 100 ps at 769 ps, give up the same 30
-ps. A later capture in Ln.R would move the shortfall into Ln.P, which keeps
-only about +33 ps, so the registers are not skewed. An earlier macro clock
-also adds 30 ps of hold at the macro inputs, each of which needs 50 ps of
-hold at every corner. With a spread of about 45 ps across the registers, the
-lead keeps every leaf of ``clk`` within the 80 ps skew target.
+The levers were planned in this order. Repair swaps the compare cones of
+every level to SLVT where a path needs it, within the SLVT cap of 32% (the
+1.1 GHz block used 7.9%). The R-stage logic of each level is placed at its
+macros' pins by the timing-driven placer, which sees the shorter period.
+Useful skew is used only by clocking the macros earlier, because a later
+capture in Ln.R would move the shortfall into Ln.P, which keeps only about
++33 ps. A lead of the macro clocks gives a macro read the same time towards
+Ln.R, takes it from the paths into the macros' inputs, which keep about
+100 ps at 769 ps, and adds it to the hold of those inputs, each of which
+needs 50 ps at every corner.
+
+The grade's first layout met every class with the first two levers alone,
+the SLVT cells that repair chose being 13.1% of all cells, so the macro clock
+lead is not used and the macros are balanced to the middle of their
+channel's registers as in section 7.5. A trial with a lead of 30 ps gave
+Ln.R 15 to 35 ps more in most levels and less in L5.R, and is recorded in
+run r15.
 
 10.3 Floorplan
 --------------
@@ -887,32 +894,50 @@ record logic, including REC.A, are held to channel E between the exact
 column and the record macro during global placement, together with the top
 level's result gates. The guide is lifted before repair, so that repair
 buffers and the cells around them stay free, and the cells then stay where
-global placement put them. This keeps the exact results, the range result
-from level 7 and the record address from crossing two macro columns, and
-it removes the output-buffer problem of run r06, since the result gates join
-the guide.
+global placement put them, as no global placement follows. MERGE then reads
+the exact results and writes the record address within channel E, and the
+range result and slot of level 7 cross the level 7 and exact columns
+(about 34 um) from channel D instead. The result gates join the guide, so
+the output buffers stand near the east pins, which lie on M6 over the
+record macro. The record macro stands against the east edge of the core,
+so no strip lies east of it, and channel E takes the width that the other
+strips leave (section 7.2).
 
 Spare cells for a metal-only change stand in 23 groups: three along each of
 channels west, A, B, C and D at a sixth, a half and five sixths of the
 column height, four along channel E, and four along the north band. Each
-group holds four SDFHx1 scan flops and fourteen gates of the types that the
-merge and compare logic use most (two INVx1, two NAND2x1, two NOR2x1, and
-one each of AND2x2, OR2x2, XOR2x2, AO21x1, AO221x1, AO32x1, OAI22x1 and
-OA332x1), with every gate input tied low through the group's tie cell. The
-flops' D pins are tied low, their scan pins are stitched into the chains,
-and their clock pins join the nearest gated branch of ``clk``, so that a
-change can take a flop into service by its D and QN alone. Fixes of the
-control logic of the kind met in the design reviews (a gate term, an enable,
-a reset value) take one to four flops and up to about ten gates in one unit,
-so a group holds such a fix, and no row of a channel is more than about
-30 um from a group. The 23 groups are 437 cells, about 1.5% of the placed
-cells and 0.5% of the cell area. The late change of section 9 (64 flops and
-51 gates in one place) stays a change of the base layers.
+group holds four SDFHx1 scan flops, a clock gate (ICGx2) and fourteen gates
+of the types that the merge and compare logic use most (two INVx1, two
+NAND2x1, two NOR2x1, and one each of AND2x2, OR2x2, XOR2x2, AO21x1,
+AO221x1, AO32x1, OAI22x1 and OA332x1), with every gate input tied low
+through the group's tie cell. The flops' D pins are tied low, their scan
+pins are stitched into the chains, and their clock pins hang on ``clk``, so
+they are balanced with the registers around them. The clock gate also hangs
+on ``clk``, with its enable tied low and its output open. A change takes a
+flop into service by its D and QN, and puts flops on a gated branch by
+moving their clock pins to the group's clock gate and its enable to the new
+condition, all in metal. The flops are not hung on a gated branch of the
+design, because a flop tied low there keeps its power-up value until the
+gate first opens, and the sign-off's equivalence proof leaves such a
+register undecided. Fixes of the control logic of the kind met in the
+design reviews (a gate term, an enable, a reset value) take one to four
+flops and up to about ten gates in one unit, so a group holds such a fix,
+and no row of a channel is more than about 30 um from a group. The 23 groups
+are 460 cells, 1.8% of the placed cells and 1.6% of their area. The late
+change of section 9 (64 flops and 51 gates in one place) stays a change of
+the base layers, and a spare 30 um from its loads adds more delay than
+Ln.R and MERGE can give, so the spares serve control fixes, not the
+compare paths.
 
-The scan chains keep their flops and ports, and are ordered again once the
-clock tree is built. Each chain visits the flops of one clock leaf net
-together, nearest first, and moves between leaves in the serpentine order
-of their middles. Only hops between leaves can then need hold buffers.
+The scan chains are first stitched by placement as in section 6.3, with the
+spare flops among the others, and are ordered again once the clock tree is
+built and before hold repair. Each chain keeps its flops and its ports,
+visits the flops of one clock leaf net together, nearest first, and moves
+between leaves in the serpentine order of their middles. A hop within a
+leaf sees almost no skew, so most hops need no hold buffer. The floorplan
+check reads the layout after the tree, so the rules of section 6.3 (one
+clock a chain, no chain ending on a synchronizer's first stage, balanced
+lengths) hold for the new order.
 
 10.4 Targets
 ------------

@@ -165,7 +165,7 @@
  ==============  =============================================================
  
  The APB side holds a core-in-reset flag, which ``rst_n`` sets asynchronously
-@@ -787,13 +791,53 @@
+@@ -790,13 +794,53 @@
  9 Late change
  =============
  
