@@ -23,6 +23,7 @@ ci-early:
 # Each step runs even when an earlier one fails, and the last line counts
 # them in the form that CI reads.
 CI_STEPS := ci-signoff ci-eco-signoff ci-flow check-floorplan-fails check-modes-fails equivalence \
+            ci-fast-signoff ci-fast-flow ci-fast-floorplan-fails ci-fast-equivalence ci-fast-early \
             check-xprop check-xprop-fails check-scan check-scan-fails ci-early
 
 ci: SHELL := /bin/bash

@@ -3,14 +3,35 @@
 # ==============================================================================
 
 # The README's small picture, the large routed one and the clock tree come
-# from the closed block's final DEF. The drop map comes from a sign-off run
-# that judged the same layout, named by IR_RUN.
+# from a database's final DEF. The drop map comes from a sign-off run that
+# judged the same layout, named by IR_RUN. Pictures are drawn only from a
+# tree without changes to tracked files, so that the commit in each caption
+# holds every file that made it.
 DOC_IR_RUN ?= build/signoff/lir
 
-.PHONY: doc-picture
-doc-picture: picture
+.PHONY: doc-clean-tree doc-picture doc-picture-fast
+doc-clean-tree:
+	@git diff --quiet HEAD -- || { echo "tracked files differ from $$(git rev-parse --short HEAD): commit them before drawing"; exit 1; }
+
+doc-picture: doc-clean-tree
+	rm -f $(BUILD)/lir_route.png $(BUILD)/lir_layout.png $(BUILD)/lir_clock.png
+	$(MAKE) --no-print-directory picture
 	cp $(BUILD)/lir_route.png doc/images/lir_route.png
 	cp $(BUILD)/lir_layout.png doc/images/lir_layout.png
 	cp $(BUILD)/lir_clock.png doc/images/lir_clock.png
 	$(MAKE) --no-print-directory ir-map IR_RUN=$(DOC_IR_RUN)
 	cp $(DOC_IR_RUN)/ir_map.png doc/images/lir_ir.png
+
+# The grade's pictures, from its build and the sign-off run named by
+# FAST_IR_RUN
+FAST_IR_RUN ?= build/signoff/lir_fast
+
+doc-picture-fast: doc-clean-tree
+	$(MAKE) --no-print-directory eco-src
+	rm -f build/fast/lir_route.png build/fast/lir_layout.png build/fast/lir_clock.png
+	$(MAKE) --no-print-directory GRADE=fast picture
+	cp build/fast/lir_route.png doc/images/lir_fast_route.png
+	cp build/fast/lir_layout.png doc/images/lir_fast_layout.png
+	cp build/fast/lir_clock.png doc/images/lir_fast_clock.png
+	$(MAKE) --no-print-directory GRADE=fast ir-map IR_RUN=$(FAST_IR_RUN)
+	cp $(FAST_IR_RUN)/ir_map.png doc/images/lir_fast_ir.png

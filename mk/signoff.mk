@@ -1,38 +1,50 @@
 # ==============================================================================
-# signoff.mk           Whole sign-off of both databases with own checks
+# signoff.mk           Whole sign-off of every database with own checks
 # ==============================================================================
 
-SIGNOFF_LOGS   := build/signoff
-FINAL_NETLIST   = $(BUILD)/final/lir.v
-SIGNOFF_JOBS   := 8
+SIGNOFF_LOGS := build/signoff
+SIGNOFF_JOBS := 8
 
-# Own checks of the closed layout, each run whatever the others gave
+# Own checks of a routed layout, each run whatever the others gave. FOLDER
+# stands for the build folder of the database.
 SIGNOFF_OWN = check-clock check-vt check-utilization check-floorplan check-modes \
-              check-xprop@XCHECK_NETLIST=$(FINAL_NETLIST) \
-              check-scan@SCAN_NETLIST=$(FINAL_NETLIST)
+              check-xprop@XCHECK_NETLIST=FOLDER/final/lir.v \
+              check-scan@SCAN_NETLIST=FOLDER/final/lir.v
 
-# Both configurations run with the release bars, so an open item fails too.
-# Only SIGNOFF PASS on both, and every own check on both, signs off.
+# Databases: configuration, make options and build folder
+SIGNOFF_DATABASES := lir@@build/lir lir_eco@@build/eco lir_fast@GRADE=fast@build/fast
+
+# Every configuration runs with the release bars, so an open item fails too.
+# Only SIGNOFF PASS on each, and every own check on each, signs off.
 .PHONY: signoff
 signoff: SHELL := /bin/bash
 signoff:
 	$(MAKE) --no-print-directory gds handoff
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory handoff-eco
+	$(MAKE) --no-print-directory GRADE=fast gds handoff
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
-	for config in lir lir_eco; do \
+	for database in $(SIGNOFF_DATABASES); do \
+	  config=$${database%%@*}; \
 	  echo "=== signoff/$$config.toml"; \
 	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$$config.log; \
 	  tail -n 1 $(SIGNOFF_LOGS)/$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
 	done; \
-	for entry in $(SIGNOFF_OWN); do \
-	  target=$${entry%%@*}; setting=$${entry#*@}; \
-	  [ "$$setting" = "$$entry" ] && setting=""; \
-	  echo "=== $$target $$setting"; \
-	  $(MAKE) --no-print-directory $$target $$setting || failed="$$failed $$target"; \
+	for database in $(SIGNOFF_DATABASES); do \
+	  config=$${database%%@*}; rest=$${database#*@}; options=$${rest%%@*}; folder=$${rest#*@}; \
+	  if [ $$config = lir_eco ]; then \
+	    echo "=== eco-checks"; \
+	    $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	    continue; \
+	  fi; \
+	  for entry in $(SIGNOFF_OWN); do \
+	    target=$${entry%%@*}; setting=$${entry#*@}; \
+	    [ "$$setting" = "$$entry" ] && setting=""; \
+	    setting=$${setting/FOLDER/$$folder}; \
+	    echo "=== $$config: $$target $$setting"; \
+	    $(MAKE) --no-print-directory $$options $$target $$setting || failed="$$failed $$config:$$target"; \
+	  done; \
 	done; \
-	echo "=== eco-checks"; \
-	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
-	echo "signed off: SIGNOFF PASS on both configurations and every own check passed on both"
+	echo "signed off: SIGNOFF PASS on every configuration and every own check passed on each"
