@@ -3,6 +3,7 @@
 # ==============================================================================
 
 MUTANT_PROOF_LIMIT_S := 1800
+MUTANT_THREADS       ?= 8
 
 # ------------------------------------------------------------------------------
 # References
@@ -11,7 +12,7 @@ MUTANT_REF_OPTIONS_top := --remove-port scan_out
 
 # $(call mutant_reference,OUTPUT,TOP,SOURCES,OPTIONS)
 mutant_reference = gatesyn ref --top $(2) $(foreach lib,$(FLOW_LIBS),--lib $(lib)) $(4) \
-                   --threads 8 -o $(1) $(3)
+                   --threads $(MUTANT_THREADS) -o $(1) $(3)
 
 # eqcheck takes a candidate of library and gate cells alone, with no
 # parameters and no x, so the candidate is the reference lowered by Yosys
@@ -56,7 +57,7 @@ define mutant_job
 	  echo "fine_cells: both"; \
 	  printf '%s\n' $(4); \
 	  echo "budget_wall_s: $(MUTANT_PROOF_LIMIT_S)"; \
-	  echo "threads: 8"; \
+	  echo "threads: $(MUTANT_THREADS)"; \
 	  echo "report_json: '$(3).json'"; \
 	  echo "log_file: '$(3).log'"; \
 	  echo "trace_vcd: '$(3).vcd'"; \
