@@ -145,6 +145,14 @@ cause or shown fine, and no requirement was eased.
 |     |                                          |          | states that out_desc is 0 while          | make mutant-bench      |
 |     |                                          |          | out_valid is 0, and the bench checks it. |                        |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| C5  | Mutant draws with seeds 2 to 5 left 17   | low      | None in the RTL. New phases in the       | +test=core_reset,      |
+|     | survivors, most in control logic: busy   |          | core_reset and apb cases catch 7: short  | +test=apb, run r15     |
+|     | that clears with a token pending, a core |          | rst_n pulses, reads as the core leaves   |                        |
+|     | reset of one edge after a short pulse,   |          | reset, commands held by and pending      |                        |
+|     | a refused transfer that starts again and |          | behind the sweep, root and default       |                        |
+|     | root entries that keep their node.       |          | read-back. The other 10 are kept with    |                        |
+|     |                                          |          | their reasons in run r15.                |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
 
 =====================
 4 Late change review

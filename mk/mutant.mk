@@ -1,13 +1,28 @@
 # ==============================================================================
-# mutant.mk            Output clock gate mutant, proof and bench run
+# mutant.mk            Mutant proofs, and the bench run of the output gate
 # ==============================================================================
 
 include tools/mutant.mk
 
-MUTANT_DIR     := build/mutant
-MUTANT_SED     := tests/cases/out_gate_reset.sed
+# One mutant a run, named by its sed script in tests/cases: make mutant-proof
+# MUTANT=tok_sel_reset. Each names the unit it edits and the levels it is
+# proved at.
+MUTANT         ?= out_gate_reset
+MUTANT_DIR     := build/mutant/$(MUTANT)
+MUTANT_SED     := tests/cases/$(MUTANT).sed
 MUTANT_SOURCES := $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-MUTANT_LEVELS  := module top
+
+MUTANT_UNIT_out_gate_reset     := lir_record.sv
+MUTANT_LEVELS_out_gate_reset   := module top
+MUTANT_UNIT_out_gate_always    := lir_record.sv
+MUTANT_LEVELS_out_gate_always  := top
+MUTANT_UNIT_tok_sel_reset      := lir_update.sv
+MUTANT_LEVELS_tok_sel_reset    := top
+MUTANT_UNIT_tok_op_hold        := lir_update.sv
+MUTANT_LEVELS_tok_op_hold      := top
+
+MUTANT_UNIT    := $(MUTANT_UNIT_$(MUTANT))
+MUTANT_LEVELS  := $(MUTANT_LEVELS_$(MUTANT))
 
 MUTANT_TOP_module   := lir_record
 MUTANT_UNITS_module := lir_pkg.sv lir_record.sv lir_sram_2048x39.sv lir_clock_gate.sv
@@ -18,11 +33,12 @@ MUTANT_UNITS_top    := $(notdir $(MUTANT_SOURCES))
 # Mutated copy
 # ------------------------------------------------------------------------------
 $(MUTANT_DIR)/rtl.stamp: $(MUTANT_SOURCES) $(MUTANT_SED)
+	@[ -n "$(MUTANT_UNIT)" ] || { echo "no mutant named $(MUTANT)"; exit 1; }
 	@rm -rf $(MUTANT_DIR)/rtl && mkdir -p $(MUTANT_DIR)/rtl
 	@cp $(MUTANT_SOURCES) $(MUTANT_DIR)/rtl/
-	@sed -i -f $(MUTANT_SED) $(MUTANT_DIR)/rtl/lir_record.sv
-	@if cmp -s rtl/lir_record.sv $(MUTANT_DIR)/rtl/lir_record.sv; then \
-	  echo "$(MUTANT_SED) no longer changes the record unit"; exit 1; fi
+	@sed -i -f $(MUTANT_SED) $(MUTANT_DIR)/rtl/$(MUTANT_UNIT)
+	@if cmp -s rtl/$(MUTANT_UNIT) $(MUTANT_DIR)/rtl/$(MUTANT_UNIT); then \
+	  echo "$(MUTANT_SED) no longer changes $(MUTANT_UNIT)"; exit 1; fi
 	@touch $@
 
 # ------------------------------------------------------------------------------
@@ -63,6 +79,7 @@ MUTANT_JOBS := $(foreach level,$(MUTANT_LEVELS),$(MUTANT_DIR)/$(level)/original.
 .PHONY: mutant-proof
 mutant-proof: SHELL := /bin/bash
 mutant-proof: $(MUTANT_JOBS)
+	@[ -n "$(MUTANT_LEVELS)" ] || { echo "no mutant named $(MUTANT)"; exit 1; }
 	@failed=""; \
 	for level in $(MUTANT_LEVELS); do \
 	  for design in original mutant; do \

@@ -1071,6 +1071,21 @@ def build_apb(script):
                           raw("r %03x %08x ffffffff 0" % (m.ADDR_RDATA, probe.read(command)))]
     script.phase([], steps, "none", 0, 0)
 
+    # Every bit of every root and default entry read back at 0 and at 1
+    script.note("root and default entries of every port written and read back in two patterns")
+    for valid, node, subif in ((True, 0x55, 0x555), (False, 0xAA, 0x2AA)):
+        writes = [m.root_commit(port, valid, node) for port in range(m.PORTS)]
+        writes += [m.default_write(port, valid, subif) for port in range(m.PORTS)]
+        steps = [cmd(command) for command in writes]
+        for command in writes:
+            script.tables.apply(command)
+        for space in (m.SPACE_ROOT, m.SPACE_DEFAULT):
+            for port in range(m.PORTS):
+                command = m.read_command(space, port)
+                steps += [cmd(command, reads=False),
+                          raw("r %03x %08x ffffffff 0" % (m.ADDR_RDATA, script.tables.read(command)))]
+        script.phase([], steps, "none", 0, 0)
+
     # Sticky status bit is left clear
     script.phase([], [raw("r %03x %08x ffffffff 0" % (m.ADDR_STATUS, m.STATUS_READY))], "none", 0, 0)
 
@@ -1160,7 +1175,74 @@ def build_core_reset(script):
     steps = [raw("idle 3"), raw("core_pulse 0 1700")] + after_reset()
     script.phase(stale, steps, "full", 0, 40, core_reset=True)
     rebuild_all(script, defaults, exact)
+
+    # A pulse that falls and rises between two clk edges still resets the
+    # core for two cycles, and out_desc must not keep the result that was due
+    # at the first. Ops start on apb_clk edges, which fall at two clk phases
+    # half a period apart, so 150 ps steps put some pulse clear of every edge.
+    script.note("rst_n pulses of 250 ps in mid-traffic, at six phases of clk")
+    for delay in range(0, 900, 150):
+        steps = [raw("idle 3"), raw("core_pulse %d 250" % delay)] + after_reset()
+        script.phase(stale, steps, "full", 0, 40, core_reset=True)
+
+    # Reads one idle cycle apart while the core-in-reset flag falls. The
+    # widths step by one apb_clk period, so that in one of the three phases the
+    # flag falls between the setup and the access phase of a refused read.
+    script.note("reads of ID and CONFIG one cycle apart while the APB side sees the core leave reset")
+    reads = ["r %03x %08x ffffffff 2" % (m.ADDR_ID, m.ID_VALUE),
+             "r %03x %08x ffffffff 2" % (m.ADDR_CONFIG, script.ranges_per_node)]
+    for width in (20000, 25000, 30000):
+        steps = [raw("core_pulse 0 %d" % width)]
+        for n in range(12):
+            steps += [raw(reads[n % 2]), raw("idle 1")]
+        script.phase(stale, steps + after_reset(), "full", 0, 40, core_reset=True)
+
+    script.note("root and default entries of every port read 0 after a core reset")
+    steps = [cmd(m.read_command(space, port)) for space in (m.SPACE_ROOT, m.SPACE_DEFAULT) for port in range(m.PORTS)]
+    script.phase(stale, steps, "full", 0, 16)
+
+    command_during_sweep(script, stale)
+    command_behind_sweep(script, stale)
+    rebuild_all(script, defaults, exact)
     script.lookups(stale + random_keys(script, 40))
+
+
+def command_during_sweep(script, keys):
+    """A default write whose DATA and CMD writes start while the sweep runs."""
+    port = 62
+    script.note("default write held by the exact sweep, then read back")
+    script.phase(keys, [raw("core_pulse 1000 10000"), raw("core_wait"), raw("idle 5")], "full", 0, 0,
+                 core_reset=True)
+    port_keys = [key_word(port, script.rng.randrange(4096), script.rng.randrange(4096)) for _ in range(4)]
+    subif = min(script.records_written)
+    steps = [cmd(m.default_write(port, True, subif)), cmd(m.read_command(m.SPACE_DEFAULT, port)),
+             raw("w %03x %08x 0" % (m.ADDR_STATUS, m.STATUS_CORE_RESET))]
+    script.phase(port_keys + keys, steps, "full", 0, 24)
+
+
+def command_behind_sweep(script, keys):
+    """A command whose token waits behind the last clear token.
+
+    After a core reset every phase ends in exactly one idle slot and is
+    otherwise solid, so the sweep takes one token a phase and its last token
+    is taken at the end of the 256th. The next phase is solid for 130
+    cycles, so the default write that it issues at once is still pending when
+    that token leaves. apb_rst_n abandons the CMD write, and the DATA write
+    behind it must be held until the token has written.
+    """
+    port = 62
+    marker = (1 << 11) | 0x155
+    script.note("command pending behind the last clear token, DATA write after apb_rst_n")
+    script.phase(keys, [raw("core_pulse 1000 10000"), raw("core_wait")], "solid", 60, 0, core_reset=True)
+    for _ in range(m.EXACT_ENTRIES - 1):
+        script.phase(keys[:1], [], "solid", 9, 0)
+    port_keys = [key_word(port, script.rng.randrange(4096), script.rng.randrange(4096)) for _ in range(4)]
+    steps = [cmd(m.default_write(port, False, 0), uncertain=True, before_cmd="apb_pulse 45000 3000"),
+             raw("w %03x %08x 0" % (m.ADDR_DATA, marker)),
+             cmd(m.read_command(m.SPACE_DEFAULT, port)),
+             raw("w %03x %08x 0" % (m.ADDR_STATUS, m.STATUS_CORE_RESET))]
+    script.phase(port_keys + keys, steps, "solid", 130, 16)
+    script.staging[0] = marker
 
 
 # ------------------------------------------------------------------------------

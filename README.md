@@ -151,7 +151,7 @@ It takes about six minutes. Other targets:
 | `make check-routed`, `check-xprop`, `check-scan` | the own checks of clock, Vt, utilization, reset state and scan chains |
 | `make paths` | the worst paths of the routed block by class and stage |
 | `make bench`, `make eco-bench` | every bench run on the frozen and the patched RTL |
-| `make mutant-proof`, `make mutant-bench` | the proof and the bench run on the output clock-gate mutant |
+| `make mutant-proof MUTANT=NAME`, `make mutant-bench` | the equivalence proof of one mutant at the ports of the block (NAME is a sed script in `tests/cases/`, by default the output clock-gate mutant), and the bench run that catches that mutant |
 | `make model` | the protocol models (outside CI, about two minutes) |
 
 `build/` may be a link to a folder elsewhere; a clean checkout makes it.
