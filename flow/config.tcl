@@ -235,6 +235,8 @@ set trunk_layers       M6-M7
 # metal, more than twice the default on both counts.
 set trunk_width        0.16
 set trunk_spacing      0.072
+# Leaf nets that span as far take the rule too, unless a grade says not.
+set trunk_rule_on_leaves 1
 set hold_margin        10
 set setup_margin       10
 # Macro clock pins are balanced to this much ahead of their channel's

@@ -60,3 +60,8 @@ set spare_group_width 6.0
 # ------------------------------------------------------------------------------
 set macro_clock_lead  0
 set restitch_on_tree  1
+
+# A leaf net under the trunk rule was tapered to the default width on M7
+# near its pins, and the step between the two widths broke M7's rule that
+# every shape be a rectangle. Leaf nets are short enough without the rule.
+set trunk_rule_on_leaves 0
