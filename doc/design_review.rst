@@ -188,8 +188,105 @@ following table were found.
 |     | written again.                           |          |                                          |                        |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------+
 
+======================
+5 Speed grade review
+======================
+
+The 1.3 GHz grade of section 10 of the specification changes the floorplan,
+so a reviewer who had not worked on the design was given the requirements
+and the specification alone and asked to break the plan, above all its
+budgets across corners, the spare cells against the late change, and the
+chain order against hold. The cases of the following table were found. Run
+r16 holds the figures named in the last column.
+
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++=====+==========================================+==========+==========================================+========================+
+| G1  | Ln.R closes only on a nominal 30 ps      | high     | The lead is not used. The grade's own    | sign-off slack, make   |
+|     | macro clock lead: L2.R is -26.6 ps at    |          | layout met every stage at its first      | paths worst path into  |
+|     | 769 ps on the 1.1 GHz layout, and a      |          | routing, with SLVT cells chosen by       | each stage, run r16    |
+|     | capture register 10 ps early in its      |          | repair (15.8 % of cells). The worst Ln.R   |                        |
+|     | channel would leave it short.            |          | endpoint is +77.1 ps (L0.R) at SS by the |                        |
+|     |                                          |          | router's timer, and sign-off's setup     |                        |
+|     |                                          |          | slack is +77.6 ps.                       |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| G2  | Spare flops on a gated branch of the     | high     | The spare flops hang on clk and are      | check-floorplan spare  |
+|     | design only clock when that branch is    |          | balanced with the registers around them, | groups, sign-off       |
+|     | enabled, may hang on a branch far away,  |          | and each group has its own clock gate    | equiv, run r16         |
+|     | and a metal change cannot move a clock   |          | with the enable tied low and the output  |                        |
+|     | pin without a spare clock gate.          |          | open, so a gated branch can be made in   |                        |
+|     |                                          |          | metal. On the design's gated branches    |                        |
+|     |                                          |          | the sign-off equivalence proof left 9    |                        |
+|     |                                          |          | spare registers undecided (run           |                        |
+|     |                                          |          | fast_r02). No metal-only change was      |                        |
+|     |                                          |          | tried.                                   |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| G3  | With MERGE in channel E the level 7      | high     | Accepted, and section 10.3 now says so.  | make paths worst path  |
+|     | result and slot cross the level 7 and    |          | MERGE's worst path is +147.3 ps at SS    | into MERGE, check-     |
+|     | exact columns instead, so the crossing   |          | against +18.1 ps for the 1.1 GHz layout  | floorplan guided       |
+|     | moves rather than goes.                  |          | at 769 ps. No global placement follows   | units, run r16         |
+|     |                                          |          | the guide's removal.                     |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| G4  | No strip lies east of the record macro,  | high     | Section 7.2 now states that the record   | sign-off electrical    |
+|     | so the 93 result pins have rows behind   |          | column stands against the core's east    | and slack, make paths  |
+|     | them only in the bands, and their        |          | edge. The result pins lie on M6 over the | output ports, run r16  |
+|     | buffers cannot stand at the pins.        |          | record macro, the result gates join the  |                        |
+|     |                                          |          | channel E guide, and the output class    |                        |
+|     |                                          |          | keeps +176.6 ps at SS with every slew    |                        |
+|     |                                          |          | and capacitance limit met.               |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| G5  | A 30 ps lead from buffers shrinks at FF  | medium   | The lead is not used. Skew over every    | check-clock, run r16   |
+|     | and can push the skew over every leaf    |          | leaf of clk is 43.3 ps at SS, and the    |                        |
+|     | past 80 ps.                              |          | macros sit within the registers' spread. |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| G6  | The port delays were scaled with the     | medium   | The grade's port budgets (347 and 309    | sign-off slack with    |
+|     | period, and a parent that keeps 410 ps   |          | ps) are those of its specification's     | the grade's limits     |
+|     | at the input would leave about 6 ps.     |          | locked limits. A parent that keeps the   |                        |
+|     |                                          |          | 1.1 GHz budgets must use the 1.1 GHz     |                        |
+|     |                                          |          | block.                                   |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| G7  | SLVT swaps on the compare cones of all   | medium   | None needed. SLVT cells are 15.8 % of    | check-vt, run r16      |
+|     | levels may reach the 32 % cap.           |          | all cells.                               |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| G8  | The spares cannot take a change like the | medium   | Accepted, and section 10.3 says the      | check-floorplan spare  |
+|     | late change (64 flops, 51 gates), hold   |          | spares serve control fixes. The tie nets | groups, sign-off       |
+|     | only x1 drives, and one tie cell drives  |          | meet every slew and capacitance limit,   | electrical             |
+|     | about 45 pins.                           |          | and the spare area is 1.6 % of the cell  |                        |
+|     |                                          |          | area, not 0.5 % as first written.        |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| G9  | Reordering may end a chain on a          | medium   | The floorplan check reads the layout     | check-floorplan (after |
+|     | synchronizer's first stage, mixes        |          | after the tree and checks every chain's  | the tree), check-scan  |
+|     | clocks, and 'chains keep their flops'    |          | clock, ends and balance. Spare flops     | on the final netlist,  |
+|     | ignores the spare flops.                 |          | join the chains at stitching, before the | sign-off slack shift   |
+|     |                                          |          | reorder. Hold in shift mode at FF is     | FF                     |
+|     |                                          |          | met, and all eight chains shift on the   |                        |
+|     |                                          |          | final netlist.                           |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| G10 | The 1.1 GHz late change reserved channel | medium   | Recorded for the 1.1 GHz databases (run  | run r13                |
+|     | E while MERGE and its clock gates stood  |          | r13), and sections 7.2 and 9.3 now       |                        |
+|     | in channel D.                            |          | describe them as built.                  |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| G11 | The guide, spares, reorder and lead edit | medium   | Every new behaviour is a setting that    | make signoff from a    |
+|     | scripts that the frozen 1.1 GHz block    |          | the 1.1 GHz settings leave off, and both | clean clone, run r17   |
+|     | must still build from.                   |          | 1.1 GHz databases rebuild to the hashes  |                        |
+|     |                                          |          | that the README records.                 |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| G12 | The reset bounds shrink to 769 ps, and   | low      | The reset and crossing bounds are one    | sign-off constrained,  |
+|     | the drop rises with the macros' Liberty  |          | core period by the constraints and are   | slack and ir, run r16  |
+|     | power at 1.3 GHz.                        |          | met. The drop is 1.56 % (VDD) on the     |                        |
+|     |                                          |          | worst rail (an estimate on typical-only  |                        |
+|     |                                          |          | macro power).                            |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+
+The review also found a question of the specification that the grade does
+not change. A token cannot take the slot right after another take, so a
+stream of two idle slots and nine lookups, repeated, would make the sweep
+after a core reset take about 2,816 cycles, past the 2,560 cycles that
+Bergerac-LIR Interface bounds it by. No bench run makes that stream, and
+the figure rests on reading the RTL (run r15). It is listed in the README.
+
 =============
-5 Found sound
+6 Found sound
 =============
 
 The reviews found the following parts of the plan sound:

@@ -12,13 +12,18 @@ Bergerac-LIR Integration Notes
 =========
 
 ``lir`` is a hard block with its pins on fixed edges, and each of the eight
-ingress pipelines gets one instance. It is handed off as two databases of
-one outline and one pin order:
+ingress pipelines gets one instance. It is handed off as three databases
+of one outline, one pin order and one set of supply pins:
 
-- the closed block, signed off by ``signoff/lir.toml``;
+- the closed block at 1.1 GHz, signed off by ``signoff/lir.toml``;
 - the block after the late change (a per-port exact-versus-range priority
   option), taken as an ECO on the closed database and signed off by
-  ``signoff/lir_eco.toml``.
+  ``signoff/lir_eco.toml``;
+- the 1.3 GHz grade ``lir_fast``, a new layout of the function after the
+  late change, signed off by ``signoff/lir_fast.toml``, whose sign-off
+  compares its outline, pins and pin order with the closed database's.
+
+Any of them drops into the same slot of the parent's floorplan.
 
 The die is 291.168 by 219.510 um and the core 286.848 by 215.190 um. The
 parser abuts the west edge, where the descriptor enters, and the results
@@ -33,15 +38,18 @@ between the mesh straps.
 2 Pins and budgets
 =====================
 
-The pins and their budgets are those of Bergerac-LIR Interface, section 1,
-and they are the same on both databases. They are summarized in the
+The pins and their budgets are those of Bergerac-LIR Interface, section 1.
+The pins are the same on every database, and the budgets of the ports on
+``clk`` shrink with the grade's period. They are summarized in the
 following table.
 
 ==============================  ==========  ========================================
 Pins                            Edge        Budget at the block's pins
 ==============================  ==========  ========================================
 ``in_valid``, ``in_desc``       west        410 ps input delay on ``clk``
+                                            (347 ps for ``lir_fast``)
 ``out_valid``, ``out_desc``     east        365 ps output delay on ``clk``
+                                            (309 ps for ``lir_fast``)
 ``apb_*``                       north       2.5 ns of the 5 ns ``apb_clk`` period
 ``clk``, ``rst_n``              south, W    see section 3
 ``apb_clk``, ``apb_rst_n``      north       see section 3
@@ -62,13 +70,14 @@ synchronizers' clear pins, so a parent times those resets only to the pin.
 
 ``clk`` enters at the southwest corner. Its insertion to every register
 and macro clock pin is at most 324.4 ps at SS on the closed block (run r12),
-with 43.5 ps of skew, and the timing views carry this latency, so the
+with 43.5 ps of skew, and 332.9 ps with 43.3 ps of skew on ``lir_fast``
+(run r16). The timing views carry this latency, so the
 integrator's clock must reach the ``clk`` pin as the chip's other sinks of
 that spine do. ``apb_clk`` enters on the north edge and feeds the north
 band alone. The two clocks are asynchronous to each other, and the
 handshake needs at least two ``clk`` edges between any two ``apb_clk``
-edges, which 909 ps and 5 ns give with a wide margin. In shift mode both
-clocks run at 10 ns.
+edges, which 909 ps (769 ps for ``lir_fast``) and 5 ns give with a wide
+margin. In shift mode both clocks run at 10 ns.
 
 Both resets are asserted asynchronously and released through synchronizers
 inside the block, so the integrator needs no reset synchronizer of its own.
@@ -86,7 +95,7 @@ counts as done only when its APB write has completed without
 is repeated before any node of an old tree is reused. Bergerac-LIR
 Interface, sections 6 to 8, gives the details.
 
-On the ECO database, bit 12 of a default write's DATA0 is the port's
+On the ECO database and on ``lir_fast``, bit 12 of a default write's DATA0 is the port's
 range-first option, written with the port's default in one command. A core
 reset clears every option to 0 (exact first, the closed block's behaviour)
 with the defaults, and an APB reset alone leaves them as they stand. After
@@ -108,13 +117,17 @@ SRAM power in that check is the Liberty's, which is above the
 specification's figures and rests on typical-only SRAM models, so the drop
 and power figures (80.3 mW on the workload at TT) are estimates.
 
+On ``lir_fast`` the macros' Liberty power rises with the clock, and the
+block draws 94.9 mW on the workload at TT, 76.6 mW of it in the macros.
+Its drop is 1.56% on VDD and 1.34% on VSS (run r16), also estimates.
+
 ================
 6 Hand-off views
 ================
 
 For each database the hand-off views are built from its final DEF by
-``make handoff`` (``build/lir/handoff``) and ``make handoff-eco``
-(``build/eco/handoff``). Each set holds the files of the following table,
+``make handoff`` (``build/lir/handoff``), ``make handoff-eco``
+(``build/eco/handoff``) and ``make fast`` (``build/fast/handoff``). Each set holds the files of the following table,
 and its ``MANIFEST.json`` gives each file's sha256, the commit and build
 folder, and for the ECO the hash of the closed database it started from.
 
@@ -148,10 +161,14 @@ and commit of each database.
   every figure that touches them is an estimate, and their timing carries
   10% more derate.
 - The DRC deck runs on 132 of the die's 660 windows in each sign-off run.
-- The block's hold margin at FF is 3.8 ps on the closed database. Timed
+- The block's hold margin at FF is 3.8 ps on the closed database and
+  11.6 ps on ``lir_fast``. Timed
   flat inside a parent, hold can read a few picoseconds worse than the
   block alone, so the parent must time the block flat or keep that margin.
 - No bench run pulses a reset with ``test_mode`` at 1, so the reset bypass
   for the tester is not simulated.
 - The drop is judged with ideal supplies at the M9 straps, not from the
   chip's bumps.
+- The spare groups of ``lir_fast`` (four scan flops, a clock gate and
+  fourteen gates in each, in every channel and the north band) have not
+  been used by a trial metal-only change.
