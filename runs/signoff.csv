@@ -29,3 +29,18 @@ lir_eco,setup_slack_ns,0.126541
 lir_eco,synth_cells,17356
 lir_eco,timed_endpoints,32150
 lir_eco,wire_length_um,390856
+lir_fast,bench_latency_cycles,29
+lir_fast,bench_lookup_rate_mlps,1170.35
+lir_fast,cell_area_um2,4520.72
+lir_fast,core_area_um2,61726.8
+lir_fast,die_area_um2,63914.3
+lir_fast,excepted_endpoints,4492
+lir_fast,exceptions,22
+lir_fast,hold_slack_ns,0.011638
+lir_fast,max_delays_ns,7.678
+lir_fast,period_ns,0.769
+lir_fast,power_mw,94.8551
+lir_fast,setup_slack_ns,0.077594
+lir_fast,synth_cells,17287
+lir_fast,timed_endpoints,32334
+lir_fast,wire_length_um,426175
