@@ -4,66 +4,78 @@ Bergerac-LIR is the logical interface resolver of one 600 Gb/s ingress
 pipeline of a carrier edge router. Each cycle it takes one 96-bit descriptor,
 resolves {port, outer VID, inner VID} to a subinterface by an exact match, a
 two-level interval-tree range search or the port default, and returns a
-92-bit result 29 cycles later. It is one flat ASAP7 block at 1.1 GHz with 21
-SRAM macros, and the control plane writes its tables over APB. The
-Bergerac-LIR Specification gives the design, its floorplan and clocking,
-Bergerac-LIR Interface the ports, registers and commands, and the
-Integration Notes what chip integration needs; all three are in `doc/`.
+92-bit result 29 cycles later. It is one flat ASAP7 block with 21 SRAM
+macros, and the control plane writes its tables over APB. It comes as a
+1.1 GHz block, the same block after a late change, and a 1.3 GHz speed grade
+of one outline and one pin order. The Bergerac-LIR Specification gives the
+design, its floorplan and clocking, Bergerac-LIR Interface the ports,
+registers and commands, and the Integration Notes what chip integration
+needs; all three are in `doc/`.
 
-![Routed layout](doc/images/lir_route.png)
+![Routed layout of the 1.3 GHz grade](doc/images/lir_fast_route.png)
 
-The picture shows the routed closed block of run r12 (commit a305a22): ten
-SRAM columns in data-flow order from west to east with the logic in the
+The picture shows the routed 1.3 GHz grade of run r16 (commit 8d294ed):
+ten SRAM columns in data-flow order from west to east with the logic in the
 channels between them, the control unit in the north band and the clock
-trunk along the south band. `make doc-picture` draws it, with a 2000-pixel
-routed picture (`doc/images/lir_layout.png`), the clock tree alone
-(`doc/images/lir_clock.png`) and the static drop map
-(`doc/images/lir_ir.png`).
+trunk along the south band. `make doc-picture-fast` draws it from committed
+files, with a 2000-pixel picture (`doc/images/lir_fast_layout.png`), the
+clock tree alone (`doc/images/lir_fast_clock.png`) and the static drop map
+(`doc/images/lir_fast_ir.png`); `make doc-picture` draws the same four of
+the 1.1 GHz block (`doc/images/lir_*.png`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 hands the block off twice. Its figures come from commit
-cad1ee9:
+Release 1.1 hands off three databases. Its figures come from the runs that
+the targets table names: runs r12 and r13 for the 1.1 GHz databases
+(layouts of commits a305a22 and cad1ee9, unchanged since release 1.0) and
+run r16 for the grade (layout of commit a152b85, judged by fast_r05):
 
-- the closed block, signed off by the whole sign-off command
-  (`signoff/lir.toml`);
+- the closed block at 1.1 GHz (`signoff/lir.toml`), as released in 1.0;
 - the block after the late change, a per-port exact-versus-range priority
-  option taken as an ECO on the closed database (`signoff/lir_eco.toml`).
+  option taken as an ECO on the closed database (`signoff/lir_eco.toml`),
+  as released in 1.0;
+- the 1.3 GHz speed grade `lir_fast` (`signoff/lir_fast.toml`), a new
+  layout of the function after the late change, in the slot of the closed
+  block: its sign-off compares its outline, pins and pin order with the
+  closed database's.
 
-Both are signed off. A clean clone of cad1ee9 ran `make signoff` (run
-r14): it rebuilt both databases bit for bit, the whole sign-off command
-with `--release` gave SIGNOFF PASS on `signoff/lir.toml` (29 checks) and on
-`signoff/lir_eco.toml` (30 checks, `frozen` included), with nothing
-pending, and every own check passed on both layouts. The same figures came
-from the earlier runs full_r12b (closed) and eco_r01 (ECO), which the
-table names. The ECO added 137 cells, removed 9, resized 53 and moved 7,
-and rerouted 507 nets.
+The grade gave SIGNOFF PASS on its own layout (fast_r05, 29 checks, with
+the figures recorded). The release run, a clean clone running
+`make signoff` for all three configurations with `--release` (run r17),
+is recorded in run record r17 once it has run; until then release 1.1 is
+not made.
 
 ## Targets
 
 The following table gives the targets of the specification against what
-was measured on both databases, with the run of each figure.
+was measured on the three databases, with the run of each figure. The
+1.3 GHz grade has its own period, port budgets and lookup rate (section 10
+of the specification); its other targets are those of the 1.1 GHz block.
 
-| Target | Limit | Closed block | Run | After the ECO | Run |
-|---|---|---|---|---|---|
-| Lookup latency | at most 30 cycles | 29 cycles | full_r12b | 29 cycles | eco_r01 |
-| Lookup rate | at least 990 M lookups/s | 990.1 M lookups/s | full_r12b | 990.1 M lookups/s | eco_r01 |
-| Setup, func and shift, SS/TT/FF | slack >= 0 | +126.5 ps (func, SS) | full_r12b | +126.5 ps (func, SS) | eco_r01 |
-| Hold, func and shift, SS/TT/FF | slack >= 0 | +3.8 ps (func, FF) | full_r12b | +3.8 ps (func, FF) | eco_r01 |
-| Clock insertion, every leaf of clk | at most 350 ps | 324.4 ps (SS) | r12 check-clock | 324.4 ps (SS) | r13 eco-checks |
-| Clock skew, every leaf of clk | at most 80 ps | 43.5 ps (SS) | r12 check-clock | 43.4 ps (SS) | r13 eco-checks |
-| SLVT share of cells | at most 32% | 7.9% of 26,396 | r12 check-vt | 8.1% of 26,524 | r13 eco-checks |
-| Static IR drop, worst rail | at most 3% | 1.28% (VDD), estimate | full_r12b | 1.28% (VDD), estimate | eco_r01 |
-| Starting utilization | 52% | 52% at the floorplan, 53.9% routed | full_r12b | 53.9% routed | eco_r01 |
-| Die area | at most 63,915 um2 | 63,914.3 um2 | full_r12b | 63,914.3 um2, unchanged | eco_r01 |
-| Cells | at most 34,600 synthesized | 17,231 synthesized, 26,396 placed | full_r12b | 17,356 synthesized, 26,524 placed | eco_r01 |
-| ECO cells added | at most 150 (own target) | | | 137 | eco_r01 |
-| ECO nets rerouted | at most 550 (own target) | | | 507 | eco_r01 |
+| Target | Closed block, 1.1 GHz | Run | After the ECO | Run | lir_fast, 1.3 GHz | Run |
+|---|---|---|---|---|---|---|
+| Clock period, `clk` | 909 ps | | 909 ps | | 769 ps | |
+| Lookup latency, at most 30 cycles | 29 cycles | full_r12b | 29 cycles | eco_r01 | 29 cycles | fast_r05 |
+| Lookup rate, at least 990 (1,170 for lir_fast) M lookups/s | 990.1 | full_r12b | 990.1 | eco_r01 | 1,170.3 | fast_r05 |
+| Setup, func and shift, SS/TT/FF, slack >= 0 | +126.5 ps (func, SS) | full_r12b | +126.5 ps | eco_r01 | +77.6 ps (func, SS) | fast_r05 |
+| Hold, func and shift, SS/TT/FF, slack >= 0 | +3.8 ps (func, FF) | full_r12b | +3.8 ps | eco_r01 | +11.6 ps (FF) | fast_r05 |
+| Clock insertion, every leaf of clk, at most 350 ps | 324.4 ps (SS) | r12 check-clock | 324.4 ps | r13 eco-checks | 332.9 ps (SS) | r16 check-clock |
+| Clock skew, every leaf of clk, at most 80 ps | 43.5 ps (SS) | r12 check-clock | 43.4 ps | r13 eco-checks | 43.3 ps (SS) | r16 check-clock |
+| SLVT share of cells, at most 32% | 7.9% of 26,396 | r12 check-vt | 8.1% of 26,524 | r13 eco-checks | 15.8% of 28,452 | r16 check-vt |
+| Static IR drop, worst rail, at most 3% | 1.28% (VDD), estimate | full_r12b | 1.28%, estimate | eco_r01 | 1.56% (VDD), estimate | fast_r05 |
+| Utilization, 52% at the floorplan | 53.9% routed | full_r12b | 53.9% | eco_r01 | 54.2% routed | fast_r05 |
+| Die, 291.168 x 219.510 um, at most 63,915 um2 | 63,914.3 um2 | full_r12b | unchanged | eco_r01 | 63,914.3 um2, same outline and pins | fast_r05 |
+| Cells, at most 34,600 synthesized | 17,231 synthesized, 26,396 placed | full_r12b | 17,356, 26,524 | eco_r01 | 17,287 synthesized, 28,452 placed | fast_r05 |
+| Hold buffers | 5,240 | r12 | | | 5,807 | r16 |
+| Power on the workload at TT | 80.3 mW, estimate | full_r12b | 80.3 mW, estimate | eco_r01 | 94.9 mW, estimate | fast_r05 |
+| ECO cells added, at most 150 (own goal) | | | 137 | eco_r01 | | |
+| ECO nets rerouted, at most 550 (own goal) | | | 507 | eco_r01 | | |
 
-The closed layout is that of commit a305a22 (run r12), and the ECO layout
-is built by `make eco` on it (run r13). `make signoff` rebuilds both bit for
-bit from a clean checkout at the pinned eight threads. The content hashes
-of their final netlists and DEFs are given in the following table.
+The closed layout is that of commit a305a22 (run r12), the ECO layout is
+built by `make eco` on it (run r13), and the grade's layout is that of
+commit a152b85 (run r16). `make signoff` rebuilds all three from a clean
+checkout at the pinned eight threads. The content hashes of their final
+netlists and DEFs are given in the following table.
 
 | Database | File | sha256 |
 |---|---|---|
@@ -71,44 +83,69 @@ of their final netlists and DEFs are given in the following table.
 | closed, full_r12b | `build/lir/final/lir.def` | `54cd28268bafd0399a264cb19bc175bd60445fd7083dc0c8be683c0bab7d2264` |
 | ECO, eco_r01 | `build/eco/final/lir.v` | `02a4b58c78b491d3fe7131b7a594e225217df8dfc85531dbb7120b4afd9c63bd` |
 | ECO, eco_r01 | `build/eco/final/lir.def` | `f0d35bb324eb7b2d8f70c6a78f6e901f33d5b46c48e0550807b0633250fd8b7d` |
+| lir_fast, fast_r05 | `build/fast/final/lir.v` | `9cf101d7b8993dbdedf13c07b84799171f54be1fad93698fa9d7cd8497db7ee5` |
+| lir_fast, fast_r05 | `build/fast/final/lir.def` | `2b6c3016a0db69af56b8ec3ae10d7ebf25161c3f179629640c25bfe63450a590` |
 
-Power on the workload at TT is
-80.3 mW on both. The IR drop and power rest on the SRAMs' typical-only
-Liberty and are estimates, and the SRAM timing paths carry 10% more derate
-for the same reason.
+The IR drop and power rest on the SRAMs' typical-only Liberty and are
+estimates, and the SRAM timing paths carry 10% more derate for the same
+reason.
 
 ## Closed and open
 
 Closed:
 
-- The closed block gave SIGNOFF PASS (run full_r12b, 29 checks) on the
-  layout of commit a305a22, and every own check passed on the same build.
-  The clock targets are judged over every register and macro clock pin,
-  the worst rail's static drop is 1.28%, the reset bypass is a kept cell
-  that case analysis blocks (22 exceptions, each with its reason), and the
-  control mutant of `u_record`'s output clock gate is caught by the bench.
-  The worst paths by class and stage are in run record r12.
-- The late change is taken as an ECO on that database (run r13), with the
-  patched RTL, model, bench and documents in `eco/`. The patched bench has
-  100% line and branch coverage, 30 of 30 mutants and 20 of 20 control
-  mutants.
-- Both databases have hand-off views with a manifest (`make handoff`,
-  `make handoff-eco`).
+- The closed block and the ECO database are as released in 1.0 (runs r12
+  to r14). Release 1.1 changes scripts that both share, each change a
+  setting that the 1.1 GHz configuration leaves off, and both rebuild to
+  the hashes above.
+- The 1.3 GHz grade gave SIGNOFF PASS (run fast_r05) and every own check
+  passed on its layout. It met every stage at its first routing with SLVT
+  from repair alone. MERGE, its default table and option flops, the exact
+  search and REC.A stand in channel E; spare groups of four scan flops, a
+  clock gate and fourteen gates stand in every channel and the north band;
+  the chains are ordered by clock leaf on the built tree, which took the
+  hold buffers on scan hops from 2,234 to 480 and the hold at FF from
+  +9.6 to +11.6 ps (run record r16).
+- The grade's plan was reviewed by a reviewer given the requirements and
+  the specification alone. The twelve findings are in the design review,
+  section 5, each with its fix or reason and its run.
+- Mutant draws with seeds 2 to 5 left 17 survivors; new phases in the
+  existing case files catch 7 (run record r15).
+- Every database has hand-off views with a manifest (`make handoff`,
+  `make handoff-eco`, `make fast`).
 
 Open items would stand in `signoff/pending`; there are none. The following
 limits of what was run are known:
 
-- Hold at FF has 3.8 ps of margin on both databases. A parent that times
-  the block flat can read hold a few picoseconds worse than the block
-  alone. A hold margin of 20 ps in the flow doubled the hold buffers for
-  8 ps and was not taken (run record r12).
-- The ECO's cells stand beside the default table in channel D, where the
-  entries' clock gates were placed, and not in channel E's spare strip.
-  One spare inverter served, and the spare flops, which have no scan
-  input, did not (run record r13).
-- The ECO's own goal on rerouted nets was first 500, counted by hand, and
-  was missed at 507 (eco_r01). It was derived again from the route stage's
-  nets and set at 550 before the release run.
+- Hold at FF has 3.8 ps of margin on the 1.1 GHz databases and 11.6 ps on
+  the grade. A parent that times the block flat can read hold a few
+  picoseconds worse than the block alone.
+- Release 1.0 stays as released. Its ECO's own goal on rerouted nets was
+  first 500, counted by hand, and was missed at 507 (eco_r01); it was then
+  set at 550 before the release run. From release 1.1 on, a goal of the
+  project's own is set from the plan before its first run and is not moved
+  after a miss; a miss stays listed with its figure.
+- The 1.1 GHz ECO's cells stand beside the default table in channel D, not
+  in channel E's spare strip (run record r13). The specification now
+  describes each database as built.
+- No metal-only change has been tried on the grade's spare groups. The
+  spare flops hang on `clk`, not on a gated branch of the design, because
+  there a flop tied low keeps its power-up value and the sign-off's
+  equivalence proof left such registers undecided (fast_r02).
+- The macro clock lead that the plan offered as a lever was tried (30 ps)
+  and not taken, as every stage met timing without it (run record r16).
+- Ten of the 17 survivors of other mutant draws stay, with their reasons in
+  run record r15: the exact sweep's pending gap, a token select's reset
+  value, an output gate always on, an opcode bit held when idle, two lookup
+  flags and a core-down flag stage that one synchronizer edge covers, a
+  CMD read that the frozen bench cannot drive, a stale acknowledge after an
+  APB reset, and the reset bypass with `test_mode` at 1. Their equivalence
+  proofs ended undecided at the time limit.
+- By reading the RTL, a legal stream of two idle slots and nine lookups,
+  repeated, would make the sweep after a core reset take about 2,816
+  cycles, past the 2,560 cycles that Bergerac-LIR Interface bounds it by.
+  No bench run makes that stream; the RTL is frozen and the point is open
+  for the specification (run record r15).
 - The kit has one set of extraction rules, so the SPEF of each corner is
   the same nominal extraction. The timing views leave out the bounds that
   end on the reset synchronizers' clear pins.
@@ -116,15 +153,11 @@ limits of what was run are known:
   width the kit allows, rather than twice the default.
 - The DRC deck samples 132 of the die's 660 windows in each run.
 - The ECO's power is taken on the workload with every option at 0.
-- Draws of mutants with other seeds left survivors in frozen control logic
-  (the exact sweep's pending gap, a token select's reset value, a term of
-  the command busy flag and the reset synchronizer's first stage), which
-  no test from the specification reaches within the bench's runs.
 - No bench run pulses a reset with `test_mode` at 1.
 - After reset, `scan_out` follows the last flop of each chain, which has no
   reset, so the four-state check accepts X there on netlists.
-- The equivalence proof in CI is of the placed netlist; the final netlists
-  are proved by the sign-off command's equiv and rtl checks.
+- The equivalence proofs in CI are of the placed netlists; the final
+  netlists are proved by the sign-off command's equiv and rtl checks.
 - The protocol models assert one reset at a time and leave out read
   commands; their limits are listed in the protocol models document.
 
@@ -135,21 +168,24 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off command's function group (lock, design, bench,
-coverage, mutants), the flow from synthesis through placement with its
-floorplan and constraint checks and their runs on bad inputs, the
-equivalence proof of the placed netlist against the RTL, the same function group on the patched design of the late change, the four-state
-reset and scan shift checks, and the early sign-off of the placed design.
-It takes about six minutes. Other targets:
+coverage, mutants) on the 1.1 GHz block and on the patched design of the
+late change, the grade's bench at 769 ps, the flow from synthesis through
+placement of the 1.1 GHz block and of the grade with their floorplan and
+constraint checks and their runs on bad inputs, the equivalence proofs of
+both placed netlists against their RTL, the four-state reset and scan
+shift checks, and the early sign-off of both placed designs. It takes
+about nine minutes. Other targets:
 
 | Target | Result |
 |---|---|
 | `make` | the closed block to GDS, its hand-off views and pictures |
-| `make signoff` | both databases from committed files, the whole sign-off command with `--release` on each configuration and every own check on each; fails unless all pass |
+| `make signoff` | the three databases from committed files, the whole sign-off command with `--release` on each configuration and every own check on each; fails unless all pass |
 | `make eco` | the late change on the closed database: patched sources, synthesis, ECO stages, final views and GDS in `build/eco/` |
+| `make fast` | the 1.3 GHz grade from the patched sources to GDS, its hand-off views and pictures in `build/fast/`; `make GRADE=fast TARGET` runs any flow or check target on it |
 | `make handoff`, `make handoff-eco` | GDS, LEF abstract, netlists with and without physical-only cells, Liberty at SS, TT and FF, SPEF per corner, SDC per mode and a manifest, in `build/lir/handoff/` and `build/eco/handoff/` |
 | `make eco-instances` | the instances added, removed, resized and moved by the ECO |
 | `make check-routed`, `check-xprop`, `check-scan` | the own checks of clock, Vt, utilization, reset state and scan chains |
-| `make paths` | the worst paths of the routed block by class and stage |
+| `make paths` | the worst paths of the routed block by class and into each stage |
 | `make bench`, `make eco-bench` | every bench run on the frozen and the patched RTL |
 | `make mutant-proof MUTANT=NAME`, `make mutant-bench` | the equivalence proof of one mutant at the ports of the block (NAME is a sed script in `tests/cases/`, by default the output clock-gate mutant), and the bench run that catches that mutant |
 | `make model` | the protocol models (outside CI, about two minutes) |
@@ -162,7 +198,7 @@ The runs and their records are in `runs/`.
 The project needs the `signoff` command (the project's sign-off),
 Verilator, OpenROAD (pictures only), KLayout (GDS merge), the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, rumur (`make model`
-only), Python 3 (the drop map uses the Python module of KLayout) and Tcl. The synthesis, layout,
-simulation and equivalence tools, their versions and the step each one runs
-are listed in the README of `tools/`, where everything that names them
-lives.
+only), Python 3 (the drop map uses the Python module of KLayout) and Tcl.
+The synthesis, layout, simulation and equivalence tools, their versions
+and the step each one runs are listed in the README of `tools/`, where
+everything that names them lives.
