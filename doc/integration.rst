@@ -147,7 +147,10 @@ File                      Contents
 ``lir_shift.sdc``
 ========================  ===================================================
 
-Each view is read back and compared with the DEF as part of the target.
+The grade's timing views are written from its own constraints at 769 ps,
+so their port arcs, latencies and checks differ from those of the 1.1 GHz
+views, and a parent times each database with its own views. Each view is
+read back and compared with the DEF as part of the target.
 The instances that the ECO added, removed, resized or moved are listed by
 ``make eco-instances`` in ``build/eco/reports/instances.txt``, with cell
 type and location, and the runs table in ``runs/runs.csv`` gives the run
