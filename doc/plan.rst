@@ -877,7 +877,7 @@ Ln.R, takes it from the paths into the macros' inputs, which keep about
 needs 50 ps at every corner.
 
 The grade's first layout met every class with the first two levers alone,
-the SLVT cells that repair chose being 13.1% of all cells, so the macro clock
+the SLVT cells that repair chose being 15.8% of all cells, so the macro clock
 lead is not used and the macros are balanced to the middle of their
 channel's registers as in section 7.5. A trial with a lead of 30 ps gave
 Ln.R 15 to 35 ps more in most levels and less in L5.R, and is recorded in
@@ -923,7 +923,7 @@ register undecided. Fixes of the control logic of the kind met in the
 design reviews (a gate term, an enable, a reset value) take one to four
 flops and up to about ten gates in one unit, so a group holds such a fix,
 and no row of a channel is more than about 30 um from a group. The 23 groups
-are 460 cells, 1.8% of the placed cells and 1.6% of their area. The late
+are 460 cells, 1.6% of the placed cells and of their area. The late
 change of section 9 (64 flops and 51 gates in one place) stays a change of
 the base layers, and a spare 30 um from its loads adds more delay than
 Ln.R and MERGE can give, so the spares serve control fixes, not the
