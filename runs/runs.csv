@@ -30,3 +30,6 @@ r14_release_eco,cad1ee9,signoff,126.5,0.0,3.8,0,0,26524,4350.9
 r16_fast_place,a152b85,9_place,23.0,0.0,,,,21811,3847.1
 r16_fast_a_slack,a152b85,signoff,73.9,0.0,9.6,0,,,
 r16_fast_r04,a152b85,signoff,77.6,0.0,11.6,0,0,28452,4520.7
+r17_release_lir,5db419a,signoff,126.5,0.0,3.8,0,0,26396,4321.0
+r17_release_eco,5db419a,signoff,126.5,0.0,3.8,0,0,26524,4350.9
+r17_release_fast,5db419a,signoff,77.6,0.0,11.6,0,0,28452,4520.7

@@ -25,10 +25,11 @@ the 1.1 GHz block (`doc/images/lir_*.png`).
 
 ## Release 1.1
 
-Release 1.1 hands off three databases. Its figures come from the runs that
-the targets table names: runs r12 and r13 for the 1.1 GHz databases
-(layouts of commits a305a22 and cad1ee9, unchanged since release 1.0) and
-run r16 for the grade (layout of commit a152b85, judged by fast_r05):
+Release 1.1 hands off three databases. Its figures come from commit
+5db419a, whose clean clone made them all again in run r17; the targets
+table names the run where each was first measured (runs r12 and r13 for
+the 1.1 GHz databases, unchanged since release 1.0, and run r16 for the
+grade, layout of commit a152b85):
 
 - the closed block at 1.1 GHz (`signoff/lir.toml`), as released in 1.0;
 - the block after the late change, a per-port exact-versus-range priority
@@ -39,11 +40,14 @@ run r16 for the grade (layout of commit a152b85, judged by fast_r05):
   block: its sign-off compares its outline, pins and pin order with the
   closed database's.
 
-The grade gave SIGNOFF PASS on its own layout (fast_r05, 29 checks, with
-the figures recorded). The release run, a clean clone running
-`make signoff` for all three configurations with `--release` (run r17),
-is recorded in run record r17 once it has run; until then release 1.1 is
-not made.
+All three are signed off. A clean clone of commit 5db419a ran
+`make signoff` (run r17, 57 minutes): it rebuilt the three databases, the
+1.1 GHz ones bit for bit equal to release 1.0 and the grade equal to run
+r16, and the whole sign-off command with `--release` gave SIGNOFF PASS on
+`signoff/lir.toml` (29 checks), `signoff/lir_eco.toml` (30 checks) and
+`signoff/lir_fast.toml` (30 checks, `frozen` included), with nothing
+pending. Every own check passed on the three layouts. Run record r17 and
+`runs/excerpts/release_1_1.txt` hold the verdicts.
 
 ## Targets
 
@@ -98,8 +102,8 @@ Closed:
   to r14). Release 1.1 changes scripts that both share, each change a
   setting that the 1.1 GHz configuration leaves off, and both rebuild to
   the hashes above.
-- The 1.3 GHz grade gave SIGNOFF PASS (run fast_r05) and every own check
-  passed on its layout. It met every stage at its first routing with SLVT
+- The 1.3 GHz grade gave SIGNOFF PASS (runs fast_r05 and r17) and every
+  own check passed on its layout. It met every stage at its first routing with SLVT
   from repair alone. MERGE, its default table and option flops, the exact
   search and REC.A stand in channel E; spare groups of four scan flops, a
   clock gate and fourteen gates stand in every channel and the north band;
