@@ -132,3 +132,16 @@ sweep-report: $(SWEEP_INSTANCES) $(SWEEP_PATHS)
 # environment.
 sweep-handoff: export LIR_GRADE_CONFIG := flow/fast/config.tcl
 sweep-handoff: $(call handoff_files,$(SWEEP_BUILD))
+
+# ------------------------------------------------------------------------------
+# Picture of the change
+# ------------------------------------------------------------------------------
+$(SWEEP_BUILD)/lir_sweep.png $(SWEEP_BUILD)/lir_sweep_zoom.png &: $(SWEEP_FINAL)/lir.def $(SWEEP_BUILD)/patch_nets.txt flow/sweep/patch.tsv flow/picture_sweep.tcl
+	$(call sweep_logged,picture_sweep,LIR_PICTURE_DEF=$< LIR_PICTURE=$@ LIR_PICTURE_NETS=$(SWEEP_BUILD)/patch_nets.txt \
+	  LIR_PICTURE_TABLE=flow/sweep/patch.tsv LIR_PICTURE_ZOOM=$(SWEEP_BUILD)/lir_sweep_zoom.png LIR_PICTURE_CAPTION="$(call picture_caption,$(SWEEP_BUILD))" \
+	  $(call run_picture,flow/picture_sweep.tcl))
+	@echo "Nets and spare cells of the sweep change in $(SWEEP_BUILD)$(if $(PICTURE_RUN), (run $(PICTURE_RUN))) at commit $(picture_commit), drawn from $<" \
+	  > $(SWEEP_BUILD)/lir_sweep.txt
+
+.PHONY: sweep-picture
+sweep-picture: $(SWEEP_BUILD)/lir_sweep.png
