@@ -205,7 +205,7 @@ r16 holds the figures named in the last column.
 | G1  | Ln.R closes only on a nominal 30 ps      | high     | The lead is not used. The grade's own    | sign-off slack, make   |
 |     | macro clock lead: L2.R is -26.6 ps at    |          | layout met every stage at its first      | paths worst path into  |
 |     | 769 ps on the 1.1 GHz layout, and a      |          | routing, with SLVT cells chosen by       | each stage, run r16    |
-|     | capture register 10 ps early in its      |          | repair (15.8 % of cells). The worst Ln.R   |                        |
+|     | capture register 10 ps early in its      |          | repair (15.8 % of cells). The worst Ln.R |                        |
 |     | channel would leave it short.            |          | endpoint is +77.1 ps (L0.R) at SS by the |                        |
 |     |                                          |          | router's timer, and sign-off's setup     |                        |
 |     |                                          |          | slack is +77.6 ps.                       |                        |
@@ -306,3 +306,49 @@ The reviews found the following parts of the plan sound:
 
 Any later change to the architecture is reviewed in the same way before it
 is built.
+
+======================
+7 Sweep change review
+======================
+
+The plan of the sweep change (Bergerac-LIR Specification, section 11) was
+reviewed by a reviewer who had not worked on it and was given the
+requirements and the plan. The take rule was found sound: the index taken
+right after a take, the stop after index 255, READY and the exact-enable
+mark, commands after the sweep, resets and scan. The three cases of the
+following table were shown, and the plan was changed for each.
+
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++=====+==========================================+==========+==========================================+========================+
+| S1  | On one idle slot in ten, with the idle   | high     | Bergerac-LIR Interface restates the      | bench phases with one  |
+|     | slots at edges 2, 12, 22 and so on after |          | bound as the count from the rise of      | idle slot in ten and   |
+|     | rst_n rises, READY rises at edge 2,564   |          | rst_n that this stream gives, 2,564      | with idle pairs and    |
+|     | on every database, fixed or not, because |          | edges, derived in section 11.5 of the    | threes of the sweep    |
+|     | that stream has no idle pair for the fix |          | specification. This moves no figure.     | change (run record     |
+|     | to use. The plan asked for at most 2,560 |          | Every legal stream must meet it after    | r18)                   |
+|     | cycles from the release, which no fix    |          | the fix, and the testbench checks the    |                        |
+|     | can give.                                |          | exact edge at which READY rises against  |                        |
+|     |                                          |          | the model.                               |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| S2  | Taken back to back from an idle input,   | medium   | A bench phase writes valid exact         | bench phase of exact   |
+|     | the 256 clear tokens put 22 tokens       |          | entries, resets the core with the input  | entries through an     |
+|     | between ROOT and the write at EX.A,      |          | idle until READY and then looks up every | idle core reset of the |
+|     | against 11 before. No test ran that      |          | index, so a skipped or repeated index    | sweep change (run      |
+|     | case, and none would see an index        |          | shows as a false exact hit. The 5-bit    | record r18)            |
+|     | skipped or taken twice.                  |          | count of tokens in flight holds the 27   |                        |
+|     |                                          |          | that it counts at most (specification,   |                        |
+|     |                                          |          | section 11.4).                           |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+| S3  | The plan's fallback, an ECO that adds    | medium   | The fallback has a configuration of its  | run r20                |
+|     | cells, would break the metal-only        |          | own, with every cell fixed in place and  |                        |
+|     | configuration's goal of no cells added   |          | its own goals on cells added and nets    |                        |
+|     | and its freeze of the base layers, and   |          | rerouted, written with the metal-only    |                        |
+|     | those goals may not move after a miss.   |          | goals before the first run of either.    |                        |
++-----+------------------------------------------+----------+------------------------------------------+------------------------+
+
+The review also corrected the plan on the locked testbench. Its random and
+sparse streams do hold idle slots in pairs, but none makes the worst stream
+of two idle slots between nine lookups.
+
+The findings of a fresh review of the built change will be added here.

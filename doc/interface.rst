@@ -120,11 +120,34 @@ idle-slot rule, the following bounds hold:
 * A transfer that is not held completes within 32 ``apb_clk`` cycles of its
   setup phase, and a held one within 32 cycles after the hold ends.
 * BUSY falls within 30 ``clk`` cycles after a CMD write completes.
-* The exact sweep ends within 2,560 ``clk`` cycles after the core leaves
-  reset.
+* READY rises no later than the 2,564th rising edge of ``clk`` after
+  ``rst_n`` rises, when the input keeps its idle-slot rule from that rise on.
+  The first edge counted is the first that meets the recovery time of the
+  core's reset synchronizer, and a rise of ``rst_n`` closer to an edge can
+  add one cycle. The earlier databases meet a looser bound, given below.
 
 A transfer that ends with ``apb_pslverr`` has no effect, and its read data
 is not defined.
+
+The bound on READY that each database meets is given in the following table,
+with the legal stream that gives its worst case and that case's time at the
+database's ``clk`` period. Edges are counted as in the bound above. The three
+earlier databases keep the slower sweep as an erratum. On a stream whose idle
+slots never come two in a row, such as one idle slot in ten, they also meet
+the bound of 2,564 edges. Bergerac-LIR Specification, section 11.5, derives
+these figures.
+
+================  =======  ============================================  ===========  ========
+Database          Release  Worst legal stream                            READY by     Time
+                                                                         edge
+================  =======  ============================================  ===========  ========
+``lir``           1.0      two idle slots and nine lookups, repeated,    2,819        2.56 us
+                           idle at edges 1 and 2, 12 and 13, and so on
+``lir_eco``       1.0      as for ``lir``                                2,819        2.56 us
+``lir_fast``      1.1      as for ``lir``                                2,819        2.17 us
+``lir_fast_eco``  1.2      one idle slot in ten, idle at edges 2, 12,    2,564        1.97 us
+                           22 and so on
+================  =======  ============================================  ===========  ========
 
 ===========
 5 Registers

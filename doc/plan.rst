@@ -331,8 +331,8 @@ follows from this is in Bergerac-LIR Interface, section 8.
 
 The exact table has no reset. After ``rst_n`` is released, the update engine
 issues 256 clear tokens, and token i writes index i of all four ways to zero
-at EX.A. The sweep takes idle slots like any token, so it ends within 2,560
-cycles (2.3 us) while the input keeps one idle slot in ten. ROOT marks a
+at EX.A. The sweep takes idle slots like any token, and section 11.5 gives
+the clk edge after the release at which it ends. ROOT marks a
 lookup as exact-enabled only once the last clear token has entered, and
 lookups before that ignore exact hits. Commands wait for the sweep. Because
 roots and defaults also reset to invalid, every lookup returns kind 0 until
@@ -929,6 +929,33 @@ the base layers, and a spare 30 um from its loads adds more delay than
 Ln.R and MERGE can give, so the spares serve control fixes, not the
 compare paths.
 
+As built in release 1.1, the west and north-band groups stand where this
+section places them, but the three or four groups of each of channels A to
+E stand together at the channel's north end, at 187.4 to 189.3 um, one
+above the other. The group placement takes the first free row piece at a
+site's height, which is the west channel's, and climbs to the first row that
+is free across the die. The floorplan check judges a group's span across
+its channel only, so it passed. The 30 um reach holds in the west channel
+and the north band, while rows at the south end of channels A to E are up
+to about 170 um from a group. Release 1.2 uses the groups at the north end
+of channel A, which stand beside the update engine (section 11.6).
+
+The spare flops and clock gates hang on ungated ``clk``, so they are clocked
+in every cycle. On the workload at TT, as the sign-off's power check runs
+it, the clock pins of the 92 spare flops take 0.146 mW and those of the 23
+spare clock gates 0.017 mW. The tree cells and wires that serve them, shared
+out by the capacitance of each net's loads, add about 0.33 mW, of which
+0.13 mW is in 19 tree buffers that serve the spares alone. The clock
+network, the tree cells and wires of ``clk`` and ``apb_clk`` with the clock
+pins of all 6,738 registers, takes 13.1 mW, so the spare groups take about
+0.49 mW of it (3.8%) and 0.5% of the block's 94.9 mW. Their flops are 1.4%
+of the registers on ``clk``, but they are never gated, while most of the
+design's registers sit on gated branches. The macros' clock pins are left
+out of the clock network, because the typical-only macro Liberty puts each
+macro's read energy there (73.5 mW in all); counted in, the share would be
+0.57%. These figures are estimates, as the macro models are typical only
+(run record r19).
+
 The scan chains are first stitched by placement as in section 6.3, with the
 spare flops among the others, and are ordered again once the clock tree is
 built and before hold repair. Each chain keeps its flops and its ports,
@@ -957,3 +984,294 @@ Static IR drop             at most 3% per rail                 sign-off, Liberty
 Size                       at most 34,600 synthesized cells    sign-off
 Outline and pins           those of the 1.1 GHz database       sign-off, frozen
 =========================  ==================================  ===========================
+
+==========================================
+11 Sweep change lir_fast_eco (release 1.2)
+==========================================
+
+11.1 Fault
+----------
+
+In the released RTL, ROOT takes a pending token when
+``tok_pending & ~tok_taken & ~in_lookup``. The update engine moves
+``tok_index`` on at the edge where it sees the registered ``tok_taken``, one
+cycle after the take, so no token is taken in the cycle right after a take.
+The exact sweep of section 5.3 therefore never takes two idle slots in a row,
+and an idle slot that directly follows a taken one is lost. On the legal
+stream of two idle slots and nine lookups, repeated, the sweep gets one clear
+token every 11 cycles, and READY rises 2,819 cycles after the release of
+``rst_n`` at the stream's worst phase (section 11.5), where Bergerac-LIR
+Interface allowed 2,560. The late change touches only MERGE, so the closed
+block ``lir``, its late change ``lir_eco`` and the grade ``lir_fast`` all
+carry the fault. No bench run of release 1.1 makes this stream.
+
+The sweep change ``lir_fast_eco`` fixes it on the grade, with the function of
+section 10 otherwise unchanged. It is built in ``build/fast_eco`` from the
+released function with the patches of ``eco/sweep/`` and signed off by
+``signoff/lir_fast_eco.toml``.
+
+11.2 Take rule
+--------------
+
+While the sweep runs, ROOT may also take the slot right after a take. ROOT
+takes a token in the two cases of the following table. The update engine
+does not change.
+
+===========  ==================================================  ======================
+Take         Condition                                           Index carried
+===========  ==================================================  ======================
+First take   ``tok_pending & ~tok_taken & ~in_lookup``           ``tok_index``
+Sweep take   ``tok_pending & sweep_taken & ~exact_ready &        ``tok_index + 1``
+             ~in_lookup``, with ``tok_index[7:0]`` below 255
+===========  ==================================================  ======================
+
+``sweep_taken`` is a new register in ROOT that loads the take in every
+cycle, as ``tok_taken`` does, but without a reset. It stands beside the
+update engine's registers, where the sweep take and the index are formed
+(section 11.6). The token's index is ``{tok_index[10:8], tok_index[7:0] +
+sweep_taken}``. The update engine still moves ``tok_index`` on at the edge
+where it sees ``tok_taken`` during the sweep. With the take of the cycle
+before at 0, ``tok_index`` thus holds the next index to take, and with it at
+1 it holds the index taken last, which a sweep take passes by one. Every
+idle slot of the sweep therefore takes the next index, and no index is
+skipped or taken twice. After the take of index 255 neither case holds, so
+nothing is taken, and at the next edge ``tok_pending`` falls and
+``exact_ready`` rises as before. The sweep take repeats the update engine's
+own condition for moving the sweep on, so the two units agree on every index
+without a signal between them, and a change to that condition must be made
+in both.
+
+``sweep_taken`` differs from ``tok_taken`` only in the cycle after a take
+that a core reset began. Then ``sweep_taken`` is 1 while ``tok_pending`` is
+already 0, so neither case holds and the index goes only into a slot that a
+lookup loads, which carries no token. From power-up it is known after the
+second edge of a core reset, because ``tok_pending`` is cleared at the
+first.
+
+Commands are taken by the first take alone, because a sweep take needs
+``exact_ready`` at 0 and commands wait for it. A command thus keeps one token
+at a time and takes no slot right after its own. The node enables and the
+root-table write (``node_ce_q``, ``node_we_q``, ``root_write``) follow the
+first take alone, since a sweep take is always a clear token, which needs
+none of them. A core reset clears ``tok_pending``, ``tok_taken``,
+``tok_index``, ``exact_ready``, the count of tokens in flight and the slots,
+so a reset in mid-sweep restarts the sweep at index 0. The exact-enable mark
+is unchanged. A lookup takes ``exact_ready`` at ROOT, so one that passes ROOT
+in the cycle right after the take of index 255 still ignores exact hits,
+which changes no result because no entry can be written before READY.
+
+The clock gate of ROOT's slot register opens for a lookup, a take, or, while
+the sweep runs (``tok_pending & ~exact_ready``), in every cycle. The slot
+then loads in cycles that carry neither a lookup nor a token, which the
+token and lookup bits mark as empty, and the enable does not wait for the
+sweep take. This adds clock power to ROOT's slot register for the 2,564
+cycles of a sweep only.
+
+11.3 Clear tokens downstream
+----------------------------
+
+A sweep take builds its slot in ROOT from ``tok_index``, which still holds
+the index taken before, so its port field (``tok_index[5:0]``) and node field
+(``tok_index[7:0]``) lag one index behind the command's. What each unit reads
+of a clear token, as read from the RTL, is given in the following table.
+
+==================  ==========================================  ==========================================
+Unit                Reads of a clear token                      Port and node fields
+==================  ==========================================  ==========================================
+``u_root``          builds the slot with op 7 and the index of  the port field selects the root entry
+                    section 11.2, with no node access and no    that the context field carries
+                    root write
+``u_level0-7``      token bit, op and sel (no node access at    node field on level 0's address pins with
+                    any level), and the index, which becomes    chip enable low, then replaced by the
+                    the next level's node field                 index. The VIDs reach only compares whose
+                                                                registers load after a lookup's read
+``u_exact``         token bit, op 7 (all four ways enabled and  not read. The key is loaded at EX.H and
+                    written with 0), and index bits 7:0 as      goes no further, because EX.A loads it
+                    every way's address at EX.A                 only for a probe or a read
+``u_merge``         token bit, op (no default write, read or    the port field selects a default entry,
+                    record access), and the index as the        whose kind and index are loaded into the
+                    record address, which is not enabled        MERGE register and REC.A
+``u_record``        token bit, which raises ``tok_done``        kind, index and context are masked from
+                                                                ``out_desc`` by the lookup bit, and
+                                                                ``rd_data`` loads only for a read
+==================  ==========================================  ==========================================
+
+A sweep token's port and node fields therefore decide nothing, although two
+units read them. MERGE reads the port field to select a default entry, and
+level 0's macros see the node field on their address pins. Neither reaches a
+write, a macro access, an output or the count of tokens in flight. During
+the sweep every default entry is invalid, so MERGE picks kind 0 for every
+clear token. The only field that acts is the index, which EX.A writes.
+
+11.4 Tokens in flight
+---------------------
+
+With the input idle from the release, the 256 clear tokens are taken back to
+back. The stage registers from ROOT (edge 2 of section 3) to EX.H (edge 23)
+are 22, so 22 clear tokens stand between ROOT and the first write at EX.A,
+against 11 when a take needs the cycle after it free. ``in_pipeline`` counts
+a token from the edge that sees its ``tok_taken`` to the edge that sees its
+``tok_done``, which is 27 edges, so it reaches 27 (14 before the fix). Its 5
+bits hold 31. BUSY of a command issued behind the sweep still falls only when
+its own token leaves at OUT, because the count covers the tail of the sweep.
+
+11.5 Sweep bound
+----------------
+
+Bergerac-LIR Interface, section 3, defines the legal input: "The parser must
+leave ``in_valid`` at 0 in at least one cycle of every ten consecutive
+cycles." In this section edge n is the n-th rising edge of ``clk`` after
+``rst_n`` rises at the port, edge 1 being the first that meets the recovery
+time of the reset synchronizer's first stage. Slot n is the value of
+``in_valid`` sampled at edge n. The registers on the way from the release to
+READY are listed in the following table, with their edges on the worst legal
+stream, one idle slot in ten with the idle slots at edges 2, 12, 22 and so
+on. This is derived from the RTL.
+
+============  ================================  =============  =====================================
+Edge          Register                          Unit           Loads
+============  ================================  =============  =====================================
+1             reset synchronizer, first stage   u_core_reset   1
+2             reset synchronizer, second stage  u_core_reset   1, so ``core_rst_n`` rises
+3             ``tok_pending``                   u_update       1, the first clear token waits
+3             input register (``lookup``)       u_ingress      slot 3, the first that the core keeps
+12            input register                    u_ingress      0, the first idle slot the sweep uses
+13            ROOT register, ``tok_taken``      u_root         clear token 0
+14            ``tok_index``                     u_update       1
+12 + 10i      input register                    u_ingress      0, idle slot i (i = 0 to 255)
+13 + 10i      ROOT register, ``tok_taken``      u_root         clear token i
+2,562         input register                    u_ingress      0, idle slot 255
+2,563         ROOT register, ``tok_taken``      u_root         clear token 255
+2,564         ``exact_ready`` (STATUS.READY)    u_update       1
+============  ================================  =============  =====================================
+
+The input register and ``tok_taken`` are held in reset at edges 1 and 2, and
+``tok_pending`` is 0 until edge 3, so slots 1 and 2 carry no token even when
+idle. A take in the cycle after the edge that samples an idle slot k loads
+the ROOT register and ``tok_taken`` at edge k + 1, and the update engine sees
+``tok_taken`` with index 255 and loads ``exact_ready`` at edge k + 2. READY
+therefore rises at edge k + 2, where k is the slot of the last clear token.
+
+After the fix, every idle slot from slot 3 on is taken until index 255 has
+been taken, by a first take when ``tok_taken`` is 0 and by a sweep take when
+it is 1. The slots 3 to 12, 13 to 22, and so on up to 2,553 to 2,562, are 256
+windows of ten cycles that do not overlap, and the rule puts an idle slot in
+each. The last clear token is thus taken at slot 2,562 at the latest, and
+READY rises at edge 2,564 at the latest on every legal stream. The stream of
+the table reaches it, so the figure is exact. With the input idle from the
+release READY rises at edge 260, and on two idle slots and nine lookups at
+edge 1,412 at the latest.
+
+Before the fix, an idle slot right after a taken one is lost. After a take
+at slot k the rule puts an idle slot in slots k + 1 to k + 10. If it is slot
+k + 1, which is lost, the rule puts another in slots k + 2 to k + 11, and
+that one is taken, because the slot before it was not. Takes are therefore
+at most 11 slots apart, the first is at slot 12 at the latest, and READY
+rises at edge 12 + 11 x 255 + 2 = 2,819 at the latest. Two idle slots and
+nine lookups, repeated, with idle pairs at slots 1 and 2, 12 and 13, 23 and
+24 and so on, reach it. Its other phases give 2,809 to 2,818. On a stream
+whose idle slots never come two in a row, such as one idle slot in ten, the
+old rule takes every idle slot as the new one does and also gives 2,564.
+
+Bergerac-LIR Interface, section 4, bounded the sweep at 2,560 cycles after
+the core leaves reset. That figure counts the 256 windows of ten cycles and
+leaves out the two synchronizer stages before them and the ROOT register and
+``exact_ready`` after the last take. The bound is restated as READY at edge
+2,564 after the rise of ``rst_n`` at the port, at the latest, on any stream
+that keeps the rule from that rise on. This states the reference point and
+moves no figure, because the released RTL gives 2,564 on the one-in-ten
+stream as well, and the locked testbench has always accepted 2,560 plus 4
+cycles from the release. After the fix every legal stream meets the bound,
+and before it the two-in-eleven stream misses it by 255 cycles.
+
+The rule as the interface states it leaves two points open, which the bound
+must fix:
+
+1. It does not say whether it holds through a core reset and the first edges
+   after the release. The bound needs it from slot 3 on. Read as starting at
+   slot 4, from which Bergerac-LIR Interface, section 7, first promises that
+   a descriptor is accepted, it lets the first idle slot come at slot 13 and
+   READY at edge 2,565. The interface therefore states the bound for a
+   stream that keeps the rule from the rise of ``rst_n``.
+2. A rise of ``rst_n`` within the recovery time of the synchronizer's first
+   stage before an edge can leave that stage at 0 for one more edge, which
+   moves every edge of this section one later. The testbench releases
+   ``rst_n`` away from the edges of ``clk``.
+
+At 769 ps, edge 2,564 falls 1.97 us after the release.
+
+11.6 Layout
+-----------
+
+The change is taken in metal on the grade's released layout, the DEF that
+``make fast`` rebuilds to the hash of release 1.1. No cell is added,
+removed, moved or resized, the fill stays, and the clock tree, the outline
+and the pins are those of release 1.1. The patched RTL is the reference of
+the sign-off's equivalence, and ``signoff/lir_fast_eco.toml`` holds the
+layout against the grade's with ``base_layers``, ``outline``, ``pins``,
+``pin_order`` and ``clock_tree``, and every layer from V5 up.
+
+Section 12 of the plan expected ROOT in the west channel and the spare
+groups of the west channel and the north band to take the change. As built,
+ROOT's logic stands in channel A at 55 to 145 um and the update engine's
+``tok_index`` registers at the channel's north end (40 to 51 um, 187 to
+189 um), where the three groups of channel A also stand (section 10.3),
+with group north1 14 um above them. The west channel's groups lie beyond
+level 0's macros, which block M1 to M4, and a route over them needs M6. The
+change therefore uses the groups A1, A2, A3 and north1, beside the registers
+that it reads, and its outputs run down channel A to ROOT on M2 to M5.
+
+At 769 ps and the SS corner, a spare gate (RVT, x1 for most types) takes 70
+to 160 ps, and the run from the north end of channel A to ROOT's slot
+register about 30 ps more than a local net. The change is built so that no
+path crosses the channel twice and no net that ROOT's paths read gains a
+load:
+
+* Four spare flops stand beside the update engine. One is ``sweep_taken``
+  itself, which loads the take (its sweep part formed there, the first take
+  brought up from ROOT). The other three repeat ``tok_index[0]``,
+  ``tok_index[1]`` and the lookup flag from their registers' D nets, so
+  the index and take logic reads them instead of outputs that also drive
+  ROOT. A repeated register has the same next state as its original, which
+  the sign-off's equivalence accepts.
+* The index is ``tok_index[k] ^ carry[k]``, with the inverted carries
+  ``~sweep_taken | ~tok_index[k-1:0]`` formed from the index bits in at
+  most two gates and ``sweep_taken`` joined last. Four bits use the groups'
+  XOR2x2 gates, and four form the XOR from a NAND2 and an AND2x2 whose
+  other input is the next carry. Each index bit leaves the group through an
+  x2 gate.
+* The sweep take is an AO32 of ``sweep_taken`` and an OA332 of
+  ``tok_index[7:0] != 255``, the repeated lookup flag and
+  ``tok_pending & ~exact_ready``. An OR2x2 joins it to the first take and
+  drives the take back to ROOT's reset gate of ``tok_taken`` and
+  ``token_q``. The slot register's clock gate takes
+  ``in_lookup | (tok_pending & ~exact_ready)`` from an OR2x2 in place of
+  the lookup flag, and the first take as before.
+
+The spare cells in service are given by type in the following table. The
+instance list of ``make sweep-report`` names each one with its pins.
+
+==========  =====  ==============================================================
+Type        Cells  Use
+==========  =====  ==============================================================
+SDFHx1      4      ``sweep_taken``, copies of ``tok_index[1:0]`` and the lookup flag
+XOR2x2      4      index bits 4 to 7
+AND2x2      4      index bits 0 to 3
+NAND2x1     7      index bits 0 to 3, prefix terms, the 255 test
+NOR2x1      5      the 255 test, ``tok_pending & ~exact_ready``
+OR2x2       4      a carry, a prefix term, the take, the clock gate's enable
+AO221x1     3      carries and prefix terms of three inputs
+AO21x1      3      carries and prefix terms
+AO32x1      4      three carries, the sweep take
+OA332x1     1      the idle condition
+INVx1       3      ``sweep_taken``, the lookup flag, a prefix term
+==========  =====  ==============================================================
+
+The patch moves the pins of 69 nets: 38 new nets, 18 that gain a pin and
+13 that only lose one. A net that only loses pins keeps its wire less the
+branch to the moved pin. The new and gaining nets are routed on M2 to M5 in
+a session where every other net's wire is held as special wiring, so the
+router moves no other net, and their wiring is then put back into the held
+layout. The 42 spare cells are 9% of the 460 spares, and channels B to E,
+the west channel and the north band keep all their groups.
+
