@@ -255,6 +255,16 @@ if {[llength $spare_groups]} {
     foreach inst [[block] getInsts] {
         if {[regexp {^spare_([A-Za-z]+[0-9]+)_} [$inst getName] -> group]} { dict lappend members $group $inst }
     }
+    # Spares that a metal-only change took into service are named in its
+    # patch table; they keep their places but not their tied inputs.
+    set in_service {}
+    if {[info exists ::env(LIR_SPARE_TABLE)]} {
+        set table [open $::env(LIR_SPARE_TABLE)]
+        foreach line [split [read $table] \n] {
+            if {[llength $line] == 3 && [string match spare_* [lindex $line 0]]} { dict set in_service [lindex $line 0] 1 }
+        }
+        close $table
+    }
     set spares 0
     dict for {place count} $spare_groups {
         for {set index 1} {$index <= $count} {incr index} {
@@ -275,7 +285,7 @@ if {[llength $spare_groups]} {
                     lassign [dict get $spans $place] lx ux
                     if {$x1 < $lx - 0.001 || $x2 > $ux + 0.001} { lappend problems "[$inst getName] lies outside channel $place" }
                 }
-                if {[string match TIELO* $master]} continue
+                if {[string match TIELO* $master] || [dict exists $in_service [$inst getName]]} continue
                 foreach iterm [$inst getITerms] {
                     if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
                     set pin [[$iterm getMTerm] getName]
@@ -303,8 +313,8 @@ if {[llength $spare_groups]} {
     foreach inst [[block] getInsts] {
         if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} { incr cells }
     }
-    puts [format "      %d spare groups, %d spare cells, %.2f %% of %d core cells" \
-              [dict size $members] $spares [expr {100.0 * $spares / $cells}] $cells]
+    puts [format "      %d spare groups, %d spare cells, %.2f %% of %d core cells, %d in service" \
+              [dict size $members] $spares [expr {100.0 * $spares / $cells}] $cells [dict size $in_service]]
     verdict "spare groups" $problems
 }
 

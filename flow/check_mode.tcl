@@ -5,7 +5,8 @@
 source flow/config.tcl
 source flow/util.tcl
 
-open_stage 9_place
+# Another build, such as the sweep change's, names its database.
+open_stage [expr {[info exists ::env(LIR_MODE_STAGE)] ? $::env(LIR_MODE_STAGE) : "9_place"}]
 source $platform_dir/setRC.tcl
 read_constraints $::env(LIR_MODE_SDC)
 check_constrained

@@ -145,3 +145,29 @@ $(SWEEP_BUILD)/lir_sweep.png $(SWEEP_BUILD)/lir_sweep_zoom.png &: $(SWEEP_FINAL)
 
 .PHONY: sweep-picture
 sweep-picture: $(SWEEP_BUILD)/lir_sweep.png
+
+# ------------------------------------------------------------------------------
+# Own checks on the changed layout
+# ------------------------------------------------------------------------------
+# Each runs whatever the others gave, with the grade's settings and the
+# change's files. The floorplan check reads the spares in service from the
+# patch table.
+SWEEP_CHECK_RUN = $(MAKE) --no-print-directory GRADE=fast LOGS=$(SWEEP_LOGS) CHECKS_DIR=$(SWEEP_BUILD)/checks
+
+sweep-checks: SHELL := /bin/bash
+sweep-checks: sweep-layout
+	@mkdir -p $(SWEEP_LOGS)
+	@failed=""; \
+	$(SWEEP_CHECK_RUN) check-clock CLOCK_DB=$(SWEEP_BUILD)/5_sweep.odb CLOCK_SPEF=$(SWEEP_FINAL)/lir.spef || failed="$$failed check-clock"; \
+	$(SWEEP_CHECK_RUN) check-vt ROUTED_DEF=$(SWEEP_FINAL)/lir.def || failed="$$failed check-vt"; \
+	$(SWEEP_CHECK_RUN) check-utilization ROUTED_DEF=$(SWEEP_FINAL)/lir.def || failed="$$failed check-utilization"; \
+	LIR_SPARE_TABLE=flow/sweep/patch.tsv $(SWEEP_CHECK_RUN) check-floorplan CHECK_DEF=$(SWEEP_BUILD)/lir_place.def || failed="$$failed check-floorplan"; \
+	for sdc in constraints/lir_fast_func.sdc constraints/lir_shift.sdc; do \
+	  log=$(SWEEP_LOGS)/mode_$$(basename $$sdc .sdc).log; \
+	  $(SWEEP_ENV) LIR_MODE_STAGE=5_sweep LIR_MODE_SDC=$$sdc $(call run_layout,flow/check_mode.tcl) > $$log 2>&1 \
+	    && tail -n 1 $$log || { tail -n 5 $$log; failed="$$failed check-modes"; }; \
+	done; \
+	$(SWEEP_CHECK_RUN) check-scan SCAN_NETLIST=$(SWEEP_FINAL)/lir.v || failed="$$failed check-scan"; \
+	$(SWEEP_CHECK_RUN) check-xprop XCHECK_NETLIST=$(SWEEP_FINAL)/lir.v CHECK_RTL="$(SWEEP_RTL)" || failed="$$failed check-xprop"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "every own check passed on the sweep change's layout"
