@@ -318,37 +318,143 @@ right after a take, the stop after index 255, READY and the exact-enable
 mark, commands after the sweep, resets and scan. The three cases of the
 following table were shown, and the plan was changed for each.
 
-+-----+------------------------------------------+----------+------------------------------------------+------------------------+
-| ID  | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
-+=====+==========================================+==========+==========================================+========================+
-| S1  | On one idle slot in ten, with the idle   | high     | Bergerac-LIR Interface restates the      | bench phases with one  |
-|     | slots at edges 2, 12, 22 and so on after |          | bound as the count from the rise of      | idle slot in ten and   |
-|     | rst_n rises, READY rises at edge 2,564   |          | rst_n that this stream gives, 2,564      | with idle pairs and    |
-|     | on every database, fixed or not, because |          | edges, derived in section 11.5 of the    | threes of the sweep    |
-|     | that stream has no idle pair for the fix |          | specification. This moves no figure.     | change (run record     |
-|     | to use. The plan asked for at most 2,560 |          | Every legal stream must meet it after    | r18)                   |
-|     | cycles from the release, which no fix    |          | the fix, and the testbench checks the    |                        |
-|     | can give.                                |          | exact edge at which READY rises against  |                        |
-|     |                                          |          | the model.                               |                        |
-+-----+------------------------------------------+----------+------------------------------------------+------------------------+
-| S2  | Taken back to back from an idle input,   | medium   | A bench phase writes valid exact         | bench phase of exact   |
-|     | the 256 clear tokens put 22 tokens       |          | entries, resets the core with the input  | entries through an     |
-|     | between ROOT and the write at EX.A,      |          | idle until READY and then looks up every | idle core reset of the |
-|     | against 11 before. No test ran that      |          | index, so a skipped or repeated index    | sweep change (run      |
-|     | case, and none would see an index        |          | shows as a false exact hit. The 5-bit    | record r18)            |
-|     | skipped or taken twice.                  |          | count of tokens in flight holds the 27   |                        |
-|     |                                          |          | that it counts at most (specification,   |                        |
-|     |                                          |          | section 11.4).                           |                        |
-+-----+------------------------------------------+----------+------------------------------------------+------------------------+
-| S3  | The plan's fallback, an ECO that adds    | medium   | The fallback has a configuration of its  | run r20                |
-|     | cells, would break the metal-only        |          | own, with every cell fixed in place and  |                        |
-|     | configuration's goal of no cells added   |          | its own goals on cells added and nets    |                        |
-|     | and its freeze of the base layers, and   |          | rerouted, written with the metal-only    |                        |
-|     | those goals may not move after a miss.   |          | goals before the first run of either.    |                        |
-+-----+------------------------------------------+----------+------------------------------------------+------------------------+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| S1   | On one idle slot in ten, with the idle   | high     | Bergerac-LIR Interface restates the      | bench phases with one  |
+|      | slots at edges 2, 12, 22 and so on after |          | bound as the count from the rise of      | idle slot in ten and   |
+|      | rst_n rises, READY rises at edge 2,564   |          | rst_n that this stream gives, 2,564      | with idle pairs and    |
+|      | on every database, fixed or not, because |          | edges, derived in section 11.5 of the    | threes of the sweep    |
+|      | that stream has no idle pair for the fix |          | specification. This moves no figure.     | change (run record     |
+|      | to use. The plan asked for at most 2,560 |          | Every legal stream must meet it after    | r18)                   |
+|      | cycles from the release, which no fix    |          | the fix, and the testbench checks the    |                        |
+|      | can give.                                |          | exact edge at which READY rises against  |                        |
+|      |                                          |          | the model.                               |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| S2   | Taken back to back from an idle input,   | medium   | A bench phase writes valid exact         | bench phase of exact   |
+|      | the 256 clear tokens put 22 tokens       |          | entries, resets the core with the input  | entries through an     |
+|      | between ROOT and the write at EX.A,      |          | idle until READY and then looks up every | idle core reset of the |
+|      | against 11 before. No test ran that      |          | index, so a skipped or repeated index    | sweep change (run      |
+|      | case, and none would see an index        |          | shows as a false exact hit. The 5-bit    | record r18)            |
+|      | skipped or taken twice.                  |          | count of tokens in flight holds the 27   |                        |
+|      |                                          |          | that it counts at most (specification,   |                        |
+|      |                                          |          | section 11.4).                           |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| S3   | The plan's fallback, an ECO that adds    | medium   | The fallback has a configuration of its  | run r20                |
+|      | cells, would break the metal-only        |          | own, with every cell fixed in place and  |                        |
+|      | configuration's goal of no cells added   |          | its own goals on cells added and nets    |                        |
+|      | and its freeze of the base layers, and   |          | rerouted. The metal-only goals were      |                        |
+|      | those goals may not move after a miss.   |          | written before its first run; the        |                        |
+|      |                                          |          | fallback's were written after it (see    |                        |
+|      |                                          |          | below).                                  |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
 
 The review also corrected the plan on the locked testbench. Its random and
 sparse streams do hold idle slots in pairs, but none makes the worst stream
 of two idle slots between nine lookups.
 
-The findings of a fresh review of the built change will be added here.
+The built change was then reviewed by a reviewer who had not worked on it
+and was given the requirements and the specification alone. The take rule
+was again found sound, with no legal stream that misses edge 2,564. The
+cases of the following table were shown, each with its fix or reason and
+its test or run.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| V1   | No slack or hold figure is given for the | high     | The run record gives the worst setup at  | run r20 (make sweep-   |
+|      | new paths, which pass up to four spare   |          | SS and hold at FF of every group of new  | report), sign-off      |
+|      | gates (70 to 160 ps each at SS) and a    |          | or changed endpoints in both modes,      | fast_eco_r01           |
+|      | run down channel A.                      |          | before and after the change. The sign-   |                        |
+|      |                                          |          | off's slack check passed (block: setup   |                        |
+|      |                                          |          | +78.4 ps, hold +11.7 ps).                |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V2   | The copy of the lookup flag takes the    | high     | Both endpoints are reported: the copy    | run r20, sign-off      |
+|      | input register's D net, which carries    |          | keeps +8.4 ps of setup and the input     | fast_eco_r01           |
+|      | in_valid, to the north end of channel A  |          | register +38.2 ps on the router's timer, |                        |
+|      | and loads that net.                      |          | which reads about 60 ps below the sign-  |                        |
+|      |                                          |          | off's; the sign-off's port budgets       |                        |
+|      |                                          |          | passed.                                  |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V3   | A copy equals its original only if both  | high     | Specification, section 11.6, states that | sign-off fast_eco_r01  |
+|      | are clocked in the same cycles; the plan |          | the originals are on ungated clk with    | (equiv, rtl)           |
+|      | did not say whether tok_index and the    |          | their enables at D, as the spare flops.  |                        |
+|      | input register are gated.                |          | The sign-off's equivalence proves each   |                        |
+|      |                                          |          | copy against the patched RTL.            |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V4   | Section 11.6 said that no path crosses   | medium   | Text corrected: the first take runs up   | run r20                |
+|      | the channel twice and that no net ROOT   |          | and back, and the nets that gain pins    |                        |
+|      | reads gains a load, while the first take |          | are listed with their wire in the        |                        |
+|      | goes up to the OR gate and back.         |          | instance list. The worst ROOT path keeps |                        |
+|      |                                          |          | +8.6 ps on the router's timer (+14.3     |                        |
+|      |                                          |          | before).                                 |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V5   | The interface counted edges from the     | medium   | Interface and section 11.5 restated:     | document change        |
+|      | first that meets the recovery time and   |          | edge 1 is the first edge that meets the  |                        |
+|      | also said that a rise closer to an edge  |          | recovery time; counted from the first    |                        |
+|      | adds one cycle, which cannot both hold.  |          | edge after the rise, such a rise gives   |                        |
+|      |                                          |          | one edge more.                           |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V6   | Read literally from the core's leaving   | medium   | Kept as finding S1 says: the restated    | document               |
+|      | reset, the released RTL already took     |          | bound fixes the reference point that the |                        |
+|      | 2,562 cycles on one idle slot in ten,    |          | locked testbench has always used (2,560  |                        |
+|      | two over the old 2,560.                  |          | plus 4 from the release), and every      |                        |
+|      |                                          |          | database's figure stands in the          |                        |
+|      |                                          |          | interface.                               |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V7   | BUSY, STATUS and the APB hold in the     | medium   | BUSY is set by a command alone, so       | bench phases of run    |
+|      | tail of the sweep were not defined; a    |          | STATUS reads 0x4 and then 0x6. A clear   | record r18             |
+|      | DATA write after READY could meet clear  |          | token writes zero whatever the staging   |                        |
+|      | tokens still in flight.                  |          | buffer holds, because EX.H masks the     |                        |
+|      |                                          |          | entry data. A bench phase makes a held   |                        |
+|      |                                          |          | access and a CMD write in the first      |                        |
+|      |                                          |          | cycle after READY.                       |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V8   | The change had no bench phases of its    | medium   | The bench patch adds the streams, the    | run record r18, sign-  |
+|      | own.                                     |          | index walk, a core reset in mid-sweep    | off gatesim            |
+|      |                                          |          | and the accesses after READY (run record |                        |
+|      |                                          |          | r18). The sign-off's netlist simulation  |                        |
+|      |                                          |          | runs the bench on the final netlist.     |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V9   | No check judges crosstalk, and new wires | medium   | Not checked: neither the sign-off nor    | open                   |
+|      | toggle beside the level 0 and 1 paths    |          | the router's timer models crosstalk      |                        |
+|      | during the sweep.                        |          | beyond coupling capacitance. Listed as   |                        |
+|      |                                          |          | open.                                    |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V10  | Metal-only work cannot resize a driver   | medium   | The sign-off's electrical check passed;  | sign-off fast_eco_r01, |
+|      | or add a diode, so slew, load and        |          | the kit has no antenna rules, and the    | make sweep             |
+|      | antenna on the new and trimmed nets need |          | router's antenna check found none; the   |                        |
+|      | a check.                                 |          | spliced layout has no wiring fault, dead |                        |
+|      |                                          |          | end or rule violation.                   |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V11  | The frozen layers start at V5, so a      | medium   | The instance list compares every net's   | run r20, sign-off      |
+|      | stray change to another net on M1 to M5  |          | wiring with the grade's and finds        | fast_eco_r01 (goals)   |
+|      | would pass.                              |          | exactly the 69 nets of the patch, as     |                        |
+|      |                                          |          | does the sign-off's count of nets        |                        |
+|      |                                          |          | rerouted.                                |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V12  | Empty slots now load in_desc during the  | medium   | Section 11.3 describes them. The four-   | make sweep-checks      |
+|      | sweep, which the plan did not describe.  |          | state reset check drives in_desc unknown | (check-xprop)          |
+|      |                                          |          | in idle slots through the sweep and sees |                        |
+|      |                                          |          | no unknown at the outputs on the RTL and |                        |
+|      |                                          |          | the final netlist.                       |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V13  | The spares taken into service need a     | medium   | Section 11.6 maps each spare flop; the   | make sweep-checks      |
+|      | mapping to RTL registers, and their scan |          | scan shift check passes through all      | (check-scan), run r20  |
+|      | links and shift-mode hold a check.       |          | eight chains of the final netlist, and   |                        |
+|      |                                          |          | shift-mode hold keeps +14.9 ps on the    |                        |
+|      |                                          |          | new endpoints.                           |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V14  | The proof that every legal stream meets  | medium   | Section 11.5 states the assumptions, and | document change        |
+|      | the bound rests on unstated assumptions, |          | the interface says that an APB reset     |                        |
+|      | and the bound was tied to both resets.   |          | does not delay READY.                    |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V15  | Text: a section number, the north band's | low      | Corrected in section 11.                 | document change        |
+|      | groups, the sweep's length in cycles,    |          |                                          |                        |
+|      | the carry formula and the axis of        |          |                                          |                        |
+|      | positions.                               |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+The fallback of finding S3 is ``signoff/lir_fast_eco_placed.toml``. It was
+written after the metal-only change's first sign-off run, which passed,
+and not before it as the plan review asked; no layout was built for it.

@@ -122,9 +122,11 @@ idle-slot rule, the following bounds hold:
 * BUSY falls within 30 ``clk`` cycles after a CMD write completes.
 * READY rises no later than the 2,564th rising edge of ``clk`` after
   ``rst_n`` rises, when the input keeps its idle-slot rule from that rise on.
-  The first edge counted is the first that meets the recovery time of the
-  core's reset synchronizer, and a rise of ``rst_n`` closer to an edge can
-  add one cycle. The earlier databases meet a looser bound, given below.
+  Edge 1 is the first rising edge of ``clk`` that meets the recovery time of
+  the core's reset synchronizer after the rise. Counted from the first edge
+  after the rise, a rise within that recovery time gives one edge more. An
+  APB reset does not delay READY. The earlier databases meet a looser
+  bound, given below.
 
 A transfer that ends with ``apb_pslverr`` has no effect, and its read data
 is not defined.

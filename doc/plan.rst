@@ -1064,8 +1064,8 @@ The clock gate of ROOT's slot register opens for a lookup, a take, or, while
 the sweep runs (``tok_pending & ~exact_ready``), in every cycle. The slot
 then loads in cycles that carry neither a lookup nor a token, which the
 token and lookup bits mark as empty, and the enable does not wait for the
-sweep take. This adds clock power to ROOT's slot register for the 2,564
-cycles of a sweep only.
+sweep take. This adds clock power to ROOT's slot register for the sweep's
+260 to 2,562 cycles only.
 
 11.3 Clear tokens downstream
 ----------------------------
@@ -1095,6 +1095,16 @@ Unit                Reads of a clear token                      Port and node fi
                                                                 ``out_desc`` by the lookup bit, and
                                                                 ``rd_data`` loads only for a read
 ==================  ==========================================  ==========================================
+
+Since release 1.2 the slot register also loads, while the sweep runs, in
+cycles that carry neither a lookup nor a token. Such an empty slot holds
+``in_desc`` as it stands, which the interface leaves free in an idle slot,
+with its lookup and token bits at 0. Every stage qualifies its macro
+enables, writes and result with those bits, as for any empty slot that a
+stage passes on, so an empty slot accesses no macro, writes no table and
+reaches no output. The four-state reset check drives ``in_desc`` unknown in
+idle slots through a sweep and sees no unknown at the outputs, on the RTL
+and on the final netlist.
 
 A sweep token's port and node fields therefore decide nothing, although two
 units read them. MERGE reads the port field to select a default entry, and
@@ -1193,10 +1203,21 @@ must fix:
    a descriptor is accepted, it lets the first idle slot come at slot 13 and
    READY at edge 2,565. The interface therefore states the bound for a
    stream that keeps the rule from the rise of ``rst_n``.
-2. A rise of ``rst_n`` within the recovery time of the synchronizer's first
-   stage before an edge can leave that stage at 0 for one more edge, which
-   moves every edge of this section one later. The testbench releases
-   ``rst_n`` away from the edges of ``clk``.
+2. Edge 1 is the first edge that meets the recovery time of the
+   synchronizer's first stage. A rise of ``rst_n`` within the recovery time
+   of the edge before it can still load that stage with 1, one edge early,
+   which moves every edge of this section one earlier and never later.
+   Counted from the first edge after the rise instead, such a rise gives
+   one edge more (2,565). The testbench releases ``rst_n`` away from the
+   edges of ``clk``.
+
+The argument also rests on the following, which hold in the RTL:
+``tok_pending`` stays 1 from edge 3 until the take of index 255 has been
+seen, because the update engine drops it only at the edge that sees that
+take; no other token uses an idle slot during the sweep, because commands
+wait for READY; and the repeated lookup flag of section 11.6 equals the
+input register in every cycle. An APB reset does not stop or delay the
+sweep.
 
 At 769 ps, edge 2,564 falls 1.97 us after the release.
 
@@ -1211,42 +1232,48 @@ the sign-off's equivalence, and ``signoff/lir_fast_eco.toml`` holds the
 layout against the grade's with ``base_layers``, ``outline``, ``pins``,
 ``pin_order`` and ``clock_tree``, and every layer from V5 up.
 
-Section 12 of the plan expected ROOT in the west channel and the spare
-groups of the west channel and the north band to take the change. As built,
-ROOT's logic stands in channel A at 55 to 145 um and the update engine's
-``tok_index`` registers at the channel's north end (40 to 51 um, 187 to
-189 um), where the three groups of channel A also stand (section 10.3),
-with group north1 14 um above them. The west channel's groups lie beyond
+Section 7.2 places ROOT in the west channel, whose spare groups, with those
+of the north band, were to take this change. As built, ROOT's logic stands
+in channel A at y = 55 to 145 um, and the update engine's ``tok_index``
+registers at the channel's north end (x = 40 to 51 um, y = 187 to 189 um),
+where the three groups of channel A also stand (section 10.3), with group
+north1 14 um above them. The west channel's groups lie beyond
 level 0's macros, which block M1 to M4, and a route over them needs M6. The
 change therefore uses the groups A1, A2, A3 and north1, beside the registers
 that it reads, and its outputs run down channel A to ROOT on M2 to M5.
 
 At 769 ps and the SS corner, a spare gate (RVT, x1 for most types) takes 70
 to 160 ps, and the run from the north end of channel A to ROOT's slot
-register about 30 ps more than a local net. The change is built so that no
-path crosses the channel twice and no net that ROOT's paths read gains a
-load:
+register about 30 ps more than a local net. The change is built so that the
+index and the sweep take are formed from registers beside the groups, and
+the nets that ROOT's tightest paths read gain no load:
 
-* Four spare flops stand beside the update engine. One is ``sweep_taken``
-  itself, which loads the take (its sweep part formed there, the first take
-  brought up from ROOT). The other three repeat ``tok_index[0]``,
-  ``tok_index[1]`` and the lookup flag from their registers' D nets, so
-  the index and take logic reads them instead of outputs that also drive
-  ROOT. A repeated register has the same next state as its original, which
-  the sign-off's equivalence accepts.
+* Four spare flops stand beside the update engine. ``spare_A1_sdfhx1_0``
+  is ``sweep_taken`` itself, which loads the take. ``spare_A1_sdfhx1_1``,
+  ``_2`` and ``_3`` repeat ``tok_index[0]``, ``tok_index[1]`` and the
+  lookup flag (``u_ingress.lookup``, the input register) from their
+  registers' D nets, so that the index and take logic reads them instead
+  of outputs that also drive ROOT. The originals, like the spares, are on
+  ungated ``clk`` (their enables are multiplexers at D), so a repeated
+  register has the same next state as its original in every cycle, and the
+  sign-off's equivalence proves each copy against the patched RTL. The
+  spare flops stay in their scan chains, and their outputs still feed the
+  next flop's scan input.
 * The index is ``tok_index[k] ^ carry[k]``, with the inverted carries
-  ``~sweep_taken | ~tok_index[k-1:0]`` formed from the index bits in at
-  most two gates and ``sweep_taken`` joined last. Four bits use the groups'
+  ``~sweep_taken | ~&tok_index[k-1:0]`` formed from the index bits in at
+  most three gates and ``sweep_taken`` joined last. Four bits use the groups'
   XOR2x2 gates, and four form the XOR from a NAND2 and an AND2x2 whose
   other input is the next carry. Each index bit leaves the group through an
   x2 gate.
 * The sweep take is an AO32 of ``sweep_taken`` and an OA332 of
   ``tok_index[7:0] != 255``, the repeated lookup flag and
-  ``tok_pending & ~exact_ready``. An OR2x2 joins it to the first take and
-  drives the take back to ROOT's reset gate of ``tok_taken`` and
-  ``token_q``. The slot register's clock gate takes
-  ``in_lookup | (tok_pending & ~exact_ready)`` from an OR2x2 in place of
-  the lookup flag, and the first take as before.
+  ``tok_pending & ~exact_ready``. An OR2x2 joins it to the first take,
+  which ROOT forms and sends up the channel for this (the one path that
+  runs up and back), and drives the take back to ROOT's reset gate of
+  ``tok_taken`` and ``token_q``. The slot register's clock gate takes
+  ``in_lookup | (tok_pending & ~exact_ready)``, formed from the repeated
+  lookup flag by an inverter and an OR2x2, in place of the lookup flag,
+  and the first take as before.
 
 The spare cells in service are given by type in the following table. The
 instance list of ``make sweep-report`` names each one with its pins.
@@ -1272,6 +1299,8 @@ The patch moves the pins of 69 nets: 38 new nets, 18 that gain a pin and
 branch to the moved pin. The new and gaining nets are routed on M2 to M5 in
 a session where every other net's wire is held as special wiring, so the
 router moves no other net, and their wiring is then put back into the held
-layout. The 42 spare cells are 9% of the 460 spares, and channels B to E,
-the west channel and the north band keep all their groups.
+layout. The 42 spare cells are 9% of the 460 spares. Channels B to E and
+the west channel keep all their groups and the north band three of its
+four. Groups A1 to A3 and north1 keep no AND2x2, OR2x2, XOR2x2 or AO32 for
+a later change, so a later fix there has no x2 gate within reach.
 
