@@ -12,7 +12,7 @@ SIGNOFF_OWN = check-clock check-vt check-utilization check-floorplan check-modes
               check-scan@SCAN_NETLIST=FOLDER/final/lir.v
 
 # Databases: configuration, make options and build folder
-SIGNOFF_DATABASES := lir@@build/lir lir_eco@@build/eco lir_fast@GRADE=fast@build/fast
+SIGNOFF_DATABASES := lir@@build/lir lir_eco@@build/eco lir_fast@GRADE=fast@build/fast lir_fast_eco@@build/fast_eco
 
 # Every configuration runs with the release bars, so an open item fails too.
 # Only SIGNOFF PASS on each, and every own check on each, signs off.
@@ -23,6 +23,8 @@ signoff:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory handoff-eco
 	$(MAKE) --no-print-directory GRADE=fast gds handoff
+	$(MAKE) --no-print-directory sweep
+	$(MAKE) --no-print-directory sweep-handoff
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	for database in $(SIGNOFF_DATABASES); do \
@@ -36,6 +38,11 @@ signoff:
 	  if [ $$config = lir_eco ]; then \
 	    echo "=== eco-checks"; \
 	    $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	    continue; \
+	  fi; \
+	  if [ $$config = lir_fast_eco ]; then \
+	    echo "=== sweep-checks"; \
+	    $(MAKE) --no-print-directory sweep-checks sweep-report || failed="$$failed sweep-checks"; \
 	    continue; \
 	  fi; \
 	  for entry in $(SIGNOFF_OWN); do \

@@ -26,7 +26,10 @@ run_hook timing
 # Endpoints of the change
 # ------------------------------------------------------------------------------
 # The index field of ROOT's slot register, the update engine's index
-# registers that now drive it, and the take's three endpoints.
+# registers, the take's endpoints (with sweep_taken), the slot register's
+# clock gate, the three repeated registers and the lookup register whose D
+# net one of them shares. Before the change, the spare flops are timed on
+# their tied inputs.
 proc pins_named {patterns} {
     set found {}
     foreach pattern $patterns {
@@ -41,7 +44,9 @@ set groups [dict create \
     slot_index   [pins_named [lmap bit {64 65 66 67 68 69 70 71} { string cat "u_root.slot_q\\\[$bit\\\]\$_DFF_P_/D" }]] \
     update_index [pins_named [lmap bit {0 1 2 3 4 5 6 7} { string cat "u_control.u_update.tok_index\\\[$bit\\\]\$_SDFFE_PP0P_/D" }]] \
     take         [pins_named [list {u_root.tok_taken$_SDFF_PP0_/D} {u_root.token_q$_SDFF_PP0_/D} spare_A1_sdfhx1_0/D]] \
-    slot_enable  [pins_named [list u_root.u_data_gate.u_icg/ENA]]]
+    slot_enable  [pins_named [list u_root.u_data_gate.u_icg/ENA]] \
+    copies       [pins_named [list spare_A1_sdfhx1_1/D spare_A1_sdfhx1_2/D spare_A1_sdfhx1_3/D]] \
+    input        [pins_named [list {u_ingress.lookup$_SDFF_PP0_/D}]]]
 
 puts "SESSION $session ($mode mode, $corner, [expr {$check eq "max" ? "setup" : "hold"}])"
 dict for {group pins} $groups {
