@@ -15,6 +15,12 @@ ci-eco-signoff:
 	$(MAKE) --no-print-directory eco-src
 	signoff run signoff/lir_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)_eco -j 8
 
+# The sweep change's patched bench and model, at the grade's period
+.PHONY: ci-sweep-signoff
+ci-sweep-signoff:
+	$(MAKE) --no-print-directory sweep-src
+	signoff run signoff/lir_fast_eco.toml --only lock,design,bench --out $(CI_OUT)_sweep -j 8
+
 # The layout's folder is set in flow.mk, which make reads after this file.
 ci-early:
 	$(MAKE) --no-print-directory $(BUILD)/lir_place.def
@@ -24,6 +30,7 @@ ci-early:
 # them in the form that CI reads.
 CI_STEPS := ci-signoff ci-eco-signoff ci-flow check-floorplan-fails check-modes-fails equivalence \
             ci-fast-signoff ci-fast-flow ci-fast-floorplan-fails ci-fast-equivalence ci-fast-early \
+            ci-sweep-signoff \
             check-xprop check-xprop-fails check-scan check-scan-fails ci-early
 
 ci: SHELL := /bin/bash

@@ -171,3 +171,18 @@ sweep-checks: sweep-layout
 	$(SWEEP_CHECK_RUN) check-xprop XCHECK_NETLIST=$(SWEEP_FINAL)/lir.v CHECK_RTL="$(SWEEP_RTL)" || failed="$$failed check-xprop"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every own check passed on the sweep change's layout"
+
+# Without the patch table, the floorplan check must fail on the spares in
+# service, and the instance list on goals the change breaks.
+.PHONY: sweep-checks-fails
+sweep-checks-fails: SHELL := /bin/bash
+sweep-checks-fails: $(SWEEP_BUILD)/lir_place.def $(SWEEP_FINAL)/lir.def
+	@mkdir -p $(SWEEP_BUILD)/tests
+	@if $(SWEEP_ENV) LIR_CHECK_DEF=$(SWEEP_BUILD)/lir_place.def $(call run_layout,flow/check_floorplan.tcl) \
+	      > $(SWEEP_BUILD)/tests/floorplan_no_table.log 2>&1; then \
+	    echo "check-floorplan passed spares in service without their table"; exit 1; \
+	else grep -m 1 'not tied low' $(SWEEP_BUILD)/tests/floorplan_no_table.log; echo "check-floorplan failed without the patch table, as it must"; fi
+	@if python3 flow/sweep/instances.py $(SWEEP_START) $(SWEEP_FINAL)/lir.def flow/sweep/patch.tsv \
+	      $(SWEEP_BUILD)/tests/instances_tight.txt 41 68 > $(SWEEP_BUILD)/tests/instances_tight.log 2>&1; then \
+	    echo "the instance list passed goals one under the figures"; exit 1; \
+	else grep FAIL $(SWEEP_BUILD)/tests/instances_tight.log; echo "the instance list failed on goals one under the figures, as it must"; fi
