@@ -78,3 +78,21 @@ sweep-bench: BENCH_RUNS = $(if $(SWEEP_BENCH_LIST),$(file < $(SWEEP_BENCH_LIST))
 sweep-bench: sweep-bench-build
 	@echo "runs: $(or $(SWEEP_BENCH_LIST),the frozen list)"
 	$(call bench_run_all,env -C $(SWEEP_SRC) $(abspath $(SWEEP_BENCH_BINARY)),$(abspath $(SWEEP_BENCH_DIR)))
+
+# The same bench on the released RTL, without the change's RTL patch. Its
+# core_reset run must fail on the sweep phases: that is the fault's figure.
+.PHONY: sweep-bench-released
+sweep-bench-released: SHELL := /bin/bash
+sweep-bench-released:
+	@if $(MAKE) --no-print-directory sweep-bench SWEEP_BUILD=$(SWEEP_BUILD)/released SWEEP_ORDER="model tb" \
+	      > $(SWEEP_BUILD)/released.log 2>&1; then \
+	    echo "the sweep bench passed on the released RTL"; exit 1; \
+	fi
+	@grep -m 3 'READY' $(SWEEP_BUILD)/released/bench/core_reset.log || { echo "no READY fault in core_reset"; exit 1; }
+	@grep -E '^[a-z_]+ +(PASS|FAIL)' $(SWEEP_BUILD)/released.log
+	@echo "the sweep bench fails on the released RTL, as it must"
+
+# The protocol and pipeline models of the patched copy
+.PHONY: sweep-model
+sweep-model: sweep-src
+	$(MAKE) --no-print-directory model MODEL_SRC=$(SWEEP_SRC)/model/murphi MODEL_OUT=$(SWEEP_BUILD)/model
