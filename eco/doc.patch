@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -251,13 +251,16 @@
+@@ -253,13 +253,16 @@
  node write     DATA7..DATA0 (255:0)           node bits 255:0
  exact write    DATA1[9:0], DATA0 (41:0)       entry bits 41:0, bits 63:42 written 0
  record write   DATA1[6:0], DATA0 (38:0)       record bits 38:0
@@ -21,7 +21,7 @@
  
  6.4 Read results
  ----------------
-@@ -271,7 +274,8 @@
+@@ -273,7 +276,8 @@
  0..7   node level     0 to 255      node bits 64w+63 to 64w, for WORD w
  8..11  exact ways     0 to 255      entry bits 63:0, with 63:42 at 0
  12     record         0 to 2047     record bits 38:0
@@ -31,7 +31,7 @@
  14     root           0 to 63       valid (8), level-0 node (7:0)
  =====  =============  ============  ================================================
  
-@@ -324,6 +328,10 @@
+@@ -326,6 +330,10 @@
                         served.
  =====================  ========================================================
  
@@ -42,7 +42,7 @@
  ================
  8 Software rules
  ================
-@@ -343,7 +351,7 @@
+@@ -345,7 +353,7 @@
  4. CORE_RESET at 1 means that the core has been reset since software last
     cleared it, and software reads it after any unexpected ``apb_pslverr``.
     It then waits for READY, clears CORE_RESET and writes every table again,
@@ -51,7 +51,7 @@
  5. Overlapping outer ranges are compiled as in Bergerac-LIR Specification,
     section 2.3, and ranges whose order matters get distinct priorities.
  
-@@ -372,6 +380,11 @@
+@@ -374,6 +382,11 @@
  | An exact, default or record    | A lookup sees the new entry exactly when the token entered ROOT ahead of |
  | write with lookups in flight   | it, as for a commit.                                                     |
  +--------------------------------+--------------------------------------------------------------------------+
@@ -63,7 +63,7 @@
  | A node write over one node of  | The node is written in one cycle at both macros, so a lookup sees it     |
  | a committed tree               | whole, old or new. A change that spans several nodes must be made by     |
  |                                | copy and commit (section 8).                                             |
-@@ -398,7 +411,8 @@
+@@ -400,7 +413,8 @@
  +--------------------------------+--------------------------------------------------------------------------+
  | Several exact ways hit         | The lowest way wins.                                                     |
  +--------------------------------+--------------------------------------------------------------------------+
