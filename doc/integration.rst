@@ -12,7 +12,7 @@ Bergerac-LIR Integration Notes
 =========
 
 ``lir`` is a hard block with its pins on fixed edges, and each of the eight
-ingress pipelines gets one instance. It is handed off as three databases
+ingress pipelines gets one instance. It is handed off as four databases
 of one outline, one pin order and one set of supply pins:
 
 - the closed block at 1.1 GHz, signed off by ``signoff/lir.toml``;
@@ -21,7 +21,17 @@ of one outline, one pin order and one set of supply pins:
   ``signoff/lir_eco.toml``;
 - the 1.3 GHz grade ``lir_fast``, a new layout of the function after the
   late change, signed off by ``signoff/lir_fast.toml``, whose sign-off
-  compares its outline, pins and pin order with the closed database's.
+  compares its outline, pins and pin order with the closed database's;
+- the grade after the sweep change ``lir_fast_eco`` (release 1.2), taken in
+  metal on the grade's released layout and signed off by
+  ``signoff/lir_fast_eco.toml``, with the grade's cells, fill, clock tree,
+  pins and every layer from V5 up unchanged.
+
+The three earlier databases keep an erratum of the exact sweep after a
+core reset: on a legal stream with idle slots in pairs, READY can rise as
+late as edge 2,819 after ``rst_n`` rises, against 2,564 for
+``lir_fast_eco`` (Bergerac-LIR Interface, section 4). Software that waits
+for READY after a core reset sees only the longer wait.
 
 Any of them drops into the same slot of the parent's floorplan.
 
@@ -147,7 +157,10 @@ File                      Contents
 ``lir_shift.sdc``
 ========================  ===================================================
 
-The grade's timing views are written from its own constraints at 769 ps,
+The views of ``lir_fast_eco`` are made the same way in
+``build/fast_eco/handoff/`` by ``make sweep-handoff``; its manifest names
+the grade's DEF that the change started from. The grades' timing views are
+written from their own constraints at 769 ps,
 so their port arcs, latencies and checks differ from those of the 1.1 GHz
 views, and a parent times each database with its own views. Each view is
 read back and compared with the DEF as part of the target.
@@ -164,14 +177,17 @@ and commit of each database.
   every figure that touches them is an estimate, and their timing carries
   10% more derate.
 - The DRC deck runs on 132 of the die's 660 windows in each sign-off run.
-- The block's hold margin at FF is 3.8 ps on the closed database and
-  11.6 ps on ``lir_fast``. Timed
+- The block's hold margin at FF is 3.8 ps on the closed database,
+  11.6 ps on ``lir_fast`` and 11.7 ps on ``lir_fast_eco``. Timed
   flat inside a parent, hold can read a few picoseconds worse than the
   block alone, so the parent must time the block flat or keep that margin.
 - No bench run pulses a reset with ``test_mode`` at 1, so the reset bypass
   for the tester is not simulated.
 - The drop is judged with ideal supplies at the M9 straps, not from the
   chip's bumps.
-- The spare groups of ``lir_fast`` (four scan flops, a clock gate and
-  fourteen gates in each, in every channel and the north band) have not
-  been used by a trial metal-only change.
+- The spare groups of the grades (four scan flops, a clock gate and
+  fourteen gates in each) stand in every channel and the north band, those
+  of channels A to E at the channel's north end. ``lir_fast_eco`` uses 42
+  spare cells of groups A1 to A3 and north1, which have no x2 gate left.
+- No check judges crosstalk. The new wires of ``lir_fast_eco`` run down
+  channel A beside the paths of levels 0 and 1.
