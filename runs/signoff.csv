@@ -44,3 +44,18 @@ lir_fast,setup_slack_ns,0.077594
 lir_fast,synth_cells,17287
 lir_fast,timed_endpoints,32334
 lir_fast,wire_length_um,426175
+lir_fast_eco,bench_latency_cycles,29
+lir_fast_eco,bench_lookup_rate_mlps,1170.35
+lir_fast_eco,cell_area_um2,4520.72
+lir_fast_eco,core_area_um2,61726.8
+lir_fast_eco,die_area_um2,63914.3
+lir_fast_eco,excepted_endpoints,4498
+lir_fast_eco,exceptions,22
+lir_fast_eco,hold_slack_ns,0.011688
+lir_fast_eco,max_delays_ns,7.678
+lir_fast_eco,period_ns,0.769
+lir_fast_eco,power_mw,94.8596
+lir_fast_eco,setup_slack_ns,0.078444
+lir_fast_eco,synth_cells,17324
+lir_fast_eco,timed_endpoints,32342
+lir_fast_eco,wire_length_um,427634
