@@ -33,4 +33,4 @@ r16_fast_r04,a152b85,signoff,77.6,0.0,11.6,0,0,28452,4520.7
 r17_release_lir,5db419a,signoff,126.5,0.0,3.8,0,0,26396,4321.0
 r17_release_eco,5db419a,signoff,126.5,0.0,3.8,0,0,26524,4350.9
 r17_release_fast,5db419a,signoff,77.6,0.0,11.6,0,0,28452,4520.7
-r20_fast_eco_r02,4edc346,signoff,78.4,0.0,11.7,0,0,28452,4520.7
+r20_fast_eco_r02,ac1926b,signoff,78.4,0.0,11.7,0,0,28452,4520.7
