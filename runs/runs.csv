@@ -34,3 +34,7 @@ r17_release_lir,5db419a,signoff,126.5,0.0,3.8,0,0,26396,4321.0
 r17_release_eco,5db419a,signoff,126.5,0.0,3.8,0,0,26524,4350.9
 r17_release_fast,5db419a,signoff,77.6,0.0,11.6,0,0,28452,4520.7
 r20_fast_eco_r02,ac1926b,signoff,78.4,0.0,11.7,0,0,28452,4520.7
+r21_release_lir,4222b7a,signoff,126.5,0.0,3.8,0,0,26396,4321.0
+r21_release_eco,4222b7a,signoff,126.5,0.0,3.8,0,0,26524,4350.9
+r21_release_fast,4222b7a,signoff,77.6,0.0,11.6,0,0,28452,4520.7
+r21_release_fast_eco,4222b7a,signoff,78.4,0.0,11.7,0,0,28452,4520.7

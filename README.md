@@ -42,9 +42,16 @@ section 11). The change uses 42 spare cells at the north end of channel A
 and reroutes 69 nets on M2 to M5; no cell is added or moved, and every
 layer from V5 up is unchanged (run record r20).
 
-Each figure below names the run that measured it; the layout of
-lir_fast_eco is that of commit 159a702, unchanged since, judged by run
-fast_eco_r02 at commit ac1926b.
+All four are signed off. A clean clone of commit 4222b7a ran `make
+signoff` (run r21, 81 minutes): it rebuilt the four databases to the hashes
+below and gave SIGNOFF PASS with `--release` on `signoff/lir.toml` (29
+checks), `signoff/lir_eco.toml`, `signoff/lir_fast.toml` and
+`signoff/lir_fast_eco.toml` (30 checks each, `frozen` included), with
+nothing pending, and every own check passed on each layout. The figures
+below come from commit 4222b7a; each names the run that first measured it
+(the layout of lir_fast_eco is that of commit 159a702, judged by run
+fast_eco_r02). Run record r21 and `runs/excerpts/release_1_2.txt` hold the
+verdicts.
 
 ## Targets
 
@@ -92,10 +99,9 @@ following table.
 
 Closed:
 
-- lir, lir_eco and lir_fast as released (runs full_r12b, eco_r01,
-  fast_r05 and the release runs r14 and r17); lir_fast_eco gave SIGNOFF
-  PASS (fast_eco_r02), and every own check passed on its layout
-  (`make sweep-checks`, run record r20).
+- All four databases gave SIGNOFF PASS with `--release` in the clean
+  release run r21, and every own check passed on each; lir, lir_eco and
+  lir_fast are bit for bit those of releases 1.0 and 1.1.
 - The sweep change: the RTL patch, the bench phases that pin READY to the
   model's edge on idle pairs, threes and one idle slot in ten, the index
   walk through an idle core reset, a reset in mid-sweep and accesses held
