@@ -103,3 +103,94 @@ eco-sweep:
 
 eco-sweep-layout: $(ESW_FINAL)/lir.gds $(ESW_FINAL)/lir.v $(ESW_FINAL)/lir.spef $(ESW_FINAL)/lir_func.sdc $(ESW_FINAL)/lir_shift.sdc \
                   $(ESW_BUILD)/lir_place.def
+
+# ------------------------------------------------------------------------------
+# Instance list and paths of the change
+# ------------------------------------------------------------------------------
+# The list names every cell added, every existing cell resized or moved and
+# every existing instance whose pins changed nets, each with its reason, and
+# every net rerouted with its layers.
+ESW_INSTANCES := $(ESW_BUILD)/reports/instances.txt
+ESW_PATHS     := $(ESW_BUILD)/reports/paths.txt
+ESW_SESSIONS  := func_ss func_tt func_ff shift_ss shift_ff
+
+$(ESW_INSTANCES): $(ESW_CLOSED)/final/lir.def $(ESW_CLOSED)/final/lir.v $(ESW_FINAL)/lir.def $(ESW_FINAL)/lir.v flow/eco_sweep/instances.py
+	@mkdir -p $(@D)
+	python3 flow/eco_sweep/instances.py $(ESW_CLOSED)/final/lir.def $(ESW_FINAL)/lir.def \
+	  $(ESW_CLOSED)/final/lir.v $(ESW_FINAL)/lir.v $(ESW_BUILD)/reports/eco_hold_buffers.txt $@
+
+# Paths into the change's endpoints on the late change's database and on
+# this one, one session a mode and corner, without the router's aim
+$(ESW_PATHS): $(ESW_BUILD)/$(ESW_LAST).odb $(ESW_FINAL)/lir.spef $(ESW_START) $(ESW_CLOSED)/final/lir.spef flow/eco_sweep/timing.tcl
+	@mkdir -p $(@D)
+	@rm -f $@.part
+	@chain_flop=$$(awk 'NR == 2 { print $$2 }' $(ESW_BUILD)/reports/eco_scan.rpt); \
+	for stage in before after; do \
+	  if [ $$stage = before ]; then db=$(ESW_START); spef=$(ESW_CLOSED)/final/lir.spef; \
+	  else db=$(ESW_BUILD)/$(ESW_LAST).odb; spef=$(ESW_FINAL)/lir.spef; fi; \
+	  for session in $(ESW_SESSIONS); do \
+	    log=$(ESW_LOGS)/paths_$${stage}_$$session.log; \
+	    $(ESW_ENV) LIR_HOOK_TIMING=$(LIR_HOOK_TIMING) LIR_SWEEP_DB=$$db LIR_SWEEP_SPEF=$$spef LIR_SWEEP_SESSION=$$session \
+	      LIR_SWEEP_CHAIN_FLOP="$$chain_flop" $(call run_report,flow/eco_sweep/timing.tcl) > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	    echo "$$stage: $$(grep -m1 '^SESSION' $$log)" >> $@.part; \
+	    grep '^  [a-z_]* *worst slack' $$log >> $@.part || { echo "no slack in $$log"; exit 1; }; \
+	  done; \
+	done
+	@mv $@.part $@
+	@cat $@
+
+.PHONY: eco-sweep-report
+eco-sweep-report: $(ESW_INSTANCES) $(ESW_PATHS)
+	@tail -n 9 $(ESW_INSTANCES)
+
+# The list's counts against those of a sign-off run's frozen check
+# (ESW_SIGNOFF, a run folder of signoff/lir_eco_sweep.toml)
+ESW_SIGNOFF ?= build/signoff/lir_eco_sweep
+
+.PHONY: eco-sweep-instances-check eco-sweep-instances-check-fails
+eco-sweep-instances-check: $(ESW_INSTANCES)
+	python3 flow/eco_sweep/compare.py $(ESW_INSTANCES) $(ESW_SIGNOFF)/report.json
+
+eco-sweep-instances-check-fails: SHELL := /bin/bash
+eco-sweep-instances-check-fails: $(ESW_INSTANCES)
+	@mkdir -p $(ESW_BUILD)/tests
+	@sed 's/^cells_added *\([0-9]*\)/cells_added        999/' $(ESW_INSTANCES) > $(ESW_BUILD)/tests/instances_wrong.txt
+	@if python3 flow/eco_sweep/compare.py $(ESW_BUILD)/tests/instances_wrong.txt $(ESW_SIGNOFF)/report.json; then \
+	  echo "the comparison passed a wrong count"; exit 1; \
+	else echo "the comparison failed on a wrong count, as it must"; fi
+
+# ------------------------------------------------------------------------------
+# Own checks, hand-off views and picture
+# ------------------------------------------------------------------------------
+ESW_CHECK_RUN = $(MAKE) --no-print-directory LOGS=$(ESW_LOGS) CHECKS_DIR=$(ESW_BUILD)/checks
+
+.PHONY: eco-sweep-checks eco-sweep-handoff eco-sweep-picture
+eco-sweep-checks: SHELL := /bin/bash
+eco-sweep-checks: eco-sweep-layout
+	@mkdir -p $(ESW_LOGS)
+	@failed=""; \
+	$(ESW_CHECK_RUN) check-clock CLOCK_DB=$(ESW_BUILD)/$(ESW_LAST).odb CLOCK_SPEF=$(ESW_FINAL)/lir.spef || failed="$$failed check-clock"; \
+	$(ESW_CHECK_RUN) check-vt ROUTED_DEF=$(ESW_FINAL)/lir.def || failed="$$failed check-vt"; \
+	$(ESW_CHECK_RUN) check-utilization ROUTED_DEF=$(ESW_FINAL)/lir.def || failed="$$failed check-utilization"; \
+	$(ESW_CHECK_RUN) check-floorplan CHECK_DEF=$(ESW_BUILD)/lir_place.def || failed="$$failed check-floorplan"; \
+	for sdc in constraints/lir_func.sdc constraints/lir_shift.sdc; do \
+	  log=$(ESW_LOGS)/mode_$$(basename $$sdc .sdc).log; \
+	  $(ESW_ENV) LIR_MODE_STAGE=$(ESW_LAST) LIR_MODE_SDC=$$sdc $(call run_layout,flow/check_mode.tcl) > $$log 2>&1 \
+	    && tail -n 1 $$log || { tail -n 5 $$log; failed="$$failed check-modes"; }; \
+	done; \
+	$(ESW_CHECK_RUN) check-scan SCAN_NETLIST=$(ESW_FINAL)/lir.v || failed="$$failed check-scan"; \
+	$(ESW_CHECK_RUN) check-xprop XCHECK_NETLIST=$(ESW_FINAL)/lir.v CHECK_RTL="$(ESW_RTL)" || failed="$$failed check-xprop"; \
+	$(ESW_CHECK_RUN) check-xprop-test XCHECK_NETLIST=$(ESW_FINAL)/lir.v CHECK_RTL="$(ESW_RTL)" || failed="$$failed check-xprop-test"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "every own check passed on the 1.1 GHz sweep change's layout"
+
+eco-sweep-handoff: $(call handoff_files,$(ESW_BUILD))
+
+$(ESW_BUILD)/lir_sweep.png $(ESW_BUILD)/lir_sweep_zoom.png &: $(ESW_FINAL)/lir.def $(ESW_INSTANCES) flow/eco_sweep/picture.tcl
+	$(call esw_logged,picture,LIR_PICTURE_DEF=$< LIR_PICTURE=$(ESW_BUILD)/lir_sweep.png LIR_PICTURE_ZOOM=$(ESW_BUILD)/lir_sweep_zoom.png \
+	  LIR_PICTURE_NETS=$(ESW_BUILD)/reports/rerouted_nets.txt LIR_PICTURE_CELLS=$(ESW_BUILD)/reports/added_cells.txt \
+	  LIR_PICTURE_CAPTION="$(call picture_caption,$(ESW_BUILD))" $(call run_picture,flow/eco_sweep/picture.tcl))
+	@echo "Cells and nets of the sweep change in $(ESW_BUILD)$(if $(PICTURE_RUN), (run $(PICTURE_RUN))) at commit $(picture_commit), drawn from $<" \
+	  > $(ESW_BUILD)/lir_sweep.txt
+
+eco-sweep-picture: $(ESW_BUILD)/lir_sweep.png

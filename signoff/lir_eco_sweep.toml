@@ -19,14 +19,12 @@ gds   = "$build/final/lir.gds"
 # Frozen layout
 # ------------------------------------------------------------------------------
 # The change is placed on the late change's routed layout. sweep_taken is a
-# new sink of an existing leaf of the clk tree. The setup repair of the
-# change's paths swapped the threshold voltage of two existing gates between
-# the new cells and ROOT's registers, in place.
+# new sink of an existing leaf of the clk tree. No existing cell is moved.
 [frozen]
 start  = "$start/final/lir.def"
 keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["u_root.sweep_taken*", "u_root._2118_", "u_root.rebuffer2877"]
-reason = "sweep_taken joins an existing leaf of the clk tree; the setup repair of the change's paths swapped the threshold voltage of two gates that lie between the new cells and ROOT's registers, without moving them"
+except = ["u_root.sweep_taken*"]
+reason = "sweep_taken, the change's one new register, joins an existing leaf of the clk tree"
 
 # Goals, written before the first sign-off run, after one trial of the
 # layout stages. The netlist update maps the patch to 20 cells, one of them

@@ -183,7 +183,7 @@ for {set round 1} {$round <= 4} {incr round} {
     foreach iterm $short {
         set inst [$iterm getInst]
         set box [$inst getBBox]
-        set name "[string map {. _ [ _ ] _ $ _} [$inst getName]]_[[$iterm getMTerm] getName]_hold$round"
+        set name "[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_[[$iterm getMTerm] getName]_hold$round"
         set buffer [insert_buffer -buffer_cell [$hold_cell getName] -load_pins [list [get_pins -quiet [string map {[ \[ ] \]} [pin_name $iterm]]]] \
                         -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name $name -net_name ${name}_net]
         lappend hold_buffers [$buffer getName]
@@ -193,6 +193,27 @@ for {set round 1} {$round <= 4} {incr round} {
     report_endpoints "Endpoints after hold round $round, extracted"
 }
 if {[endpoint_slack min ff] < $hold_margin} { error "hold of the change's endpoints is still short after four rounds" }
+
+# The change's wires beside ROOT's slot clock gate load the slot register's
+# clock, which then arrives about 0.03 ps later at FF. The scan hop into
+# slot_q[53] was the block's worst hold path at sign-off in the late change
+# (3.8 ps, run r21), and the router's views read it 9 to 23 ps higher than
+# sign-off, so it gets one hold buffer without waiting for their verdict.
+set near_pins [list {u_root.slot_q[53]$_SDFF_PP0_/SI}]
+global_route -start_incremental
+set cleared {}
+foreach name $near_pins {
+    set pin [get_pins [string map {[ \[ ] \]} $name]]
+    set inst [[block] findInst [lindex [split $name /] 0]]
+    set box [$inst getBBox]
+    set label "[regsub -all {[^A-Za-z0-9]+} [lindex [split $name /] 0] _]_[lindex [split $name /] 1]_hold"
+    set buffer [insert_buffer -buffer_cell [$hold_cell getName] -load_pins [list $pin] \
+                    -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name $label -net_name ${label}_net]
+    lappend hold_buffers [$buffer getName]
+    lappend cleared {*}[clear_fillers [list [[block] findInst [$buffer getName]]] 3.0]
+}
+settle $cleared
+report_endpoints "Endpoints after the slot register's scan hop, extracted"
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -206,10 +227,15 @@ with_mode_ports_free {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
 }
 set antennas [check_antennas -report_file $reports/eco_antenna_repair.rpt]
+# Hold buffers of both repairs, which name them so
+set hold_cells {}
+foreach inst [[block] getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && [string match *hold* [$inst getName]]} { lappend hold_cells [$inst getName] }
+}
 set file [open $reports/eco_hold_buffers.txt w]
-foreach name $hold_buffers { puts $file $name }
+foreach name [lsort $hold_cells] { puts $file $name }
 close $file
-puts "hold buffers      [llength $hold_buffers]"
+puts "hold buffers      [llength $hold_cells], [llength $hold_buffers] of them placed by hand"
 puts "antenna faults    $antennas"
 
 save_stage 6_repair
