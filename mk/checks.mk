@@ -52,12 +52,12 @@ endef
 # Scan outputs carry the chains' last flops once the chains are stitched.
 scan_out_free = $(if $(shell grep -m 1 -E '^\s*SDFH\w+\s' $(1)),+scan_out_free)
 
-# $(call xprop_pair,FOLDER,RTL,NETLIST) runs the reset check on an RTL and
-# on a netlist and sets rtl, net and verdict for the recipe.
+# $(call xprop_pair,FOLDER,RTL,NETLIST[,BENCH]) runs the reset check on an
+# RTL and on a netlist and sets rtl, net and verdict for the recipe.
 define xprop_pair
 mkdir -p $(1); \
-printf '%s\n' $(2) $(wildcard tb/models/*.sv) tb/lir_xcheck_tb.sv > $(1)/rtl.f; \
-printf '%s\n' $(NETLIST_MODELS) $(3) tb/lir_xcheck_tb.sv > $(1)/netlist.f; \
+printf '%s\n' $(2) $(wildcard tb/models/*.sv) $(or $(4),tb/lir_xcheck_tb.sv) > $(1)/rtl.f; \
+printf '%s\n' $(NETLIST_MODELS) $(3) $(or $(4),tb/lir_xcheck_tb.sv) > $(1)/netlist.f; \
 rtl=$$($(call check_run,$(1)/rtl.log,XCHECK,$(call simulate_rtl,$(1)/rtl.f,lir_xcheck_tb,+cycles=$(XCHECK_CYCLES)))); \
 net=$$($(call check_run,$(1)/netlist.log,XCHECK,$(call simulate_netlist,$(1)/netlist.f,lir_xcheck_tb,+cycles=$(XCHECK_CYCLES) $(call scan_out_free,$(3))))); \
 if [[ $$rtl == "XCHECK PASS"* && $$net == "XCHECK PASS"* ]]; then verdict=PASS; else verdict=FAIL; fi
@@ -98,6 +98,74 @@ check-xprop-fails: $(LOST_RESET)/synth/lir_synth.v $(VT_MODELS) tb/lir_xcheck_tb
 	if [[ $$rtl == "XCHECK FAIL"* && $$net == "XCHECK FAIL"* ]]; then \
 	  echo "check-xprop failed on the register without reset, as it must"; \
 	else echo "check-xprop missed the register without reset"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Four-state reset check in test mode
+# ------------------------------------------------------------------------------
+# The same bench with test_mode tied high and scan_en low, as in a capture
+# cycle, so each reset pin drives its domain's reset net through the bypass.
+# No synchronizer then holds the core after the release, so in_valid must be
+# known from the rise of rst_n, and a pass that dropped a lookup counts as a
+# fail.
+XCHECK_TEST_BENCH := $(CHECKS_DIR)/xprop_test/lir_xcheck_tb.sv
+
+$(XCHECK_TEST_BENCH): tb/lir_xcheck_tb.sv tests/cases/xcheck_test_mode.sed
+	@mkdir -p $(@D)
+	@sed -f tests/cases/xcheck_test_mode.sed $< > $@
+	@grep -q "\.test_mode *(1'b1)" $@ && grep -q 'always @(posedge rst_n)' $@ \
+	  || { echo "xcheck_test_mode.sed no longer changes the bench"; rm -f $@; exit 1; }
+
+# $(call xprop_served,VARIABLE) turns the pass line in VARIABLE into a fail
+# where fewer results than lookups came out.
+define xprop_served
+if [[ $$$(1) == "XCHECK PASS"* ]]; then \
+  lookups=$$(sed -E 's/.* lookups=([0-9]+).*/\1/' <<< "$$$(1)"); \
+  results=$$(sed -E 's/.* results=([0-9]+).*/\1/' <<< "$$$(1)"); \
+  [ "$$lookups" = "$$results" ] || $(1)="XCHECK FAIL $$results results for $$lookups lookups in test mode"; \
+fi
+endef
+
+.PHONY: check-xprop-test check-xprop-test-fails
+check-xprop-test: SHELL := /bin/bash
+check-xprop-test: $(XCHECK_NETLIST) $(VT_MODELS) $(CHECK_RTL) $(XCHECK_TEST_BENCH)
+	@$(call xprop_pair,$(CHECKS_DIR)/xprop_test,$(CHECK_RTL),$(XCHECK_NETLIST),$(XCHECK_TEST_BENCH)); \
+	$(call xprop_served,rtl); \
+	$(call xprop_served,net); \
+	if [[ $$rtl == "XCHECK PASS"* && $$net == "XCHECK PASS"* ]]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "check-xprop-test $$verdict  rtl: $${rtl#XCHECK * }  $(notdir $(XCHECK_NETLIST)): $${net#XCHECK * }"; \
+	[ $$verdict = PASS ]
+
+# The check must fail on the bridge without its state reset, and on a bypass
+# whose pin input is tied high. The second passes check-xprop, because only
+# test mode selects that input.
+LOST_BYPASS     := $(CHECKS_DIR)/lost_bypass
+LOST_BYPASS_RTL := $(addprefix $(LOST_BYPASS)/rtl/,$(notdir $(CHECK_RTL)))
+
+$(LOST_BYPASS)/rtl.stamp: $(CHECK_RTL) tests/cases/lost_bypass.sed
+	@rm -rf $(LOST_BYPASS)/rtl && mkdir -p $(LOST_BYPASS)/rtl
+	@cp $(CHECK_RTL) $(LOST_BYPASS)/rtl/
+	@sed -i -f tests/cases/lost_bypass.sed $(LOST_BYPASS)/rtl/lir_reset_sync.sv
+	@if cmp -s $(filter %/lir_reset_sync.sv,$(CHECK_RTL)) $(LOST_BYPASS)/rtl/lir_reset_sync.sv; then \
+	  echo "lost_bypass.sed no longer changes the synchronizer"; exit 1; fi
+	@touch $@
+
+$(LOST_BYPASS)/synth/lir_synth.v: $(LOST_BYPASS)/rtl.stamp
+	@mkdir -p $(@D)
+	$(call synthesize_copy,$(@D),$(LOST_BYPASS_RTL))
+
+check-xprop-test-fails: SHELL := /bin/bash
+check-xprop-test-fails: $(LOST_RESET)/synth/lir_synth.v $(LOST_BYPASS)/synth/lir_synth.v $(VT_MODELS) $(XCHECK_TEST_BENCH)
+	@missed=""; \
+	$(call xprop_pair,$(LOST_RESET)/test_mode,$(LOST_RESET_RTL),$(LOST_RESET)/synth/lir_synth.v,$(XCHECK_TEST_BENCH)); \
+	echo "  lost reset rtl: $$rtl"; \
+	echo "  lost reset netlist: $$net"; \
+	[[ $$rtl == "XCHECK FAIL"* && $$net == "XCHECK FAIL"* ]] || missed="$$missed lost_reset"; \
+	$(call xprop_pair,$(LOST_BYPASS)/test_mode,$(LOST_BYPASS_RTL),$(LOST_BYPASS)/synth/lir_synth.v,$(XCHECK_TEST_BENCH)); \
+	echo "  lost bypass rtl: $$rtl"; \
+	echo "  lost bypass netlist: $$net"; \
+	[[ $$rtl == "XCHECK FAIL"* && $$net == "XCHECK FAIL"* ]] || missed="$$missed lost_bypass"; \
+	if [ -n "$$missed" ]; then echo "check-xprop-test missed:$$missed"; exit 1; fi; \
+	echo "check-xprop-test failed on the lost reset and the lost bypass, as it must"
 
 # ------------------------------------------------------------------------------
 # Scan shift

@@ -31,6 +31,7 @@ ci-early:
 CI_STEPS := ci-signoff ci-eco-signoff ci-flow check-floorplan-fails check-modes-fails equivalence \
             ci-fast-signoff ci-fast-flow ci-fast-floorplan-fails ci-fast-equivalence ci-fast-early \
             ci-sweep-signoff \
+            eco-sweep-bench check-xprop-test check-xprop-test-fails \
             check-xprop check-xprop-fails check-scan check-scan-fails ci-early
 
 ci: SHELL := /bin/bash
