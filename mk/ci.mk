@@ -21,6 +21,13 @@ ci-sweep-signoff:
 	$(MAKE) --no-print-directory sweep-src
 	signoff run signoff/lir_fast_eco.toml --only lock,design,bench --out $(CI_OUT)_sweep -j 8
 
+# The same on the 1.1 GHz database of the sweep change, whose RTL and bench
+# are the grade's at 909 ps
+.PHONY: ci-eco-sweep-signoff
+ci-eco-sweep-signoff:
+	$(MAKE) --no-print-directory sweep-src
+	signoff run signoff/lir_eco_sweep.toml --only lock,design,bench --out $(CI_OUT)_eco_sweep -j 8
+
 # The layout's folder is set in flow.mk, which make reads after this file.
 ci-early:
 	$(MAKE) --no-print-directory $(BUILD)/lir_place.def
@@ -31,7 +38,7 @@ ci-early:
 CI_STEPS := ci-signoff ci-eco-signoff ci-flow check-floorplan-fails check-modes-fails equivalence \
             ci-fast-signoff ci-fast-flow ci-fast-floorplan-fails ci-fast-equivalence ci-fast-early \
             ci-sweep-signoff \
-            eco-sweep-bench check-xprop-test check-xprop-test-fails \
+            ci-eco-sweep-signoff eco-sweep-bench check-xprop-test check-xprop-test-fails \
             check-xprop check-xprop-fails check-scan check-scan-fails ci-early
 
 ci: SHELL := /bin/bash

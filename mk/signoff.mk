@@ -12,7 +12,8 @@ SIGNOFF_OWN = check-clock check-vt check-utilization check-floorplan check-modes
               check-scan@SCAN_NETLIST=FOLDER/final/lir.v
 
 # Databases: configuration, make options and build folder
-SIGNOFF_DATABASES := lir@@build/lir lir_eco@@build/eco lir_fast@GRADE=fast@build/fast lir_fast_eco@@build/fast_eco
+SIGNOFF_DATABASES := lir@@build/lir lir_eco@@build/eco lir_fast@GRADE=fast@build/fast lir_fast_eco@@build/fast_eco \
+                     lir_eco_sweep@@build/eco_sweep
 
 # Every configuration runs with the release bars, so an open item fails too.
 # Only SIGNOFF PASS on each, and every own check on each, signs off.
@@ -25,6 +26,8 @@ signoff:
 	$(MAKE) --no-print-directory GRADE=fast gds handoff
 	$(MAKE) --no-print-directory sweep
 	$(MAKE) --no-print-directory sweep-handoff
+	$(MAKE) --no-print-directory eco-sweep
+	$(MAKE) --no-print-directory eco-sweep-handoff eco-sweep-report
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	for database in $(SIGNOFF_DATABASES); do \
@@ -43,6 +46,12 @@ signoff:
 	  if [ $$config = lir_fast_eco ]; then \
 	    echo "=== sweep-checks"; \
 	    $(MAKE) --no-print-directory sweep-checks sweep-report || failed="$$failed sweep-checks"; \
+	    continue; \
+	  fi; \
+	  if [ $$config = lir_eco_sweep ]; then \
+	    echo "=== eco-sweep-checks"; \
+	    $(MAKE) --no-print-directory eco-sweep-checks eco-sweep-instances-check ESW_SIGNOFF=$(SIGNOFF_LOGS)/lir_eco_sweep \
+	      || failed="$$failed eco-sweep-checks"; \
 	    continue; \
 	  fi; \
 	  for entry in $(SIGNOFF_OWN); do \
