@@ -268,22 +268,63 @@ them.
 6. Commands
 ===========
 
-The scripts are kept in the build folder, not in the project. Each was run
-from the worktree's root by the router, as ``run_report`` of
-``tools/tools.mk`` runs the path report, with ``LIR_BUILD`` on the grade's
-build folder and ``LIR_GRADE_CONFIG=flow/fast/config.tcl``. The sign-off
+The tables are made by ``make hold-record``, which reads the grade's build
+folder (``HOLD_BUILD``, by default ``build/fast``) and one sign-off run of
+it (``HOLD_SIGNOFF``, by default ``build/signoff/fast_r05``) and writes
+them into ``build/fast/reports/hold/``. A sign-off run is not a make
+product, so the target stops with a FAIL line when the run folder or one
+of its files is missing. Each layout script is run from the project's root
+by the router, as ``run_report`` of ``tools/tools.mk`` runs the path
+report, with ``LIR_BUILD`` on the build folder,
+``LIR_GRADE_CONFIG=flow/fast/config.tcl`` and four threads. The sign-off
 view takes the report hook and the aimed view leaves it out. The scripts
 are these:
 
-- ``hold_paths.tcl`` at FF, TT and SS in each view, and at FF, TT and SS on
-  ``10_cts.odb`` with placement estimates in the aimed view. It writes each
-  buffer's chain, sinks, worst path, skew and margin, and every endpoint's
-  slack under 40 ps, with the buffers' delay and without it.
-- ``clock_power.tcl`` with the power check's inputs of fast_r05. It writes
-  the clock tree with every load's capacitance and power, and the clock
-  pin power of every register and macro.
-- ``hold_classes.py`` and ``spare_clock.py`` make the tables above from
-  those files and the check's per-instance power.
+- ``flow/hold/hold_paths.tcl`` at FF, TT and SS in each view on
+  ``14_eco.odb`` with the run's SPEF, and at FF, TT and SS on
+  ``10_cts.odb`` with placement estimates in the aimed view. It writes
+  each buffer's driver, loads, worst path, skew, hold buffer delay and
+  margin, and every endpoint's slack under 40 ps with the buffers' delay
+  and without it.
+- ``flow/hold/clock_power.tcl`` with the power check's libraries, SPEF,
+  port loads and activity of the run. It writes the clock tree with every
+  load's capacitance and power, the clock pin power of every register and
+  macro, and the origins of the spare groups' cells.
+- ``flow/hold/hold_classes.py`` and ``flow/hold/spare_clock.py`` make the
+  tables of sections 2, 3 and 5 from those files, the run's per-instance
+  power and its ``report.json``.
+
+The target took 45 s on the build folder of run r16 and fast_r05. The rerun
+gives the DEF hash, the views' hold at FF, the block's 94.855 mW and every
+count, area, power and skew of sections 2, 3 and 5 again, except those in
+the following table. The figures of section 4 are not made by the target.
+
+=====================================  ======  =======  =========================================
+Figure                                 Record  Rerun    Cause
+=====================================  ======  =======  =========================================
+Paths keeping 0 to 10 ps, sign-off     506     509      Three buffers keep +9.997 ps, which
+  with skew 20 to 40 ps                193     196      counts as 10 ps when rounded to 0.01 ps
+Paths keeping 10 to 20 ps              941     938      (``hold12881``, ``hold12882``,
+  with skew 20 to 40 ps                469     466      ``hold15085``)
+Paths keeping 10 ps or more            3,629   3,626
+Sign-off less aimed margin, largest    54 ps   77.4 ps  Not found. The largest are write data
+                                                        buffers into ``u_level1``'s low macro,
+                                                        whose worst path in the aimed view ends
+                                                        on ``u_level0``'s macro instead
+Margin against slack less buffer       1.4 ps  0.0 ps   Not found. Taken with the wire that
+delay, 80%, sign-off                                    each buffer drives, 0.9 ps
+  aimed                                5.3 ps  4.7 ps   With that wire, 6.3 ps
+Tree stage, aimed margin at FF         -3.1    -2.9     Not found
+Macros' own clock buffers              0.586   0.549    Not found. The rerun sums the 58
+                                       mW      mW       ``clk_macro_*`` cells
+Spare groups in all                    0.493   0.492    The record adds the rounded parts
+                                       mW      mW       (0.4925 mW)
+Others' area, all classes              442.9   442.8    Rounding (442.84 um2)
+=====================================  ======  =======  =========================================
+
+Six medians and areas of the class table differ in the last digit, by
+rounding at a half. The spare groups are listed by the origins of their
+cells, as in section 5.
 
 7. Not done
 ===========
