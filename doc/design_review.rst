@@ -458,3 +458,46 @@ its test or run.
 The fallback of finding S3 is ``signoff/lir_fast_eco_placed.toml``. It was
 written after the metal-only change's first sign-off run, which passed,
 and not before it as the plan review asked; no layout was built for it.
+
+==================================
+8 Sweep change review at 1.1 GHz
+==================================
+
+The plan of the sweep change on the 1.1 GHz database (Bergerac-LIR
+Specification, section 12) was reviewed by a reviewer who had not worked on
+it and was given the requirements and the whole plan. The three cases of the
+following table were shown, and the plan was changed for each before the
+change's first sign-off run.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| T1   | The goal on cells added was to come from | medium   | The goal allows one repair cell for each | goals in commit        |
+|      | the patch's mapped cells, which hold no  |          | register whose input cone changes and    | 53ce828, before        |
+|      | hold buffer, although repair buffers     |          | each scan hop of the new flop (20 + 14 = | sign-off esw_t1; the   |
+|      | count among the cells added. The 1.1 GHz |          | 34), from the late change's 21 repair    | instance list's 11     |
+|      | layout needed about 3,900 hold buffers   |          | cells for 64 flops. The block's worst    | repair cells and 31    |
+|      | for 3.8 ps of margin at FF, so the new   |          | setup and hold slack are goals no lower  | cells added (run       |
+|      | scan hop and the short paths beside ROOT |          | than those of lir_eco in run r21.        | esw_r02)               |
+|      | need some, and a goal that never moves   |          |                                          |                        |
+|      | would be missed at the first run.        |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| T2   | "The nearest chain" could put a clk flop | low      | The new flop joins the nearest chain of  | check-floorplan (no    |
+|      | on the apb_clk chain, because the update |          | its own clock (chain 1, after            | chain mixes clocks),   |
+|      | engine shares the north band with the    |          | node_we_q) and is clocked from the clk   | check-scan (all eight  |
+|      | APB registers, and the hop would cross   |          | leaf clknet_leaf_6_clk_tap_B.            | chains of the final    |
+|      | asynchronous clocks untimed.             |          |                                          | netlist)               |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| T3   | The instance list named only cells added | low      | The list also names every existing       | make eco-sweep-        |
+|      | and nets rerouted, so chip integration   |          | instance resized, moved or reconnected,  | instances-check and    |
+|      | could not see the existing instances     |          | each with its reason (2 resized, 25      | its failing case, the  |
+|      | that the change alters, such as the next |          | reconnected in run esw_r02).             | netlist comparison of  |
+|      | flop of each new scan hop.               |          |                                          | the list's script      |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+The built change was not given to a fresh reviewer, because its take rule
+is that of release 1.2, which was reviewed twice (section 7), and its
+layout method is the late change's. The one hazard that the run met, a new
+net coupling onto the slot register's gated clock, cost the block's worst
+hold 0.011 ps in trial esw_t2 and was caught by the sign-off's hold goal
+(Bergerac-LIR Specification, section 12.4).

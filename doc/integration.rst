@@ -12,8 +12,14 @@ Bergerac-LIR Integration Notes
 =========
 
 ``lir`` is a hard block with its pins on fixed edges, and each of the eight
-ingress pipelines gets one instance. It is handed off as four databases
-of one outline, one pin order and one set of supply pins:
+ingress pipelines gets one instance. At 1.1 GHz the database to integrate is
+``lir_eco_sweep`` (release 1.3). It is pin-compatible with ``lir_eco``, as
+its sign-off freezes the outline, the pins and their order against
+``lir_eco``'s layout, so it takes ``lir_eco``'s place without any change in
+the parent. At 1.3 GHz the database to integrate is ``lir_fast_eco``.
+
+The block is handed off as five databases of one outline, one pin order and
+one set of supply pins:
 
 - the closed block at 1.1 GHz, signed off by ``signoff/lir.toml``;
 - the block after the late change (a per-port exact-versus-range priority
@@ -25,13 +31,17 @@ of one outline, one pin order and one set of supply pins:
 - the grade after the sweep change ``lir_fast_eco`` (release 1.2), taken in
   metal on the grade's released layout and signed off by
   ``signoff/lir_fast_eco.toml``, with the grade's cells, fill, clock tree,
-  pins and every layer from V5 up unchanged.
+  pins and every layer from V5 up unchanged;
+- the same sweep change on the 1.1 GHz block ``lir_eco_sweep`` (release
+  1.3), placed on the late change's routed layout with every existing cell
+  fixed in place and signed off by ``signoff/lir_eco_sweep.toml``, with the
+  late change's placement and clock tree and new cells beside ROOT.
 
-The three earlier databases keep an erratum of the exact sweep after a
-core reset: on a legal stream with idle slots in pairs, READY can rise as
-late as edge 2,819 after ``rst_n`` rises, against 2,564 for
-``lir_fast_eco`` (Bergerac-LIR Interface, section 4). Software that waits
-for READY after a core reset sees only the longer wait.
+``lir``, ``lir_eco`` and ``lir_fast`` keep an erratum of the exact sweep
+after a core reset. On a legal stream with idle slots in pairs, READY can
+rise as late as edge 2,819 after ``rst_n`` rises, against 2,564 for
+``lir_fast_eco`` and ``lir_eco_sweep`` (Bergerac-LIR Interface, section 4).
+Software that waits for READY after a core reset sees only the longer wait.
 
 Any of them drops into the same slot of the parent's floorplan.
 
@@ -87,7 +97,9 @@ that spine do. ``apb_clk`` enters on the north edge and feeds the north
 band alone. The two clocks are asynchronous to each other, and the
 handshake needs at least two ``clk`` edges between any two ``apb_clk``
 edges, which 909 ps (769 ps for ``lir_fast``) and 5 ns give with a wide
-margin. In shift mode both clocks run at 10 ns.
+margin. In shift mode both clocks run at 10 ns. ``lir_eco_sweep`` keeps the
+clock tree of ``lir_eco``, and its one new register is a further sink of an
+existing leaf.
 
 Both resets are asserted asynchronously and released through synchronizers
 inside the block, so the integrator needs no reset synchronizer of its own.
@@ -105,8 +117,8 @@ counts as done only when its APB write has completed without
 is repeated before any node of an old tree is reused. Bergerac-LIR
 Interface, sections 6 to 8, gives the details.
 
-On the ECO database and on ``lir_fast``, bit 12 of a default write's DATA0 is the port's
-range-first option, written with the port's default in one command. A core
+On every database but the closed block, bit 12 of a default write's DATA0
+is the port's range-first option, written with the port's default in one command. A core
 reset clears every option to 0 (exact first, the closed block's behaviour)
 with the defaults, and an APB reset alone leaves them as they stand. After
 a core reset the software writes every default again with its option. A
@@ -162,12 +174,23 @@ The views of ``lir_fast_eco`` are made the same way in
 the grade's DEF that the change started from. The grades' timing views are
 written from their own constraints at 769 ps,
 so their port arcs, latencies and checks differ from those of the 1.1 GHz
-views, and a parent times each database with its own views. Each view is
-read back and compared with the DEF as part of the target.
+views, and a parent times each database with its own views.
+
+The views of ``lir_eco_sweep`` are made in ``build/eco_sweep/handoff/`` by
+``make eco-sweep-handoff``, with the files of the table and the
+constraints of both modes at 909 ps. Its manifest names the final DEF of
+``lir_eco`` that the change started from. Its Liberty views at SS, TT and
+FF take the macro arcs from the typical-only SRAM models, so every arc that
+passes a macro is an estimate.
+
+Each view is read back and compared with the DEF as part of the target.
 The instances that the ECO added, removed, resized or moved are listed by
 ``make eco-instances`` in ``build/eco/reports/instances.txt``, with cell
-type and location, and the runs table in ``runs/runs.csv`` gives the run
-and commit of each database.
+type and location. ``make eco-sweep-report`` lists those of
+``lir_eco_sweep`` in ``build/eco_sweep/reports/instances.txt``, with the
+existing instances that the change resized or reconnected, each with its
+reason, and the nets rerouted with their layers. The runs table in
+``runs/runs.csv`` gives the run and commit of each database.
 
 =====================
 7 What is not checked
@@ -178,16 +201,30 @@ and commit of each database.
   10% more derate.
 - The DRC deck runs on 132 of the die's 660 windows in each sign-off run.
 - The block's hold margin at FF is 3.8 ps on the closed database,
-  11.6 ps on ``lir_fast`` and 11.7 ps on ``lir_fast_eco``. Timed
-  flat inside a parent, hold can read a few picoseconds worse than the
-  block alone, so the parent must time the block flat or keep that margin.
-- No bench run pulses a reset with ``test_mode`` at 1, so the reset bypass
-  for the tester is not simulated.
+  4.35 ps on ``lir_eco_sweep`` (run esw_r02), 11.6 ps on ``lir_fast`` and
+  11.7 ps on ``lir_fast_eco``. Timed flat inside a parent, hold can read a
+  few picoseconds worse than the block alone, so the parent must time the
+  block flat or keep that margin.
+- No testbench run uses ``test_mode`` at 1. The reset bypass for the tester
+  is simulated only by the four-state reset check with ``test_mode`` at 1
+  and ``scan_en`` at 0, on the RTL and the final netlist of ``lir_eco`` and
+  ``lir_fast_eco`` and, in ``make eco-sweep-checks``, of ``lir_eco_sweep``.
+  It drives ``in_valid`` known from the rise of ``rst_n``, as Bergerac-LIR
+  Interface, section 7, requires in test mode.
+- With ``test_mode`` at 1 the APB side's core-in-reset flag is not
+  stretched, so a ``rst_n`` pulse shorter than one ``apb_clk`` period may go
+  unseen by the APB side. This was found by reading the RTL and is not
+  simulated.
 - The drop is judged with ideal supplies at the M9 straps, not from the
   chip's bumps.
 - The spare groups of the grades (four scan flops, a clock gate and
   fourteen gates in each) stand in every channel and the north band, those
   of channels A to E at the channel's north end. ``lir_fast_eco`` uses 42
   spare cells of groups A1 to A3 and north1, which have no x2 gate left.
-- No check judges crosstalk. The new wires of ``lir_fast_eco`` run down
-  channel A beside the paths of levels 0 and 1.
+- No check judges crosstalk, and timing sees coupling only as capacitance.
+  The new wires of ``lir_fast_eco`` run down channel A beside the paths of
+  levels 0 and 1. On ``lir_eco_sweep`` a new net runs on M4 beside the
+  gated clock of ROOT's slot register, which then arrives about 0.035 ps
+  later in the router's view. Before a hold buffer was added on the scan hop into
+  ``u_root.slot_q[53]``, that cost the block's worst hold path 0.011 ps
+  (3.818 ps in trial esw_t2).

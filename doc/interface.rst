@@ -133,23 +133,31 @@ is not defined.
 
 The bound on READY that each database meets is given in the following table,
 with the legal stream that gives its worst case and that case's time at the
-database's ``clk`` period. Edges are counted as in the bound above. The three
-earlier databases keep the slower sweep as an erratum. On a stream whose idle
-slots never come two in a row, such as one idle slot in ten, they also meet
-the bound of 2,564 edges. Bergerac-LIR Specification, section 11.5, derives
-these figures.
+database's ``clk`` period. Edges are counted as in the bound above.
+``lir``, ``lir_eco`` and ``lir_fast`` keep the slower sweep as an erratum.
+On a stream whose idle slots never come two in a row, such as one idle slot
+in ten, they also meet the bound of 2,564 edges. Bergerac-LIR Specification,
+section 11.5, derives these figures.
 
-================  =======  ============================================  ===========  ========
-Database          Release  Worst legal stream                            READY by     Time
-                                                                         edge
-================  =======  ============================================  ===========  ========
-``lir``           1.0      two idle slots and nine lookups, repeated,    2,819        2.56 us
-                           idle at edges 1 and 2, 12 and 13, and so on
-``lir_eco``       1.0      as for ``lir``                                2,819        2.56 us
-``lir_fast``      1.1      as for ``lir``                                2,819        2.17 us
-``lir_fast_eco``  1.2      one idle slot in ten, idle at edges 2, 12,    2,564        1.97 us
-                           22 and so on
-================  =======  ============================================  ===========  ========
+=================  =======  ============================================  ===========  ========
+Database           Release  Worst legal stream                            READY by     Time
+                                                                          edge
+=================  =======  ============================================  ===========  ========
+``lir``            1.0      two idle slots and nine lookups, repeated,    2,819        2.56 us
+                            idle at edges 1 and 2, 12 and 13, and so on
+``lir_eco``        1.0      as for ``lir``                                2,819        2.56 us
+``lir_fast``       1.1      as for ``lir``                                2,819        2.17 us
+``lir_fast_eco``   1.2      one idle slot in ten, idle at edges 2, 12,    2,564        1.97 us
+                            22 and so on
+``lir_eco_sweep``  1.3      as for ``lir_fast_eco``                       2,564        2.33 us
+=================  =======  ============================================  ===========  ========
+
+On ``lir_fast_eco`` and ``lir_eco_sweep`` READY rises by edge 1,412 on two
+idle slots and nine lookups, at edge 1,034 on the testbench's stream of
+three idle slots and nine lookups, and at edge 260 when the input stays idle
+from the rise of ``rst_n``. These are the model's edges, checked against the
+RTL, and the testbench brackets each with STATUS reads at 769 ps and at
+909 ps.
 
 ===========
 5 Registers
@@ -315,16 +323,24 @@ Event                  At the ports
 ``rst_n`` falls        ``out_valid`` is 0 from the next rising edge of
                        ``clk``, and descriptors are dropped. Every open or new
                        transfer ends with ``apb_pslverr``.
-``rst_n`` rises        Descriptors at the first three rising edges of ``clk``
-                       may be dropped, and later ones are accepted. Transfers
-                       are served from the fourth rising edge of ``apb_clk``.
-                       STATUS reads 0x4 until the sweep ends, then 0x6.
+``rst_n`` rises        With ``test_mode`` at 0, descriptors at the first three
+                       rising edges of ``clk`` may be dropped, and later ones
+                       are accepted. Transfers are served from the fourth
+                       rising edge of ``apb_clk``. STATUS reads 0x4 until the
+                       sweep ends, then 0x6.
 ``apb_rst_n`` falls    ``apb_pready`` is 0 from the next rising edge of
                        ``apb_clk``, and no transfer completes. Lookups go on.
 ``apb_rst_n`` rises    The APB side leaves reset at the second rising edge of
                        ``apb_clk``, and a transfer already started is then
                        served.
 =====================  ========================================================
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed, and the core
+leaves reset as ``rst_n`` rises. ``in_valid`` must then be 0 or 1 at every
+rising edge of ``clk`` from the rise of ``rst_n``, and descriptors are
+accepted from the first edge. An unknown ``in_valid`` at the first edge
+reaches the take logic, and four-state simulation of the netlist then keeps
+the sweep and READY unknown.
 
 ================
 8 Software rules
@@ -422,8 +438,8 @@ Protocol models.
 | after rst_n falls              |                                                                          |
 +--------------------------------+--------------------------------------------------------------------------+
 | A descriptor at the first      | It may be dropped, which is free. From the fourth edge every descriptor  |
-| three clk edges after rst_n    | is accepted, and until the tables are written it returns kind 0.         |
-| rises                          |                                                                          |
+| three clk edges after rst_n    | is accepted, and until the tables are written it returns kind 0. With    |
+| rises                          | test_mode at 1 the rules of section 7 apply.                             |
 +--------------------------------+--------------------------------------------------------------------------+
 | A transfer that starts within  | It ends with apb_pslverr or is served normally, which is free. Later     |
 | four apb_clk cycles after      | transfers are served, with CMD, DATA and RDATA held until READY is 1.    |

@@ -1304,3 +1304,194 @@ the west channel keep all their groups and the north band three of its
 four. Groups A1 to A3 and north1 keep no AND2x2, OR2x2, XOR2x2 or AO32 for
 a later change, so a later fix there has no x2 gate within reach.
 
+
+===========================================
+12 Sweep change lir_eco_sweep (release 1.3)
+===========================================
+
+12.1 Change
+-----------
+
+Release 1.2 fixed the exact sweep on the grade alone. ``lir_eco``, the
+1.1 GHz block with the late change, is the database that chip integration
+takes, and it still raises READY as late as edge 2,819 on two idle slots and
+nine lookups (section 11.5). ``lir_eco_sweep`` takes the take rule of
+section 11.2 onto it, with the RTL of ``lir_fast_eco`` (the frozen RTL, the
+late change's patch and the patches of ``eco/sweep/``) synthesized at
+909 ps. It starts from the late change's routed database, whose final DEF
+``make`` rebuilds to its released hash (``f0d35bb324eb``), is built in
+``build/eco_sweep`` by ``make eco-sweep`` and is signed off by
+``signoff/lir_eco_sweep.toml`` under the 1.1 GHz limits unchanged. The
+patched RTL is the reference of the sign-off's equivalence.
+
+READY is counted in edges of ``clk``, so the figures of section 11.5 hold at
+909 ps. The testbench of release 1.2, run at 909 ps on the patched RTL by
+``make eco-sweep-bench``, brackets each READY edge with STATUS reads,
+and every bracket holds the model's edge or meets its bound (2,564 on one
+idle slot in ten, 1,412 on idle pairs, 1,034 on idle threes, 260 with the
+input idle, 512 after a second core reset at edge 150). On the RTL of ``lir_eco`` the same bench fails its
+``core_reset`` run, with READY between edges 2,908 and 2,985 on padded idle
+pairs, where the model gives 2,959 (``make eco-sweep-bench-released``).
+
+12.2 Placed, not in metal
+-------------------------
+
+The spares of the 1.1 GHz database are gates and six flops without a scan
+input, in a strip of channel E beside the record macro. The nearest spare of a
+new gate's function stands 220.8 um away, and the change
+needs a new register, ``sweep_taken``, which as a flop without scan would
+break full scan. The change is therefore placed as the late change was. New
+cells take free sites beside ROOT's registers, every existing cell is
+locked, and the frozen table of the configuration keeps the outline, pins,
+pin order, placement and clock tree of ``lir_eco``, with ``sweep_taken`` as
+its only exception.
+
+The router's netlist update maps the patch to 20 cells, one of them the flop
+``sweep_taken`` (SDFHx1), removes none and proves 1,058 nets equal. The new
+and rewired gates reach 12 registers. These are the index bits of ROOT's
+slot register (``slot_q[64]`` to ``slot_q[71]``, index bits 7:0),
+``tok_taken``, ``token_q``, ``sweep_taken`` and the enable of the slot
+register's clock gate.
+
+12.3 Placement, clock and scan
+------------------------------
+
+The new cells are legalized beside the pins that they drive, with every
+existing cell locked. Fill within 4 um of a new cell gives way and comes
+back wherever no cell then stands (121 fill cells removed, 18 added). The
+cells stand as in the following table.
+
+======================  ===========================  ===========================  ==================================
+Group                   Cells                        Position                     Beside
+======================  ===========================  ===========================  ==================================
+Index                   four AO32x1, three XOR2x2,   x = 103 to 105 um,           ``slot_q[64]`` to ``slot_q[71]``
+                        an OR2x2, a NAND2x1          y = 177 to 187 um
+``sweep_taken``         SDFHx1                       (103.572, 182.790) um        the index logic
+Take and enable         NOR2x1, INVx1, AO32x1,       x = 148 to 153 um,           ``tok_taken`` (152.1, 186.0 um)
+                        AO221x1, five setup buffers  y = 182 to 188 um            and the slot clock gate
+Shared terms            three INVx1, AND2x2,         x = 110 to 117 um,           the north row between the two
+                        OA211x2, OR2x2               y = 187.4 to 187.7 um
+Hold buffers            five BUFx2, one BUFx4        at the pins they serve       (section 12.4)
+======================  ===========================  ===========================  ==================================
+
+``sweep_taken`` loads the take in every cycle, as ``tok_taken`` does, so it
+needs an ungated clock. The netlist update hangs its clock pin on the clock
+net of a level 3 macro, and the clock stage moves it to the leaf of the
+nearest flop that ``clk`` reaches through buffers alone. That flop is
+``u_root.node_we_q``, 10.5 um away, on leaf ``clknet_leaf_6_clk_tap_B``,
+whose driver stands 7.4 um from ``sweep_taken``. The tree gains no cell.
+
+``sweep_taken`` is stitched after ``node_we_q`` on that flop's chain
+(chain 1, on ``clk``), so ``slot_q[76]``, which followed ``node_we_q``,
+now follows ``sweep_taken``. The chains on ``clk`` hold 927, 928, 927, 927,
+953, 965 and 927 flops and the ``apb_clk`` chain 84, so the longest is
+within 10% of the shortest (section 6.3) and no chain mixes clocks.
+
+``make eco-sweep-report`` lists every cell added with its type and position,
+every existing instance resized or reconnected with its reason and every
+net rerouted with its layers (``build/eco_sweep/reports/instances.txt``).
+``make eco-sweep-picture`` draws the change over the layout.
+
+12.4 Repair
+-----------
+
+Setup repair works on the patch's cells alone, with every other cell and
+net held, on placement estimates, and aims 50 ps above the router's aimed
+view (the flow's margin of 10 ps and 40 ps more, as for the late change).
+Before it, the aimed view read the slot clock gate's enable at -104.3 ps at
+SS. That path runs from ``tok_index[2]`` through the existing all-ones
+detect of the index to the new take logic and the enable gate beside the
+clock gate. Repair added five buffers on the take and enable nets and
+swapped the threshold voltage of two existing cells in place
+(``u_root._2118_`` AND2x2 from R to SL, ``u_root.rebuffer2877`` BUFx2 from
+R to L). No existing cell moved or was removed.
+
+Hold repair puts a BUFx2 in front of every endpoint of the change that
+keeps less than 10 ps at any corner in the aimed view, in rounds. Two rounds
+placed one buffer on ``slot_q[64]/D`` and two on ``slot_q[76]/SI``, the
+next flop of the new scan hop, and the repair's own buffering placed two
+more (a BUFx2 and a BUFx4). The change's
+endpoints at FF went from -12.6 ps to +10.4 ps in the aimed view.
+
+Sign-off trial esw_t2, with these buffers, gave the block's worst hold at
+3.818 ps against the goal of 3.829 ps. The path is the scan hop
+from ``u_ingress.ctx[47]`` into ``u_root.slot_q[53]/SI``, at FF in both
+modes, the block's worst in ``lir_eco`` as well. A new net, the output of
+the take-side buffer ``rebuffer11993``, runs on M4 for about 1.5 um on the
+track beside the slot register's gated clock net (``u_root._0577_``, the
+clock gate's output). The router's view without its aim puts the gated
+clock 0.035 ps later, and the sign-off's hold on the hop fell by 0.011 ps.
+The router's views read that path at 12.8 ps (aimed) and 26.9 ps (without
+the aim), so they cannot judge it. One BUFx2 in front of
+``slot_q[53]/SI`` (at 8.9, 95.6 um) gave 4.35 ps in trial esw_t3 and in
+sign-off run esw_r02. The next worst path, ``ctx[59]`` into
+``slot_q[87]``, keeps about 4.4 ps as in ``lir_eco``.
+
+12.5 Paths of the change
+------------------------
+
+The worst path into each group of the change's endpoints, before the change
+(``lir_eco``) and after it, is given in the following table, on the
+router's timer without its aim in mode ``func``
+(``build/eco_sweep/reports/paths.txt``, run record r22). This view reads the
+block's worst setup 13 ps below sign-off and its worst hold 8 ps above it.
+The scan hops are the scan input after ``node_we_q`` before the change, and
+those into and out of ``sweep_taken`` after it.
+
+=========================================  ==========  ==========  ==========  ==========
+Endpoints (worst)                          SS setup    SS setup    FF hold     FF hold
+                                           before      after       before      after
+=========================================  ==========  ==========  ==========  ==========
+slot register, index bits                  +528.0 ps   +269.1 ps   +34.9 ps    +47.7 ps
+take: ``tok_taken``, ``token_q``,          +485.6 ps   +343.4 ps   +67.2 ps    +51.7 ps
+``sweep_taken``
+slot register's clock gate enable          +456.7 ps   +250.9 ps   +152.9 ps   +148.0 ps
+scan hops                                  +643.1 ps   +614.9 ps   +34.0 ps    +43.2 ps
+whole block                                +113.4 ps   +113.4 ps   +11.9 ps    +11.9 ps
+=========================================  ==========  ==========  ==========  ==========
+
+Before repair the routed change read +122.9 ps (enable), +171.0 ps (take)
+and +193.3 ps (index) at SS in this view. In ``shift`` at FF every group
+keeps its ``func`` figure except the take (+54.6 ps), and every ``shift``
+setup path keeps more than 5 ns. At TT the four groups keep +78.3, +71.8,
++191.6 and +76.8 ps of hold after the change. The block's worst setup path,
+a macro read into ``u_level2.r_hit[1]``, is not part of the change, and its
+figure rests on the typical-only macro models.
+
+12.6 Goals
+----------
+
+The goals of the configuration were written after one trial of the layout
+stages and before its first sign-off run, and were not moved. The patch maps
+to 20 cells, and the late change's repair added 21 cells for its 64 flops,
+about one in three. A repair cell is therefore allowed for each of the 12
+registers whose input cone changes and for the 2 scan hops of
+``sweep_taken``, 34 cells in all. The route starts with 47 nets of the patch
+without wires, and the late change rerouted 507 nets for its 284, so the
+nets rerouted are at most 47 x 507 / 284 = 83.9, rounded up to 84. The
+goals and the figures of sign-off run esw_r02 are given in the following table.
+
+============================  ======================  ======================
+Goal                          Limit                   Run esw_r02
+============================  ======================  ======================
+Cells added                   at most 34              31 (20 of the patch,
+                                                      5 setup, 6 hold)
+Nets rerouted                 at most 84              65
+Worst setup, block            at least +126.54 ps     +126.54 ps, estimate
+                              (``lir_eco``, r21)      (same path)
+Worst hold, block             at least +3.829 ps      +4.35 ps (3.818 ps in
+                              (``lir_eco``, r21)      trial esw_t2)
+Frozen layout                 kept, except            kept
+                              ``sweep_taken``
+READY, one idle slot in ten   by edge 2,564           met, testbench at
+                                                      909 ps
+============================  ======================  ======================
+
+The instance list gives the frozen check's counts of esw_r02 (31 cells
+added, none removed or moved, 2 resized, 65 nets rerouted), and
+``make eco-sweep-instances-check`` compares them. Three of the 65 nets were
+only moved aside. The list also names the 25 existing instances that the
+change reconnects, among them the 12 loads of the take net, now driven by
+``rebuffer11993``, and the scan inputs of ``slot_q[76]`` and ``slot_q[53]``.
+The other limits of the 1.1 GHz block are judged by the sign-off and the own
+checks in run esw_r02 and run record r22.
