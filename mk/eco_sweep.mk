@@ -184,7 +184,9 @@ eco-sweep-checks: eco-sweep-layout
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every own check passed on the 1.1 GHz sweep change's layout"
 
-eco-sweep-handoff: $(call handoff_files,$(ESW_BUILD))
+# handoff.mk is read after this file, so its list is taken in the recipe.
+eco-sweep-handoff:
+	$(MAKE) --no-print-directory $(call handoff_files,$(ESW_BUILD))
 
 $(ESW_BUILD)/lir_sweep.png $(ESW_BUILD)/lir_sweep_zoom.png &: $(ESW_FINAL)/lir.def $(ESW_INSTANCES) flow/eco_sweep/picture.tcl
 	$(call esw_logged,picture,LIR_PICTURE_DEF=$< LIR_PICTURE=$(ESW_BUILD)/lir_sweep.png LIR_PICTURE_ZOOM=$(ESW_BUILD)/lir_sweep_zoom.png \

@@ -29,6 +29,21 @@ lir_eco,setup_slack_ns,0.126541
 lir_eco,synth_cells,17356
 lir_eco,timed_endpoints,32150
 lir_eco,wire_length_um,390856
+lir_eco_sweep,bench_latency_cycles,29
+lir_eco_sweep,bench_lookup_rate_mlps,990.1
+lir_eco_sweep,cell_area_um2,4354.1
+lir_eco_sweep,core_area_um2,61726.8
+lir_eco_sweep,die_area_um2,63914.3
+lir_eco_sweep,excepted_endpoints,4492
+lir_eco_sweep,exceptions,22
+lir_eco_sweep,hold_slack_ns,0.00435
+lir_eco_sweep,max_delays_ns,6.909
+lir_eco_sweep,period_ns,0.909
+lir_eco_sweep,power_mw,80.2669
+lir_eco_sweep,setup_slack_ns,0.12654
+lir_eco_sweep,synth_cells,17326
+lir_eco_sweep,timed_endpoints,32154
+lir_eco_sweep,wire_length_um,391468
 lir_fast,bench_latency_cycles,29
 lir_fast,bench_lookup_rate_mlps,1170.35
 lir_fast,cell_area_um2,4520.72
