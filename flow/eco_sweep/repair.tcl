@@ -140,9 +140,10 @@ proc settle {cleared} {
 # ------------------------------------------------------------------------------
 # Setup and limits
 # ------------------------------------------------------------------------------
-# The late change's worst setup at sign-off was 126.5 ps (run r21). The
-# repair's view reads the change's paths about 200 ps below sign-off on the
-# routed layout, so it aims 40 ps above the flow's margin, as the late
+# The change may not take the block's worst setup below the late change's
+# 126.5 ps at sign-off (run r21). The repair's aimed view read the slot
+# clock gate's enable 227 ps below the view without the aim on the routed
+# layout, so the repair aims 40 ps above the flow's margin, as the late
 # change's repair did, and leaves the judgement to sign-off.
 set held [hold_others]
 set cleared [clear_fillers [dict values $free] 3.0]
