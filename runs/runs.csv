@@ -42,3 +42,8 @@ r22_esw_t2,53ce828-dirty,signoff-slack,126.5,0.0,3.8,0,,26555,4354.1
 r22_esw_t3,3545851,signoff-slack,126.5,0.0,4.4,0,,26555,4354.1
 r22_esw_r01,0976d62,signoff,126.5,0.0,4.4,0,0,26555,4354.1
 r22_esw_r02,0976d62,signoff,126.5,0.0,4.4,0,0,26555,4354.1
+r23_release_lir,2e929ce,signoff,126.5,0.0,3.8,0,0,26396,4321.0
+r23_release_eco,2e929ce,signoff,126.5,0.0,3.8,0,0,26524,4350.9
+r23_release_fast,2e929ce,signoff,77.6,0.0,11.6,0,0,28452,4520.7
+r23_release_fast_eco,2e929ce,signoff,78.4,0.0,11.7,0,0,28452,4520.7
+r23_release_eco_sweep,2e929ce,signoff,126.5,0.0,4.4,0,0,26555,4354.1

@@ -54,10 +54,16 @@ tree and the nearest chain of its own clock. The instance list of
 resized or reconnected with its reason, and every net rerouted with its
 layers (run record r22).
 
-The figures below come from commit cfbd7ec. Each names the run that
-measured it: full_r12b and eco_r01 are of release 1.0, fast_r05 of 1.1,
-fast_eco_r02 of 1.2 and esw_r02 of 1.3 (the layout of commit 0976d62).
-The release run of 1.3 is recorded in run record r23.
+All five are signed off. A clean clone of commit 2e929ce ran `make
+signoff` (run r23, 84.5 minutes): it rebuilt the five databases to the
+hashes below and gave SIGNOFF PASS with `--release` on every configuration
+(29 checks on `signoff/lir.toml`, 30 on each of the others, `frozen`
+included), with nothing pending, and every own check passed on each
+layout. The figures below come from commit 2e929ce; each names the run
+that first measured it: full_r12b and eco_r01 are of release 1.0, fast_r05
+of 1.1, fast_eco_r02 of 1.2 and esw_r02 of 1.3 (the layout of commit
+0976d62, rebuilt unchanged since). Run record r23 and
+`runs/excerpts/release_1_3.txt` hold the verdicts.
 
 ## Targets
 
@@ -115,6 +121,8 @@ following table.
 
 Closed:
 
+- All five databases gave SIGNOFF PASS with `--release` in the clean
+  release run r23, and every own check passed on each.
 - `lir_eco_sweep` gave SIGNOFF PASS in run esw_r02 (29 checks, `frozen`
   included, goals met) and every own check passed on its layout (run
   record r22): clock insertion and skew over every leaf, SLVT share,
@@ -189,7 +197,7 @@ and, through the sign-off's bench on `signoff/lir_eco_sweep.toml` and
 and their runs on bad inputs, the equivalence proofs of both placed
 netlists, the four-state reset checks (with `test_mode` at 0 and at 1) and
 scan shift checks, and the early sign-off of both placed designs. It takes
-about eleven minutes. Other targets:
+about eight minutes (21 steps on a clean clone of commit 2e929ce). Other targets:
 
 | Target | Result |
 |---|---|
