@@ -309,6 +309,30 @@ if {[llength $spare_groups]} {
             }
         }
     }
+    # Where the configuration asks for it, each group stands at its site
+    # along its channel: its cells start in the site's row and reach at
+    # most 5 um above it and one cell width beyond the group's width.
+    if {$spare_group_along} {
+        source flow/spares.tcl
+        foreach {group x0 y0} [spare_group_sites] {
+            if {![dict exists $members $group]} continue
+            set low 1e9
+            set high -1e9
+            set west 1e9
+            set east -1e9
+            foreach inst [dict get $members $group] {
+                lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+                set low  [expr {min($low, $y1)}]
+                set high [expr {max($high, $y2)}]
+                set west [expr {min($west, $x1)}]
+                set east [expr {max($east, $x2)}]
+            }
+            if {$low < $y0 - 0.28 || $high > $y0 + 5.0 || $west < $x0 - 0.06 || $east > $x0 + $spare_group_width + 3.0} {
+                lappend problems [format "spare group %s spans %.1f to %.1f um by %.1f to %.1f um, away from its site at %.1f %.1f um" \
+                                      $group $west $east $low $high $x0 $y0]
+            }
+        }
+    }
     set cells 0
     foreach inst [[block] getInsts] {
         if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] eq "CORE"} { incr cells }

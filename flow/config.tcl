@@ -162,6 +162,10 @@ set pin_layer_east       M6
 set clock_pin_offset     6.0
 # A table of pin shapes, where a grade must keep another's pins
 set pin_table            ""
+# A table whose pins keep their edges and order on another die, with the
+# size of the die that the table was taken from
+set pin_scale_table      ""
+set pin_scale_die        {}
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -205,6 +209,8 @@ set spare_strip   6.0
 set spare_density 40
 # Spare groups in every channel replace the strip where a grade lists them.
 set spare_groups  {}
+# Groups are held to their sites along the channel where this is set.
+set spare_group_along 0
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -238,6 +244,9 @@ set trunk_spacing      0.072
 # Leaf nets that span as far take the rule too, unless a grade says not.
 set trunk_rule_on_leaves 1
 set hold_margin        10
+# Hold is repaired after the tree on placement estimates, and again at
+# global route.
+set tree_hold_repair   1
 set setup_margin       10
 # Macro clock pins are balanced to this much ahead of their channel's
 # registers, in ps at SS.

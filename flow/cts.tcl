@@ -189,7 +189,7 @@ report_corners "Timing after the tree, before repair"
 # ------------------------------------------------------------------------------
 with_mode_ports_free { repair_design -case_ports }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$tree_hold_repair} { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 check_placement -verbose
 global_connect

@@ -44,8 +44,71 @@ proc place_pins_from_table {table} {
     puts "  $placed pins placed from $table"
 }
 
+# ------------------------------------------------------------------------------
+# Pins of another die, scaled
+# ------------------------------------------------------------------------------
+# A derivative on a smaller die keeps each pin's edge, layer, size and
+# order: the pin's centre keeps its share of the edge, on the nearest track.
+proc nearest_track {layer axis value} {
+    set grid [[block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set dbu [[block] getDbUnitsPerMicron]
+    set best ""
+    foreach track $tracks {
+        if {$best eq "" || abs($track - $value * $dbu) < abs($best - $value * $dbu)} { set best $track }
+    }
+    return $best
+}
+
+proc place_pins_scaled {table die_size} {
+    lassign $die_size from_width from_height
+    set dbu [[block] getDbUnitsPerMicron]
+    set die [[block] getDieArea]
+    set width  [$die xMax]
+    set height [$die yMax]
+    set placed 0
+    set used {}
+    set file [open $table]
+    while {[gets $file line] >= 0} {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        lassign [split $line \t] name layer x1 y1 x2 y2
+        set bterm [[block] findBTerm $name]
+        if {$bterm eq "NULL"} { error "$table names $name, which is no port of $::design" }
+        set along_x [expr {$y1 <= 0.001 || $y2 >= $from_height - 0.001}]
+        if {$along_x} {
+            set half [expr {round(($x2 - $x1) * $dbu / 2)}]
+            set x [nearest_track $layer x [expr {($x1 + $x2) / 2 * [microns $width] / $from_width}]]
+            set depth [expr {round(($y2 - $y1) * $dbu)}]
+            set box [expr {$y1 <= 0.001 ? [list [expr {$x - $half}] 0 [expr {$x + $half}] $depth]
+                                      : [list [expr {$x - $half}] [expr {$height - $depth}] [expr {$x + $half}] $height]}]
+        } else {
+            set half [expr {round(($y2 - $y1) * $dbu / 2)}]
+            set y [nearest_track $layer y [expr {($y1 + $y2) / 2 * [microns $height] / $from_height}]]
+            set depth [expr {round(($x2 - $x1) * $dbu)}]
+            set box [expr {$x1 <= 0.001 ? [list 0 [expr {$y - $half}] $depth [expr {$y + $half}]]
+                                      : [list [expr {$width - $depth}] [expr {$y - $half}] $width [expr {$y + $half}]]}]
+        }
+        set key [list $layer {*}[lrange $box 0 1]]
+        if {[dict exists $used $key]} { error "$name and [dict get $used $key] fall on one track of $layer" }
+        dict set used $key $name
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$box
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    close $file
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[llength [$bterm getBPins]] == 0} { error "$table leaves [$bterm getName] without a pin" }
+    }
+    puts [format "  %d pins placed from %s, scaled to %.3f x %.3f um" $placed $table [microns $width] [microns $height]]
+}
+
 if {$pin_table ne ""} {
     place_pins_from_table $pin_table
+} elseif {$pin_scale_table ne ""} {
+    place_pins_scaled $pin_scale_table $pin_scale_die
 } else {
     set die [[block] getDieArea]
     set die_ux [microns [$die xMax]]

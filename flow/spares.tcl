@@ -132,6 +132,14 @@ proc create_spare_groups {} {
             while {1} {
                 set rows [row_at $y]
                 set row [lindex $rows 0]
+                # Rows are cut at the macros, so a group that stands along
+                # its channel takes the row piece under its own site.
+                if {$::spare_group_along} {
+                    foreach piece $rows {
+                        set box [$piece getBBox]
+                        if {[microns [$box xMin]] <= $x0 + 1e-6 && $x0 < [microns [$box xMax]]} { set row $piece }
+                    }
+                }
                 if {$row eq ""} { error "no row at $y um for spare group $group" }
                 set row_y [microns [[$row getBBox] yMin]]
                 set row_taken [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
