@@ -1,0 +1,105 @@
+# ==============================================================================
+# lir_compact.limits.toml  Bergerac-LIR compact derivative sign-off limits
+# ==============================================================================
+
+kind  = "block"
+kit   = "asap7"
+# The planned size is the first synthesis count of the full design with
+# RANGES_PER_NODE at 6, 17,302 cells, which replaced the estimate of 48,000.
+# The ceiling is twice that, and size_ratio makes it the bar itself.
+cells = 34600
+
+# The macros' Liberty power (about 3.1 mW each at 1.1 GHz) exceeds the
+# specification's 2.5, 1.5 and 2.0 mW, and power.macro_mw would add to it,
+# so it is left out and the drop is judged at the higher power.
+[limits]
+ir_drop_pct = 3.0
+size_ratio  = 1.0
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = "apb_clk"
+modes          = ["func"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name     = ["in_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name      = ["out_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name      = ["apb_p*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name   = ["clk", "apb_clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ------------------------------------------------------------------------------
+# Bench figures
+# ------------------------------------------------------------------------------
+[[goal]]
+figure = "bench_lookup_rate_mlps"
+min    = 990
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max    = 30
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# The derivative's slot: a 4:3 core at 60% starting utilization with the
+# 1.1 GHz block's 2.16 um die margin. With about 3,450 um2 of scan-netlist
+# cells and 28,668 um2 of macros the die is about 271.5 x 204.9 um. The
+# ceiling holds up to about 3,570 um2 of cells at 60% and is 12.6% below
+# the 63,914.3 um2 of the 1.1 GHz block.
+[[goal]]
+figure = "die_area_um2"
+max    = 55850
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.32
+max    = 1.335

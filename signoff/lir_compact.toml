@@ -1,0 +1,103 @@
+# ==============================================================================
+# lir_compact.toml     Sign-off configuration of the compact derivative
+# ==============================================================================
+
+include = "signoff/lir_compact.limits.toml"
+design  = "designs/lir_compact.json"
+
+# A run on a saved copy of a layout gives -D build=FOLDER.
+[vars]
+build = "build/compact"
+sweep = "build/eco_sweep"
+
+[files]
+synth = "$build/synth/lir_synth.v"
+def   = "$build/final/lir.def"
+gds   = "$build/final/lir.gds"
+
+# ------------------------------------------------------------------------------
+# Ports of the 1.1 GHz database
+# ------------------------------------------------------------------------------
+# The derivative is a new layout on a smaller outline, so only the edge and
+# order of its pins are held to those of the 1.1 GHz sweep change.
+[frozen]
+start  = "$sweep/final/lir.def"
+keep   = ["pin_order"]
+reason = "the derivative keeps the ports of lir_eco_sweep on the same edges in the same order, so the parent's pin plan carries over"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+# Written before the first sign-off run. The standard cells of lir_eco_sweep
+# (4,354.1 um2, run esw_r02) and the 23 spare groups that it lacks (73.8 um2
+# in the LEF) give the ceiling.
+[[goal]]
+figure = "cell_area_um2"
+max    = 4428
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lir_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lir_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_bridge.request", "u_control.u_regfile.acknowledge"]
+reason = "four-phase request and acknowledge of the APB handshake, each through lir_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_bridge.request_addr", "u_control.u_bridge.request_wdata", "u_control.u_bridge.request_write"]
+reason = "held in apb_clk flops from the request's rise until the acknowledge falls; the core copies them when the synchronized request first reads high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_regfile.response_data", "u_control.u_regfile.response_error"]
+reason = "held in clk flops while the acknowledge is high; the bridge takes them when the synchronized acknowledge reads high"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core_reset.meta", "u_core_reset.held", "u_control.u_core_flag.meta", "u_control.u_core_flag.held"]
+reason = "the core reset is released through its clk synchronizer, and raises the core-in-reset flag through a second synchronizer on apb_clk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["apb_rst_n"]
+to     = ["u_control.u_apb_reset.meta", "u_control.u_apb_reset.held"]
+reason = "the APB reset is released through its apb_clk synchronizer"
