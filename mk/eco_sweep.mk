@@ -130,7 +130,7 @@ $(ESW_PATHS): $(ESW_BUILD)/$(ESW_LAST).odb $(ESW_FINAL)/lir.spef $(ESW_START) $(
 	  else db=$(ESW_BUILD)/$(ESW_LAST).odb; spef=$(ESW_FINAL)/lir.spef; fi; \
 	  for session in $(ESW_SESSIONS); do \
 	    log=$(ESW_LOGS)/paths_$${stage}_$$session.log; \
-	    $(ESW_ENV) LIR_HOOK_TIMING=$(LIR_HOOK_TIMING) LIR_SWEEP_DB=$$db LIR_SWEEP_SPEF=$$spef LIR_SWEEP_SESSION=$$session \
+	    $(ESW_ENV) LIR_HOOK_TIMING=$(LIR_HOOK_TIMING) LIR_SWEEP_DB=$$db LIR_SWEEP_SPEF=$$spef LIR_SWEEP_SESSION=$$session LIR_SWEEP_STAGE=$$stage \
 	      LIR_SWEEP_CHAIN_FLOP="$$chain_flop" $(call run_report,flow/eco_sweep/timing.tcl) > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
 	    echo "$$stage: $$(grep -m1 '^SESSION' $$log)" >> $@.part; \
 	    grep '^  [a-z_]* *worst slack' $$log >> $@.part || { echo "no slack in $$log"; exit 1; }; \

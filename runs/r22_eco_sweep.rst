@@ -19,6 +19,13 @@ Two builds gave the same final DEF (``3e12630dbca6``) and netlist
 goals were committed at 53ce828, after one trial of the layout stages and
 before the first sign-off run.
 
+The cells-added goal of 34 is the patch's 20 mapped cells plus one repair
+cell for each of the change's 14 new register paths and scan hops, each
+path rounded up to a whole cell. Taken over the total instead, the late
+change's ratio (21 repair cells for 64 flops) gives 14 x 21 / 64 = 4.6, so
+5 repair cells and a goal of 25, which the 31 cells added here would miss.
+The goal stays as committed.
+
 2. Runs
 =======
 

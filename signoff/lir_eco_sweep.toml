@@ -33,7 +33,11 @@ reason = "sweep_taken, the change's one new register, joins an existing leaf of 
 # hop. Cells come whole, so each of this change's new register paths and
 # scan hops is allowed one repair cell: 12 registers whose input cones
 # change, sweep_taken among them, and the 2 scan hops into and out of
-# sweep_taken, so the figure is 20 + 14. The route stage starts with 47
+# sweep_taken, so the figure is 20 + 14. Rounding up for each path, not
+# over the total, is what sets it: the late change's ratio over the 14 paths
+# and hops would give 14 x 21 / 64 = 4.6, so 5 repair cells and a goal of
+# 25, which the 31 cells added in run esw_r02 would miss. The goal stays as
+# committed before that run. The route stage starts with 47
 # nets of the patch without wires. The late change rerouted 507 nets for
 # its 284, 1.79 for each, so the figure is 47 x 1.79, rounded up. The
 # block's worst setup and hold slack may not fall below those of the late

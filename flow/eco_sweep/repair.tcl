@@ -53,13 +53,29 @@ proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] ge
 
 # Worst slack of the change's endpoints, with the scan enable and test mode
 # free so that the shift paths count too
+# An endpoint that the timer cannot find, or that has no timed path, stops
+# the stage, so that a renamed pin cannot drop out of the change's figures.
+# Scan enable pins alone have no path, as the port has no delay in the
+# functional constraints.
+proc endpoint_pin {iterm} {
+    set pin [get_pins -quiet [string map {[ \[ ] \]} [pin_name $iterm]]]
+    if {$pin eq ""} { error "endpoint [pin_name $iterm] of the change is not found by the timer" }
+    return $pin
+}
+
+proc endpoint_path {iterm check corner} {
+    set path [lindex [find_timing_paths -to [endpoint_pin $iterm] -path_delay $check -group_path_count 1 -scene $corner] 0]
+    if {$path eq "" && [[$iterm getMTerm] getName] ne "SE"} {
+        error "endpoint [pin_name $iterm] of the change has no $check path at $corner"
+    }
+    return $path
+}
+
 proc endpoint_slack {check corner} {
     set worst 1e9
     with_mode_ports_free {
         foreach iterm $::endpoints {
-            set pin [get_pins -quiet [string map {[ \[ ] \]} [pin_name $iterm]]]
-            if {$pin eq ""} continue
-            set path [lindex [find_timing_paths -to $pin -path_delay $check -group_path_count 1 -scene $corner] 0]
+            set path [endpoint_path $iterm $check $corner]
             if {$path ne ""} { set worst [expr {min($worst, [get_property $path slack])}] }
         }
     }
@@ -169,10 +185,8 @@ for {set round 1} {$round <= 4} {incr round} {
     set short {}
     with_mode_ports_free {
         foreach iterm $endpoints {
-            set pin [get_pins -quiet [string map {[ \[ ] \]} [pin_name $iterm]]]
-            if {$pin eq ""} continue
             foreach corner [dict keys $corners] {
-                set path [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1 -scene $corner] 0]
+                set path [endpoint_path $iterm min $corner]
                 if {$path ne "" && [get_property $path slack] < $hold_margin} { lappend short $iterm; break }
             }
         }
@@ -185,7 +199,7 @@ for {set round 1} {$round <= 4} {incr round} {
         set inst [$iterm getInst]
         set box [$inst getBBox]
         set name "[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_[[$iterm getMTerm] getName]_hold$round"
-        set buffer [insert_buffer -buffer_cell [$hold_cell getName] -load_pins [list [get_pins -quiet [string map {[ \[ ] \]} [pin_name $iterm]]]] \
+        set buffer [insert_buffer -buffer_cell [$hold_cell getName] -load_pins [list [endpoint_pin $iterm]] \
                         -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name $name -net_name ${name}_net]
         lappend hold_buffers [$buffer getName]
         lappend cleared {*}[clear_fillers [list [[block] findInst [$buffer getName]]] 3.0]

@@ -33,7 +33,9 @@ run_hook report
 proc pins_named {patterns} {
     set found {}
     foreach pattern $patterns {
-        lappend found {*}[get_pins -quiet $pattern]
+        set pins [get_pins -quiet $pattern]
+        if {[llength $pins] == 0} { error "timing: no pin $pattern" }
+        lappend found {*}$pins
     }
     return $found
 }
@@ -58,9 +60,14 @@ proc next_scan_input {flop} {
 set hops [list [next_scan_input $::env(LIR_SWEEP_CHAIN_FLOP)]]
 if {[lindex $hops 0] eq {u_root.sweep_taken$_SDFF_PP0_}} { lappend hops [next_scan_input [lindex $hops 0]] }
 
+# sweep_taken exists only after the change, and every other pin on both
+# databases, so a missing pin stops the report.
+set take [list {u_root.tok_taken$_SDFF_PP0_/D} {u_root.token_q$_SDFF_PP0_/D}]
+if {$::env(LIR_SWEEP_STAGE) eq "after"} { lappend take {u_root.sweep_taken$_SDFF_PP0_/D} }
+
 set groups [dict create \
     slot_index  [pins_named [lmap bit {64 65 66 67 68 69 70 71} { string cat "u_root.slot_q\\\[$bit\\\]\$_DFF_P_/D" }]] \
-    take        [pins_named [list {u_root.tok_taken$_SDFF_PP0_/D} {u_root.token_q$_SDFF_PP0_/D} {u_root.sweep_taken$_SDFF_PP0_/D}]] \
+    take        [pins_named $take] \
     slot_enable [pins_named [list u_root.u_data_gate.u_icg/ENA]] \
     scan_hops   [pins_named [lmap flop $hops { string cat [string map {[ \[ ] \]} $flop] /SI }]]]
 
