@@ -109,3 +109,11 @@ set tree_hold_repair  0
 set hold_margin       5
 set restitch_on_tree  1
 set trunk_rule_on_leaves 0
+
+# The trunk keeps its rule's spacing at the default width. At 0.16 um the
+# flow's extraction gave the trunk and tap nets a third to a half of the
+# resistance that the sign-off's extraction gives them, so gated branches
+# of unequal depth had up to 19 ps more skew at sign-off, and two scan hops
+# between them met hold in the repair's view and missed it at sign-off. At
+# the default width the two extractions agree.
+set trunk_width       0.032
