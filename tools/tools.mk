@@ -32,6 +32,11 @@ run_report = LIR_HOOK_REPORT=tools/hooks/report.tcl $(call run_layout,$(1))
 ECO_HOOK_FILES := tools/hooks/eco_netlist.tcl
 ECO_HOOKS       = LIR_HOOK_ECO_NETLIST=tools/hooks/eco_netlist.tcl
 
+# The router's own routability check at global route, for the congestion
+# map. Its variable must not start with LIR_HOOK_, because every layout
+# stage counts those among its inputs and would run again.
+ROUTABILITY_HOOK := tools/hooks/routability.tcl
+
 # The GDS is merged from the routed DEF by KLayout.
 # $(call run_gds,SCRIPT,DEF,GDS)
 run_gds = klayout -zz -r $(1) -rd def_file=$(2) -rd gds_file=$(3) \
