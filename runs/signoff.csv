@@ -14,6 +14,22 @@ lir,setup_slack_ns,0.126541
 lir,synth_cells,17200
 lir,timed_endpoints,31894
 lir,wire_length_um,380848
+lir_compact,bench_latency_cycles,29
+lir_compact,bench_lookup_rate_mlps,990.1
+lir_compact,cell_area_um2,4407.99
+lir_compact,core_area_um2,53590.6
+lir_compact,die_area_um2,55629.9
+lir_compact,die_aspect,1.32464
+lir_compact,excepted_endpoints,4492
+lir_compact,exceptions,22
+lir_compact,hold_slack_ns,0.012079
+lir_compact,max_delays_ns,6.909
+lir_compact,period_ns,0.909
+lir_compact,power_mw,81.6349
+lir_compact,setup_slack_ns,0.104653
+lir_compact,synth_cells,17326
+lir_compact,timed_endpoints,32338
+lir_compact,wire_length_um,427173
 lir_eco,bench_latency_cycles,29
 lir_eco,bench_lookup_rate_mlps,990.1
 lir_eco,cell_area_um2,4350.92

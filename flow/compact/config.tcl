@@ -101,9 +101,10 @@ set spare_group_along 1
 # Three hold levers, each tried on its own first, keep the cell area under
 # the derivative's goal. Hold is repaired once, at global route, because
 # the buffers that the tree stage put in on placement estimates were more
-# than the routed paths need. The macros' clocks lead by 30 ps, as paths
-# into the macros keep over 160 ps of setup. The repair margin is 5 ps, as
-# the aimed view already holds an allowance for coupling on early data.
+# than the routed paths need. The macros' clocks lead by 30 ps, and the
+# worst path into a macro still keeps about 100 ps of setup at SS. The
+# repair margin is 5 ps, as the aimed view already holds an allowance for
+# coupling on early data.
 set macro_clock_lead  30
 set tree_hold_repair  0
 set hold_margin       5
