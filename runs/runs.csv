@@ -47,3 +47,11 @@ r23_release_eco,2e929ce,signoff,126.5,0.0,3.8,0,0,26524,4350.9
 r23_release_fast,2e929ce,signoff,77.6,0.0,11.6,0,0,28452,4520.7
 r23_release_fast_eco,2e929ce,signoff,78.4,0.0,11.7,0,0,28452,4520.7
 r23_release_eco_sweep,2e929ce,signoff,126.5,0.0,4.4,0,0,26555,4354.1
+r24_cmp_t0,2a6a99d-dirty,14_eco,46.3,0.0,3.3,0,0,28518,4553.6
+r24_cmp_t1,2a6a99d-dirty,14_eco,42.5,0.0,1.5,0,0,28431,4544.8
+r24_cmp_t2,2a6a99d-dirty,14_eco,41.5,0.0,9.4,0,0,27541,4472.3
+r24_cmp_t3,2a6a99d-dirty,14_eco,18.1,0.0,3.1,0,0,27106,4444.6
+r24_cmp_t4,2a6a99d-dirty,14_eco,19.6,0.0,1.8,0,0,26435,4386.1
+r25_cmp_r01,b831649,signoff,73.8,0.0,-5.5,0,0,26435,4386.1
+r25_cmp_t5,b831649-dirty,signoff-slack,104.7,0.0,12.1,0,,26894,4408.0
+r25_cmp_r02,5164036,signoff,104.7,0.0,12.1,0,0,26894,4408.0
