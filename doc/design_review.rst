@@ -501,3 +501,54 @@ layout method is the late change's. The one hazard that the run met, a new
 net coupling onto the slot register's gated clock, cost the block's worst
 hold 0.011 ps in trial esw_t2 and was caught by the sign-off's hold goal
 (Bergerac-LIR Specification, section 12.4).
+
+=============================
+9 Compact derivative review
+=============================
+
+The plan of the compact derivative (Bergerac-LIR Specification, section
+13) was reviewed by a reviewer who had not worked on it and was given the
+requirements, the whole plan and the built flow's floorplan settings. The
+4:3 arithmetic, the pins per edge on the shorter edges, the die aspect
+after rounding, the static IR drop and clock insertion on a shorter die,
+and the pin order comparison across outlines were found sound. The five
+cases of the following table were shown, and the plan or the locked limits
+were changed for each before the derivative's first sign-off run.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| U1   | The least channel of the flow is 14 um   | high     | The derivative's channel rows are 11.5   | floor trial, run       |
+|      | of rows with a 2.16 um halo each side,   |          | um with the same halos, a least channel  | record r24 (taps 12.4  |
+|      | 18.576 um on whole sites, and five       |          | of 16.038 um; six channels take 96.23 of | um from a cell at      |
+|      | channels already stand at it. Six such   |          | the 96.33 um left beside the columns.    | most, every macro pin  |
+|      | channels beside 170.81 um of columns     |          | The same floor gives a south band of     | routed, no overflow,   |
+|      | need a core 282.3 um wide, so a 4:3 core |          | 12.69 um and a north band of 19.06 um.   | placed +79.7 ps at     |
+|      | of 267.2 um cannot be built, and channel |          | It was set from a trial at placement and | SS); check-floorplan   |
+|      | E would get 3.5 um.                      |          | global route before the outline was      | on the routed layout   |
+|      |                                          |          | fixed.                                   |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| U2   | The flow's ceiling on routed             | medium   | The ceiling is 63%, one point above the  | check-utilization on   |
+|      | utilization (60%) fails the derivative   |          | highest of the trial's layouts, each of  | the routed derivative  |
+|      | by design: at 60% starting, the 1.1 GHz  |          | which routed without a router violation  | (61.7%, run cmp_r02)   |
+|      | block's 27% growth from netlist to route |          | at 61.7 to 62.0%.                        |                        |
+|      | gives about 61.6%.                       |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| U3   | A floorplan rule on each spare group's   | medium   | The rule applies where the configuration | check-floorplan-fails  |
+|      | place along its channel would fail the   |          | asks for it (the derivative). The grade  | on the derivative      |
+|      | grade and its metal-only change, whose   |          | keeps its groups at the channels' north  | (spares_north); make   |
+|      | groups stand at the north ends, so make  |          | ends as a listed erratum.                | signoff on all six     |
+|      | signoff could not pass on six databases. |          |                                          | databases              |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| U4   | The cell area goal compared unlike sets: | medium   | The goal is 4,428 um2 (4,354.1 plus      | the goal in commit     |
+|      | the derivative adds 23 spare groups      |          | 73.8), and each hold lever was tried     | b831649, before run    |
+|      | (73.8 um2) that lir_eco_sweep lacks, and |          | alone before it was taken (trials cmp_t1 | cmp_r01; the sign-off's|
+|      | r19's levers were estimates, of which    |          | to cmp_t4).                              | cell_area_um2          |
+|      | the one tried gave a fifth.              |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| U5   | The die area ceiling of 55,700 um2 held  | low      | The locked ceiling is 55,850 um2, and    | the sign-off's         |
+|      | a scan netlist of up to about 3,520 um2  |          | the die area governs.                    | die_area_um2 goal      |
+|      | at 60%, 2% over the estimate, while the  |          |                                          | (55,630 um2)           |
+|      | outline comes from the derivative's own  |          |                                          |                        |
+|      | netlist.                                 |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+

@@ -45,6 +45,17 @@ Software that waits for READY after a core reset sees only the longer wait.
 
 Any of them drops into the same slot of the parent's floorplan.
 
+The compact derivative ``lir_compact`` (release 1.4), signed off by
+``signoff/lir_compact.toml``, is the function of ``lir_eco_sweep`` at
+1.1 GHz laid out anew on a smaller outline: a die of 271.458 by 204.930 um
+(55,630 um2, 13% less) and a core of 267.138 by 200.610 um. It has the same
+ports on the same edges in the same order as ``lir_eco_sweep``, and its
+sign-off holds that order against ``lir_eco_sweep``'s layout, but each pin
+stands at its share of the shorter edge, so it is not a drop-in for the
+other databases' slot. Its supply pins are 13 M9 straps on each rail.
+Every timing figure of the 1.1 GHz block applies to it; its own figures are
+given in the README.
+
 The die is 291.168 by 219.510 um and the core 286.848 by 215.190 um. The
 parser abuts the west edge, where the descriptor enters, and the results
 leave on the east edge. The APB port is on the north edge, and the clock,
@@ -143,6 +154,10 @@ On ``lir_fast`` the macros' Liberty power rises with the clock, and the
 block draws 94.9 mW on the workload at TT, 76.6 mW of it in the macros.
 Its drop is 1.56% on VDD and 1.34% on VSS (run r16), also estimates.
 
+The compact derivative draws 81.6 mW on the workload at TT, and its drop
+is 1.16% on VDD and 1.05% on VSS (run cmp_r02), estimates on the same
+grounds.
+
 ================
 6 Hand-off views
 ================
@@ -183,6 +198,10 @@ constraints of both modes at 909 ps. Its manifest names the final DEF of
 FF take the macro arcs from the typical-only SRAM models, so every arc that
 passes a macro is an estimate.
 
+The views of ``lir_compact`` are made in ``build/compact/handoff/`` by
+``make compact`` (or ``make GRADE=compact handoff``), with the files of
+the table and the constraints of both modes at 909 ps.
+
 Each view is read back and compared with the DEF as part of the target.
 The instances that the ECO added, removed, resized or moved are listed by
 ``make eco-instances`` in ``build/eco/reports/instances.txt``, with cell
@@ -201,8 +220,9 @@ reason, and the nets rerouted with their layers. The runs table in
   10% more derate.
 - The DRC deck runs on 132 of the die's 660 windows in each sign-off run.
 - The block's hold margin at FF is 3.8 ps on the closed database,
-  4.35 ps on ``lir_eco_sweep`` (run esw_r02), 11.6 ps on ``lir_fast`` and
-  11.7 ps on ``lir_fast_eco``. Timed flat inside a parent, hold can read a
+  4.35 ps on ``lir_eco_sweep`` (run esw_r02), 11.6 ps on ``lir_fast``,
+  11.7 ps on ``lir_fast_eco`` and 12.1 ps on ``lir_compact`` (run
+  cmp_r02). Timed flat inside a parent, hold can read a
   few picoseconds worse than the block alone, so the parent must time the
   block flat or keep that margin.
 - No testbench run uses ``test_mode`` at 1. The reset bypass for the tester
@@ -219,7 +239,8 @@ reason, and the nets rerouted with their layers. The runs table in
   chip's bumps.
 - The spare groups of the grades (four scan flops, a clock gate and
   fourteen gates in each) stand in every channel and the north band, those
-  of channels A to E at the channel's north end. ``lir_fast_eco`` uses 42
+  of channels A to E of ``lir_fast`` and ``lir_fast_eco`` at the channel's
+  north end. On ``lir_compact`` they stand along their channels. ``lir_fast_eco`` uses 42
   spare cells of groups A1 to A3 and north1, which have no x2 gate left.
 - No check judges crosstalk, and timing sees coupling only as capacitance.
   The new wires of ``lir_fast_eco`` run down channel A beside the paths of

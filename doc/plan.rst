@@ -1495,3 +1495,219 @@ change reconnects, among them the 12 loads of the take net, now driven by
 ``rebuffer11993``, and the scan inputs of ``slot_q[76]`` and ``slot_q[53]``.
 The other limits of the 1.1 GHz block are judged by the sign-off and the own
 checks in run esw_r02 and run record r22.
+
+
+===============================================
+13 Compact derivative lir_compact (release 1.4)
+===============================================
+
+13.1 Derivative
+---------------
+
+The router's next chip gives each of its eight resolvers a smaller slot.
+``lir_compact`` lays out the function of ``lir_eco_sweep`` anew in a 4:3
+outline at 60% starting utilization. It is a new implementation, as the
+grade is, from synthesis to GDS, and it changes no function. Its RTL is
+that of ``lir_eco_sweep`` (the frozen RTL with the late change's patch and
+the patches of ``eco/sweep/``, written by ``make sweep-src``), which is the
+reference of the sign-off's equivalence, and its testbench is that
+release's, run at 909 ps. It is built in ``build/compact`` by ``make
+compact`` (``make GRADE=compact`` with any flow target) and signed off by
+``signoff/lir_compact.toml``. The locked limits are those of the 1.1 GHz
+block with the derivative's outline in place of the 1.1 GHz die: a die of
+at most 55,850 um2 with a width to height ratio of 1.32 to 1.335.
+
+The derivative keeps the ports of ``lir_eco_sweep`` on the same edges in
+the same order, and its configuration's frozen table holds the pin order
+against that database's final DEF. It does not fit the slot of the 1.1 GHz
+block, and the 1.1 GHz block does not fit its slot.
+
+13.2 Outline
+------------
+
+The outline is derived as in section 7.1 from the derivative's own scan
+netlist, at 60%. The derivation is given in the following table.
+
+==============================================  ======================
+Item                                            Value
+==============================================  ======================
+Standard cells, scan flops at twin area         3,445.6 um2
+SRAM macros (21)                                28,667.6 um2
+Core at 60%                                     53,522.0 um2
+4:3 outline                                     267.1 x 200.4 um
+Core on whole sites (0.054 um) and rows         267.138 x 200.610 um
+Die, with the 2.16 um margin                    271.458 x 204.930 um
+Die area, width to height                       55,630 um2, 1.3246
+==============================================  ======================
+
+The die is 13.0% smaller than the 63,914 um2 of the 1.1 GHz block. The
+standard cells of the routed derivative cover 4,408.0 um2, so cells and
+macros cover 61.7% of the core.
+
+13.3 Channel floor
+------------------
+
+The columns, their order and pairing, the channel roles and the bands are
+those of section 7.2. The columns take 170.81 um of the core's width and
+leave 96.33 um to six channels, 16.05 um each on average. In the 1.1 GHz
+flow the least channel is 14 um of rows with a 2.16 um halo on each side,
+18.576 um on whole sites, and six of those would need a core 282.3 um wide
+(design review, U1). The derivative therefore takes channel rows of 11.5 um
+with the same halos, which gives a least channel of 16.038 um on whole
+sites. The halos stay, because the macros of channels A to E face their
+pins into the channel from both sides, and the hold buffers in front of the
+macro inputs stand in the halo's edge rows. The channel widths follow in
+the following table.
+
+=============  ============  ====================  ========================
+Strip          Width (um)    Rows (um)             Units
+=============  ============  ====================  ========================
+west           16.038        13.878                ``u_ingress``, ``u_root``
+A, B, C, D     16.038 each   11.718 each           levels 0 to 7
+E              16.138        11.818                ``u_exact``, ``u_merge``, ``u_record``
+south band     12.690        11.610                clock trunk
+north band     19.056        17.976                ``u_control``
+=============  ============  ====================  ========================
+
+The same row floor sets the south band (section 7.2), which leaves the
+north band 19.06 um, 61% of the 1.1 GHz block's 31.2 um.
+The floor was set from a trial at placement and global route before the
+outline was fixed (run record r24). Every row piece of a channel holds a
+tap cell at each end, so no cell is more than 12.4 um from a tap (rule: 30
+um). Global route had no overflow, and the router found the layout
+routable, with its tightest spot in channel E. The congestion map of the
+open tool's global route gives the figures of the following table, in
+gcells of 0.57 um.
+
+=============  =============  ============
+Strip          Worst          Mean
+=============  =============  ============
+west           74.3%          12.6%
+A              83.8%          27.8%
+B              83.8%          33.4%
+C              89.2%          39.6%
+D              91.9%          37.9%
+E              82.9%          41.5%
+north band     86.1%          14.5%
+south band     72.2%          11.9%
+=============  =============  ============
+
+The north band's worst gcells lie above channel D, where the write bus
+turns down into levels 5 to 7. Detailed routing left no violation, and
+every macro pin is reached. The flow's ceiling on routed utilization is
+63%, one point above the highest utilization that the trial routed without
+a violation (62.0%), since no denser layout was routed. The 1.1 GHz flow's
+0.60 would fail the derivative by design.
+
+13.4 Power grid
+---------------
+
+The grid is that of section 7.4 but for the core M5 straps. Channels A to
+D repeat every two 256x128 columns and one least channel, 33.44 + 16.038 =
+49.478 um, and the straps stand at a sixth of that, 8.246 um, so every
+channel sees the same straps. Rows of channel A run from 37.078 to 48.796
+um. A first pair at 2.16 um plus the offset plus four pitches, with a
+second pair one pitch on within the rows, needs an offset of 1.93 to 5.09
+um; the west channel and channel E allow as much, and the offset is 3.5
+um. The rows of every channel therefore reach two strap pairs. The static
+drop at the Liberty power of 1.1 GHz is 1.16% on VDD and 1.05% on VSS
+(estimate, section 8.3), at the tree buffers of levels 6 and 7.
+
+13.5 Pins
+---------
+
+Each pin of the 1.1 GHz block keeps its edge, layer, shape and order. Its
+centre keeps its share of the edge's length on the smaller die, on the
+nearest track of its layer, and the placement stops if two pins of a
+layer fall on one track. The descriptor inputs therefore stay within the
+column span of the west edge, the APB pins within the middle third of the
+north edge, and ``clk`` 5.45 um from the core's west end.
+
+13.6 Spare groups
+-----------------
+
+The derivative has the grade's 23 spare groups (section 10.3), with their
+flops on the chains. Each stands on its channel's middle line at equal
+steps up the columns: three at a sixth, a half and five sixths of the
+column height (43.0, 99.3 and 155.6 um) in each of channels west and A to
+D, four at an eighth, three eighths, five eighths and seven eighths in
+channel E, and four along the north band. The group placement takes the
+row piece under the group's own site, so no row of a channel is more than
+28.1 um from a group. The floorplan check holds each group of the
+derivative to its site (its cells start in the site's row and reach at most
+5 um above it). It fails on the derivative's own placement with groups A1
+and A2 moved to the north end of channel A (``make GRADE=compact
+check-floorplan-fails``). The grade keeps its placement, and the rule is
+not applied there (section 10.3).
+
+13.7 Clock and hold
+-------------------
+
+The trunk, taps and macro buffers are those of section 7.5 on the shorter
+die. Three hold levers of run record r19 were tried one at a time on the
+trial's layout before they were taken, starting from 6,173 hold buffers.
+A hold margin of 5 ps alone took away 117 of them, and a 30 ps macro clock
+lead 984. Repairing hold once at global route, and not also after the tree
+on placement estimates, took away 385 more with the lead, and the three
+together 2,040, which met the cell area goal. Shared leaves were not
+tried. With the lead, the worst path into a macro keeps about 100 ps of
+setup at SS (write data of the exact table, read with the sign-off's
+parasitics).
+
+In the first sign-off run (cmp_r01) two scan hops in REC missed hold at FF
+by 5.5 ps, where the repair's view read +5.6 ps. The launch and capture
+clocks reach them through REC's two clock gates, whose branches differ by
+one buffer level. The sign-off's extraction gave the trunk and tap nets,
+routed under the trunk rule at 0.16 um, 2.3 to 3.4 times the resistance
+that the flow's extraction gave them, while other nets agreed within 2%.
+The two extractions therefore put the branches' arrivals about 19 ps
+further apart at sign-off. This is also the likeliest cause of the gap of
+9 to 23 ps on the scan hops into ROOT's slot register of the 1.1 GHz
+databases (section 12.4), whose trunk uses the same rule, but it was not
+measured there. The derivative's trunk keeps the rule's spacing at the default
+width (0.032 um), and the two views then agree on those hops within 0.4
+ps.
+
+Clock insertion at SS is 315.2 ps at most over the 6,670 register and
+macro clock pins of ``clk``, and skew 50.9 ps (the worst of SS, TT and FF).
+
+13.8 Paths
+----------
+
+The worst paths at sign-off are listed in the following table.
+
+=========================  ======================================================  ============
+Check                      Path                                                    Slack
+=========================  ======================================================  ============
+Setup, ``func``, SS        ``in_desc[89]`` to ``u_ingress.key[23]``                +104.7 ps
+Hold, ``func``, FF         ``u_merge.g_entry[19].range_first`` to the next flop     +12.1 ps
+                           of its chain (scan hop)
+Hold, REC scan hop, FF     ``u_record.a_subif[2]`` to ``u_record.out_desc[18]``     +14.3 ps
+=========================  ======================================================  ============
+
+The worst setup path is a descriptor input, whose hold buffers (the port's
+least delay is 0) share the 410 ps budget with its logic. The paths inside
+the block keep more.
+
+13.9 Targets
+------------
+
+The targets of the derivative against its figures (run cmp_r02) are listed
+in the following table.
+
+=========================  ==================================  ====================
+Item                       Target                              Figure
+=========================  ==================================  ====================
+Setup and hold             met in ``func`` and ``shift``       +104.7 ps, +12.1 ps
+Latency                    at most 30 cycles                   29
+Throughput                 at least 990 M lookups/s            990.1
+Clock insertion delay      at most 350 ps, every leaf of clk   315.2 ps
+Clock skew                 at most 80 ps, every leaf of clk    50.9 ps
+SLVT share                 at most 32% of cells                11.0%
+Static IR drop             at most 3% per rail                 1.16% (estimate)
+Size                       at most 34,600 synthesized cells    17,326
+Die area                   at most 55,850 um2, ratio 1.32 to   55,630 um2, 1.3246
+                           1.335
+Cell area (own goal)       at most 4,428 um2                   4,408.0 um2
+Ports                      edges and order of lir_eco_sweep    sign-off, frozen
+=========================  ==================================  ====================
