@@ -39,6 +39,7 @@ CI_STEPS := ci-signoff ci-eco-signoff ci-flow check-floorplan-fails check-modes-
             ci-fast-signoff ci-fast-flow ci-fast-floorplan-fails ci-fast-equivalence ci-fast-early \
             ci-sweep-signoff \
             ci-eco-sweep-signoff eco-sweep-bench check-xprop-test check-xprop-test-fails \
+            ci-compact-flow ci-compact-floorplan-fails ci-compact-equivalence ci-compact-early \
             check-xprop check-xprop-fails check-scan check-scan-fails ci-early
 
 ci: SHELL := /bin/bash

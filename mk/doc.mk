@@ -49,3 +49,20 @@ doc-picture-eco-sweep: doc-clean-tree
 	$(MAKE) --no-print-directory eco-sweep-picture
 	cp $(ESW_BUILD)/lir_sweep.png doc/images/lir_eco_sweep.png
 	cp $(ESW_BUILD)/lir_sweep_zoom.png doc/images/lir_eco_sweep_root.png
+
+# The compact derivative's pictures and congestion map, from its build and
+# the sign-off run named by COMPACT_IR_RUN
+COMPACT_IR_RUN ?= build/signoff/lir_compact
+
+.PHONY: doc-picture-compact
+doc-picture-compact: doc-clean-tree
+	$(MAKE) --no-print-directory sweep-src
+	rm -f build/compact/lir_route.png build/compact/lir_layout.png build/compact/lir_clock.png \
+	  build/compact/lir_congestion.png build/compact/lir_congestion.txt
+	$(MAKE) --no-print-directory GRADE=compact picture congestion-map
+	cp build/compact/lir_route.png doc/images/lir_compact_route.png
+	cp build/compact/lir_layout.png doc/images/lir_compact_layout.png
+	cp build/compact/lir_clock.png doc/images/lir_compact_clock.png
+	cp build/compact/lir_congestion.png doc/images/lir_compact_congestion.png
+	$(MAKE) --no-print-directory GRADE=compact ir-map IR_RUN=$(COMPACT_IR_RUN)
+	cp $(COMPACT_IR_RUN)/ir_map.png doc/images/lir_compact_ir.png

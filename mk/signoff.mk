@@ -13,7 +13,7 @@ SIGNOFF_OWN = check-clock check-vt check-utilization check-floorplan check-modes
 
 # Databases: configuration, make options and build folder
 SIGNOFF_DATABASES := lir@@build/lir lir_eco@@build/eco lir_fast@GRADE=fast@build/fast lir_fast_eco@@build/fast_eco \
-                     lir_eco_sweep@@build/eco_sweep
+                     lir_eco_sweep@@build/eco_sweep lir_compact@GRADE=compact@build/compact
 
 # Every configuration runs with the release bars, so an open item fails too.
 # Only SIGNOFF PASS on each, and every own check on each, signs off.
@@ -28,6 +28,7 @@ signoff:
 	$(MAKE) --no-print-directory sweep-handoff
 	$(MAKE) --no-print-directory eco-sweep
 	$(MAKE) --no-print-directory eco-sweep-handoff eco-sweep-report
+	$(MAKE) --no-print-directory GRADE=compact gds handoff
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	for database in $(SIGNOFF_DATABASES); do \
@@ -54,7 +55,9 @@ signoff:
 	      || failed="$$failed eco-sweep-checks"; \
 	    continue; \
 	  fi; \
-	  for entry in $(SIGNOFF_OWN); do \
+	  extra=""; \
+	  [ $$config = lir_compact ] && extra="check-xprop-test@XCHECK_NETLIST=FOLDER/final/lir.v"; \
+	  for entry in $(SIGNOFF_OWN) $$extra; do \
 	    target=$${entry%%@*}; setting=$${entry#*@}; \
 	    [ "$$setting" = "$$entry" ] && setting=""; \
 	    setting=$${setting/FOLDER/$$folder}; \
