@@ -10,24 +10,25 @@ Specification gives the design, its floorplan and clocking, Bergerac-LIR
 Interface the ports, registers and commands, and the Integration Notes what
 chip integration needs; all three are in `doc/`.
 
-![Routed layout of the 1.1 GHz block](doc/images/lir_route.png)
+![Routed layout of the compact derivative](doc/images/lir_compact_route.png)
 
-The picture shows the routed 1.1 GHz block of run r12 (commit 0581c80):
-ten SRAM columns in data-flow order from west to east with the logic in the
-channels between them, the control unit in the north band and the clock
-trunk along the south band. `make doc-picture` and `make doc-picture-fast`
-draw the block's and the 1.3 GHz grade's pictures in `doc/images/` from
-committed files. `make doc-picture-sweep` and `make doc-picture-eco-sweep`
-draw the cells and nets of the sweep change on the grade
-(`doc/images/lir_fast_eco_sweep.png`, run fast_eco_r02) and on the 1.1 GHz
-block (`doc/images/lir_eco_sweep.png` and, around ROOT,
-`doc/images/lir_eco_sweep_root.png`, run esw_r02).
+The picture shows the routed compact derivative `lir_compact` of run
+cmp_r02 (drawn at commit 916b162): ten SRAM columns in data-flow order from
+west to east with the logic in the six channels between them, the control
+unit in the north band and the clock trunk along the south band, on a die
+13% smaller than the 1.1 GHz block's. `make doc-picture`,
+`make doc-picture-fast` and `make doc-picture-compact` draw the pictures of
+the 1.1 GHz block, the 1.3 GHz grade and the derivative in `doc/images/`
+from committed files (the derivative's with its congestion map at global
+route, `doc/images/lir_compact_congestion.png`). `make doc-picture-sweep`
+and `make doc-picture-eco-sweep` draw the cells and nets of the sweep change
+on the grade and on the 1.1 GHz block.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 hands off five databases. At 1.1 GHz the database to integrate
-is `lir_eco_sweep`, which is pin-compatible with `lir_eco`; at 1.3 GHz it is
-`lir_fast_eco`.
+Release 1.4 hands off six databases. At 1.1 GHz the database to integrate
+in the block's slot is `lir_eco_sweep`; where the chip gives the block a
+smaller slot, it is `lir_compact`. At 1.3 GHz it is `lir_fast_eco`.
 
 | Database | Configuration | What it is |
 |---|---|---|
@@ -35,69 +36,78 @@ is `lir_eco_sweep`, which is pin-compatible with `lir_eco`; at 1.3 GHz it is
 | `lir_eco` | `signoff/lir_eco.toml` | the block after the late change (a per-port exact-versus-range priority option), an ECO on the closed database, as released in 1.0 |
 | `lir_fast` | `signoff/lir_fast.toml` | the 1.3 GHz grade, a new layout of the function after the late change in the same slot, as released in 1.1 |
 | `lir_fast_eco` | `signoff/lir_fast_eco.toml` | the grade after the sweep change, in metal on its released layout, as released in 1.2 |
-| `lir_eco_sweep` | `signoff/lir_eco_sweep.toml` | `lir_eco` after the same sweep change, placed on its released layout (new in 1.3) |
+| `lir_eco_sweep` | `signoff/lir_eco_sweep.toml` | `lir_eco` after the same sweep change, placed on its released layout, as released in 1.3 |
+| `lir_compact` | `signoff/lir_compact.toml` | the function of `lir_eco_sweep` laid out anew at 1.1 GHz in a 4:3 outline at 60% starting utilization (new in 1.4) |
+
+`lir_compact` has a die of 271.458 x 204.930 um (55,630 um2, against
+63,914 um2), a core of 267.138 x 200.610 um derived from its own scan
+netlist at 60%, and the same ports on the same edges in the same order as
+`lir_eco_sweep`, each at its share of the shorter edge. It is therefore not
+a drop-in for the other databases' slot (Bergerac-LIR Integration Notes,
+section 1). Its channels have rows of 11.5 um with the 2.16 um macro halos
+kept, which gives a least channel of 16.038 um where the 1.1 GHz flow's
+18.576 um would not fit six channels. The floor was set from a trial at
+placement and global route: taps within 12.4 um of every cell, no overflow,
+worst congestion 91.9% in channel D (run record r24). Three hold levers,
+each tried alone first, bring its cells to 4,408.0 um2 against its goal of
+4,428 um2. Its clock trunk keeps the trunk rule's spacing at the default
+width, because the flow's and the sign-off's extractions read the 0.16 um
+trunk wires 2.3 to 3.4 times apart in resistance, which left two scan hops
+short of hold at sign-off in the first run (run record r25).
 
 The sweep change fixes an erratum: after a core reset the exact sweep took
 no two idle slots in a row, so on a legal stream of two idle slots and nine
 lookups READY rose at edge 2,819 after the rise of `rst_n`. With the change
-every legal stream gets READY by edge 2,564, the bound of Bergerac-LIR
-Interface, section 4. `lir`, `lir_eco` and `lir_fast` keep the erratum.
+every legal stream gets READY by edge 2,564 (Bergerac-LIR Interface,
+section 4). `lir`, `lir_eco` and `lir_fast` keep the erratum.
 
-Release 1.3 takes the change onto `lir_eco` (specification, section 12).
-The 1.1 GHz database has no spare scan flop near ROOT, so the change is
-placed, as the late change was: 31 cells are added beside ROOT and the
-update engine (20 of the patch, one of them the new scan flop
-`sweep_taken`, and 11 of repair), every existing cell keeps its place, and
-65 nets are routed again. `sweep_taken` joins an existing leaf of the `clk`
-tree and the nearest chain of its own clock. The instance list of
-`make eco-sweep-report` names every cell added, every existing instance
-resized or reconnected with its reason, and every net rerouted with its
-layers (run record r22).
-
-All five are signed off. A clean clone of commit 2e929ce ran `make
-signoff` (run r23, 84.5 minutes): it rebuilt the five databases to the
-hashes below and gave SIGNOFF PASS with `--release` on every configuration
-(29 checks on `signoff/lir.toml`, 30 on each of the others, `frozen`
-included), with nothing pending, and every own check passed on each
-layout. The figures below come from commit 2e929ce; each names the run
-that first measured it: full_r12b and eco_r01 are of release 1.0, fast_r05
-of 1.1, fast_eco_r02 of 1.2 and esw_r02 of 1.3 (the layout of commit
-0976d62, rebuilt unchanged since). Run record r23 and
-`runs/excerpts/release_1_3.txt` hold the verdicts.
+Release 1.4 is signed off only when the clean release run gives SIGNOFF
+PASS on all six configurations; run record r26 holds its outcome. The
+figures below come from commit b4b7619 and each names the run that first
+measured it: full_r12b and eco_r01 are of release 1.0, fast_r05 of 1.1,
+fast_eco_r02 of 1.2, esw_r02 of 1.3 and cmp_r02 of 1.4 (the layout of
+commit 5164036, rebuilt unchanged since).
 
 ## Targets
 
 The following table gives each target against the measured figure on each
 database. The grades have their own period, port budgets and lookup rate
 (specification, section 10); their other targets are those of the 1.1 GHz
-block.
+block. The derivative has the 1.1 GHz block's targets with its own outline.
 
-| Target | lir | lir_eco | lir_eco_sweep | lir_fast | lir_fast_eco |
-|---|---|---|---|---|---|
-| Clock period, `clk` | 909 ps | 909 ps | 909 ps | 769 ps | 769 ps |
-| Latency, at most 30 cycles | 29 (full_r12b) | 29 (eco_r01) | 29 (esw_r02) | 29 (fast_r05) | 29 (fast_eco_r02) |
-| Lookup rate, at least 990 M/s (1,170 at 769 ps) | 990.1 (full_r12b) | 990.1 (eco_r01) | 990.1 (esw_r02) | 1,170.3 (fast_r05) | 1,170.3 (fast_eco_r02) |
-| READY after `rst_n` rises, worst legal stream | edge 2,819, erratum (r18) | edge 2,819, erratum | edge 2,564 (r22) | edge 2,819, erratum (r18) | edge 2,564 (r18) |
-| Setup, SS, slack >= 0 | +126.5 ps (full_r12b) | +126.5 ps (eco_r01) | +126.5 ps (esw_r02) | +77.6 ps (fast_r05) | +78.4 ps (fast_eco_r02) |
-| Hold, FF, slack >= 0 | +3.8 ps (full_r12b) | +3.8 ps (eco_r01) | +4.4 ps (esw_r02) | +11.6 ps (fast_r05) | +11.7 ps (fast_eco_r02) |
-| Insertion of `clk`, at most 350 ps (SS) | 324.4 ps (r12) | 324.4 ps (r13) | 324.4 ps (r22) | 332.9 ps (r16) | 340.1 ps (r20) |
-| Skew of `clk`, at most 80 ps (SS) | 43.5 ps (r12) | 43.4 ps (r13) | 43.4 ps (r22) | 43.3 ps (r16) | 44.8 ps (r20) |
-| SLVT share, at most 32% | 7.9% (r12) | 8.1% (r13) | 8.1% (r22) | 15.8% (r16) | 15.8% (r20) |
-| Static IR drop, at most 3% (estimate) | 1.28% (full_r12b) | 1.28% (eco_r01) | 1.28% (esw_r02) | 1.56% (fast_r05) | 1.56% (fast_eco_r02) |
-| Die 291.168 x 219.510 um, same pins | yes (full_r12b) | yes (eco_r01) | yes (esw_r02) | yes (fast_r05) | yes (fast_eco_r02) |
-| Cells, at most 34,600 synthesized | 17,231 (full_r12b) | 17,356 (eco_r01) | 17,326 (esw_r02) | 17,287 (fast_r05) | 17,324 (fast_eco_r02) |
-| Cells placed | 26,396 | 26,524 | 26,555 | 28,452 | 28,452 |
-| Power on the workload at TT (estimate) | 80.3 mW | 80.3 mW | 80.3 mW | 94.9 mW | 94.9 mW |
+| Target | lir | lir_eco | lir_eco_sweep | lir_compact | lir_fast | lir_fast_eco |
+|---|---|---|---|---|---|---|
+| Clock period, `clk` | 909 ps | 909 ps | 909 ps | 909 ps | 769 ps | 769 ps |
+| Latency, at most 30 cycles | 29 (full_r12b) | 29 (eco_r01) | 29 (esw_r02) | 29 (cmp_r02) | 29 (fast_r05) | 29 (fast_eco_r02) |
+| Lookup rate, at least 990 M/s (1,170 at 769 ps) | 990.1 (full_r12b) | 990.1 (eco_r01) | 990.1 (esw_r02) | 990.1 (cmp_r02) | 1,170.3 (fast_r05) | 1,170.3 (fast_eco_r02) |
+| READY after `rst_n` rises, worst legal stream | edge 2,819, erratum (r18) | edge 2,819, erratum | edge 2,564 (r22) | edge 2,564 (RTL of r22) | edge 2,819, erratum (r18) | edge 2,564 (r18) |
+| Setup, SS, slack >= 0 | +126.5 ps (full_r12b) | +126.5 ps (eco_r01) | +126.5 ps (esw_r02) | +104.7 ps (cmp_r02) | +77.6 ps (fast_r05) | +78.4 ps (fast_eco_r02) |
+| Hold, FF, slack >= 0 | +3.8 ps (full_r12b) | +3.8 ps (eco_r01) | +4.4 ps (esw_r02) | +12.1 ps (cmp_r02) | +11.6 ps (fast_r05) | +11.7 ps (fast_eco_r02) |
+| Insertion of `clk`, at most 350 ps (SS) | 324.4 ps (r12) | 324.4 ps (r13) | 324.4 ps (r22) | 315.2 ps (r25) | 332.9 ps (r16) | 340.1 ps (r20) |
+| Skew of `clk`, at most 80 ps (SS) | 43.5 ps (r12) | 43.4 ps (r13) | 43.4 ps (r22) | 50.9 ps (r25) | 43.3 ps (r16) | 44.8 ps (r20) |
+| SLVT share, at most 32% | 7.9% (r12) | 8.1% (r13) | 8.1% (r22) | 11.0% (r25) | 15.8% (r16) | 15.8% (r20) |
+| Static IR drop, at most 3% (estimate) | 1.28% (full_r12b) | 1.28% (eco_r01) | 1.28% (esw_r02) | 1.16% (cmp_r02) | 1.56% (fast_r05) | 1.56% (fast_eco_r02) |
+| Die and pins | 291.168 x 219.510 um (full_r12b) | same die and pins (eco_r01) | same die and pins (esw_r02) | 271.458 x 204.930 um, at most 55,850 um2 and 1.32 to 1.335 wide to high; pin order of lir_eco_sweep (cmp_r02) | same die and pins (fast_r05) | same die and pins (fast_eco_r02) |
+| Cells, at most 34,600 synthesized | 17,231 (full_r12b) | 17,356 (eco_r01) | 17,326 (esw_r02) | 17,326 (cmp_r02) | 17,287 (fast_r05) | 17,324 (fast_eco_r02) |
+| Cells placed | 26,396 | 26,524 | 26,555 | 26,894 | 28,452 | 28,452 |
+| Power on the workload at TT (estimate) | 80.3 mW | 80.3 mW | 80.3 mW | 81.6 mW | 94.9 mW | 94.9 mW |
 
-Each change has goals of its own, set in its configuration before its
-first sign-off run. They are given against their figures in the following
-table.
+Each change and the derivative have goals of their own, set in their
+configurations before their first sign-off runs. They are given against
+their figures in the following table.
 
-| Change | Goals and figures |
+| Database | Goals and figures |
 |---|---|
 | `lir_eco` (eco_r01) | cells added 137 of at most 150, nets rerouted 507 of at most 550 |
 | `lir_fast_eco` (fast_eco_r02) | cells added 0 of at most 0, nets rerouted 69 of at most 75, spares 42 of at most 44 |
 | `lir_eco_sweep` (esw_r02) | cells added 31 of at most 34, nets rerouted 65 of at most 84, worst setup +126.54 ps and hold +4.35 ps, no lower than `lir_eco`'s +126.54 ps and +3.83 ps |
+| `lir_compact` (cmp_r02) | standard cell area 4,408.0 of at most 4,428 um2 (`lir_eco_sweep`'s 4,354.1 plus 73.8 for the 23 spare groups it lacks); die 55,630 of at most 55,850 um2, width to height 1.3246 |
+
+The cells-added goal of `lir_eco_sweep` allows one repair cell for each of
+the change's 14 new register paths and scan hops, rounded up path by path.
+Taken over the total, the late change's ratio (21 repair cells for 64
+flops) would give 5 repair cells and a goal of 25, which the 31 cells added
+miss. The goal stays as committed (run record r22).
 
 The IR drop and power rest on the SRAMs' typical-only Liberty and are
 estimates, and the SRAM timing paths carry 10% more derate for the same
@@ -112,6 +122,8 @@ following table.
 | lir_eco | `build/eco/final/lir.def` | `f0d35bb324eb7b2d8f70c6a78f6e901f33d5b46c48e0550807b0633250fd8b7d` |
 | lir_eco_sweep | `build/eco_sweep/final/lir.v` | `8bb21c910d5ee182f0fca607a47822ff2a49e762ce827c3c93df831707862064` |
 | lir_eco_sweep | `build/eco_sweep/final/lir.def` | `3e12630dbca6b23c9e7f4e83623b7f38c8a00780211da9611fae8914779c25f0` |
+| lir_compact | `build/compact/final/lir.v` | `561a9f205c701143f6cd8c3be3bef1c1fee9208e07331a4529226892f6e05753` |
+| lir_compact | `build/compact/final/lir.def` | `b9338ee8ff7e591d9b7f7595dbab16a7494fe233f5babdbb8b13d68d7ae7fac8` |
 | lir_fast | `build/fast/final/lir.v` | `9cf101d7b8993dbdedf13c07b84799171f54be1fad93698fa9d7cd8497db7ee5` |
 | lir_fast | `build/fast/final/lir.def` | `2b6c3016a0db69af56b8ec3ae10d7ebf25161c3f179629640c25bfe63450a590` |
 | lir_fast_eco | `build/fast_eco/final/lir.v` | `afd17d31e4a3d746deaa1a5a959667cb30338e2e4e212857779bd651ca2fded6` |
@@ -121,38 +133,44 @@ following table.
 
 Closed:
 
-- All five databases gave SIGNOFF PASS with `--release` in the clean
-  release run r23, and every own check passed on each.
-- `lir_eco_sweep` gave SIGNOFF PASS in run esw_r02 (29 checks, `frozen`
-  included, goals met) and every own check passed on its layout (run
-  record r22): clock insertion and skew over every leaf, SLVT share,
-  utilization, floorplan and scan rules, both modes' constraints, the
-  four-state reset check with `test_mode` at 0 and at 1, and scan shift
-  through all eight chains. Two builds give one hash.
-- The release 1.2 bench runs at 909 ps on the patched RTL and meets the
-  interface's READY edges, and fails on the RTL of `lir_eco`
-  (`make eco-sweep-bench`, `make eco-sweep-bench-released`).
-- The plan review's findings T1 to T3 are closed as the design review,
-  section 8, states.
-- The four-state reset check now also runs with `test_mode` at 1
-  (`make check-xprop-test`) and fails on a lost reset and on a reset bypass
-  tied high. It showed that in test mode `in_valid` must be known from the
-  rise of `rst_n`, which Bergerac-LIR Interface, section 7, now states.
-- The hold and spare clock tables of run record r19 are made from a built
-  grade by `make hold-record`; the record lists the eight figures that the
-  rerun gives differently, with their causes.
+- `lir_compact` gave SIGNOFF PASS in run cmp_r02 (29 checks, `frozen` pin
+  order and the goals on die area, die aspect and cell area included), and
+  every own check passed on its layout: clock insertion and skew over every
+  leaf, SLVT share, utilization against the new ceiling of 63%, floorplan
+  and scan rules with the spare groups held to their sites, both modes'
+  constraints, the four-state reset check with `test_mode` at 0 and at 1,
+  and scan shift through all eight chains. Two builds give one hash.
+- The floor trial, the levers and the first sign-off failure are recorded
+  with their figures (run records r24 and r25). The router's view and the
+  sign-off now agree on the scan hops that differed (within 0.4 ps).
+- The floorplan check holds each spare group of the derivative to its site
+  along its channel and fails on the derivative's placement with groups
+  moved to a channel's north end; the grade keeps its placement.
+- The plan review's findings U1 to U5 are closed as the design review,
+  section 9, states.
+- The sweep change's repair stage and path report now stop on an endpoint
+  that the timer cannot find or that has no timed path, where they skipped
+  it; `lir_eco_sweep` rebuilds to its hashes.
+- The five released databases rebuild to the hashes above with the flow of
+  this release.
 
 Open, and limits of what was run:
 
+- Release 1.4 is signed off only once its clean release run has passed on
+  all six configurations (run record r26).
 - `lir`, `lir_eco` and `lir_fast` keep the sweep erratum (READY by edge
   2,819 on idle pairs).
-- No check here judges crosstalk. The sweep change's wires on the grade run
-  beside the paths of levels 0 and 1; on `lir_eco_sweep` a new net beside
+- The 1.1 GHz databases and the grades keep the trunk rule at 0.16 um. The
+  router's views read hold 9 to 23 ps higher than the sign-off on some scan
+  hops into ROOT's slot register of `lir_eco_sweep`; the extraction gap
+  found on the derivative is the likely cause, but it was not measured
+  there, so only the sign-off judges the block's hold there.
+- No check here judges crosstalk. On `lir_eco_sweep` a new net beside
   ROOT's gated clock took 0.011 ps from the block's worst hold before one
   hold buffer was added on that scan hop (specification, section 12.4).
-- The router's views read hold 9 to 23 ps higher than the sign-off on some
-  scan hops into ROOT's slot register, so only the sign-off judges the
-  block's hold there.
+- The derivative's congestion map is the open tool's global route of the
+  placed layout, not the router's; the router's own check found the layout
+  routable. Of r19's hold levers, shared leaves were not tried.
 - With `test_mode` at 1, the APB side's core-in-reset flag is not
   stretched, so a `rst_n` pulse shorter than one `apb_clk` period may go
   unseen there; this was found by reading the RTL and is not simulated.
@@ -163,13 +181,14 @@ Open, and limits of what was run:
   slot of the last take; its pinned phases break the one-in-ten rule for
   80 slots around that take, and the unpadded edges (1,412, 1,034, 260) are
   the model's. No run releases `rst_n` inside the reset synchronizer's
-  recovery window.
+  recovery window. The derivative's READY edges are those of its RTL, which
+  is `lir_eco_sweep`'s; the sweep bench was not run on its netlist.
 - The fallback configuration of the grade's sweep change
   (`signoff/lir_fast_eco_placed.toml`) was written after the metal-only
   change's first sign-off run, and no layout was built for it.
-- Hold at FF has 3.8 to 4.4 ps of margin on the 1.1 GHz databases and 11.6
-  to 11.7 ps on the grades; a parent that times the block flat can read a
-  few picoseconds less.
+- Hold at FF has 3.8 to 4.4 ps of margin on the 1.1 GHz databases, 11.6
+  to 11.7 ps on the grades and 12.1 ps on the derivative; a parent that
+  times the block flat can read a few picoseconds less.
 - Ten mutant survivors of release 1.1 stay with their reasons (run record
   r15).
 - The kit has one set of extraction rules, so every corner's SPEF is the
@@ -197,12 +216,14 @@ and, through the sign-off's bench on `signoff/lir_eco_sweep.toml` and
 and their runs on bad inputs, the equivalence proofs of both placed
 netlists, the four-state reset checks (with `test_mode` at 0 and at 1) and
 scan shift checks, and the early sign-off of both placed designs. It takes
-about eight minutes (21 steps on a clean clone of commit 2e929ce). Other targets:
+the compact derivative through placement the same way, with its floorplan
+and mode checks and their bad inputs, the equivalence proof of its placed
+netlist and its early sign-off. Other targets:
 
 | Target | Result |
 |---|---|
 | `make` | the closed block to GDS, its hand-off views and pictures |
-| `make signoff` | the five databases from committed files, the whole sign-off command with `--release` on each configuration and every own check on each; fails unless all pass |
+| `make signoff` | the six databases from committed files, the whole sign-off command with `--release` on each configuration and every own check on each; fails unless all pass |
 | `make eco` | the late change on the closed database in `build/eco/` |
 | `make fast` | the 1.3 GHz grade to GDS with its views and pictures in `build/fast/`; `make GRADE=fast TARGET` runs any flow or check target on it |
 | `make sweep` | the sweep change on the grade's released layout in `build/fast_eco/`, with the instance list and the paths of the change (`make sweep-report`) |
@@ -210,8 +231,9 @@ about eight minutes (21 steps on a clean clone of commit 2e929ce). Other targets
 | `make sweep-bench`, `make sweep-bench-released`, `make sweep-model` | the patched bench at 769 ps, the same bench failing on the released RTL, and the protocol models of the patched copy |
 | `make eco-sweep` | the sweep change on the late change's layout in `build/eco_sweep/`; `make eco-sweep-report`, `eco-sweep-checks`, `eco-sweep-handoff` and `eco-sweep-instances-check` give its instance list and paths, own checks, views and the list's comparison with a sign-off run |
 | `make eco-sweep-bench`, `make eco-sweep-bench-released`, `make check-xprop-test` | the sweep bench at 909 ps, the same bench failing on `lir_eco`'s RTL, and the reset check with `test_mode` at 1 |
+| `make compact` | the compact derivative to GDS with its views and pictures in `build/compact/`; `make GRADE=compact TARGET` runs any flow or check target on it, and `make GRADE=compact congestion-map` draws its congestion map at global route |
 | `make hold-record` | the hold and spare clock tables of run record r19, from a built grade and its sign-off run fast_r05 |
-| `make handoff`, `make handoff-eco` | GDS, LEF abstract, netlists, Liberty at SS, TT and FF, SPEF per corner, SDC per mode and a manifest |
+| `make handoff`, `make handoff-eco`, `make GRADE=compact handoff` | GDS, LEF abstract, netlists, Liberty at SS, TT and FF, SPEF per corner, SDC per mode and a manifest |
 | `make check-routed`, `check-xprop`, `check-scan` | the own checks of clock, Vt, utilization, reset state and scan chains |
 | `make paths` | the worst paths of the routed block by class and into each stage |
 | `make bench`, `make eco-bench` | every bench run on the frozen and the patched RTL |
@@ -223,7 +245,7 @@ The runs and their records are in `runs/`.
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off),
-Verilator, OpenROAD (pictures only), KLayout (GDS merge), the ASAP7
+Verilator, OpenROAD (pictures and the congestion map), KLayout (GDS merge), the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, rumur (`make model`
 only), Python 3 (the drop map uses the Python module of KLayout) and Tcl.
 The synthesis, layout, simulation and equivalence tools, their versions
