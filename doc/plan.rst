@@ -1661,10 +1661,14 @@ one buffer level. The sign-off's extraction gave the trunk and tap nets,
 routed under the trunk rule at 0.16 um, 2.3 to 3.4 times the resistance
 that the flow's extraction gave them, while other nets agreed within 2%.
 The two extractions therefore put the branches' arrivals about 19 ps
-further apart at sign-off. This is also the likeliest cause of the gap of
-9 to 23 ps on the scan hops into ROOT's slot register of the 1.1 GHz
-databases (section 12.4), whose trunk uses the same rule, but it was not
-measured there. The derivative's trunk keeps the rule's spacing at the default
+further apart at sign-off. The same cause explains the gap of 9 to 23 ps
+on the scan hops into ROOT's slot register of ``lir_eco_sweep`` (section
+12.4). Read into the router with the sign-off's FF parasitics, the hop from
+``u_ingress.ctx[47]`` into ``u_root.slot_q[53]`` gives -0.9 ps where the
+flow's parasitics give +24.2 ps, and there too the nets under the trunk
+rule (the trunk and the west tap) read 2.5 to 3.2 times the flow's
+resistance while the other clock nets agree within 1%. The released
+databases keep their layouts. The derivative's trunk keeps the rule's spacing at the default
 width (0.032 um), and the two views then agree on those hops within 0.4
 ps.
 

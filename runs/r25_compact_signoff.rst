@@ -88,9 +88,21 @@ holds the verdict.
 4. Not checked
 ==============
 
-The 1.1 GHz databases keep the trunk rule at 0.16 um. That the same
-extraction gap causes the 9 to 23 ps by which the router's views read
-hold above the sign-off on the scan hops into ROOT's slot register there
-(run record r22) is likely, but it was not measured. Crosstalk is not
-judged by any check here. The IR drop and power rest on the SRAMs'
+The 1.1 GHz databases keep the trunk rule at 0.16 um. On
+``lir_eco_sweep`` the same gap explains the 9 to 23 ps by which the
+router's views read hold above the sign-off on the scan hops into ROOT's
+slot register (run record r22). Timed in the router with the FF
+parasitics of sign-off run esw_r02, the hop from ``u_ingress.ctx[47]``
+into ``u_root.slot_q[53]`` reads -0.9 ps, against +24.2 ps with the flow's
+SPEF (the sign-off itself gave +4.35 ps), and the trunk and west tap nets
+read 2.5 to 3.2 times the flow's resistance::
+
+    net                    flow's SPEF   sign-off FF
+    clk_trunk_B                  637.3       1,742.8
+    clk_tap_west                 358.6       1,133.1
+    clknet_0_clk_tap_west        387.7       1,148.1
+    clk_tap_B                    592.9         599.0
+
+The released databases keep their layouts, so on them only the sign-off
+judges hold on those hops. Crosstalk is not judged by any check here. The IR drop and power rest on the SRAMs'
 typical-only Liberty and are estimates.

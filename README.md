@@ -141,8 +141,11 @@ Closed:
   constraints, the four-state reset check with `test_mode` at 0 and at 1,
   and scan shift through all eight chains. Two builds give one hash.
 - The floor trial, the levers and the first sign-off failure are recorded
-  with their figures (run records r24 and r25). The router's view and the
-  sign-off now agree on the scan hops that differed (within 0.4 ps).
+  with their figures (run records r24 and r25). The gap between the
+  router's hold and the sign-off's on scan hops was traced to the
+  extraction of the trunk rule's wide wires; on the derivative, whose
+  trunk keeps the rule's spacing at the default width, the two agree on
+  those hops within 0.4 ps.
 - The floorplan check holds each spare group of the derivative to its site
   along its channel and fails on the derivative's placement with groups
   moved to a channel's north end; the grade keeps its placement.
@@ -160,11 +163,12 @@ Open, and limits of what was run:
   all six configurations (run record r26).
 - `lir`, `lir_eco` and `lir_fast` keep the sweep erratum (READY by edge
   2,819 on idle pairs).
-- The 1.1 GHz databases and the grades keep the trunk rule at 0.16 um. The
-  router's views read hold 9 to 23 ps higher than the sign-off on some scan
-  hops into ROOT's slot register of `lir_eco_sweep`; the extraction gap
-  found on the derivative is the likely cause, but it was not measured
-  there, so only the sign-off judges the block's hold there.
+- The 1.1 GHz databases and the grades keep the trunk rule at 0.16 um,
+  whose wires the flow's extraction reads at a third to a half of the
+  sign-off's resistance. On `lir_eco_sweep` this is why the router's views
+  read hold 9 to 23 ps higher than the sign-off on the scan hops into
+  ROOT's slot register (run record r25), so on the released databases only
+  the sign-off judges hold there.
 - No check here judges crosstalk. On `lir_eco_sweep` a new net beside
   ROOT's gated clock took 0.011 ps from the block's worst hold before one
   hold buffer was added on that scan hop (specification, section 12.4).
