@@ -222,7 +222,8 @@ netlists, the four-state reset checks (with `test_mode` at 0 and at 1) and
 scan shift checks, and the early sign-off of both placed designs. It takes
 the compact derivative through placement the same way, with its floorplan
 and mode checks and their bad inputs, the equivalence proof of its placed
-netlist and its early sign-off. Other targets:
+netlist and its early sign-off: 25 steps, which took about ten minutes
+on a clean clone of commit b4b7619 with an empty HOME. Other targets:
 
 | Target | Result |
 |---|---|
