@@ -55,3 +55,9 @@ r24_cmp_t4,2a6a99d-dirty,14_eco,19.6,0.0,1.8,0,0,26435,4386.1
 r25_cmp_r01,b831649,signoff,73.8,0.0,-5.5,0,0,26435,4386.1
 r25_cmp_t5,b831649-dirty,signoff-slack,104.7,0.0,12.1,0,,26894,4408.0
 r25_cmp_r02,5164036,signoff,104.7,0.0,12.1,0,0,26894,4408.0
+r26_release_lir,b4b7619,signoff,126.5,0.0,3.8,0,0,26396,4321.0
+r26_release_eco,b4b7619,signoff,126.5,0.0,3.8,0,0,26524,4350.9
+r26_release_fast,b4b7619,signoff,77.6,0.0,11.6,0,0,28452,4520.7
+r26_release_fast_eco,b4b7619,signoff,78.4,0.0,11.7,0,0,28452,4520.7
+r26_release_eco_sweep,b4b7619,signoff,126.5,0.0,4.4,0,0,26555,4354.1
+r26_release_compact,b4b7619,signoff,104.7,0.0,12.1,0,0,26894,4408.0

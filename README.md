@@ -61,9 +61,13 @@ lookups READY rose at edge 2,819 after the rise of `rst_n`. With the change
 every legal stream gets READY by edge 2,564 (Bergerac-LIR Interface,
 section 4). `lir`, `lir_eco` and `lir_fast` keep the erratum.
 
-Release 1.4 is signed off only when the clean release run gives SIGNOFF
-PASS on all six configurations; run record r26 holds its outcome. The
-figures below come from commit b4b7619 and each names the run that first
+All six are signed off. A clean clone of commit b4b7619 ran `make
+signoff` (run r26, 110.1 minutes): it rebuilt the six databases to the
+hashes below and gave SIGNOFF PASS with `--release` on every configuration
+(29 checks on `signoff/lir.toml`, 30 on each of the others), with nothing
+pending, and every own check passed on each layout. Run record r26 and
+`runs/excerpts/release_1_4.txt` hold the verdicts. The figures below come
+from commit b4b7619 and each names the run that first
 measured it: full_r12b and eco_r01 are of release 1.0, fast_r05 of 1.1,
 fast_eco_r02 of 1.2, esw_r02 of 1.3 and cmp_r02 of 1.4 (the layout of
 commit 5164036, rebuilt unchanged since).
@@ -133,6 +137,8 @@ following table.
 
 Closed:
 
+- All six databases gave SIGNOFF PASS with `--release` in the clean
+  release run r26, and every own check passed on each.
 - `lir_compact` gave SIGNOFF PASS in run cmp_r02 (29 checks, `frozen` pin
   order and the goals on die area, die aspect and cell area included), and
   every own check passed on its layout: clock insertion and skew over every
@@ -159,8 +165,6 @@ Closed:
 
 Open, and limits of what was run:
 
-- Release 1.4 is signed off only once its clean release run has passed on
-  all six configurations (run record r26).
 - `lir`, `lir_eco` and `lir_fast` keep the sweep erratum (READY by edge
   2,819 on idle pairs).
 - The 1.1 GHz databases and the grades keep the trunk rule at 0.16 um,
