@@ -1,0 +1,117 @@
+# ==============================================================================
+# lir_compact_lp.limits.toml  Compact derivative with gated SRAM clocks
+# ==============================================================================
+
+kind  = "block"
+kit   = "asap7"
+# The planned size is the first synthesis count of the full design with
+# RANGES_PER_NODE at 6, 17,302 cells, which replaced the estimate of 48,000.
+# The ceiling is twice that, and size_ratio makes it the bar itself.
+cells = 34600
+
+# With its clock gated, a macro's Liberty power on the workload falls below
+# the specification's 2.5, 1.5 and 2.0 mW, so the drop is also judged at the
+# peak stream, where every macro reads on nine edges in ten. power.macro_mw
+# would add to the Liberty power and is left out.
+[limits]
+ir_drop_pct = 3.0
+size_ratio  = 1.0
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = "apb_clk"
+modes          = ["func"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name     = ["in_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name      = ["out_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.365]
+
+[[timing.port]]
+name      = ["apb_p*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name   = ["clk", "apb_clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ------------------------------------------------------------------------------
+# Bench figures
+# ------------------------------------------------------------------------------
+[[goal]]
+figure = "bench_lookup_rate_mlps"
+min    = 990
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max    = 30
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# The derivative's slot: a 4:3 core at 60% starting utilization with the
+# 1.1 GHz block's 2.16 um die margin. With about 3,450 um2 of scan-netlist
+# cells and 28,668 um2 of macros the die is about 271.5 x 204.9 um. The
+# ceiling holds up to about 3,570 um2 of cells at 60% and is 12.6% below
+# the 63,914.3 um2 of the 1.1 GHz block.
+[[goal]]
+figure = "die_area_um2"
+max    = 55850
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.32
+max    = 1.335
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# On the workload, a stream at nine lookups in ten slots, the compact
+# derivative draws 81.6 mW at TT, four fifths of it in macros that take
+# read energy on every clock edge. Gating each macro's clock by its enable
+# must bring the block to at most 72 mW on the same workload.
+[[goal]]
+figure = "power_mw"
+max    = 72
