@@ -148,6 +148,7 @@ check-modes: $(BUILD)/9_place.odb
 	    || { tail -n 20 $(LOGS)/mode_$$(basename $$sdc .sdc).log; exit 1; }; \
 	  tail -n 1 $(LOGS)/mode_$$(basename $$sdc .sdc).log; \
 	done
+	@echo "PASS  modes: $(words $(MODE_SDCS)) mode constraint files match what they name and time every endpoint"
 
 check-modes-fails: $(BUILD)/9_place.odb
 	@if LIR_MODE_SDC=tests/cases/unmatched.sdc $(call run_layout,flow/check_mode.tcl) \
