@@ -59,7 +59,11 @@ dict for {channel span} $channel_spans {
 # Every register and clock gate on clk moves to the tap of the nearest
 # channel. Each macro gets a buffer of its own at its clock pin, since the
 # tree builder would otherwise put all macros on one tree that arrives far
-# ahead of the registers around them.
+# ahead of the registers around them. A macro whose clock is gated gets its
+# buffer beside the gate, which stands at the macro's clock pin, and the
+# buffer drives the gate.
+set gated_macros {}
+foreach {gate macro} [macro_gates] { dict set gated_macros [$gate getName] $macro }
 set moved {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -67,7 +71,16 @@ foreach iterm [$clock_net getITerms] {
     set box [$iterm getBBox]
     set channel [nearest_channel [microns [$box xCenter]]]
     $iterm disconnect
-    if {[[$inst getMaster] getName] in $sram_masters} {
+    if {[dict exists $gated_macros [$inst getName]]} {
+        set macro [dict get $gated_macros [$inst getName]]
+        lassign [dict get $channel_spans $channel] lx ux
+        set x [microns [$box xCenter]]
+        set step [expr {$x < ($lx + $ux) / 2 ? 1.5 : -1.5}]
+        set name clk_macro_[string map {. _} [dotted [$macro getName]]]
+        set macro_net [new_buffer $clock_macro_buffer $name \
+                           [dict get $tap_nets $channel] [expr {$x + $step}] [microns [$box yCenter]]]
+        $iterm connect $macro_net
+    } elseif {[[$inst getMaster] getName] in $sram_masters} {
         set x [microns [$box xCenter]]
         lassign [dict get $channel_spans $channel] lx ux
         set offset [expr {$x < ($lx + $ux) / 2 ? $halo_x + 1.0 : -$halo_x - 1.0}]
@@ -100,7 +113,7 @@ foreach inst [[block] getInsts] {
     if {![string match ICG*_R $master]} continue
     $inst swapMaster [find_master $clock_gate]
     set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} { lappend gated_nets $gated }
+    if {$gated ne "NULL" && ![dict exists $gated_macros [$inst getName]]} { lappend gated_nets $gated }
 }
 
 # ------------------------------------------------------------------------------
@@ -108,7 +121,7 @@ foreach inst [[block] getInsts] {
 # ------------------------------------------------------------------------------
 # Gated nets are built first, so that the tap trees see the delay behind
 # each gate and balance against it. A gated net left off the list would get
-# no tree at all.
+# no tree at all, which a macro's gate wants, as it drives one clock pin.
 set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers \
                       -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none]
 lappend gated_nets [[[block] findBTerm apb_clk] getNet]

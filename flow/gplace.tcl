@@ -21,6 +21,14 @@ if {[llength $spare_groups]} {
     create_blockage -region [spare_box] -max_density $spare_density
 }
 
+# Where the SRAM clocks are gated, each gate stands locked beside its
+# macro's clock pin before the cells around it are placed.
+set gates [macro_gates]
+if {[llength $gates]} {
+    source flow/gates.tcl
+    place_macro_gates $gates
+}
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # Guides have served global placement and are lifted, so that repair

@@ -57,8 +57,8 @@ dict for {tap middle} $middles {
 dict for {pin entry} [dict get $leaves macros] {
     lassign $entry tap arrival
     set iterm [[block] findITerm [string map {\\ {}} $pin]]
-    set macro_buffer [[[$iterm getNet] getFirstOutput] getInst]
-    delay_input [$macro_buffer findITerm A] [[$iterm getNet] getName]_route \
+    set macro_buffer [macro_branch_buffer $iterm]
+    delay_input [$macro_buffer findITerm A] [[[$macro_buffer findITerm Y] getNet] getName]_route \
         [expr {round(([dict get $middles $tap] - $macro_clock_lead - $arrival) / $clock_delay_step)}]
 }
 global_connect

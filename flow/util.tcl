@@ -287,6 +287,30 @@ proc clock_leaf_arrivals {} {
     return [dict create registers $registers macros $macros]
 }
 
+# Clock gates that drive an SRAM's clock pin, as pairs of gate and macro
+proc macro_gates {} {
+    set pairs {}
+    foreach macro [sram_instances] {
+        set net [[$macro findITerm clk] getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set gate [$driver getInst]
+        if {[string match ICG* [[$gate getMaster] getName]]} { lappend pairs $gate $macro }
+    }
+    return $pairs
+}
+
+# The buffer that drives a macro's clock branch, behind its clock gate if it
+# has one
+proc macro_branch_buffer {iterm} {
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+        set driver [[[[$driver findITerm CLK] getNet] getFirstOutput] getInst]
+    }
+    return $driver
+}
+
 # Puts COUNT delay buffers in front of an instance's input pin, beside it.
 proc delay_input {iterm name count} {
     if {$count <= 0} return
