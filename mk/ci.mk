@@ -28,6 +28,12 @@ ci-eco-sweep-signoff:
 	$(MAKE) --no-print-directory sweep-src
 	signoff run signoff/lir_eco_sweep.toml --only lock,design,bench --out $(CI_OUT)_eco_sweep -j 8
 
+# The power change's patched RTL, with the macro gate assertions, at 909 ps
+.PHONY: ci-compact-lp-signoff
+ci-compact-lp-signoff:
+	$(MAKE) --no-print-directory power-src
+	signoff run signoff/lir_compact_lp.toml --only lock,design,bench --out $(CI_OUT)_compact_lp -j 8
+
 # The layout's folder is set in flow.mk, which make reads after this file.
 ci-early:
 	$(MAKE) --no-print-directory $(BUILD)/lir_place.def
@@ -40,6 +46,8 @@ CI_STEPS := ci-signoff ci-eco-signoff ci-flow check-floorplan-fails check-modes-
             ci-sweep-signoff \
             ci-eco-sweep-signoff eco-sweep-bench check-xprop-test check-xprop-test-fails \
             ci-compact-flow ci-compact-floorplan-fails ci-compact-equivalence ci-compact-early \
+            ci-compact-lp-signoff power-gate-fails \
+            ci-compact-lp-flow ci-compact-lp-floorplan-fails ci-compact-lp-equivalence ci-compact-lp-early \
             check-xprop check-xprop-fails check-scan check-scan-fails ci-early
 
 ci: SHELL := /bin/bash
