@@ -30,6 +30,22 @@ lir_compact,setup_slack_ns,0.104653
 lir_compact,synth_cells,17326
 lir_compact,timed_endpoints,32338
 lir_compact,wire_length_um,427173
+lir_compact_lp,bench_latency_cycles,29
+lir_compact_lp,bench_lookup_rate_mlps,990.1
+lir_compact_lp,cell_area_um2,4343.7
+lir_compact_lp,core_area_um2,53590.6
+lir_compact_lp,die_area_um2,55629.9
+lir_compact_lp,die_aspect,1.32464
+lir_compact_lp,excepted_endpoints,4492
+lir_compact_lp,exceptions,22
+lir_compact_lp,hold_slack_ns,0.01367
+lir_compact_lp,max_delays_ns,6.909
+lir_compact_lp,period_ns,0.909
+lir_compact_lp,power_mw,34.4583
+lir_compact_lp,setup_slack_ns,0.15749
+lir_compact_lp,synth_cells,17347
+lir_compact_lp,timed_endpoints,32380
+lir_compact_lp,wire_length_um,404439
 lir_eco,bench_latency_cycles,29
 lir_eco,bench_lookup_rate_mlps,990.1
 lir_eco,cell_area_um2,4350.92
