@@ -24,6 +24,6 @@ include = ["signoff/lir_compact.limits.toml", "signoff/lir_compact_lp_setup.toml
 # The times hold only for this case file. A change to any earlier phase of
 # workload_option moves the peak phase, and the window must be derived again.
 [power]
-workload = "test=workload_option"
+workload = "test=workload_option,cases=cases"
 from_ns  = 147561
 to_ns    = 155742
