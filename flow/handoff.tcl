@@ -37,6 +37,13 @@ close $file
 set note "/* The SRAM macros have typical-only Liberty data, so every power figure of\
 this block is an estimate. Their timing is the typical view with 10% derate\
 at every corner. */"
+# A database with gated macro clocks says what its power figures rest on.
+if {[info exists ::env(LIR_GATED_MACROS)] && $::env(LIR_GATED_MACROS)} {
+    set note "[string range $note 0 end-3] Their Liberty data, typical only, charges read energy on every\
+clock edge whatever ce_in says, so the saving of the gated macro clocks is\
+the model's. In silicon it depends on the SRAM's clock energy on a\
+deselected edge, which no model here gives. */"
+}
 set file [open $view w]
 puts $file [join [linsert $lines 1 $note] \n]
 close $file

@@ -66,3 +66,23 @@ doc-picture-compact: doc-clean-tree
 	cp build/compact/lir_congestion.png doc/images/lir_compact_congestion.png
 	$(MAKE) --no-print-directory GRADE=compact ir-map IR_RUN=$(COMPACT_IR_RUN)
 	cp $(COMPACT_IR_RUN)/ir_map.png doc/images/lir_compact_ir.png
+
+# The power change's pictures, its drop map from the sign-off run named by
+# COMPACT_LP_IR_RUN, and its macro power beside that of the derivative's
+# run named by COMPACT_IR_RUN
+COMPACT_LP_IR_RUN ?= build/signoff/lir_compact_lp
+
+.PHONY: doc-picture-compact-lp
+doc-picture-compact-lp: doc-clean-tree
+	$(MAKE) --no-print-directory power-src
+	rm -f build/compact_lp/lir_route.png build/compact_lp/lir_layout.png build/compact_lp/lir_clock.png \
+	  build/compact_lp/lir_macro_power.png build/compact_lp/lir_macro_power.txt
+	$(MAKE) --no-print-directory GRADE=compact_lp picture
+	cp build/compact_lp/lir_route.png doc/images/lir_compact_lp_route.png
+	cp build/compact_lp/lir_layout.png doc/images/lir_compact_lp_layout.png
+	cp build/compact_lp/lir_clock.png doc/images/lir_compact_lp_clock.png
+	$(MAKE) --no-print-directory GRADE=compact_lp ir-map IR_RUN=$(COMPACT_LP_IR_RUN)
+	cp $(COMPACT_LP_IR_RUN)/ir_map.png doc/images/lir_compact_lp_ir.png
+	$(MAKE) --no-print-directory GRADE=compact_lp macro-power-map \
+	  MACRO_POWER_RUN_A=$(COMPACT_IR_RUN) MACRO_POWER_RUN_B=$(COMPACT_LP_IR_RUN)
+	cp build/compact_lp/lir_macro_power.png doc/images/lir_compact_lp_macro_power.png

@@ -28,6 +28,7 @@ GRADE_BAD_PLACEMENTS := guided_out spare_untied spares_north
 
 export LIR_BUILD        := $(BUILD)
 export LIR_GRADE_CONFIG := $(GRADE_CONFIG)
+export LIR_GATED_MACROS := 1
 
 ifeq ($(strip $(SYNTH_RTL)),)
 $(error no patched RTL in $(GRADE_SRC)/rtl: run make power-src first)
