@@ -51,7 +51,7 @@ Run         Result
 lp_r01      ``--release``: 29 passed, record failed (no row for the
             database in the record)
 lp_r02      ``--record``: SIGNOFF PASS, 29 checks, row written
-lp_r03      ``--release``: see below
+lp_r03      ``--release``: SIGNOFF PASS, 30 checks
 ==========  =========================================================
 
 The figures of lp_r02 are given in the following table beside those of

@@ -63,3 +63,5 @@ r26_release_eco_sweep,b4b7619,signoff,126.5,0.0,4.4,0,0,26555,4354.1
 r26_release_compact,b4b7619,signoff,104.7,0.0,12.1,0,0,26894,4408.0
 r27_power_baseline,916b162,signoff,,,,,,26894,4408.0
 r29_compact_lp_signoff,1f7629b,signoff,157.5,0.0,13.7,0,0,25935,4343.7
+r30_lever_vt2,1f7629b,signoff,150.2,,13.7,,,,
+r30_lever_clk2,1f7629b,signoff,170.2,,11.0,,,,
