@@ -552,3 +552,59 @@ were changed for each before the derivative's first sign-off run.
 |      | outline comes from the derivative's own  |          |                                          |                        |
 |      | netlist.                                 |          |                                          |                        |
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+=======================
+10 Power change review
+=======================
+
+The plan of the power change (Bergerac-LIR Specification, section 14) was
+reviewed before work began, against the requirements, the whole plan, the
+locked testbench, the model's case generator, the RTL's memory enables and
+the SRAM Liberty. The enables were found sound. Every access that the
+design needs raises ``ce`` at its macro, and each ``ce`` is a register
+launched one edge ahead, so a latch-based gate takes it in time. Scan shift
+behaves as before with ``scan_en`` on the gate's test pin, and the 21 gates
+(about 0.26 um2 each) fit under the cell area goal. The four cases of the
+following table were shown. They corrected how power is measured and where
+the drop is judged, and the plan was changed for each.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| P1   | The plan took the workload for about     | high     | The workload is the line-rate            | counts and baseline of |
+|      | 2,000 lookups in 203,000 cycles and      |          | measurement. Each macro's enabled edges  | run record r27 (commit |
+|      | asked for a new line-rate case. The      |          | are counted from that run's activity on  | 5f86fb1, before the    |
+|      | locked testbench sends each phase's keys |          | its ``ce`` pin.                          | RTL patch in commit    |
+|      | again in every wanted slot until the     |          |                                          | 19339c8); the          |
+|      | phase's APB operations finish, so the    |          |                                          | sign-off's power_mw on |
+|      | workload already streams about 182,000   |          |                                          | the workload, 34.46 mW |
+|      | lookups at nine slots in ten. A new      |          |                                          |                        |
+|      | case's repeats are set at run time, so   |          |                                          |                        |
+|      | the model could not count its reads.     |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| P2   | The testbench takes cases only by name,  | high     | No new case. The peak stream is a phase  | the peak               |
+|      | the derivative already lists the twelve  |          | of an existing case file within the      | configuration's power  |
+|      | runs that the sign-off allows, and one   |          | twelve runs, judged by a second          | and drop on its window |
+|      | ``[power]`` table names one run. Two new |          | configuration with the same design and   | (run record r28)       |
+|      | cases could not run, and a drop judged   |          | files and its own ``[power]`` table.     |                        |
+|      | on a second run needed a configuration   |          |                                          |                        |
+|      | that the plan lacked.                    |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| P3   | Gated, a macro's Liberty power on the    | high     | The 3% limit is judged at peak, where    | the peak               |
+|      | workload falls below the specification's |          | every macro reads on about nine edges in | configuration's drop   |
+|      | SRAM figures (level 0, read on at most   |          | ten (about 2.66 mW). The workload's drop | per rail (run record   |
+|      | about 61% of edges, 1.80 mW against 2.5  |          | is reported beside it, and section 8.3   | r28; Bergerac-LIR      |
+|      | mW), so a drop check on the workload     |          | of the specification is restated for the | Specification, section |
+|      | would be judged at less macro current    |          | gated macros.                            | 14.4)                  |
+|      | than the specification states.           |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| P4   | The plan added leakage to the macro,     | low      | The baseline gives the four groups that  | the baseline table of  |
+|      | clock, register and logic groups, which  |          | add up to the total, with leakage shown  | run record r27 (81.63  |
+|      | already add up to the total (65.20 +     |          | as a part of each.                       | mW, of which 2.778 mW  |
+|      | 6.14 + 6.48 + 2.45 = 80.27 mW in run     |          |                                          | is leakage)            |
+|      | esw_r02), so the baseline and the        |          |                                          |                        |
+|      | leakage lever counted leakage twice.     |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+The plan's own figure of a workload about 99% idle came from the same
+misreading as P1 and was corrected with it.

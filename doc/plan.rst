@@ -735,7 +735,9 @@ macros draw about 65 mW against the specification's 48 mW. The sign-off adds
 ``power.macro_mw`` to the Liberty power, which would give 113 mW, so that
 setting is left out and the drop is judged at the higher Liberty power. The
 limit is 3% of the supply on each rail. IR-drop figures rest on the
-typical-only macro models and are estimates.
+typical-only macro models and are estimates. For the gated macros of
+``lir_compact_lp`` the limit is judged at a peak stream instead (section
+14.4).
 
 8.4 Size
 --------
@@ -1715,3 +1717,289 @@ Die area                   at most 55,850 um2, ratio 1.32 to   55,630 um2, 1.324
 Cell area (own goal)       at most 4,428 um2                   4,408.0 um2
 Ports                      edges and order of lir_eco_sweep    sign-off, frozen
 =========================  ==================================  ====================
+
+=============================================
+14 Power change lir_compact_lp (release 1.5)
+=============================================
+
+14.1 Power at line rate
+-----------------------
+
+``lir_compact_lp`` is the compact derivative of section 13 with the clock
+of each of its 21 SRAM macros gated by the macro's own ``ce``. It changes
+no function. Its RTL is that of ``lir_compact`` with the power change's
+patch (``eco/power/rtl.patch``), which ``make power-src`` applies to a copy
+in ``build/compact_lp/src``, and its testbench is the derivative's, run at
+909 ps. It is built in ``build/compact_lp`` and signed off by
+``signoff/lir_compact_lp.toml``. The locked limits are the derivative's
+with a power of at most 72 mW on the workload.
+
+The workload run of the testbench is a line-rate stream. Each of its 141
+phases sends its keys again in every wanted slot, nine slots in ten, until
+its APB operations are done, so its 202,917 edges of ``clk`` carry about
+182,500 lookups. The released power of ``lir_compact`` (run cmp_r02) is
+therefore already a line-rate figure. Its four groups are given in the
+following table. They add up to the total, and leakage is a part of each.
+
+=================  ========  ==========
+Group              Power mW  Leakage mW
+=================  ========  ==========
+Macros                65.22       2.707
+Clock network          7.07       0.043
+Registers              6.62       0.002
+Other logic            2.72       0.025
+Total                 81.63       2.778
+=================  ========  ==========
+
+The macros' Liberty charges 1.345 pJ on each edge of a macro's clock
+whatever ``ce_in`` says, so every macro draws 2.96 mW at 1.1 GHz, besides
+0.13 mW of leakage, even on slots where it neither reads nor is written. The
+share of edges on which each macro is enabled (its ``ce`` duty) and the
+power of its other edges are given in the following table. The two halves
+of a tree level share one ``ce``.
+
+==============================  ================  =======  ========  ============
+Macro                           Cell              ce duty  ce edges  Avoidable mW
+==============================  ================  =======  ========  ============
+``u_exact.u_way0`` to ``3``     fakeram_256x64    0.8898    180,549     4 x 0.327
+``u_level0`` (hi, lo)           fakeram_256x128   0.3126     63,426     2 x 2.035
+``u_level1`` (hi, lo)           fakeram_256x128   0.3047     61,832     2 x 2.059
+``u_level2`` (hi, lo)           fakeram_256x128   0.0399      8,104     2 x 2.842
+``u_level3`` (hi, lo)           fakeram_256x128   0.0000          0     2 x 2.959
+``u_level4`` (hi, lo)           fakeram_256x128   0.2177     44,183     2 x 2.317
+``u_level5`` (hi, lo)           fakeram_256x128   0.0409      8,298     2 x 2.839
+``u_level6`` (hi, lo)           fakeram_256x128   0.0004         76     2 x 2.958
+``u_level7`` (hi, lo)           fakeram_256x128   0.0000          0     2 x 2.959
+``u_record.u_sram``             fakeram7_2048x39  0.3275     66,447         1.991
+==============================  ================  =======  ========  ============
+
+The avoidable macro energy is 45.24 mW of the macros' 65.22 mW. Levels 3
+and 7 are never read on the workload, whose trees do not reach them. Level
+0 reads on 31% of edges, because only a lookup with a valid root and a
+non-null node reads it. The exact ways are read for nearly every lookup, so
+gating them saves little.
+
+The figures come from the sign-off's power run of ``lir_compact`` in run
+cmp_r02, the workload on the final netlist at 909 ps with TT power and
+extracted parasitics (run record r27). The groups are the sign-off's own,
+and leakage is split among them by cell from its instance table. A macro's
+enabled edges are counted from the same run's activity on its ``ce_in``
+pin. Each ``ce`` is a register output that rises on the edge before its
+access and stays high for one cycle per access, so its share of high time
+equals its share of enabled edges. The avoidable energy is each macro's Liberty power times
+its share of edges without ``ce``. The counts, the baseline and the own
+goal were committed before the first change of RTL or flow.
+
+The own goal is cmp_r02's power less 80% of the avoidable macro energy,
+81.63 - 0.8 x 45.24 = 45.44 mW, held as at most 45.4 mW. A gate that
+passes exactly the enabled edges removes all 45.24 mW, so the goal leaves
+9.0 mW for the gates' own power and the layout's changes. The figures rest
+on the SRAMs' typical Liberty, whose clock pin energy ignores ``ce_in``,
+and are estimates. The saving in silicon depends on the SRAM's energy on a
+deselected edge, which no model here gives.
+
+14.2 Macro clock gates
+----------------------
+
+Each SRAM wrapper (``lir_sram_256x128``, ``lir_sram_256x64`` and
+``lir_sram_2048x39``) clocks its macro through the project's clock gate
+``lir_clock_gate`` (instance ``u_gate``). The gate's enable is the macro's
+``ce``, and its test enable is ``scan_en``, as on every other gate of the
+design. The layout gives the 21 gates the clock tree's gate cell, as it
+does the design's other gates.
+
+Every ``ce`` is a flop on the ungated ``clk``, cleared by ``rst_n`` and
+raised on the edge before the access. The accesses that raise each
+``ce`` are listed in the following table.
+
+======================  ======================  ============================================
+Macro                   ce register             Raised for
+======================  ======================  ============================================
+``u_level0``            ``u_root.node_ce_q``    a lookup whose port has a valid root with a
+                                                non-null node, or a token that reads or
+                                                writes a node of level 0
+``u_level1`` to ``3``,  ``p_node_ce`` of the    a lookup that read a node at the level
+``u_level5`` to ``7``   level above             above and whose child on its side of the
+                                                split is non-null, or a token that reads or
+                                                writes a node of the level
+``u_level4``            ``u_level3.p_node_ce``  a lookup whose outer walk found a range
+                                                with a non-null inner root, or a token that
+                                                reads or writes a node of level 4
+``u_exact.u_way0``      ``u_exact.h_ce``        a probe (a lookup after the reset sweep) in
+to ``3``                                        every way, a sweep clear in every way, an
+                                                exact write of the way, or an APB read of
+                                                the way
+``u_record.u_sram``     ``u_merge.record_ce``   a lookup with an exact, range or default
+                                                result, a record write, or an APB read of
+                                                a record
+======================  ======================  ============================================
+
+The gate's latch takes the enable while ``clk`` is low and holds it while
+``clk`` is high. Because ``ce`` launches one edge ahead, the gating check
+at the latch has a full cycle less the gate's setup, and the gate passes
+exactly the edge of the access. The sign-off times this check as it does
+those of the design's other gates.
+
+In ``shift`` (``scan_en`` and ``test_mode`` at 1) ``scan_en`` opens every
+gate, as it does the design's other gates, so the macros see every shift
+edge as before. ``test_mode`` does not reach the gates.
+
+On a gated edge the macro sees no clock. It neither reads nor writes, and
+its memory and ``rd_out`` keep their values, so ``rdata`` holds the word
+of the last enabled read. Before the change the macro saw every edge, and
+its simulation model made ``rd_out`` unknown after an edge with ``ce_in``
+low. Four-state simulation therefore no longer marks a read that the design
+did not enable. Every consumer of ``rdata`` takes it only in the cycle
+after an enabled read, qualified by a flag registered from the same access
+on the edge of the read. The consumers were checked in the RTL and are
+listed in the following table.
+
+===================  ==========================================  ===========================================
+Macro                Consumer of rdata                           Qualified by
+===================  ==========================================  ===========================================
+Tree level           Ln.R registers ``r_hit``, ``r_prio``,       clock gate enabled by ``a_node_read``
+                     ``r_result``, ``r_go_left``, ``r_left``,    (lookup and ``node_ce``)
+                     ``r_right``
+Tree level           token read word into ``r_slot.ctx``         ``a_token_read`` (token and ``node_ce``,
+                                                                 not ``node_we``)
+Exact ways           ``r_hit`` through ``way_hit``, and          ``a_probe`` (a probe enables all four
+                     ``r_subif``                                 ways)
+Exact ways           ``r_word`` from way ``a_way``               ``a_read`` (the APB read of that way)
+Record               record bits of ``out_desc``                 ``a_record_read`` (``record_ce``, not
+                                                                 ``record_we``)
+Record               ``rd_data``                                 ``a_token`` and ``a_record_read``
+===================  ==========================================  ===========================================
+
+Each wrapper asserts ``gate_opens``. At each falling edge of ``clk``, if
+``ce`` was high at the falling edge before, the gated clock must still be
+high, which means that the gate passed the rising edge between them. The
+twelve runs of the testbench pass at 909 ps with the assertions on (``make
+power-bench``). ``make power-gate-fails`` runs the workload on a copy whose
+256x128 wrappers enable their gates one cycle late, and the run stops on
+``gate_opens``. A mutant that only holds a gate open changes no port, so it
+is listed as a survivor with that reason if it survives.
+
+The sign-off's equivalence takes the patched RTL, gates included, as its
+reference. The function at the ports is that of ``lir_compact``, which the
+locked testbench checks against the model.
+
+14.3 Other levers
+-----------------
+
+The gates remove the macro energy of disabled edges. Other levers were
+each tried alone on copies of the gated layout, measured by the sign-off's
+power on the workload, and taken only for the saving measured (run record
+r30). The leakage of the standard cells is 0.070 mW in all (run cmp_r02),
+so a swap of SLVT cells with slack to spare can save little. The levers
+are listed in the following table.
+
+====================================  ===================  ==========  ==========================
+Lever                                 Group, cmp_r02       Saving mW   Taken
+====================================  ===================  ==========  ==========================
+Registers clocked on empty slots      registers, 6.62 mW   0.055 at    no, bounded from the
+                                                           most        activity, not tried
+SLVT cells with slack to spare        leakage, 0.070 mW    0.032       no
+Clock tree leaf buffers sized down    clock, 7.07 mW       1.141       no, open (see below)
+====================================  ===================  ==========  ==========================
+
+The slot registers already stand behind the synthesized register gates
+and clock on 0.906 of edges against 0.900 valid slots, so gating the
+remaining full-rate pipeline flops on one slot in ten is bounded at
+0.055 mW. The SLVT swap moved 1,216 cells to RVT or LVT at 60 ps of setup
+to spare and saved 0.032 mW. Sizing the 368 largest leaf buffers of the
+clock tree to the smallest that keeps their pins within 70 ps of slew at
+SS saved 1.14 mW, with insertion 332.9 ps, skew 69.7 ps and hold at FF
++11.0 ps. It runs after the routed ECO and needs a new closure of the
+layout, so it was not taken in release 1.5 and stays open.
+
+14.4 Power for IR drop with gated macros
+----------------------------------------
+
+Section 8.3 judges the drop at the macros' Liberty power, which is drawn on
+every edge and exceeds the specification's 2.5 mW per ``fakeram_256x128``,
+1.5 mW per ``fakeram_256x64`` and 2.0 mW for the ``fakeram7_2048x39``.
+Those figures assume a read every cycle. Once gated, a macro draws 2.96 mW
+times its share of enabled edges. On the workload the tree levels and the
+record macro fall below the specification's figures (level 0, at 31% of
+edges, draws about 0.93 mW), while the exact ways, enabled on 89% of edges,
+still draw about 2.63 mW. The drop on the workload is therefore judged at
+less macro current than the specification states.
+
+The 3% limit per rail is judged at peak instead. In the peak stream every
+lookup walks all eight levels at nine slots in ten, so every macro reads
+on about nine edges in ten and draws about 2.66 mW, above each of the
+specification's figures. No run of the testbench had such a stream, so
+the power change's model patch (``eco/power/model.patch``) lets the case
+generator end ``workload_option`` with full trees on port 0 and 9,000
+lookups that read every level, and the peak stream is that phase. The
+workload's cases are unchanged, so the line-rate figure keeps its
+baseline. The peak configuration
+(``signoff/lir_compact_lp_peak.toml``) has the design and files of
+``lir_compact_lp`` with the derivative's limits, which hold no power goal,
+and its ``[power]`` table names that run and a window of whole ten-cycle
+frames inside the phase. Its power and drop checks judge the limit. The
+drop on the workload comes from the sign-off of ``lir_compact_lp`` and is
+reported beside it, as in the following table (runs peak_r02 and lp_r02,
+run record r28). The figures rest on typical-only macro models and are
+estimates.
+
+=======  ==============  ==============  ========
+Rail     Drop at peak    Drop, workload  Limit
+=======  ==============  ==============  ========
+VDD      1.24%           0.96%           3%
+VSS      1.11%           0.86%           3%
+=======  ==============  ==============  ========
+
+14.5 Layout
+-----------
+
+The outline, the pins and their order, the channel plan, the power grid,
+the spare groups and the bands are those of ``lir_compact`` (section 13),
+laid out again from the power change's own scan netlist within the
+derivative's locked limits. The configuration's frozen table holds the pin
+order against the final DEF of ``lir_compact``. Each gate is placed at its
+macro's clock pin on the macro clock branch. Insertion delay and skew are
+held over every leaf of ``clk``, the gated macro pins included. Each gate
+is locked on the free site nearest its macro's clock pin, about 2.9 um
+away, before global placement, and the macro's branch buffer stands beside
+it and drives it. The core is set to the derivative's and not derived
+again, because the new netlist would give a core 0.054 um wider. The 30 ps
+macro clock lead is kept. The paths into the macros keep +297 ps of setup
+at SS and those out of them +164 ps, and hold at FF into the macros'
+write data (+37.8 ps) is what the lead protects. The items that the new
+netlist sets are given in the following table.
+
+=====================================  ==============  ================
+Item                                   lir_compact     lir_compact_lp
+=====================================  ==============  ================
+Standard cells of the scan netlist     3,445.6 um2     3,451.7 um2
+Starting utilization                   59.9%           59.9%
+Macro clock lead                       30 ps           30 ps, kept
+=====================================  ==============  ================
+
+14.6 Targets
+------------
+
+The targets of the power change against its figures (runs lp_r03 and peak_r02, run records r28 and r29) are listed
+in the following table. Those other than power, drop and cell area are
+the derivative's (section 13.9).
+
+==============================  ==================================  ===================
+Item                            Target                              Figure
+==============================  ==================================  ===================
+Power at line rate              at most 72 mW                       34.46 mW
+Power at line rate (own goal)   at most 45.4 mW                     34.46 mW
+Static IR drop at peak          at most 3% per rail                 1.24%, 1.11%
+Static IR drop on workload      at most 3% per rail, reported       0.96%, 0.86%
+Cell area (own goal)            at most 4,428 um2                   4,343.7 um2
+Setup and hold                  met in ``func`` and ``shift``       +157.5 ps, +13.7 ps
+Latency                         at most 30 cycles                   29
+Throughput                      at least 990 M lookups/s            990.1
+Clock insertion delay           at most 350 ps, every leaf of clk   323.9 ps
+Clock skew                      at most 80 ps, every leaf of clk    60.8 ps
+SLVT share                      at most 32% of cells                10.3%
+Size                            at most 34,600 synthesized cells    17,347
+Die area                        at most 55,850 um2, ratio 1.32 to   55,630 um2, 1.3246
+                                1.335
+Ports                           edges and order of lir_compact      unchanged
+==============================  ==================================  ===================
