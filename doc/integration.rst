@@ -56,6 +56,12 @@ other databases' slot. Its supply pins are 13 M9 straps on each rail.
 Every timing figure of the 1.1 GHz block applies to it; its own figures are
 given in the README.
 
+The power change ``lir_compact_lp`` (release 1.5), signed off by
+``signoff/lir_compact_lp.toml``, is ``lir_compact`` with each SRAM macro's
+clock gated by its own enable. Its outline, pins and their order, supply
+pins and timing budgets are those of ``lir_compact``, whose slot it takes
+without any change in the parent. Its function at the ports is the same.
+
 The die is 291.168 by 219.510 um and the core 286.848 by 215.190 um. The
 parser abuts the west edge, where the descriptor enters, and the results
 leave on the east edge. The APB port is on the north edge, and the clock,
@@ -158,6 +164,33 @@ The compact derivative draws 81.6 mW on the workload at TT, and its drop
 is 1.16% on VDD and 1.05% on VSS (run cmp_r02), estimates on the same
 grounds.
 
+The workload is a line-rate stream, nine lookups in ten slots, so these
+are line-rate figures. The power of the two compact databases on it falls
+into four groups, with leakage a part of each, given in the following
+table.
+
+=================  ==================  =====================
+Group              ``lir_compact``     ``lir_compact_lp``
+                   (cmp_r02)           (lp_r02)
+=================  ==================  =====================
+SRAM macros        65.22 mW            19.79 mW
+Clock network      7.07 mW             5.73 mW
+Registers          6.62 mW             6.56 mW
+Other logic        2.72 mW             2.37 mW
+Total              81.63 mW            34.46 mW
+Leakage, in these  2.78 mW             2.78 mW
+=================  ==================  =====================
+
+The SRAM Liberty is typical only and charges its read energy, 1.345 pJ,
+on every clock edge whatever ``ce_in`` says. The 45.2 mW that the gates of
+``lir_compact_lp`` save is therefore the model's saving. In silicon it
+depends on the SRAM's clock energy on a deselected edge, which no model
+here gives. With gated macros the drop is judged at a peak stream in which
+every macro reads on nine edges in ten: 1.24% on VDD and 1.11% on VSS at
+76.3 mW (run peak_r02), against 0.96% and 0.86% on the workload (run
+lp_r02). The chip's grid should be sized for the peak, because the
+workload's lower current depends on how often the tables are walked.
+
 ================
 6 Hand-off views
 ================
@@ -222,7 +255,7 @@ reason, and the nets rerouted with their layers. The runs table in
 - The block's hold margin at FF is 3.8 ps on the closed database,
   4.35 ps on ``lir_eco_sweep`` (run esw_r02), 11.6 ps on ``lir_fast``,
   11.7 ps on ``lir_fast_eco`` and 12.1 ps on ``lir_compact`` (run
-  cmp_r02). Timed flat inside a parent, hold can read a
+  cmp_r02) and 13.7 ps on ``lir_compact_lp`` (run lp_r02). Timed flat inside a parent, hold can read a
   few picoseconds worse than the block alone, so the parent must time the
   block flat or keep that margin.
 - No testbench run uses ``test_mode`` at 1. The reset bypass for the tester
@@ -240,7 +273,8 @@ reason, and the nets rerouted with their layers. The runs table in
 - The spare groups of the grades (four scan flops, a clock gate and
   fourteen gates in each) stand in every channel and the north band, those
   of channels A to E of ``lir_fast`` and ``lir_fast_eco`` at the channel's
-  north end. On ``lir_compact`` they stand along their channels. ``lir_fast_eco`` uses 42
+  north end. On ``lir_compact`` and ``lir_compact_lp`` they stand along
+  their channels. ``lir_fast_eco`` uses 42
   spare cells of groups A1 to A3 and north1, which have no x2 gate left.
 - No check judges crosstalk, and timing sees coupling only as capacitance.
   The new wires of ``lir_fast_eco`` run down channel A beside the paths of
