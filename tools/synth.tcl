@@ -21,7 +21,12 @@ foreach tag {R L SL} {
     }
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}VT_SS_nldm_220123.lib
 }
-foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_2048x39} {
+# A derivative with other macros names them in LIR_SRAM_MASTERS.
+set srams {fakeram_256x128 fakeram_256x64 fakeram7_2048x39}
+if {[info exists ::env(LIR_SRAM_MASTERS)] && $::env(LIR_SRAM_MASTERS) ne ""} {
+    set srams $::env(LIR_SRAM_MASTERS)
+}
+foreach sram $srams {
     read_liberty $platform/lib/NLDM/$sram.lib
 }
 
