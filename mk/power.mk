@@ -95,3 +95,26 @@ power-gate-fails: power-src
 	  if grep -q 'gate_opens' run.log; then grep -m 1 'gate_opens' run.log; \
 	    echo "the gate check stopped on a macro gate enabled one cycle late, as it must"; \
 	  else tail -n 5 run.log; echo "the gate check passed a macro gate enabled one cycle late"; exit 1; fi
+
+# A gate held open passes every edge to its macro, which ignores them with ce
+# low, so no result changes and only the gate check can see it. A copy with
+# every macro gate held open must stop on it.
+POWER_OPEN_DIR := $(POWER_BUILD)/tests/gate_open
+
+.PHONY: power-gate-open-fails
+power-gate-open-fails: SHELL := /bin/bash
+power-gate-open-fails: power-src
+	@rm -rf $(POWER_OPEN_DIR) && mkdir -p $(POWER_OPEN_DIR)
+	@cp -r $(POWER_SRC)/rtl $(POWER_SRC)/tb $(POWER_SRC)/tests $(POWER_OPEN_DIR)/
+	sed -i -f tests/cases/macro_gate_open.sed $(POWER_OPEN_DIR)/rtl/lir_sram_*.sv
+	@for wrapper in $(POWER_OPEN_DIR)/rtl/lir_sram_*.sv; do \
+	  grep -q "\.enable *(1'b1)" $$wrapper || { echo "the open gate was not written in $$wrapper"; exit 1; }; \
+	done
+	cd $(POWER_OPEN_DIR) && verilator --binary --timing --assert -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module lir_tb -Mdir obj -o lir_tb \
+	  $$(ls rtl/*_pkg.sv) $$(ls rtl/*.sv | grep -v '_pkg\.sv$$') tb/models/*.sv tb/lir_tb.sv > build.log 2>&1 \
+	  || { tail -n 30 build.log; exit 1; }
+	@cd $(POWER_OPEN_DIR) && ./obj/lir_tb +test=workload +cases=tests/cases +period_ns=$(POWER_BENCH_PERIOD) > run.log 2>&1; \
+	  if grep -q 'gate_closes' run.log; then grep -m 1 'gate_closes' run.log; \
+	    echo "the gate check stopped on macro gates held open, as it must"; \
+	  else tail -n 5 run.log; echo "the gate check passed macro gates held open"; exit 1; fi

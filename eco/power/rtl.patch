@@ -123,7 +123,7 @@ diff -ruN a/rtl/lir_sram_2048x39.sv b/rtl/lir_sram_2048x39.sv
      .ce_in   (ce),
      .we_in   (we),
      .addr_in (addr),
-@@ -20,4 +31,11 @@
+@@ -20,4 +31,16 @@
      .rd_out  (rdata)
    );
  
@@ -133,6 +133,11 @@ diff -ruN a/rtl/lir_sram_2048x39.sv b/rtl/lir_sram_2048x39.sv
 +  // must then be high until the next falling edge.
 +  gate_opens : assert property (@(negedge clk) $past(ce) |-> macro_clk)
 +    else $error("%m: macro clock gated on an edge with ce high");
++
++  // With ce and the test enable both low before an edge, the gated clock
++  // must stay low through it.
++  gate_closes : assert property (@(negedge clk) !$past(ce) && !$past(test_enable) |-> !macro_clk)
++    else $error("%m: macro clock passed an edge with ce and test_enable low");
 +
  endmodule
 diff -ruN a/rtl/lir_sram_256x128.sv b/rtl/lir_sram_256x128.sv
@@ -166,7 +171,7 @@ diff -ruN a/rtl/lir_sram_256x128.sv b/rtl/lir_sram_256x128.sv
      .ce_in   (ce),
      .we_in   (we),
      .addr_in (addr),
-@@ -20,4 +31,11 @@
+@@ -20,4 +31,16 @@
      .rd_out  (rdata)
    );
  
@@ -176,6 +181,11 @@ diff -ruN a/rtl/lir_sram_256x128.sv b/rtl/lir_sram_256x128.sv
 +  // must then be high until the next falling edge.
 +  gate_opens : assert property (@(negedge clk) $past(ce) |-> macro_clk)
 +    else $error("%m: macro clock gated on an edge with ce high");
++
++  // With ce and the test enable both low before an edge, the gated clock
++  // must stay low through it.
++  gate_closes : assert property (@(negedge clk) !$past(ce) && !$past(test_enable) |-> !macro_clk)
++    else $error("%m: macro clock passed an edge with ce and test_enable low");
 +
  endmodule
 diff -ruN a/rtl/lir_sram_256x64.sv b/rtl/lir_sram_256x64.sv
@@ -209,7 +219,7 @@ diff -ruN a/rtl/lir_sram_256x64.sv b/rtl/lir_sram_256x64.sv
      .ce_in   (ce),
      .we_in   (we),
      .addr_in (addr),
-@@ -20,4 +31,11 @@
+@@ -20,4 +31,16 @@
      .rd_out  (rdata)
    );
  
@@ -219,6 +229,11 @@ diff -ruN a/rtl/lir_sram_256x64.sv b/rtl/lir_sram_256x64.sv
 +  // must then be high until the next falling edge.
 +  gate_opens : assert property (@(negedge clk) $past(ce) |-> macro_clk)
 +    else $error("%m: macro clock gated on an edge with ce high");
++
++  // With ce and the test enable both low before an edge, the gated clock
++  // must stay low through it.
++  gate_closes : assert property (@(negedge clk) !$past(ce) && !$past(test_enable) |-> !macro_clk)
++    else $error("%m: macro clock passed an edge with ce and test_enable low");
 +
  endmodule
 diff -ruN a/rtl/lir_tree_level.sv b/rtl/lir_tree_level.sv
