@@ -53,14 +53,16 @@ foreach column $columns {
         set previous $column
         continue
     }
-    lassign $column name side prefixes
-    set orient [expr {$side eq "east" ? "MY" : "R0"}]
+    lassign $column name side prefixes orient
+    if {$orient eq ""} {
+        set orient [expr {$side eq "east" ? "MY" : "R0"}]
+    }
     set column_lx ""
     foreach prefix $prefixes {
         set inst [find_sram $prefix]
         lassign [box_um [$inst getBBox]] lx ly ux uy
         if {[$inst getOrient] ne $orient} {
-            lappend problems "[$inst getName] is [$inst getOrient], so its pins do not face $side"
+            lappend problems "[$inst getName] is [$inst getOrient], not $orient, so its pins do not face $side in the column's order"
         }
         if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
             lappend problems "[$inst getName] is [$inst getPlacementStatus], not fixed"
@@ -95,7 +97,8 @@ verdict "macro columns, order and orientation" $problems
 # ------------------------------------------------------------------------------
 # Macro grid and supplies
 # ------------------------------------------------------------------------------
-# Every macro sits on the manufacturing grid with its pins on M4 tracks, and
+# Every macro sits on the manufacturing grid with its pins on M4 tracks (a
+# macro mirrored about the x axis half a track off), and
 # every supply pin, of cells and macros alike, is on its net. A macro's
 # supply pins must also meet a strap of that net.
 set problems {}
@@ -104,7 +107,8 @@ set pitch [expr {round($macro_track_pitch * [[block] getDbUnitsPerMicron])}]
 foreach inst $srams {
     lassign [$inst getLocation] x y
     if {$x % $grid || $y % $grid} { lappend problems "[$inst getName] is off the manufacturing grid" }
-    if {$y % $pitch} { lappend problems "[$inst getName] at y [microns $y] puts its pins off the M4 tracks" }
+    set shift [expr {[$inst getOrient] in {MX R180} ? $pitch / 2 : 0}]
+    if {($y - $shift) % $pitch} { lappend problems "[$inst getName] at y [microns $y] puts its pins off the M4 tracks" }
 }
 set open_pins 0
 foreach inst [[block] getInsts] {

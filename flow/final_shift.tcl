@@ -11,6 +11,7 @@ source flow/util.tcl
 set final_stage [expr {[info exists ::env(LIR_FINAL_STAGE)] ? $::env(LIR_FINAL_STAGE) : "14_eco"}]
 open_stage $final_stage
 set ::clock_tree_built 1
-read_constraints constraints/lir_shift.sdc
+# A build whose macros need constraints of their own names its shift file.
+read_constraints [expr {[info exists shift_sdc] ? $shift_sdc : "constraints/lir_shift.sdc"}]
 set_propagated_clock [all_clocks]
 write_sdc -map_hpins $build_dir/final/${design}_shift.sdc

@@ -1,5 +1,5 @@
 # ==============================================================================
-# clock_leaves.tcl     Leaf clock buffers sized down to their load
+# leaves.tcl           Leaf clock buffers sized down to their load
 # ==============================================================================
 
 source flow/config.tcl
@@ -129,10 +129,3 @@ report_checks -path_delay max -group_path_count 10 -digits 1 -scene ss > $report
 report_checks -path_delay min -group_path_count 10 -digits 1 -scene ff > $reports/leaves_hold_ff.rpt
 
 save_stage 15_leaves
-
-set final_dir $build_dir/final
-file mkdir $final_dir
-write_def $final_dir/$design.def
-write_verilog -remove_cells [concat $tap_master $filler_cells] $final_dir/$design.v
-extract_parasitics -ext_model_file $rules
-write_spef $final_dir/$design.spef

@@ -35,7 +35,12 @@ puts [format "  north band    %7.3f um  %s" $north_band $north_units]
 # Columns
 # ------------------------------------------------------------------------------
 # A macro's pins lie on its west edge in R0, so a column whose pins face east
-# is mirrored about the y axis.
+# is mirrored about the y axis. A column may name its orientation as a
+# fourth item. One mirrored about the x axis (MX or R180) turns its pins end
+# for end, so its origin stands half a track off the grid to keep them on M4
+# tracks. It moves up to that point rather than down, because down, its gap
+# between macros overlapped the gap of the abutting exact column by 0.024 um
+# and left the router a corner spacing fault on M4.
 set x $core_lx
 set spans {}
 foreach column $columns {
@@ -44,8 +49,11 @@ foreach column $columns {
         set x [expr {$x + [dict get $widths $column]}]
         continue
     }
-    lassign $column name side prefixes
-    set orient [expr {$side eq "east" ? "MY" : "R0"}]
+    lassign $column name side prefixes orient
+    if {$orient eq ""} {
+        set orient [expr {$side eq "east" ? "MY" : "R0"}]
+    }
+    set track_shift [expr {$orient in {MX R180} ? $macro_track_pitch / 2 : 0.0}]
     set top [expr {$column_y + [column_height]}]
     foreach prefix $prefixes {
         set inst [find_sram $prefix]
@@ -53,7 +61,11 @@ foreach column $columns {
         set top [expr {$top - $height}]
         # The pins sit on M4 tracks only if the macro's origin does. A
         # column shorter than the tallest starts off that grid.
-        set top [expr {floor($top / $macro_track_pitch + 1e-6) * $macro_track_pitch}]
+        if {$track_shift > 0} {
+            set top [expr {ceil(($top - $track_shift) / $macro_track_pitch - 1e-6) * $macro_track_pitch + $track_shift}]
+        } else {
+            set top [expr {floor($top / $macro_track_pitch + 1e-6) * $macro_track_pitch}]
+        }
         place_macro -macro_name [$inst getName] -location [list $x $top] -orientation $orient -exact
         $inst setPlacementStatus LOCKED
         set top [expr {$top - $macro_gap}]

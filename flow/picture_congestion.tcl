@@ -47,6 +47,11 @@ dict for {channel span} [channel_spans] {
     gui::add_label [expr {[tcl::mathop::+ {*}$span] / 2}] [expr {$macro_top - 4}] $channel center white 18
 }
 dict set regions north [list 0.0 $die_width $macro_top $die_height]
+
+# The north band over each channel, where the write bus drops into it
+dict for {channel span} [channel_spans] {
+    dict set regions north_$channel [list {*}$span $macro_top $die_height]
+}
 dict set regions south [list 0.0 $die_width 0.0 $macro_bottom]
 gui::add_label 4 [expr {($macro_top + $die_height) / 2}] "north band" "left center" white 18
 gui::add_label 4 [expr {$macro_bottom / 2}] "south band" "left center" white 18
@@ -71,7 +76,8 @@ if {![file exists $dump]} { error "no heat map was written to $dump" }
 set stream [open $dump]
 gets $stream header
 if {$header ne "x0,y0,x1,y1,value (%)"} { error "$dump: unexpected header '$header'" }
-# Each gcell counts in the region that holds it whole, so a gcell that
+# Each gcell counts in every region that holds it whole (the north band and
+# the part of it over one channel), so a gcell that
 # reaches over a macro's edge, where the macro's own shapes fill the
 # tracks, counts in none.
 set number 1
@@ -90,7 +96,6 @@ while {[gets $stream line] >= 0} {
         lassign $box lx ux ly uy
         if {$x0 < $lx || $x1 > $ux || $y0 < $ly || $y1 > $uy} continue
         dict lappend values $name $value
-        break
     }
 }
 close $stream

@@ -8,7 +8,9 @@ STAMPS      := $(BUILD)/stamps
 LOGS        := $(BUILD)/logs
 SYNTH_RTL   ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC    ?= constraints/lir_func.sdc
-SDC_FILES   := $(filter-out constraints/lir_fast_%,$(sort $(wildcard constraints/*.sdc))) $(GRADE_SDC_FILES)
+SHIFT_SDC   ?= constraints/lir_shift.sdc
+SDC_FILES   := $(filter-out constraints/lir_fast_% constraints/lir_compact_wide_%,$(sort $(wildcard constraints/*.sdc))) \
+               $(GRADE_SDC_FILES)
 FLOW_COMMON := flow/config.tcl flow/util.tcl $(GRADE_CONFIG) $(GRADE_FLOW_FILES)
 FLOW_LIBS    = $(shell echo 'source flow/config.tcl; puts $$slow_libs' | tclsh)
 
@@ -45,8 +47,11 @@ $(BUILD)/synth/lir_synth.v: $(STAMPS)/synth.sha256
 # Layout stages
 # ------------------------------------------------------------------------------
 # Each stage reads the database of the one before and writes its own.
+# A build may add stages after the routed ECO, and the final views come from
+# its last.
 LAYOUT_STAGES := 1_floorplan 2_macros 3_tapcells 4_pdn 5_pins 6_scan 7_gplace 8_stitch 9_place \
-                 10_cts 11_groute 12_droute 13_fill 14_eco
+                 10_cts 11_groute 12_droute 13_fill 14_eco $(GRADE_STAGES)
+LAST_STAGE    := $(lastword $(LAYOUT_STAGES))
 
 script_of = flow/$(word 2,$(subst _, ,$(1))).tcl
 HOOK_FILES = $(foreach name,$(filter LIR_HOOK_%,$(.VARIABLES)),$($(name)))
@@ -73,8 +78,8 @@ $(BUILD)/lir_cts.def: $(BUILD)/10_cts.odb
 # ------------------------------------------------------------------------------
 FINAL := $(BUILD)/final
 
-$(FINAL)/lir.def $(FINAL)/lir.v $(FINAL)/lir.spef $(FINAL)/lir_func.sdc &: $(BUILD)/14_eco.odb flow/final.tcl
-	$(call logged,final,$(call run_layout,flow/final.tcl))
+$(FINAL)/lir.def $(FINAL)/lir.v $(FINAL)/lir.spef $(FINAL)/lir_func.sdc &: $(BUILD)/$(LAST_STAGE).odb flow/final.tcl
+	$(call logged,final,LIR_FINAL_STAGE=$(LAST_STAGE) $(call run_layout,flow/final.tcl))
 
 $(FINAL)/lir.gds: $(FINAL)/lir.def flow/gds.py
 	$(call logged,gds,$(call run_gds,flow/gds.py,$<,$@))
@@ -82,8 +87,8 @@ $(FINAL)/lir.gds: $(FINAL)/lir.def flow/gds.py
 .PHONY: final gds
 final: $(FINAL)/lir.def $(FINAL)/lir.v
 gds: $(FINAL)/lir.gds
-$(FINAL)/lir_shift.sdc: $(BUILD)/14_eco.odb flow/final_shift.tcl constraints/lir_shift.sdc constraints/lir_common.sdc
-	$(call logged,final_shift,$(call run_layout,flow/final_shift.tcl))
+$(FINAL)/lir_shift.sdc: $(BUILD)/$(LAST_STAGE).odb flow/final_shift.tcl $(SDC_FILES)
+	$(call logged,final_shift,LIR_FINAL_STAGE=$(LAST_STAGE) $(call run_layout,flow/final_shift.tcl))
 
 # ------------------------------------------------------------------------------
 # Checks of the routed design
@@ -91,7 +96,7 @@ $(FINAL)/lir_shift.sdc: $(BUILD)/14_eco.odb flow/final_shift.tcl constraints/lir
 # Each prints one PASS or FAIL line with its figure. The -fails targets feed
 # each check a bad input from tests/cases and pass only if the check fails.
 ROUTED_DEF ?= $(FINAL)/lir.def
-CLOCK_DB   ?= $(BUILD)/14_eco.odb
+CLOCK_DB   ?= $(BUILD)/$(LAST_STAGE).odb
 CLOCK_SPEF ?= $(FINAL)/lir.spef
 TESTS      := $(BUILD)/tests
 
@@ -137,7 +142,7 @@ check-utilization-fails: $(FINAL)/lir.def
 
 CHECK_DEF ?= $(BUILD)/lir_place.def
 
-MODE_SDCS := $(FUNC_SDC) constraints/lir_shift.sdc
+MODE_SDCS := $(FUNC_SDC) $(SHIFT_SDC)
 
 # Each mode's constraints must match what they name and leave no endpoint
 # untimed on the placed design.

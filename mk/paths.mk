@@ -2,10 +2,10 @@
 # paths.mk             Worst-path excerpts of the routed block
 # ==============================================================================
 
-PATHS_DB        ?= $(BUILD)/14_eco.odb
+PATHS_DB        ?= $(BUILD)/$(LAST_STAGE).odb
 PATHS_SPEF      ?= $(FINAL)/lir.spef
 PATHS_FUNC_SDC  ?= $(FUNC_SDC)
-PATHS_SHIFT_SDC ?= constraints/lir_shift.sdc
+PATHS_SHIFT_SDC ?= $(SHIFT_SDC)
 PATHS_REPORT    ?= $(BUILD)/reports/paths.txt
 
 # The report and its log take the same name, so a run on a bad input leaves
