@@ -34,6 +34,12 @@ ci-compact-lp-signoff:
 	$(MAKE) --no-print-directory power-src
 	signoff run signoff/lir_compact_lp.toml --only lock,design,bench --out $(CI_OUT)_compact_lp -j 8
 
+# The node-wide derivative's patched RTL and the project's node macro model
+.PHONY: ci-compact-wide-signoff
+ci-compact-wide-signoff:
+	$(MAKE) --no-print-directory wide-src
+	signoff run signoff/lir_compact_wide.toml --only lock,design,bench --out $(CI_OUT)_compact_wide -j 8
+
 # The layout's folder is set in flow.mk, which make reads after this file.
 ci-early:
 	$(MAKE) --no-print-directory $(BUILD)/lir_place.def
@@ -46,8 +52,10 @@ CI_STEPS := ci-signoff ci-eco-signoff ci-flow check-floorplan-fails check-modes-
             ci-sweep-signoff \
             ci-eco-sweep-signoff eco-sweep-bench check-xprop-test check-xprop-test-fails \
             ci-compact-flow ci-compact-floorplan-fails ci-compact-equivalence ci-compact-early \
-            ci-compact-lp-signoff power-gate-fails \
+            ci-compact-lp-signoff power-gate-fails power-gate-open-fails \
             ci-compact-lp-flow ci-compact-lp-floorplan-fails ci-compact-lp-equivalence ci-compact-lp-early \
+            ci-compact-wide-signoff wide-model-fails wide-gate-fails wide-gate-open-fails \
+            ci-compact-wide-flow ci-compact-wide-floorplan-fails ci-compact-wide-equivalence ci-compact-wide-early \
             check-xprop check-xprop-fails check-scan check-scan-fails ci-early
 
 ci: SHELL := /bin/bash

@@ -14,11 +14,13 @@ SIGNOFF_OWN = check-clock check-vt check-utilization check-floorplan check-modes
 # Databases: configuration, make options and build folder
 SIGNOFF_DATABASES := lir@@build/lir lir_eco@@build/eco lir_fast@GRADE=fast@build/fast lir_fast_eco@@build/fast_eco \
                      lir_eco_sweep@@build/eco_sweep lir_compact@GRADE=compact@build/compact \
-                     lir_compact_lp@GRADE=compact_lp@build/compact_lp
+                     lir_compact_lp@GRADE=compact_lp@build/compact_lp \
+                     lir_compact_wide@GRADE=compact_wide@build/compact_wide
 
-# The power change's drop is judged at peak by a configuration of its own,
-# which runs only the power and drop checks on the same layout.
-SIGNOFF_PEAK := lir_compact_lp_peak
+# The drop of the databases with gated macro clocks is judged at peak by a
+# configuration of each one's own, which runs only the power and drop
+# checks on the same layout.
+SIGNOFF_PEAKS := lir_compact_lp_peak lir_compact_wide_peak
 
 # Every configuration runs with the release bars, so an open item fails too.
 # Only SIGNOFF PASS on each, and every own check on each, signs off.
@@ -36,6 +38,8 @@ signoff:
 	$(MAKE) --no-print-directory GRADE=compact gds handoff
 	$(MAKE) --no-print-directory power-src
 	$(MAKE) --no-print-directory GRADE=compact_lp gds handoff
+	$(MAKE) --no-print-directory wide-src
+	$(MAKE) --no-print-directory GRADE=compact_wide gds handoff
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	for database in $(SIGNOFF_DATABASES); do \
@@ -44,11 +48,13 @@ signoff:
 	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$$config.log; \
 	  tail -n 1 $(SIGNOFF_LOGS)/$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
 	done; \
-	echo "=== signoff/$(SIGNOFF_PEAK).toml --only power,ir"; \
-	signoff run signoff/$(SIGNOFF_PEAK).toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOGS)/$(SIGNOFF_PEAK) 2>&1 \
-	  | tee $(SIGNOFF_LOGS)/$(SIGNOFF_PEAK).log; \
-	tail -n 1 $(SIGNOFF_LOGS)/$(SIGNOFF_PEAK).log | grep -q '^SIGNOFF PARTIAL .*: 2 passed; not run:' \
-	  || failed="$$failed $(SIGNOFF_PEAK)"; \
+	for peak in $(SIGNOFF_PEAKS); do \
+	  echo "=== signoff/$$peak.toml --only power,ir"; \
+	  signoff run signoff/$$peak.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOGS)/$$peak 2>&1 \
+	    | tee $(SIGNOFF_LOGS)/$$peak.log; \
+	  tail -n 1 $(SIGNOFF_LOGS)/$$peak.log | grep -q '^SIGNOFF PARTIAL .*: 2 passed; not run:' \
+	    || failed="$$failed $$peak"; \
+	done; \
 	for database in $(SIGNOFF_DATABASES); do \
 	  config=$${database%%@*}; rest=$${database#*@}; options=$${rest%%@*}; folder=$${rest#*@}; \
 	  if [ $$config = lir_eco ]; then \
@@ -68,7 +74,7 @@ signoff:
 	    continue; \
 	  fi; \
 	  extra=""; \
-	  case $$config in lir_compact|lir_compact_lp) extra="check-xprop-test@XCHECK_NETLIST=FOLDER/final/lir.v";; esac; \
+	  case $$config in lir_compact|lir_compact_lp|lir_compact_wide) extra="check-xprop-test@XCHECK_NETLIST=FOLDER/final/lir.v";; esac; \
 	  for entry in $(SIGNOFF_OWN) $$extra; do \
 	    target=$${entry%%@*}; setting=$${entry#*@}; \
 	    [ "$$setting" = "$$entry" ] && setting=""; \

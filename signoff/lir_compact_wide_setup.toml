@@ -1,0 +1,103 @@
+# ==============================================================================
+# lir_compact_wide_setup.toml  Design and files of the node-wide derivative
+# ==============================================================================
+
+# Included by lir_compact_wide.toml with its locked limits and by
+# lir_compact_wide_peak.toml with the compact derivative's.
+design  = "designs/lir_compact_wide.json"
+
+# A run on a saved copy of a layout gives -D build=FOLDER.
+[vars]
+build   = "build/compact_wide"
+power   = "build/compact_lp"
+
+[files]
+synth = "$build/synth/lir_synth.v"
+def   = "$build/final/lir.def"
+gds   = "$build/final/lir.gds"
+
+# ------------------------------------------------------------------------------
+# Ports of the power change
+# ------------------------------------------------------------------------------
+# The derivative is a new layout in the compact slot, so the edge and order
+# of its pins are held to those of lir_compact_lp.
+[frozen]
+start  = "$power/final/lir.def"
+keep   = ["pin_order"]
+reason = "the node-wide derivative takes the compact slot with the ports of lir_compact_lp on the same edges in the same order"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+# The compact derivative's cell area goal carries over, written here before
+# the first sign-off run.
+[[goal]]
+figure = "cell_area_um2"
+max    = 4428
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lir_compact_wide_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lir_compact_wide_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_bridge.request", "u_control.u_regfile.acknowledge"]
+reason = "four-phase request and acknowledge of the APB handshake, each through lir_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_bridge.request_addr", "u_control.u_bridge.request_wdata", "u_control.u_bridge.request_write"]
+reason = "held in apb_clk flops from the request's rise until the acknowledge falls; the core copies them when the synchronized request first reads high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_regfile.response_data", "u_control.u_regfile.response_error"]
+reason = "held in clk flops while the acknowledge is high; the bridge takes them when the synchronized acknowledge reads high"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core_reset.meta", "u_core_reset.held", "u_control.u_core_flag.meta", "u_control.u_core_flag.held"]
+reason = "the core reset is released through its clk synchronizer, and raises the core-in-reset flag through a second synchronizer on apb_clk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["apb_rst_n"]
+to     = ["u_control.u_apb_reset.meta", "u_control.u_apb_reset.held"]
+reason = "the APB reset is released through its apb_clk synchronizer"
