@@ -31,3 +31,14 @@ ci-compact-wide-equivalence:
 ci-compact-wide-early:
 	$(MAKE) --no-print-directory wide-src
 	$(MAKE) --no-print-directory GRADE=compact_wide ci-early
+
+# The frozen pin order is read from the power change's final DEF, without
+# its 256x128 half macros, which this layout does not load.
+WIDE_FROZEN_START := build/compact_wide/frozen/lir_compact_lp.def
+
+$(WIDE_FROZEN_START): build/compact_lp/final/lir.def flow/def_without_macros.py
+	@mkdir -p $(@D)
+	python3 flow/def_without_macros.py $< $@ fakeram_256x128
+
+.PHONY: wide-frozen-start
+wide-frozen-start: $(WIDE_FROZEN_START)

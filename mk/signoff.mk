@@ -40,6 +40,7 @@ signoff:
 	$(MAKE) --no-print-directory GRADE=compact_lp gds handoff
 	$(MAKE) --no-print-directory wide-src
 	$(MAKE) --no-print-directory GRADE=compact_wide gds handoff
+	$(MAKE) --no-print-directory wide-frozen-start
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
 	for database in $(SIGNOFF_DATABASES); do \

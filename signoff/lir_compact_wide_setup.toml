@@ -9,7 +9,6 @@ design  = "designs/lir_compact_wide.json"
 # A run on a saved copy of a layout gives -D build=FOLDER.
 [vars]
 build   = "build/compact_wide"
-power   = "build/compact_lp"
 
 [files]
 synth = "$build/synth/lir_synth.v"
@@ -20,9 +19,12 @@ gds   = "$build/final/lir.gds"
 # Ports of the power change
 # ------------------------------------------------------------------------------
 # The derivative is a new layout in the compact slot, so the edge and order
-# of its pins are held to those of lir_compact_lp.
+# of its pins are held to those of lir_compact_lp. The power change's final
+# DEF names the 256x128 half macros, which this design does not load, so
+# the check reads a copy without them, as flow/def_without_macros.py writes
+# it (make wide-frozen-start).
 [frozen]
-start  = "$power/final/lir.def"
+start  = "$build/frozen/lir_compact_lp.def"
 keep   = ["pin_order"]
 reason = "the node-wide derivative takes the compact slot with the ports of lir_compact_lp on the same edges in the same order"
 
