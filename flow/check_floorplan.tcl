@@ -62,7 +62,7 @@ foreach column $columns {
         set inst [find_sram $prefix]
         lassign [box_um [$inst getBBox]] lx ly ux uy
         if {[$inst getOrient] ne $orient} {
-            lappend problems "[$inst getName] is [$inst getOrient], not $orient, so its pins do not face $side in the column's order"
+            lappend problems "[$inst getName] is [$inst getOrient], not $orient as column $name with pins to the $side"
         }
         if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
             lappend problems "[$inst getName] is [$inst getPlacementStatus], not fixed"

@@ -20,7 +20,8 @@ ir-map:
 MACRO_POWER_RUN_A ?= build/signoff/lir_compact
 MACRO_POWER_RUN_B ?= build/signoff/lir_compact_lp
 MACRO_POWER_MAP   ?= $(BUILD)/lir_macro_power
+MACRO_POWER_LEFS  ?= $(MACRO_LEFS)
 
 macro-power-map:
 	$(IR_PYTHON) flow/macro_power_map.py $(MACRO_POWER_RUN_A) $(MACRO_POWER_RUN_B) \
-	  $(MACRO_POWER_MAP).png $(MACRO_POWER_MAP).txt --lef $(MACRO_LEFS)
+	  $(MACRO_POWER_MAP).png $(MACRO_POWER_MAP).txt --lef $(MACRO_POWER_LEFS)

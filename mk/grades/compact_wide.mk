@@ -18,6 +18,10 @@ GRADE_FLOW_FILES := flow/compact_lp/config.tcl flow/compact/config.tcl flow/fast
                     flow/restitch.tcl flow/gates.tcl
 SIGNOFF_CONFIG   := signoff/lir_compact_wide.toml
 
+# The clock tree's leaf buffers are sized down to their load after the
+# routed ECO, and the final views come from that stage (run record r33).
+GRADE_STAGES     := 15_leaves
+
 # Synthesis reads the derivative's macro views.
 export LIR_SRAM_MASTERS := fakeram7_256x256 fakeram_256x64 fakeram7_2048x39
 
