@@ -608,3 +608,90 @@ the drop is judged, and the plan was changed for each.
 
 The plan's own figure of a workload about 99% idle came from the same
 misreading as P1 and was corrected with it.
+
+================================
+11 Node-wide derivative review
+================================
+
+The plan of the node-wide derivative (Bergerac-LIR Specification, section
+15) was reviewed against the requirements, the whole plan, the drafted
+limits, the built flow's floorplan, channel plan and constraints, the power
+change's RTL and the macro views. The macro area (28,540 um2) and the start
+of about 59.7% in the compact die, the 170.05 um of columns, the node
+macro's 523 pins at 0.144 um on M4 tracks with origins on the 0.048 um grid,
+and the node macro's Liberty, equal to the 256x128 macro's but for width
+(218 ps read, 1.345 pJ per edge, 128.9 uW leakage), were found sound. So
+were the 2.21 mW added to each node macro for 5.0 mW at peak, the model's
+saving of about 3.7 mW against the 35 mW bar, the bit order and the 64-bit
+read select, whole-word writes, and the gate assertion with ``scan_en`` as
+the test enable. The five cases of the following table were shown, and the
+plan was changed for each.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| W1   | The plan gave channels A and B 32.46 um  | medium   | The specification takes the widths that  | floor trial, run       |
+|      | each and channel E 16.138 um. The flow's |          | the channel plan gives (west 16.038, A   | record r32, with the   |
+|      | channel plan shares the free width by    |          | 27.648, B 27.810 and E 25.592 um) and    | flow's widths; the     |
+|      | each strip's cell area and enlarges      |          | derives the M5 straps from them, 8.559   | strap derivation       |
+|      | channel E for spare area, which from the |          | um at an offset of 2.5 um.               | (Bergerac-LIR          |
+|      | flop counts gives E about 22.7 um and A  |          |                                          | Specification,         |
+|      | and B about 29.2 um, so the strap        |          |                                          | sections 15.4 and      |
+|      | derivation and the trial would start     |          |                                          | 15.5)                  |
+|      | from the wrong strip edges.              |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| W2   | The shared constraints derate the        | medium   | The derivative's constraints stand in    | the sign-off's sdc and |
+|      | 256x128, 256x64 and 2048x39 macros by    |          | files of their own that name its macro   | constrained checks on  |
+|      | 10%. Without a 256x128 view that name    |          | types for the 10% derate. The released   | the derivative; the    |
+|      | matches nothing and the flow stops. With |          | constraints stay as released.            | released databases'    |
+|      | one loaded, the node macros get the      |          |                                          | rebuild to their       |
+|      | cells' 5%, so every level's read path is |          |                                          | hashes in the release  |
+|      | 11 ps optimistic. The node macro's name  |          |                                          | run                    |
+|      | in the shared file would match nothing   |          |                                          |                        |
+|      | in the seven released databases.         |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| W3   | In R0 a climbing column puts a level's   | low      | The climbing columns C2 and C4 are       | check-floorplan-fails  |
+|      | read data (0.05 to 36.8 um of the macro) |          | mirrored about the x axis, with their    | on the derivative      |
+|      | 127 to 165 um from the next level's      |          | origins half a track off the grid so     | (wide_orient, level    |
+|      | address pins (79.4 to 83.7 um of the     |          | that the pins stay on M4 tracks. The     | 2's macro in R0); the  |
+|      | macro above), not one macro height away. |          | floorplan check holds each column's      | hop table of run       |
+|      | The trial was to report only two hops.   |          | orientation, and the trial reports every | record r32             |
+|      |                                          |          | level-to-level hop and the long hops.    |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| W4   | ROOT takes nine bits of the write bus    | low      | The west strip is among the drops, and   | run record r32 (north  |
+|      | for root commits and stands in the west  |          | the trial maps the north band over each  | band over the west     |
+|      | strip, which the plan left out of the    |          | strip.                                   | strip at 32.4% in its  |
+|      | write bus's drops.                       |          |                                          | worst gcell, write bus |
+|      |                                          |          |                                          | to ROOT +26.4 ps at    |
+|      |                                          |          |                                          | global route)          |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| W5   | No project model of the node macro       | low      | The project's own model follows the      | make wide-bench; make  |
+|      | existed, and the kit's model ORs written |          | rules of the three models beside it, and | wide-model-fails (the  |
+|      | data into the word, so a node reused     |          | the locked testbench is seen to fail     | workload run fails);   |
+|      | with a new split point would read back   |          | with the OR-write behaviour. The         | make wide-gate-fails   |
+|      | wrong. The test that sees the gate       |          | late-gate test edits the node wrapper.   |                        |
+|      | assertion stop a late gate edited the    |          |                                          |                        |
+|      | 256x128 wrapper, which no level          |          |                                          |                        |
+|      | instantiates any more.                   |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+The figures of the derivative's sign-off are given in Bergerac-LIR
+Specification, section 15.10 (run wide_r03). In that run the sign-off's
+``sdc`` and ``constrained`` checks judged the derivative's own constraints
+(21 of 21 and 19 of 19 items passed), and the seven released databases rebuilt to their
+hashes in run r34. On ``wide_orient`` the floorplan check
+reads "u_level2.u_sram.u_macro is R0, not MX as column C2 with pins to the west". The testbench passes its twelve runs on the
+patched RTL, and ``make wide-model-fails`` and ``make wide-gate-fails``
+each see the workload run fail on their bad input. The sign-off's runs of
+the testbench on the synthesized and final netlists gave
+24 of 24 passing items.
+
+Release 1.5 left open that no test caught a macro gate held open. Such a
+gate changes no port, the gate assertion checked only that a gate opens on
+every enabled edge, and the sign-off's mutants held no macro gate. Every
+gated wrapper of both derivatives now also asserts ``gate_closes``, which
+requires the gated clock to stay low through an edge whose ``ce`` and test
+enable were low (Bergerac-LIR Specification, section 15.1). ``make
+wide-gate-open-fails`` and ``make power-gate-open-fails`` run the workload
+on copies whose gates are held open, and each run stops on
+``gate_closes``.

@@ -62,6 +62,23 @@ clock gated by its own enable. Its outline, pins and their order, supply
 pins and timing budgets are those of ``lir_compact``, whose slot it takes
 without any change in the parent. Its function at the ports is the same.
 
+The node-wide derivative ``lir_compact_wide`` (release 1.6), signed off by
+``signoff/lir_compact_wide.toml``, is ``lir_compact_lp`` with the two
+256x128 macros of each tree level replaced by one 256x256 macro, laid out
+anew. Its outline, pins and their order, supply pins and timing budgets are
+those of ``lir_compact_lp``, and its sign-off holds the pin order against
+that database's layout, so it takes the same slot without any change in
+the parent. Its function at the ports is the same. It holds the 13 SRAM
+macros of the following table, against 21 in the other databases.
+
+==========================================  ======================  =====
+Instances                                   Macro                   Count
+==========================================  ======================  =====
+``u_levelN.u_sram.u_macro`` (N = 0 to 7)    ``fakeram7_256x256``    8
+``u_exact.u_wayN.u_macro`` (N = 0 to 3)     ``fakeram_256x64``      4
+``u_record.u_sram.u_macro``                 ``fakeram7_2048x39``    1
+==========================================  ======================  =====
+
 The die is 291.168 by 219.510 um and the core 286.848 by 215.190 um. The
 parser abuts the west edge, where the descriptor enters, and the results
 leave on the east edge. The APB port is on the north edge, and the clock,
@@ -165,21 +182,21 @@ is 1.16% on VDD and 1.05% on VSS (run cmp_r02), estimates on the same
 grounds.
 
 The workload is a line-rate stream, nine lookups in ten slots, so these
-are line-rate figures. The power of the two compact databases on it falls
+are line-rate figures. The power of the three compact databases on it falls
 into four groups, with leakage a part of each, given in the following
 table.
 
-=================  ==================  =====================
-Group              ``lir_compact``     ``lir_compact_lp``
-                   (cmp_r02)           (lp_r02)
-=================  ==================  =====================
-SRAM macros        65.22 mW            19.79 mW
-Clock network      7.07 mW             5.73 mW
-Registers          6.62 mW             6.56 mW
-Other logic        2.72 mW             2.37 mW
-Total              81.63 mW            34.46 mW
-Leakage, in these  2.78 mW             2.78 mW
-=================  ==================  =====================
+=================  ==================  =====================  =========================
+Group              ``lir_compact``     ``lir_compact_lp``     ``lir_compact_wide``
+                   (cmp_r02)           (lp_r02)               (wide_r03)
+=================  ==================  =====================  =========================
+SRAM macros        65.22 mW            19.79 mW               15.98 mW
+Clock network      7.07 mW             5.73 mW                4.78 mW
+Registers          6.62 mW             6.56 mW                6.53 mW
+Other logic        2.72 mW             2.37 mW                2.42 mW
+Total              81.63 mW            34.46 mW               29.72 mW
+Leakage, in these  2.78 mW             2.78 mW                1.72 mW
+=================  ==================  =====================  =========================
 
 The SRAM Liberty is typical only and charges its read energy, 1.345 pJ,
 on every clock edge whatever ``ce_in`` says. The 45.2 mW that the gates of
@@ -190,6 +207,18 @@ every macro reads on nine edges in ten: 1.24% on VDD and 1.11% on VSS at
 76.3 mW (run peak_r02), against 0.96% and 0.86% on the workload (run
 lp_r02). The chip's grid should be sized for the peak, because the
 workload's lower current depends on how often the tables are walked.
+
+In the SRAM Liberty a node macro of ``lir_compact_wide`` draws what one
+256x128 macro draws, 1.345 pJ on each clock edge and 128.9 uW of leakage,
+though a 256-bit array spends more energy on a read than a 128-bit one.
+Its saving against ``lir_compact_lp``, one macro's clock energy and leakage
+per tree level, is therefore the model's, and the saving of its gates
+rests on the same caveat as that of ``lir_compact_lp``. Its drop is judged
+at the same peak with each node macro at 5.0 mW, twice the specification's
+figure for a 256x128 macro. There it is 1.10% on VDD and
+1.23% on VSS at 70.16 mW (run wide_peak_r01),
+against 1.01% and 1.15% on the
+workload (run wide_r03). These figures are estimates.
 
 ================
 6 Hand-off views
@@ -233,7 +262,10 @@ passes a macro is an estimate.
 
 The views of ``lir_compact`` are made in ``build/compact/handoff/`` by
 ``make compact`` (or ``make GRADE=compact handoff``), with the files of
-the table and the constraints of both modes at 909 ps.
+the table and the constraints of both modes at 909 ps. Those of
+``lir_compact_wide`` are made in the same way in
+``build/compact_wide/handoff/`` by ``make compact-wide``, from the
+derivative's constraints, whose 10% macro derate names the node macro.
 
 Each view is read back and compared with the DEF as part of the target.
 The instances that the ECO added, removed, resized or moved are listed by
@@ -255,9 +287,10 @@ reason, and the nets rerouted with their layers. The runs table in
 - The block's hold margin at FF is 3.8 ps on the closed database,
   4.35 ps on ``lir_eco_sweep`` (run esw_r02), 11.6 ps on ``lir_fast``,
   11.7 ps on ``lir_fast_eco`` and 12.1 ps on ``lir_compact`` (run
-  cmp_r02) and 13.7 ps on ``lir_compact_lp`` (run lp_r02). Timed flat inside a parent, hold can read a
-  few picoseconds worse than the block alone, so the parent must time the
-  block flat or keep that margin.
+  cmp_r02), 13.7 ps on ``lir_compact_lp`` (run lp_r02) and
+  +8.4 ps on ``lir_compact_wide`` (run wide_r03). Timed flat
+  inside a parent, hold can read a few picoseconds worse than the block
+  alone, so the parent must time the block flat or keep that margin.
 - No testbench run uses ``test_mode`` at 1. The reset bypass for the tester
   is simulated only by the four-state reset check with ``test_mode`` at 1
   and ``scan_en`` at 0, on the RTL and the final netlist of ``lir_eco`` and
@@ -273,9 +306,10 @@ reason, and the nets rerouted with their layers. The runs table in
 - The spare groups of the grades (four scan flops, a clock gate and
   fourteen gates in each) stand in every channel and the north band, those
   of channels A to E of ``lir_fast`` and ``lir_fast_eco`` at the channel's
-  north end. On ``lir_compact`` and ``lir_compact_lp`` they stand along
-  their channels. ``lir_fast_eco`` uses 42
-  spare cells of groups A1 to A3 and north1, which have no x2 gate left.
+  north end. On ``lir_compact``, ``lir_compact_lp`` and
+  ``lir_compact_wide`` they stand along their channels. ``lir_fast_eco``
+  uses 42 spare cells of groups A1 to A3 and north1, which have no x2 gate
+  left.
 - No check judges crosstalk, and timing sees coupling only as capacitance.
   The new wires of ``lir_fast_eco`` run down channel A beside the paths of
   levels 0 and 1. On ``lir_eco_sweep`` a new net runs on M4 beside the

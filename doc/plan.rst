@@ -737,7 +737,8 @@ setting is left out and the drop is judged at the higher Liberty power. The
 limit is 3% of the supply on each rail. IR-drop figures rest on the
 typical-only macro models and are estimates. For the gated macros of
 ``lir_compact_lp`` the limit is judged at a peak stream instead (section
-14.4).
+14.4), and the node macros of ``lir_compact_wide`` at the same peak, each
+at 5.0 mW (section 15.9).
 
 8.4 Size
 --------
@@ -2002,4 +2003,453 @@ Size                            at most 34,600 synthesized cells    17,347
 Die area                        at most 55,850 um2, ratio 1.32 to   55,630 um2, 1.3246
                                 1.335
 Ports                           edges and order of lir_compact      unchanged
+==============================  ==================================  ===================
+
+======================================================
+15 Node-wide derivative lir_compact_wide (release 1.6)
+======================================================
+
+15.1 Derivative
+---------------
+
+``lir_compact_wide`` is the power change of section 14 with the two
+``fakeram_256x128`` macros of each tree level replaced by one
+``fakeram7_256x256``, laid out anew in the compact slot with the same
+pins. The router's next chip takes its memories from a compiler that offers
+this 256-word by 256-bit macro, so one macro holds a whole node and the
+block has 13 macros in place of 21. It changes no function. Its RTL is that
+of ``lir_compact_lp`` with the patch ``eco/wide/rtl.patch``, which ``make
+wide-src`` applies to a copy in ``build/compact_wide/src``, and its
+testbench is the derivative's, run at 909 ps. It is built in
+``build/compact_wide`` by ``make compact-wide`` and signed off by
+``signoff/lir_compact_wide.toml``. The locked limits are the derivative's
+with a power of at most 35 mW on the workload. The peak configuration
+``signoff/lir_compact_wide_peak.toml`` judges the drop (section 15.9).
+
+The macros of the derivative are listed in the following table.
+
+===========  ======================  =====  =============  ==========
+Table        Macro                   Count  Size (um)      Area (um2)
+===========  ======================  =====  =============  ==========
+Tree nodes   ``fakeram7_256x256``    8      33.25 x 84.0   22,344
+Exact table  ``fakeram_256x64``      4      16.72 x 42.0   2,809
+Records      ``fakeram7_2048x39``    1      20.33 x 166.6  3,387
+Total                                13                    28,540
+===========  ======================  =====  =============  ==========
+
+The macros cover 28,540 um2, against 28,668 um2 in the other databases
+(section 7.1).
+
+Each tree level's wrapper is ``lir_sram_256x256`` (instance ``u_sram``).
+Its word holds node bits 255:0 in the order of section 4.2, so a node write
+is one whole 256-bit word, and an APB read of a node level returns the 64
+bits of the word that WORD selects, as before. The wrapper clocks its macro
+through ``lir_clock_gate`` with the level's ``ce`` as the enable and
+``scan_en`` as the test enable, as the wrappers of section 14.2 do. A
+level's ``ce`` is the one that drove both of its halves before.
+
+Two assertions check each gate, and every gated wrapper of both derivatives
+carries them. ``gate_opens`` is that of section 14.2. ``gate_closes`` checks
+the other half. At each falling edge of ``clk``, if ``ce`` and the test
+enable were both low at the falling edge before, the gated clock must be
+low, which means that the gate passed no rising edge between them. A gate
+held open changes no port, and before this assertion no test caught one.
+
+The kit's simulation model of ``fakeram7_256x256`` ORs the written data into
+the old word, so a node reused with a new split point would read back
+wrong. The simulations and the sign-off use the project's model in
+``tb/models``, written to the rules of the three models beside it. A write
+replaces the whole word and the read returns the old word. A disabled or
+unknown enable makes ``rd_out`` unknown, and an unknown write enable or
+address spoils the array.
+
+The tests of the change are listed in the following table.
+
+===============================  ============================================
+Target                           Run
+===============================  ============================================
+``make wide-bench``              the twelve runs of the testbench on the
+                                 patched RTL, with both assertions on
+``make wide-model-fails``        the workload with the kit's OR-write
+                                 behaviour in the node macro's model, which
+                                 must fail
+``make wide-gate-fails``         the workload with the node wrapper's gate
+                                 enabled one cycle late, which must stop on
+                                 ``gate_opens``
+``make wide-gate-open-fails``    the workload with the node wrapper's gate
+                                 held open, which must stop on
+                                 ``gate_closes``
+``make power-gate-open-fails``   the same on the power change's wrappers
+===============================  ============================================
+
+The twelve runs pass at 909 ps with READY at edge 2,564, and each bad input
+stops its run. The patched RTL is the reference of the sign-off's equivalence, and the
+sign-off runs the testbench on the synthesized and the final netlist.
+
+15.2 Outline and pins
+---------------------
+
+The die, the core, the margin and the pins are those of ``lir_compact_lp``.
+The die is 271.458 by 204.930 um (55,630 um2, width to height 1.3246) and
+the core 267.138 by 200.610 um. The core is set to the derivative's and not
+derived again. With 3,455.0 um2 of standard cells in the scan netlist
+(scan flops at twin area) and 28,540 um2 of macros, it starts at
+59.7% utilization. Chip integration sees the same slot and
+ports with a different memory list.
+
+The pin placement of section 13.5 runs on the same die, so each pin stands
+where it stands in ``lir_compact_lp``. The configuration's frozen table
+holds the pin order against the final DEF of ``lir_compact_lp``. That DEF's
+components name the 256x128 half macros, whose views this design does not
+load, so the sign-off reads a copy without them, which
+``flow/def_without_macros.py`` writes (``make wide-frozen-start``). The
+copy keeps the outline, pins, cells and nets of that layout.
+
+15.3 Columns
+------------
+
+Six columns stand in data-flow order from west to east, each about 168 um
+tall, as listed in the following table. The walk runs down C1 and up C2 in
+channel A, then down C3 and up C4 in channel B.
+
+======  =========================  =========  ===========  =======
+Column  Macros, north over south   Pins face  Orientation  Channel
+======  =========================  =========  ===========  =======
+C1      level 0 over level 1       east       MY           A
+C2      level 3 over level 2       west       MX           A
+C3      level 4 over level 5       east       MY           B
+C4      level 7 over level 6       west       MX           B
+C5      exact ways 0 to 3          east       MY           E
+C6      records                    west       R0           E
+======  =========================  =========  ===========  =======
+
+A node macro has 523 signal pins on one edge, at a pitch of 0.144 um on
+M4, in the groups of the following table. The distances are counted along
+the edge from the macro's origin in R0.
+
+=============================================  =====  ==============
+Pins                                           Count  Distance (um)
+=============================================  =====  ==============
+``rd_out``                                     256    0.05 to 36.8
+``wd_in``                                      256    39.7 to 76.5
+``addr_in``, ``we_in``, ``ce_in``, ``clk``     11     79.4 to 83.7
+=============================================  =====  ==============
+
+A level's read data thus lie at its origin's end and its address at the far
+end. In a column that the walk descends, the upper level's read data lie
+beside the lower level's address pins. In a climbing column in R0, level
+2's read data would stand 127 to 165 um from level 3's address pins.
+Columns C2 and C4 are therefore mirrored about the x axis, which turns the
+pins end for end while they still face west. In every column a level's read
+data then end where the next level's address pins begin, and the hop spans
+at most about 42 um. The floorplan check holds each column to the
+orientation of the table, and its bad input for the derivative turns level
+2's macro to R0 (``wide_orient`` in ``make GRADE=compact_wide
+check-floorplan-fails``).
+
+Every macro origin lies on the 0.048 um M4 track grid (section 7.2), which
+puts an unflipped macro's pins on tracks. Mirrored about the x axis, a node
+macro's pins fall half a track (0.024 um) off, so the origins of C2 and C4
+stand half a track off the grid. They are moved up by the half track rather
+than down. In the first arrangement of the floor trial they moved down, and
+C4's gap between levels 7 and 6 (99.384 to 99.672 um) then overlapped the
+exact column's gap between ways 1 and 2 (99.120 to 99.408 um) by 0.024 um.
+The two gaps met through a sliver that no wire can use, and the router left
+a corner spacing and a metal spacing fault on M4 there. Moved up, C4's gap
+runs from 99.432 to 99.720 um and ends on the exact column's macro, as the
+gaps do in ``lir_compact``, and the trial routed without a violation (run
+record r32).
+
+15.4 Strips
+-----------
+
+The columns take 170.05 um of the core's 267.138 um and leave 97.088 um to
+four strips. The flow's channel plan shares that width by the cell area of
+each strip's units in the scan netlist, with channel E's area enlarged by a
+quarter for spare area, and keeps no strip under the least width of 16.038
+um (section 13.3). It cuts the strips to whole sites, and channel E takes
+what is left. The widths are given in the following table, with the plan's
+estimates.
+
+==========  ==========  =========  =========  ===========================
+Strip       Width (um)  Rows (um)  Plan (um)  Units
+==========  ==========  =========  =========  ===========================
+west        16.038      13.878     16.0       ``u_ingress``, ``u_root``
+A           27.648      23.328     29.2       levels 0 to 3
+B           27.810      23.490     29.2       levels 4 to 7
+E           25.592      21.272     22.7       ``u_exact``, ``u_merge``,
+                                              ``u_record``
+south band  12.690      11.610                clock trunk
+north band  19.056      17.976                ``u_control``
+==========  ==========  =========  =========  ===========================
+
+The plan's estimates shared the width by flop counts. By cell area, the
+units of channel E weigh more against the tree levels than their flops do,
+so channel E gets 2.9 um more than estimated and channels A and B 1.4 to
+1.6 um less. Channels A and B hold four levels in about twice the rows of a
+``lir_compact`` channel (11.718 um), so each level has about as many rows
+as there. Each faces the 2,092 signal pins of four node macros, against
+1,068 in a ``lir_compact`` channel, at one pin per three M4 tracks.
+
+The strips were set from a trial at placement and global route before the
+layout (run record r32). Global route had no overflow, every node macro pin
+was reached, and the routed layout covers 62.2% of the core with the
+macros, under the ceiling of 63% (section 13.3). The congestion map of the
+open tool's global route gives the figures of the following table, in
+gcells of 0.57 um.
+
+==========  =====  =====
+Strip       Worst  Mean
+==========  =====  =====
+west        68.6%  12.1%
+A           97.2%  31.7%
+B           86.1%  39.9%
+E           80.6%  24.1%
+north band  82.9%  14.2%
+south band  54.1%  9.5%
+==========  =====  =====
+
+Channel A is the busiest strip in its worst gcell. The north band over each
+strip is given with the write bus's drops in section 15.7.
+
+15.5 Power grid
+---------------
+
+The grid is that of section 13.4 but for the core M5 straps. Channels A and
+B repeat every two node columns and one channel, 66.5 + 27.648 = 94.148 um
+on the channel plan, and the straps stand at an eleventh of that, 8.559 um,
+so that both channels see the same straps. Strap k stands at 2.16 um plus
+the offset plus k pitches. Every strip's rows reach at least two strap
+pairs at any offset from 0.06 to 4.95 um, and the offset is 2.5 um, the
+middle of that range. The rows and the pairs they reach are given in the
+following table.
+
+======  =====================  =====================
+Strip   Rows (um, die)         Strap pairs at 2.5 um
+======  =====================  =====================
+west    2.160 to 16.038        2
+A       53.608 to 76.936       3
+B       147.756 to 171.246     3
+E       225.536 to 246.808     3
+======  =====================  =====================
+
+No point of a rail in the strips is then more than 4.3 um from a strap. The
+other layers and the dense M5 straps over each macro are those of section
+7.4. The static drop is given in section 15.9.
+
+15.6 Clock and hold
+-------------------
+
+The trunk runs east along the south band from ``clk`` at the southwest
+corner and sends a tap up each of the four strips, as in the compact
+derivative (section 13.7). Insertion delay at most 350 ps and skew at most
+80 ps are held over every leaf of ``clk``, the 13 gated macro clock pins
+among them. Each macro gate is locked on the free site nearest its macro's
+clock pin before global placement, and the macro's branch buffer stands
+beside it and drives it, as in section 14.5. The hold repair is that of
+section 13.7.
+
+The 30 ps macro clock lead of section 13.7 is kept. The paths into the
+node macros, the write bus above all, are the derivative's tightest setup
+paths at global route, while the read data out of the macros keep 290 ps
+or more on every level-to-level hop (section 15.7). A larger lead would
+take setup from the write bus, and a smaller one would give it setup that
+the sign-off does not need and cost hold buffers in front of the macro
+inputs, where the cell area stands 16 um2 under its goal.
+
+The clock tree's leaf buffers are sized down to their load in a stage after
+the routed ECO (``15_leaves``, ``flow/leaves.tcl``). This is the lever that
+section 14.3 measured on ``lir_compact_lp`` and left open (1.14 mW, at
+2.7 ps of hold at FF and 8.9 ps of skew, run record r30). Each BUFx12f
+buffer that drives register clock pins takes the smallest of BUFx4f, BUFx6f
+and BUFx8 that keeps its clock pins within 70 ps of slew at SS, which is
+about 52 ps at TT, under the 60 ps that the sign-off allows. Clock gates
+and the macro branches keep their cells. The nets on both sides of each
+resized leaf are routed again, the fill goes back, and the final views come
+from this stage, so the sign-off judges the layout with the smaller leaves.
+On the derivative all 429 BUFx12f leaves took a smaller cell (424
+BUFx4f, 4 BUFx6f and 1 BUFx8), 639 nets were routed again, and the worst
+leaf clock pin slew is 69.3 ps at SS. The stage took 62.4 um2 of cells and
+1.58 mW off the layout without it, which had missed the cell area goal at
+4,474.2 um2 with 31.29 mW (run wide_r01), and every sign-off check passed
+with it (run wide_r02), so it was taken.
+
+Clock insertion at SS is 323.8 ps at most over the
+6,662 register and macro clock pins of ``clk``, and skew
+44.6 ps (the worst of SS, TT and FF). Hold at FF keeps +8.4 ps
+at sign-off.
+
+15.7 Paths
+----------
+
+The long hops of the arrangement cross one or two columns. Their worst
+setup slack at SS in the floor trial is given in the following table, with
+ideal clocks at placement and the built tree after the repair at global
+route (trial wide_t1, run record r32).
+
+============================  ========================  ===========  =================
+Hop                           Crosses                   Placed (ps)  Global route (ps)
+============================  ========================  ===========  =================
+ROOT to level 0               C1, about 38 um           +217.8       +204.0
+Level 3 to level 4            C2 and C3, about 71 um    +143.2       +67.4
+                              on M5 to M7
+Level 6 to the exact stage    C4 and C5, about 54 um    +162.8       +42.8
+Level 7 to MERGE              C4 and C5, about 54 um    +122.7       +27.4
+Level 1 to level 2            channel A, the least of   +421.0       +290.4
+                              the level-to-level hops
+============================  ========================  ===========  =================
+
+The write bus leaves the control unit in the north band and drops into
+channels A, B and E, and ROOT's commit data (nine bits) drop into the west
+strip. Their slacks in the same trial and the congestion of the north band
+over each drop are given in the following table.
+
+===============  =====  ===========  =================  =================
+Drop             Strip  Placed (ps)  Global route (ps)  North band, worst
+===============  =====  ===========  =================  =================
+ROOT, nine bits  west   +120.3       +26.4              32.4%
+Levels 0 to 3    A      +138.5       +44.4              52.8%
+Levels 4 to 7    B      +165.4       +117.3             77.1%
+Exact stage      E      +173.3       +53.2              45.7%
+===============  =====  ===========  =================  =================
+
+At global route the worst setup paths were the write data into the south
+node macros of channel A (-4.4 ps at SS after the repair), where one small
+buffer drove the long drop down the channel. The routed ECO stage mended
+them, and the trial routed with +37.8 ps of setup at SS and +1.5 ps of hold
+at FF in the router's view. The worst paths at sign-off are listed in the
+following table.
+
+=========================  ==========  ==================================================
+Check                      Slack       Path
+=========================  ==========  ==================================================
+Setup, ``func``, SS        +103.9 ps   ``in_desc[89]`` to ``u_ingress.key[23]``
+Hold, ``func``, FF         +8.4 ps     ``u_level6.a_slot[97]`` to ``u_level6.r_slot[97]``
+=========================  ==========  ==================================================
+
+15.8 Constraints
+----------------
+
+The SRAM macros have a typical view only, so their cells carry a derate of
+10% where the standard cells carry 5% (section 8.1). The constraints shared
+by the released databases name the three macro types that those load, the
+256x128 half macros among them. In the derivative that name would match
+nothing, and the flow stops on a constraint that matches nothing. With the
+half macro's view loaded only to match it, the node macros would get 5%,
+and every level's read path would be 11 ps optimistic. The node macro's
+name in the shared file would match nothing in the seven released
+databases.
+
+The derivative's constraints of both modes are therefore files of their
+own. Their common file names ``fakeram7_256x256``, ``fakeram_256x64`` and
+``fakeram7_2048x39`` for the 10% derate, and the rest is the compact
+derivative's (periods, uncertainty, port budgets, modes, resets and
+crossings). The other builds do not read these files, and the released
+constraints stay as released.
+
+15.9 Power and drop
+-------------------
+
+The locked limits hold the power on the workload to at most 35 mW, the
+slot's power as released in 1.5 (34.46 mW). The workload and its
+measurement are those of section 14.1, and the figure is the Liberty's
+alone.
+
+The SRAM Liberty gives every macro 1.345 pJ on each rising and each falling
+edge of its clock and 128.9 uW of leakage, whatever its width. In the model
+a node macro thus costs what one 256x128 half cost, and each level loses
+one half's clock energy on its enabled edges and one half's leakage. From
+the enabled edges of section 14.1 that is about 2.71 mW of clock energy and
+1.03 mW of leakage, so about 30.7 mW is expected on the workload before the
+leaf sizing of section 15.6. The layout without that stage drew 31.29 mW
+(run wide_r01). This saving is the model's only. A 256-bit
+array spends more energy on a read than a 128-bit one, which the flat
+Liberty does not show, and no model here gives the difference. The power
+on the workload is 29.72 mW (run wide_r03), in the groups of the
+following table.
+
+=================  ==========  ==========
+Group              Power mW    Leakage mW
+=================  ==========  ==========
+Macros             15.98       1.676
+Clock network      4.78        0.024
+Registers          6.53        0.002
+Other logic        2.42        0.014
+Total              29.72       1.716
+=================  ==========  ==========
+
+Section 8.3 judges the drop at the specification's SRAM power or above, and
+section 14.4 judges it at peak for gated macros. For node macros it is
+restated here. The specification gives 2.5 mW per ``fakeram_256x128``
+reading every cycle. A node macro reads the bits of two, so it is taken at
+5.0 mW, and the exact ways and the record macro keep 1.5 and 2.0 mW. In the
+peak window every macro is enabled on 8,100 of its 9,000 edges, so a node
+macro's Liberty power there is 8,100 x 2 x 1.345 pJ / 8,181 ns + 0.1289 mW
+= 2.792 mW.
+
+The peak configuration adds ``power.macro_mw`` of 2.21 mW to each node
+macro, which makes 5.002 mW. Signal pin energy is left out of the sum,
+which errs high. The exact ways and the record macro draw the same 2.79 mW
+at peak, above 1.5 and 2.0 mW, and get nothing added. The main
+configuration adds nothing.
+
+The peak window was derived again from a trace of the 13 macros' ``ce`` and
+gated clocks at every edge of the testbench on this derivative's RTL. Edge
+1 of ``clk`` comes at 456 ps and one follows every 909 ps. The trace gives
+the figures of the following table, the same as those of the power change
+edge for edge (section 14.4).
+
+=========================================  ===================================
+Item                                       Value
+=========================================  ===================================
+First key of the peak phase                edge 161,833
+Last key of the peak phase                 edge 171,841
+Every ``ce`` high on nine edges in ten     edges 161,805 to 171,844
+Window, 900 whole frames                   edges 162,334 to 171,333
+Window times                               147,561 to 155,742 ns
+Enabled edges of each macro in the window  8,100 of 9,000
+=========================================  ===================================
+
+The window holds only for the present cases of ``workload_option``, and a
+change to an earlier phase moves it. The limit is 3% per rail at peak, and
+the drop on the workload is reported beside it, as in the following table
+(runs wide_peak_r01 and wide_r03). The peak configuration's power in the
+window is 70.16 mW. The figures rest on typical-only macro models and are
+estimates.
+
+=======  =======================  ==========================  ======
+Rail     Drop at peak             Drop, workload              Limit
+=======  =======================  ==========================  ======
+VDD      1.10%                    1.01%                       3%
+VSS      1.23%                    1.15%                       3%
+=======  =======================  ==========================  ======
+
+15.10 Targets
+-------------
+
+The targets of the derivative against its figures (runs wide_r03 and
+wide_peak_r01, run record r33) are listed in the following table. Those
+other than power, drop and cell area are the compact derivative's (section
+13.9).
+
+==============================  ==================================  ===================
+Item                            Target                              Figure
+==============================  ==================================  ===================
+Power at line rate              at most 35 mW                       29.72 mW
+Static IR drop at peak          at most 3% per rail, node macros    1.10%,
+                                at 5.0 mW                           1.23%
+Static IR drop on workload      at most 3% per rail, reported       1.01%,
+                                                                    1.15%
+Cell area (own goal)            at most 4,428 um2                   4,411.8 um2
+Setup and hold                  met in ``func`` and ``shift``       +103.9 ps,
+                                                                    +8.4 ps
+Latency                         at most 30 cycles                   29 cycles
+Throughput                      at least 990 M lookups/s            990.1 M/s
+Clock insertion delay           at most 350 ps, every leaf of clk   323.8 ps
+Clock skew                      at most 80 ps, every leaf of clk    44.6 ps
+SLVT share                      at most 32% of cells                6.8%
+Size                            at most 34,600 synthesized cells    17,394
+Die area                        at most 55,850 um2, ratio 1.32 to   55,630 um2, 1.3246
+                                1.335
+Ports                           edges and order of lir_compact_lp   held (frozen check)
 ==============================  ==================================  ===================

@@ -6,7 +6,7 @@
 power groups with their leakage, each macro's power and enabled edges, and
 the macro energy that a clock gate on each macro's enable would avoid.
 
-usage: power_table.py RUN_FOLDER [--goal-share 0.8] [--baseline MW]
+usage: power_table.py RUN_FOLDER [--goal-share 0.8] [--baseline MW] [--macros 21]
 """
 
 import argparse
@@ -56,7 +56,7 @@ def group_of(instance, cell):
     return "other logic"
 
 
-def read_instances(folder):
+def read_instances(folder, count):
     table = folder / "power" / "instances.tsv"
     if not table.is_file():
         fail(f"{table} is missing")
@@ -76,8 +76,8 @@ def read_instances(folder):
             leakage[group] = leakage.get(group, 0.0) + leak * 1e3
             if group == "macros":
                 macros[instance] = {"cell": cell, "internal": internal * 1e3, "total": total * 1e3}
-    if len(macros) != 21:
-        fail(f"{table}: {len(macros)} macros, expected 21")
+    if len(macros) != count:
+        fail(f"{table}: {len(macros)} macros, expected {count}")
     return totals, leakage, macros
 
 
@@ -111,10 +111,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
     parser.add_argument("--goal-share", type=float, default=0.8)
+    parser.add_argument("--macros", type=int, default=21)
     args = parser.parse_args()
 
     figures = read_figures(args.folder)
-    totals, leakage, macros = read_instances(args.folder)
+    totals, leakage, macros = read_instances(args.folder, args.macros)
     edges, duty = read_activity(args.folder, macros)
 
     total = figures["power_mw"]

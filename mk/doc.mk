@@ -87,18 +87,15 @@ doc-picture-compact-lp: doc-clean-tree
 	  MACRO_POWER_RUN_A=$(COMPACT_IR_RUN) MACRO_POWER_RUN_B=$(COMPACT_LP_IR_RUN)
 	cp build/compact_lp/lir_macro_power.png doc/images/lir_compact_lp_macro_power.png
 
-# The node-wide derivative's pictures, its congestion map at global route,
-# its drop map from the sign-off run named by COMPACT_WIDE_IR_RUN, and its
-# macro power beside that of the power change's run named by
-# COMPACT_LP_IR_RUN
+# The node-wide derivative's pictures, its congestion map at global route
+# and its drop map from the sign-off run named by COMPACT_WIDE_IR_RUN
 COMPACT_WIDE_IR_RUN ?= build/signoff/lir_compact_wide
 
 .PHONY: doc-picture-compact-wide
 doc-picture-compact-wide: doc-clean-tree
 	$(MAKE) --no-print-directory wide-src
 	rm -f build/compact_wide/lir_route.png build/compact_wide/lir_layout.png build/compact_wide/lir_clock.png \
-	  build/compact_wide/lir_congestion.png build/compact_wide/lir_congestion.txt \
-	  build/compact_wide/lir_macro_power.png build/compact_wide/lir_macro_power.txt
+	  build/compact_wide/lir_congestion.png build/compact_wide/lir_congestion.txt
 	$(MAKE) --no-print-directory GRADE=compact_wide picture congestion-map
 	cp build/compact_wide/lir_route.png doc/images/lir_compact_wide_route.png
 	cp build/compact_wide/lir_layout.png doc/images/lir_compact_wide_layout.png
@@ -106,7 +103,3 @@ doc-picture-compact-wide: doc-clean-tree
 	cp build/compact_wide/lir_congestion.png doc/images/lir_compact_wide_congestion.png
 	$(MAKE) --no-print-directory GRADE=compact_wide ir-map IR_RUN=$(COMPACT_WIDE_IR_RUN)
 	cp $(COMPACT_WIDE_IR_RUN)/ir_map.png doc/images/lir_compact_wide_ir.png
-	$(MAKE) --no-print-directory GRADE=compact_wide macro-power-map \
-	  MACRO_POWER_RUN_A=$(COMPACT_LP_IR_RUN) MACRO_POWER_RUN_B=$(COMPACT_WIDE_IR_RUN) \
-	  MACRO_POWER_LEFS="$$(echo 'source flow/config.tcl; puts [lmap master {fakeram_256x128 fakeram_256x64 fakeram7_2048x39 fakeram7_256x256} { string cat $$platform_dir/lef/$$master.lef }]' | tclsh)"
-	cp build/compact_wide/lir_macro_power.png doc/images/lir_compact_wide_macro_power.png
