@@ -68,3 +68,6 @@ r30_lever_clk2,1f7629b,signoff,170.2,,11.0,,,,
 r31_release_compact_lp,83c6ba8,signoff,157.5,0.0,13.7,0,0,25935,4343.7
 wide_t0,21ff602-dirty,14_eco,54.8,0.0,5.8,0,2,,
 wide_t1,19813fc,14_eco,37.8,0.0,1.5,0,0,,
+wide_r01,19813fc,signoff,104.4,0.0,13.5,0,0,,4474.2
+wide_r02,a54a564,signoff,103.9,0.0,8.4,0,0,27386,4411.8
+wide_r03,bf9171d,signoff,103.9,0.0,8.4,0,0,27386,4411.8

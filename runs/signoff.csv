@@ -46,6 +46,22 @@ lir_compact_lp,setup_slack_ns,0.15749
 lir_compact_lp,synth_cells,17347
 lir_compact_lp,timed_endpoints,32380
 lir_compact_lp,wire_length_um,404439
+lir_compact_wide,bench_latency_cycles,29
+lir_compact_wide,bench_lookup_rate_mlps,990.1
+lir_compact_wide,cell_area_um2,4411.82
+lir_compact_wide,core_area_um2,53590.6
+lir_compact_wide,die_area_um2,55629.9
+lir_compact_wide,die_aspect,1.32464
+lir_compact_wide,excepted_endpoints,4492
+lir_compact_wide,exceptions,22
+lir_compact_wide,hold_slack_ns,0.008407
+lir_compact_wide,max_delays_ns,6.909
+lir_compact_wide,period_ns,0.909
+lir_compact_wide,power_mw,29.7178
+lir_compact_wide,setup_slack_ns,0.103931
+lir_compact_wide,synth_cells,17394
+lir_compact_wide,timed_endpoints,32204
+lir_compact_wide,wire_length_um,395168
 lir_eco,bench_latency_cycles,29
 lir_eco,bench_lookup_rate_mlps,990.1
 lir_eco,cell_area_um2,4350.92
