@@ -127,8 +127,10 @@ macro carries 2.795 mW of Liberty power and the 2.21 mW added, 5.005 mW
 on both rails. The drop on the workload is close to that at peak: in both
 runs the worst point of each rail lies at the same place among the cells
 of channel A (x 69.1 to 76.6 um, y 105.6 to 106.4 um, ``ir/VDD.voltage.csv``
-and ``ir/VSS.voltage.csv``), half way up the column beside the node
-macros' write data pins, and not at a macro.
+and ``ir/VSS.voltage.csv``), not at a macro. On VDD it is a leaf buffer of
+channel A's clock tap (``clkbuf_leaf_4_clk_tap_A``, drop map of
+``make doc-picture-compact-wide``), whose current the clock draws on every
+edge in both streams.
 
 The own checks of the layout passed on the build of wide_r03: clock
 insertion 323.8 ps and skew 44.6 ps over 6,662 register and macro clock
@@ -143,7 +145,7 @@ R0, not MX as column C2 with pins to the west``.
 5. Not checked
 ==============
 
-Why the drop at the worst point changes so little between the two streams
-was not looked into beyond its place. The DRC deck ran on 118 of the die's 588
+The current of the cells around the worst points was not split by stream.
+The DRC deck ran on 118 of the die's 588
 windows. Crosstalk is not judged. Power and drop rest on typical-only
 SRAM Liberty and are estimates.
