@@ -63,11 +63,13 @@ ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$step"; \
 	  fi; \
+	  echo "--- $$step: $$(( $$(date +%s) - start )) s"; \
 	done; \
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
