@@ -2410,8 +2410,11 @@ Window times                               147,561 to 155,742 ns
 Enabled edges of each macro in the window  8,100 of 9,000
 =========================================  ===================================
 
-The window holds only for the present cases of ``workload_option``, and a
-change to an earlier phase moves it. The limit is 3% per rail at peak, and
+``make wide-peak-window`` makes the trace with a monitor bound into the
+testbench and judges the configuration's window on it, and it fails on a
+window moved by half a frame (``make wide-peak-window-fails``). The window
+holds only for the present cases of ``workload_option``, and a change to an
+earlier phase moves it. The limit is 3% per rail at peak, and
 the drop on the workload is reported beside it, as in the following table
 (runs wide_peak_r01 and wide_r03). The peak configuration's power in the
 window is 70.16 mW. The figures rest on typical-only macro models and are
