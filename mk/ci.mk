@@ -40,6 +40,14 @@ ci-compact-wide-signoff:
 	$(MAKE) --no-print-directory wide-src
 	signoff run signoff/lir_compact_wide.toml --only lock,design,bench --out $(CI_OUT)_compact_wide -j 8
 
+# The bad inputs of both derivatives' gate assertions and of the node macro
+# model, each in a folder of its own, side by side
+.PHONY: ci-gate-benches
+ci-gate-benches:
+	$(MAKE) --no-print-directory wide-src
+	$(MAKE) --no-print-directory -k -j 5 power-gate-fails power-gate-open-fails \
+	  wide-model-fails wide-gate-fails wide-gate-open-fails
+
 # The layout's folder is set in flow.mk, which make reads after this file.
 ci-early:
 	$(MAKE) --no-print-directory $(BUILD)/lir_place.def
@@ -52,9 +60,9 @@ CI_STEPS := ci-signoff ci-eco-signoff ci-flow check-floorplan-fails check-modes-
             ci-sweep-signoff \
             ci-eco-sweep-signoff eco-sweep-bench check-xprop-test check-xprop-test-fails \
             ci-compact-flow ci-compact-floorplan-fails ci-compact-equivalence ci-compact-early \
-            ci-compact-lp-signoff power-gate-fails power-gate-open-fails \
+            ci-compact-lp-signoff \
             ci-compact-lp-flow ci-compact-lp-floorplan-fails ci-compact-lp-equivalence ci-compact-lp-early \
-            ci-compact-wide-signoff wide-model-fails wide-gate-fails wide-gate-open-fails \
+            ci-compact-wide-signoff ci-gate-benches \
             ci-compact-wide-flow ci-compact-wide-floorplan-fails ci-compact-wide-equivalence ci-compact-wide-early \
             check-xprop check-xprop-fails check-scan check-scan-fails ci-early
 
