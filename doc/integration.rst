@@ -68,8 +68,10 @@ The node-wide derivative ``lir_compact_wide`` (release 1.6), signed off by
 anew. Its outline, pins and their order, supply pins and timing budgets are
 those of ``lir_compact_lp``, and its sign-off holds the pin order against
 that database's layout, so it takes the same slot without any change in
-the parent. Its function at the ports is the same. It holds the 13 SRAM
-macros of the following table, against 21 in the other databases.
+the parent. Its function at the ports is the same, and READY rises by edge
+2,564 after ``rst_n`` on every legal stream, as on ``lir_compact_lp``. It
+holds the 13 SRAM macros of the following table, against 21 in the other
+databases.
 
 ==========================================  ======================  =====
 Instances                                   Macro                   Count
@@ -215,10 +217,9 @@ Its saving against ``lir_compact_lp``, one macro's clock energy and leakage
 per tree level, is therefore the model's, and the saving of its gates
 rests on the same caveat as that of ``lir_compact_lp``. Its drop is judged
 at the same peak with each node macro at 5.0 mW, twice the specification's
-figure for a 256x128 macro. There it is 1.10% on VDD and
-1.23% on VSS at 70.16 mW (run wide_peak_r01),
-against 1.01% and 1.15% on the
-workload (run wide_r03). These figures are estimates.
+figure for a 256x128 macro. There it is 1.10% on VDD and 1.23% on VSS at
+70.16 mW (run wide_peak_r01), against 1.01% and 1.15% on the workload (run
+wide_r03). These figures are estimates.
 
 ================
 6 Hand-off views
@@ -288,7 +289,7 @@ reason, and the nets rerouted with their layers. The runs table in
   4.35 ps on ``lir_eco_sweep`` (run esw_r02), 11.6 ps on ``lir_fast``,
   11.7 ps on ``lir_fast_eco`` and 12.1 ps on ``lir_compact`` (run
   cmp_r02), 13.7 ps on ``lir_compact_lp`` (run lp_r02) and
-  +8.4 ps on ``lir_compact_wide`` (run wide_r03). Timed flat
+  8.4 ps on ``lir_compact_wide`` (run wide_r03). Timed flat
   inside a parent, hold can read a few picoseconds worse than the block
   alone, so the parent must time the block flat or keep that margin.
 - No testbench run uses ``test_mode`` at 1. The reset bypass for the tester
