@@ -54,31 +54,55 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/lir_place.def --out $(BUILD)/signoff_early -j 8
 
 # Each step runs even when an earlier one fails, and the last line counts
-# them in the form that CI reads.
-CI_STEPS := ci-signoff ci-eco-signoff ci-flow check-floorplan-fails check-modes-fails equivalence \
+# them in the form that CI reads. The steps of the 1.1 GHz block's build
+# share no file with the others, so its group runs beside them, with its
+# output shown after theirs.
+CI_STEPS_BLOCK := ci-signoff ci-flow check-floorplan-fails check-modes-fails equivalence \
+                  check-xprop-test check-xprop-test-fails check-xprop check-xprop-fails check-scan check-scan-fails \
+                  ci-early
+CI_STEPS := ci-eco-signoff \
             ci-fast-signoff ci-fast-flow ci-fast-floorplan-fails ci-fast-equivalence ci-fast-early \
             ci-sweep-signoff \
-            ci-eco-sweep-signoff eco-sweep-bench check-xprop-test check-xprop-test-fails \
+            ci-eco-sweep-signoff eco-sweep-bench \
             ci-compact-flow ci-compact-floorplan-fails ci-compact-equivalence ci-compact-early \
             ci-compact-lp-signoff \
             ci-compact-lp-flow ci-compact-lp-floorplan-fails ci-compact-lp-equivalence ci-compact-lp-early \
             ci-compact-wide-signoff ci-gate-benches \
-            ci-compact-wide-flow ci-compact-wide-floorplan-fails ci-compact-wide-equivalence ci-compact-wide-early \
-            check-xprop check-xprop-fails check-scan check-scan-fails ci-early
+            ci-compact-wide-flow ci-compact-wide-floorplan-fails ci-compact-wide-equivalence ci-compact-wide-early
+CI_RESULTS := build/ci
+
+# $(call ci_group,STEPS,RESULT) runs the steps one after another and writes
+# the counts of passed and failed steps and the failed steps' names.
+define ci_group
+passed=0; failed=0; failures=""; \
+for step in $(1); do \
+  echo "=== $$step"; \
+  start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $$step; then \
+    passed=$$((passed + 1)); \
+  else \
+    failed=$$((failed + 1)); failures="$$failures $$step"; \
+  fi; \
+  echo "--- $$step: $$(( $$(date +%s) - start )) s"; \
+done; \
+echo "$$passed $$failed$$failures" > $(2)
+endef
 
 ci: SHELL := /bin/bash
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; \
-	  fi; \
-	  echo "--- $$step: $$(( $$(date +%s) - start )) s"; \
+	@rm -rf $(CI_RESULTS) && mkdir -p $(CI_RESULTS)
+	@( $(call ci_group,$(CI_STEPS_BLOCK),$(CI_RESULTS)/block.result) ) > $(CI_RESULTS)/block.log 2>&1 & block=$$!; \
+	( $(call ci_group,$(CI_STEPS),$(CI_RESULTS)/rest.result) ); \
+	wait $$block; \
+	echo "=== steps of the 1.1 GHz block's build, run beside the others"; \
+	cat $(CI_RESULTS)/block.log; \
+	for group in block rest; do \
+	  [ -f $(CI_RESULTS)/$$group.result ] || { echo "the $$group steps left no result"; exit 1; }; \
 	done; \
-	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	read passed_block failed_block failures_block < $(CI_RESULTS)/block.result; \
+	read passed_rest failed_rest failures_rest < $(CI_RESULTS)/rest.result; \
+	passed=$$((passed_block + passed_rest)); failed=$$((failed_block + failed_rest)); \
+	failures=$$(echo $$failures_block $$failures_rest); \
+	[ $$failed -eq 0 ] || echo "failed steps: $$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
