@@ -2,8 +2,12 @@
 # signoff.mk           Whole sign-off of every database with own checks
 # ==============================================================================
 
-SIGNOFF_LOGS := build/signoff
-SIGNOFF_JOBS := 8
+SIGNOFF_LOGS  := build/signoff
+
+# The configurations are signed off side by side, four at a time at four
+# threads each, and their logs are shown in order when all have ended.
+SIGNOFF_LANES := 4
+SIGNOFF_JOBS  := 4
 
 # Own checks of a routed layout, each run whatever the others gave. FOLDER
 # stands for the build folder of the database.
@@ -42,17 +46,29 @@ signoff:
 	$(MAKE) --no-print-directory GRADE=compact_wide gds handoff
 	$(MAKE) --no-print-directory wide-frozen-start
 	@mkdir -p $(SIGNOFF_LOGS)
-	@failed=""; \
+	@failed=""; running=0; \
+	for database in $(SIGNOFF_DATABASES); do \
+	  config=$${database%%@*}; \
+	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge $(SIGNOFF_LANES) ]; then wait -n; running=$$((running - 1)); fi; \
+	done; \
+	for peak in $(SIGNOFF_PEAKS); do \
+	  signoff run signoff/$$peak.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOGS)/$$peak \
+	    > $(SIGNOFF_LOGS)/$$peak.log 2>&1 & \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge $(SIGNOFF_LANES) ]; then wait -n; running=$$((running - 1)); fi; \
+	done; \
+	wait; \
 	for database in $(SIGNOFF_DATABASES); do \
 	  config=$${database%%@*}; \
 	  echo "=== signoff/$$config.toml"; \
-	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/$$config.log; \
+	  cat $(SIGNOFF_LOGS)/$$config.log; \
 	  tail -n 1 $(SIGNOFF_LOGS)/$$config.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
 	done; \
 	for peak in $(SIGNOFF_PEAKS); do \
 	  echo "=== signoff/$$peak.toml --only power,ir"; \
-	  signoff run signoff/$$peak.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOGS)/$$peak 2>&1 \
-	    | tee $(SIGNOFF_LOGS)/$$peak.log; \
+	  cat $(SIGNOFF_LOGS)/$$peak.log; \
 	  tail -n 1 $(SIGNOFF_LOGS)/$$peak.log | grep -q '^SIGNOFF PARTIAL .*: 2 passed; not run:' \
 	    || failed="$$failed $$peak"; \
 	done; \
