@@ -4,10 +4,14 @@
 
 SIGNOFF_LOGS  := build/signoff
 
-# The configurations are signed off side by side, four at a time at four
-# threads each, and their logs are shown in order when all have ended.
-SIGNOFF_LANES := 4
-SIGNOFF_JOBS  := 4
+# The configurations are signed off in two lanes side by side, at six
+# threads each, beside the own checks, and the logs are shown in order when
+# all have ended. The instance list of the sweep change on the 1.1 GHz
+# database is compared with its sign-off run after that run. Each sign-off run holds up to 9 GB, and four side by side
+# ran out of memory.
+SIGNOFF_LANE_A := lir lir_fast lir_eco_sweep lir_compact_lp
+SIGNOFF_LANE_B := lir_eco lir_fast_eco lir_compact lir_compact_wide
+SIGNOFF_JOBS   := 6
 
 # Own checks of a routed layout, each run whatever the others gave. FOLDER
 # stands for the build folder of the database.
@@ -46,20 +50,47 @@ signoff:
 	$(MAKE) --no-print-directory GRADE=compact_wide gds handoff
 	$(MAKE) --no-print-directory wide-frozen-start
 	@mkdir -p $(SIGNOFF_LOGS)
-	@failed=""; running=0; \
-	for database in $(SIGNOFF_DATABASES); do \
-	  config=$${database%%@*}; \
-	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
-	  running=$$((running + 1)); \
-	  if [ $$running -ge $(SIGNOFF_LANES) ]; then wait -n; running=$$((running - 1)); fi; \
-	done; \
-	for peak in $(SIGNOFF_PEAKS); do \
-	  signoff run signoff/$$peak.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOGS)/$$peak \
-	    > $(SIGNOFF_LOGS)/$$peak.log 2>&1 & \
-	  running=$$((running + 1)); \
-	  if [ $$running -ge $(SIGNOFF_LANES) ]; then wait -n; running=$$((running - 1)); fi; \
+	@rm -f $(SIGNOFF_LOGS)/own_checks.failed; \
+	( own_failed=""; \
+	  for database in $(SIGNOFF_DATABASES); do \
+	    config=$${database%%@*}; rest=$${database#*@}; options=$${rest%%@*}; folder=$${rest#*@}; \
+	    if [ $$config = lir_eco ]; then \
+	      echo "=== eco-checks"; \
+	      $(MAKE) --no-print-directory eco-checks || own_failed="$$own_failed eco-checks"; \
+	      continue; \
+	    fi; \
+	    if [ $$config = lir_fast_eco ]; then \
+	      echo "=== sweep-checks"; \
+	      $(MAKE) --no-print-directory sweep-checks sweep-report || own_failed="$$own_failed sweep-checks"; \
+	      continue; \
+	    fi; \
+	    if [ $$config = lir_eco_sweep ]; then \
+	      echo "=== eco-sweep-checks"; \
+	      $(MAKE) --no-print-directory eco-sweep-checks || own_failed="$$own_failed eco-sweep-checks"; \
+	      continue; \
+	    fi; \
+	    extra=""; \
+	    case $$config in lir_compact|lir_compact_lp|lir_compact_wide) extra="check-xprop-test@XCHECK_NETLIST=FOLDER/final/lir.v";; esac; \
+	    for entry in $(SIGNOFF_OWN) $$extra; do \
+	      target=$${entry%%@*}; setting=$${entry#*@}; \
+	      [ "$$setting" = "$$entry" ] && setting=""; \
+	      setting=$${setting/FOLDER/$$folder}; \
+	      echo "=== $$config: $$target $$setting"; \
+	      $(MAKE) --no-print-directory $$options $$target $$setting || own_failed="$$own_failed $$config:$$target"; \
+	    done; \
+	  done; \
+	  echo "$$own_failed" > $(SIGNOFF_LOGS)/own_checks.failed ) > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & \
+	for lane in "$(SIGNOFF_LANE_A) $(word 1,$(SIGNOFF_PEAKS))" "$(SIGNOFF_LANE_B) $(word 2,$(SIGNOFF_PEAKS))"; do \
+	  ( for config in $$lane; do \
+	      case $$config in \
+	        *_peak) signoff run signoff/$$config.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOGS)/$$config \
+	                  > $(SIGNOFF_LOGS)/$$config.log 2>&1;; \
+	        *) signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$config.log 2>&1;; \
+	      esac; \
+	    done ) & \
 	done; \
 	wait; \
+	failed=""; \
 	for database in $(SIGNOFF_DATABASES); do \
 	  config=$${database%%@*}; \
 	  echo "=== signoff/$$config.toml"; \
@@ -72,33 +103,11 @@ signoff:
 	  tail -n 1 $(SIGNOFF_LOGS)/$$peak.log | grep -q '^SIGNOFF PARTIAL .*: 2 passed; not run:' \
 	    || failed="$$failed $$peak"; \
 	done; \
-	for database in $(SIGNOFF_DATABASES); do \
-	  config=$${database%%@*}; rest=$${database#*@}; options=$${rest%%@*}; folder=$${rest#*@}; \
-	  if [ $$config = lir_eco ]; then \
-	    echo "=== eco-checks"; \
-	    $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
-	    continue; \
-	  fi; \
-	  if [ $$config = lir_fast_eco ]; then \
-	    echo "=== sweep-checks"; \
-	    $(MAKE) --no-print-directory sweep-checks sweep-report || failed="$$failed sweep-checks"; \
-	    continue; \
-	  fi; \
-	  if [ $$config = lir_eco_sweep ]; then \
-	    echo "=== eco-sweep-checks"; \
-	    $(MAKE) --no-print-directory eco-sweep-checks eco-sweep-instances-check ESW_SIGNOFF=$(SIGNOFF_LOGS)/lir_eco_sweep \
-	      || failed="$$failed eco-sweep-checks"; \
-	    continue; \
-	  fi; \
-	  extra=""; \
-	  case $$config in lir_compact|lir_compact_lp|lir_compact_wide) extra="check-xprop-test@XCHECK_NETLIST=FOLDER/final/lir.v";; esac; \
-	  for entry in $(SIGNOFF_OWN) $$extra; do \
-	    target=$${entry%%@*}; setting=$${entry#*@}; \
-	    [ "$$setting" = "$$entry" ] && setting=""; \
-	    setting=$${setting/FOLDER/$$folder}; \
-	    echo "=== $$config: $$target $$setting"; \
-	    $(MAKE) --no-print-directory $$options $$target $$setting || failed="$$failed $$config:$$target"; \
-	  done; \
-	done; \
-	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
+	cat $(SIGNOFF_LOGS)/own_checks.log; \
+	echo "=== eco-sweep-instances-check"; \
+	$(MAKE) --no-print-directory eco-sweep-instances-check ESW_SIGNOFF=$(SIGNOFF_LOGS)/lir_eco_sweep \
+	  || failed="$$failed eco-sweep-instances-check"; \
+	[ -f $(SIGNOFF_LOGS)/own_checks.failed ] || failed="$$failed own-checks-unfinished"; \
+	failed="$$failed $$(cat $(SIGNOFF_LOGS)/own_checks.failed 2>/dev/null)"; failed=$$(echo $$failed); \
+	if [ -n "$$failed" ]; then echo "not signed off: $$failed"; exit 1; fi; \
 	echo "signed off: SIGNOFF PASS on every configuration and every own check passed on each"
