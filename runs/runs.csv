@@ -71,3 +71,4 @@ wide_t1,19813fc,14_eco,37.8,0.0,1.5,0,0,,
 wide_r01,19813fc,signoff,104.4,0.0,13.5,0,0,,4474.2
 wide_r02,a54a564,signoff,103.9,0.0,8.4,0,0,27386,4411.8
 wide_r03,bf9171d,signoff,103.9,0.0,8.4,0,0,27386,4411.8
+r34_release_compact_wide,0bf3239,signoff,103.9,0.0,8.4,0,0,27386,4411.8
