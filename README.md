@@ -4,36 +4,34 @@ Bergerac-LIR is the logical interface resolver of one 600 Gb/s ingress
 pipeline of a carrier edge router. Each cycle it takes one 96-bit descriptor,
 resolves {port, outer VID, inner VID} to a subinterface by an exact match, a
 two-level interval-tree range search or the port default, and returns a
-92-bit result 29 cycles later. It is one flat ASAP7 block with 21 SRAM
-macros, and the control plane writes its tables over APB. The Bergerac-LIR
+92-bit result 29 cycles later. It is one flat ASAP7 block with its tables in
+SRAM macros, and the control plane writes them over APB. The Bergerac-LIR
 Specification gives the design, its floorplan and clocking, Bergerac-LIR
 Interface the ports, registers and commands, and the Integration Notes what
 chip integration needs; all three are in `doc/`.
 
-![Routed layout of the power change](doc/images/lir_compact_lp_route.png)
+<img src="doc/images/lir_compact_wide_route.png" alt="Routed layout of lir_compact_wide" width="480">
 
-The picture shows the routed layout of `lir_compact_lp` of run lp_r03
-(drawn at commit 70ad3b8): ten SRAM columns in data-flow order from west
-to east with the logic in the six channels between them, the control unit
-in the north band and the clock trunk along the south band, in the compact
-outline, 13% smaller than the 1.1 GHz block's. Each SRAM's clock is gated
-by its own enable. `doc/images/lir_compact_lp_macro_power.png` shows each
-macro's power on the workload in `lir_compact` and `lir_compact_lp`.
-`make doc-picture`, `make doc-picture-fast`, `make doc-picture-compact`
-and `make doc-picture-compact-lp` draw the pictures of the 1.1 GHz block,
-the 1.3 GHz grade and the two compact databases in `doc/images/` from
-committed files (the derivative's with its congestion map at global route,
-`doc/images/lir_compact_congestion.png`). `make doc-picture-sweep` and
-`make doc-picture-eco-sweep` draw the cells and nets of the sweep change
-on the grade and on the 1.1 GHz block.
+The picture shows the routed layout of `lir_compact_wide` of run wide_r03
+(drawn at commit f1a393c): six SRAM columns in data-flow order, the eight
+node macros in four columns with the two climbing columns mirrored,
+the exact ways and the record macro, with the logic in the four strips
+between them, the control unit in the north band and the clock trunk along
+the south band, in the compact outline. `make doc-picture`, `make
+doc-picture-fast`, `make doc-picture-compact`, `make
+doc-picture-compact-lp` and `make doc-picture-compact-wide` draw the
+pictures of each layout in `doc/images/` from committed files, with the
+compact derivatives' congestion maps at global route. `make
+doc-picture-sweep` and `make doc-picture-eco-sweep` draw the cells and nets
+of the sweep change on the grade and on the 1.1 GHz block.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 hands off seven databases. At 1.1 GHz the database to integrate
-in the block's slot is `lir_eco_sweep`; where the chip gives the block a
-smaller slot, it is `lir_compact_lp`, which draws 34.5 mW at line rate
-against `lir_compact`'s 81.6 mW in the same slot. At 1.3 GHz it is
-`lir_fast_eco`.
+Release 1.6 hands off eight databases. At 1.1 GHz the database to integrate
+in the block's slot is `lir_eco_sweep`. Where the chip gives the block the
+compact slot, it is `lir_compact_lp`, or `lir_compact_wide` where the chip
+takes its memories from a compiler with a 256-word by 256-bit macro. At
+1.3 GHz it is `lir_fast_eco`.
 
 | Database | Configuration | What it is |
 |---|---|---|
@@ -43,43 +41,59 @@ against `lir_compact`'s 81.6 mW in the same slot. At 1.3 GHz it is
 | `lir_fast_eco` | `signoff/lir_fast_eco.toml` | the grade after the sweep change, in metal on its released layout, as released in 1.2 |
 | `lir_eco_sweep` | `signoff/lir_eco_sweep.toml` | `lir_eco` after the same sweep change, placed on its released layout, as released in 1.3 |
 | `lir_compact` | `signoff/lir_compact.toml` | the function of `lir_eco_sweep` laid out anew at 1.1 GHz in a 4:3 outline at 60% starting utilization, as released in 1.4 |
-| `lir_compact_lp` | `signoff/lir_compact_lp.toml` | `lir_compact` with each SRAM macro's clock gated by its own enable, laid out anew in the same outline with the same pins (new in 1.5) |
+| `lir_compact_lp` | `signoff/lir_compact_lp.toml` | `lir_compact` with each SRAM macro's clock gated by its own enable, laid out anew in the same outline with the same pins, as released in 1.5 |
+| `lir_compact_wide` | `signoff/lir_compact_wide.toml` | `lir_compact_lp` with one 256x256 SRAM per tree level, 13 macros in place of 21, laid out anew in the same slot with the same pins (new in 1.6) |
 
-`lir_compact_lp` is the power change. The macros' Liberty charges
-1.345 pJ on every clock edge whatever `ce_in` says, and the design raises
-each macro's `ce` only for an access it needs, so on the workload, a
-line-rate stream of nine lookups in ten slots, 45.24 of the macros'
-65.22 mW were spent on edges without `ce` (run record r27, committed
-before the change). Each SRAM wrapper now clocks its macro through the
-project's clock gate, enabled by the macro's `ce` with `scan_en` as test
-enable, and asserts that the gate passes every edge with `ce` high. The
-gates take all of that energy: the block draws 34.46 mW against the
-locked 72 mW and its own goal of 45.4 mW (run lp_r02). Of the other
-levers, each tried alone, sizing the clock tree's leaf buffers saved a
-further 1.14 mW and was not taken in this release, and the SLVT swap
-(0.03 mW) and gating registers on empty slots (at most 0.055 mW) were not
-worth taking (run record r30). With gated macros the 3% drop limit is
-judged at a peak stream in which every macro reads on nine edges in ten,
-the last phase of `workload_option`, by the peak configuration
-`signoff/lir_compact_lp_peak.toml` (run record r28). The SRAM Liberty is
-typical only, so the saving is the model's: in silicon it depends on the
-SRAM's clock energy on a deselected edge, which no model here gives.
+`lir_compact_wide` changes no function. Each tree level's two
+`fakeram_256x128` wrappers become one `lir_sram_256x256` wrapper holding the
+whole node (`eco/wide/rtl.patch` on a copy of the power change's RTL), its
+clock gated by its `ce` with `scan_en` as test enable. The kit's model of
+the new macro ORs written data into the word, so the simulations use the
+project's own model of `fakeram7_256x256`, and the locked testbench fails
+with the OR-write behaviour in its place (`make wide-model-fails`). Six
+columns stand in data-flow order. A node macro's read data lie at one end
+of its pin edge and its address at the other, so the columns that the walk
+climbs are mirrored about the x axis, half a track off the grid to keep
+their pins on M4 tracks. The strips (west 16.038, A 27.648, B 27.810 and E
+25.592 um) come from the flow's channel plan and the M5 straps (8.559 um)
+from their period. A floor trial at placement and global route set the
+arrangement before the layout: no overflow, channel A's worst gcell at
+97.2%, and every hop between units with positive slack, the longest (level
+3 to level 4 across two columns) at +67.4 ps at global route (run record
+r32). Its own constraint files name its macro types for the 10% macro
+derate, and the released constraints stay as released.
+
+The block draws 29.72 mW on the workload against the locked 35 mW (run
+wide_r03), in the SRAM Liberty, which gives every macro the same clock edge
+energy and leakage whatever its width. Its macros draw 3.81 mW less than
+`lir_compact_lp`'s, which is the model's saving only, because a 256-bit
+array spends more on a read than a 128-bit one. Sizing the clock tree's
+leaf buffers to their load, measured but not taken in 1.5, is now a flow
+stage after the routed ECO: tried alone, it took 1.58 mW and 62.4 um2 off
+the layout, and without it the cell area missed its goal of 4,428 um2
+(4,474.2 um2, run wide_r01), so it was taken (4,411.8 um2, run record
+r33). The drop is judged at the peak stream of `workload_option`'s last
+phase, with each node macro carried at 5.0 mW, twice the specification's
+figure for a 256x128 macro (`signoff/lir_compact_wide_peak.toml`): 1.10% on
+VDD and 1.23% on VSS at 70.16 mW (run wide_peak_r01).
+
+`lir_compact_lp` is the power change of release 1.5. Each SRAM wrapper
+clocks its macro through the project's clock gate, enabled by the macro's
+`ce`, which takes the 45.24 mW that `lir_compact`'s macros spent on edges
+without `ce` (run record r27): it draws 34.46 mW against `lir_compact`'s
+81.63 mW in the same slot. Every gated wrapper now also asserts that its
+gate stays shut through an edge without `ce` or test enable (`make
+power-gate-open-fails` and `make wide-gate-open-fails` see it stop a gate
+held open). The SRAM Liberty is typical only, so the saving of the gates
+is the model's: in silicon it depends on the SRAM's clock energy on a
+deselected edge, which no model here gives.
 
 `lir_compact` has a die of 271.458 x 204.930 um (55,630 um2, against
 63,914 um2), a core of 267.138 x 200.610 um derived from its own scan
 netlist at 60%, and the same ports on the same edges in the same order as
-`lir_eco_sweep`, each at its share of the shorter edge. It is therefore not
-a drop-in for the other databases' slot (Bergerac-LIR Integration Notes,
-section 1). Its channels have rows of 11.5 um with the 2.16 um macro halos
-kept, which gives a least channel of 16.038 um where the 1.1 GHz flow's
-18.576 um would not fit six channels. The floor was set from a trial at
-placement and global route: taps within 12.4 um of every cell, no overflow,
-worst congestion 91.9% in channel D (run record r24). Three hold levers,
-each tried alone first, bring its cells to 4,408.0 um2 against its goal of
-4,428 um2. Its clock trunk keeps the trunk rule's spacing at the default
-width, because the flow's and the sign-off's extractions read the 0.16 um
-trunk wires 2.3 to 3.4 times apart in resistance, which left two scan hops
-short of hold at sign-off in the first run (run record r25).
+`lir_eco_sweep`, each at its share of the shorter edge. The three compact
+databases are therefore not a drop-in for the other databases' slot
+(Bergerac-LIR Integration Notes, section 1).
 
 The sweep change fixes an erratum: after a core reset the exact sweep took
 no two idle slots in a row, so on a legal stream of two idle slots and nine
@@ -87,44 +101,49 @@ lookups READY rose at edge 2,819 after the rise of `rst_n`. With the change
 every legal stream gets READY by edge 2,564 (Bergerac-LIR Interface,
 section 4). `lir`, `lir_eco` and `lir_fast` keep the erratum.
 
-All seven are signed off. A clean clone of commit 83c6ba8 ran `make
-signoff` (run r31, 150 minutes): it rebuilt the seven databases to the
-hashes below, the six released ones bit for bit as released, and gave
-SIGNOFF PASS with `--release` on every configuration (29 checks on
-`signoff/lir.toml`, 30 on each of the others), with nothing pending. The
-peak configuration's power and drop checks passed (1.24% on VDD and 1.11%
-on VSS at 76.31 mW), and every own check passed on each layout. Run
-record r31 and `runs/excerpts/release_1_5.txt` hold the verdicts. The
-figures below come from commit 83c6ba8 and each names the run that first
-measured it: full_r12b and eco_r01 are of release 1.0, fast_r05 of 1.1,
-fast_eco_r02 of 1.2, esw_r02 of 1.3, cmp_r02 of 1.4 and lp_r02, lp_r03
-and peak_r02 of 1.5 (the layout of commit 1f7629b, rebuilt unchanged
-since).
+All eight are signed off. A clean clone of commit f1a393c ran `make
+signoff` (run r34): it rebuilt the eight databases to the hashes below, the
+seven released ones bit for bit as released and `lir_compact_wide` as in
+run wide_r03. Signed off one after another, the configurations took about
+35 minutes each on this machine, so `make signoff` was changed to run them
+in two lanes beside the own checks (commit 0bf3239; four lanes ran out of
+memory), and the clone, brought to that commit, ran it again with no layout
+stage run, in 163 minutes. It gave SIGNOFF PASS with `--release` on every
+configuration (29 checks on `signoff/lir.toml`, 30 on each of the others),
+with nothing pending. Both peak configurations' power and drop checks
+passed, and every own check passed on each layout. Run record r34 and
+`runs/excerpts/release_1_6.txt` hold the verdicts. The figures below come
+from commit 0bf3239 and each names the run that first measured it:
+full_r12b and eco_r01 are of release 1.0, fast_r05 of 1.1, fast_eco_r02 of
+1.2, esw_r02 of 1.3, cmp_r02 of 1.4, lp_r02, lp_r03 and peak_r02 of 1.5,
+and wide_r03 and wide_peak_r01 of 1.6 (the layout of commit a54a564,
+rebuilt unchanged since).
 
 ## Targets
 
 The following table gives each target against the measured figure on each
 database. The grades have their own period, port budgets and lookup rate
 (specification, section 10); their other targets are those of the 1.1 GHz
-block. The two compact databases have the 1.1 GHz block's targets with
-their own outline, and `lir_compact_lp` also a power limit.
+block. The three compact databases have the 1.1 GHz block's targets with
+their own outline, and `lir_compact_lp` and `lir_compact_wide` also a
+power limit each.
 
-| Target | lir | lir_eco | lir_eco_sweep | lir_compact | lir_compact_lp | lir_fast | lir_fast_eco |
-|---|---|---|---|---|---|---|---|
-| Clock period, `clk` | 909 ps | 909 ps | 909 ps | 909 ps | 909 ps | 769 ps | 769 ps |
-| Latency, at most 30 cycles | 29 (full_r12b) | 29 (eco_r01) | 29 (esw_r02) | 29 (cmp_r02) | 29 (lp_r02) | 29 (fast_r05) | 29 (fast_eco_r02) |
-| Lookup rate, at least 990 M/s (1,170 at 769 ps) | 990.1 (full_r12b) | 990.1 (eco_r01) | 990.1 (esw_r02) | 990.1 (cmp_r02) | 990.1 (lp_r02) | 1,170.3 (fast_r05) | 1,170.3 (fast_eco_r02) |
-| READY after `rst_n` rises, worst legal stream | edge 2,819, erratum (r18) | edge 2,819, erratum | edge 2,564 (r22) | edge 2,564 (RTL of r22) | edge 2,564 (gate-level run of lp_r02) | edge 2,819, erratum (r18) | edge 2,564 (r18) |
-| Setup, SS, slack >= 0 | +126.5 ps (full_r12b) | +126.5 ps (eco_r01) | +126.5 ps (esw_r02) | +104.7 ps (cmp_r02) | +157.5 ps (lp_r02) | +77.6 ps (fast_r05) | +78.4 ps (fast_eco_r02) |
-| Hold, FF, slack >= 0 | +3.8 ps (full_r12b) | +3.8 ps (eco_r01) | +4.4 ps (esw_r02) | +12.1 ps (cmp_r02) | +13.7 ps (lp_r02) | +11.6 ps (fast_r05) | +11.7 ps (fast_eco_r02) |
-| Insertion of `clk`, at most 350 ps (SS) | 324.4 ps (r12) | 324.4 ps (r13) | 324.4 ps (r22) | 315.2 ps (r25) | 323.9 ps (r29) | 332.9 ps (r16) | 340.1 ps (r20) |
-| Skew of `clk`, at most 80 ps (SS) | 43.5 ps (r12) | 43.4 ps (r13) | 43.4 ps (r22) | 50.9 ps (r25) | 60.8 ps (r29) | 43.3 ps (r16) | 44.8 ps (r20) |
-| SLVT share, at most 32% | 7.9% (r12) | 8.1% (r13) | 8.1% (r22) | 11.0% (r25) | 10.3% (r29) | 15.8% (r16) | 15.8% (r20) |
-| Static IR drop, at most 3% (estimate) | 1.28% (full_r12b) | 1.28% (eco_r01) | 1.28% (esw_r02) | 1.16% (cmp_r02) | 0.96% (lp_r02); 1.24% at peak (peak_r02) | 1.56% (fast_r05) | 1.56% (fast_eco_r02) |
-| Die and pins | 291.168 x 219.510 um (full_r12b) | same die and pins (eco_r01) | same die and pins (esw_r02) | 271.458 x 204.930 um, at most 55,850 um2 and 1.32 to 1.335 wide to high; pin order of lir_eco_sweep (cmp_r02) | same die, pin order of lir_compact (lp_r02) | same die and pins (fast_r05) | same die and pins (fast_eco_r02) |
-| Cells, at most 34,600 synthesized | 17,231 (full_r12b) | 17,356 (eco_r01) | 17,326 (esw_r02) | 17,326 (cmp_r02) | 17,347 (lp_r02) | 17,287 (fast_r05) | 17,324 (fast_eco_r02) |
-| Cells placed | 26,396 | 26,524 | 26,555 | 26,894 | 25,935 | 28,452 | 28,452 |
-| Power on the workload (line rate) at TT, estimate; lir_compact_lp at most 72 mW | 80.3 mW (full_r12b) | 80.3 mW (eco_r01) | 80.3 mW (esw_r02) | 81.6 mW (cmp_r02) | 34.5 mW (lp_r02) | 94.9 mW (fast_r05) | 94.9 mW (fast_eco_r02) |
+| Target | lir | lir_eco | lir_eco_sweep | lir_compact | lir_compact_lp | lir_compact_wide | lir_fast | lir_fast_eco |
+|---|---|---|---|---|---|---|---|---|
+| Clock period, `clk` | 909 ps | 909 ps | 909 ps | 909 ps | 909 ps | 909 ps | 769 ps | 769 ps |
+| Latency, at most 30 cycles | 29 (full_r12b) | 29 (eco_r01) | 29 (esw_r02) | 29 (cmp_r02) | 29 (lp_r02) | 29 (wide_r03) | 29 (fast_r05) | 29 (fast_eco_r02) |
+| Lookup rate, at least 990 M/s (1,170 at 769 ps) | 990.1 (full_r12b) | 990.1 (eco_r01) | 990.1 (esw_r02) | 990.1 (cmp_r02) | 990.1 (lp_r02) | 990.1 (wide_r03) | 1,170.3 (fast_r05) | 1,170.3 (fast_eco_r02) |
+| READY after `rst_n` rises, worst legal stream | edge 2,819, erratum (r18) | edge 2,819, erratum | edge 2,564 (r22) | edge 2,564 (RTL of r22) | edge 2,564 (gate-level run of lp_r02) | edge 2,564 (gate-level run of wide_r03) | edge 2,819, erratum (r18) | edge 2,564 (r18) |
+| Setup, SS, slack >= 0 | +126.5 ps (full_r12b) | +126.5 ps (eco_r01) | +126.5 ps (esw_r02) | +104.7 ps (cmp_r02) | +157.5 ps (lp_r02) | +103.9 ps (wide_r03) | +77.6 ps (fast_r05) | +78.4 ps (fast_eco_r02) |
+| Hold, FF, slack >= 0 | +3.8 ps (full_r12b) | +3.8 ps (eco_r01) | +4.4 ps (esw_r02) | +12.1 ps (cmp_r02) | +13.7 ps (lp_r02) | +8.4 ps (wide_r03) | +11.6 ps (fast_r05) | +11.7 ps (fast_eco_r02) |
+| Insertion of `clk`, at most 350 ps (SS) | 324.4 ps (r12) | 324.4 ps (r13) | 324.4 ps (r22) | 315.2 ps (r25) | 323.9 ps (r29) | 323.8 ps (r33) | 332.9 ps (r16) | 340.1 ps (r20) |
+| Skew of `clk`, at most 80 ps (SS) | 43.5 ps (r12) | 43.4 ps (r13) | 43.4 ps (r22) | 50.9 ps (r25) | 60.8 ps (r29) | 44.6 ps (r33) | 43.3 ps (r16) | 44.8 ps (r20) |
+| SLVT share, at most 32% | 7.9% (r12) | 8.1% (r13) | 8.1% (r22) | 11.0% (r25) | 10.3% (r29) | 6.8% (r33) | 15.8% (r16) | 15.8% (r20) |
+| Static IR drop, at most 3% (estimate) | 1.28% (full_r12b) | 1.28% (eco_r01) | 1.28% (esw_r02) | 1.16% (cmp_r02) | 0.96% (lp_r02); 1.24% at peak (peak_r02) | 1.15% (wide_r03); 1.23% at peak (wide_peak_r01) | 1.56% (fast_r05) | 1.56% (fast_eco_r02) |
+| Die and pins | 291.168 x 219.510 um (full_r12b) | same die and pins (eco_r01) | same die and pins (esw_r02) | 271.458 x 204.930 um, at most 55,850 um2 and 1.32 to 1.335 wide to high; pin order of lir_eco_sweep (cmp_r02) | same die, pin order of lir_compact (lp_r02) | same die, pin order of lir_compact_lp (wide_r03) | same die and pins (fast_r05) | same die and pins (fast_eco_r02) |
+| Cells, at most 34,600 synthesized | 17,231 (full_r12b) | 17,356 (eco_r01) | 17,326 (esw_r02) | 17,326 (cmp_r02) | 17,347 (lp_r02) | 17,394 (wide_r03) | 17,287 (fast_r05) | 17,324 (fast_eco_r02) |
+| Cells placed | 26,396 | 26,524 | 26,555 | 26,894 | 25,935 | 27,386 | 28,452 | 28,452 |
+| Power on the workload (line rate) at TT, estimate; lir_compact_lp at most 72 mW, lir_compact_wide at most 35 mW | 80.3 mW (full_r12b) | 80.3 mW (eco_r01) | 80.3 mW (esw_r02) | 81.6 mW (cmp_r02) | 34.5 mW (lp_r02) | 29.7 mW (wide_r03) | 94.9 mW (fast_r05) | 94.9 mW (fast_eco_r02) |
 
 Each change and each compact database have goals of their own, set in their
 configurations before their first sign-off runs. They are given against
@@ -137,6 +156,7 @@ their figures in the following table.
 | `lir_eco_sweep` (esw_r02) | cells added 31 of at most 34, nets rerouted 65 of at most 84, worst setup +126.54 ps and hold +4.35 ps, no lower than `lir_eco`'s +126.54 ps and +3.83 ps |
 | `lir_compact` (cmp_r02) | standard cell area 4,408.0 of at most 4,428 um2 (`lir_eco_sweep`'s 4,354.1 plus 73.8 for the 23 spare groups it lacks); die 55,630 of at most 55,850 um2, width to height 1.3246 |
 | `lir_compact_lp` (lp_r02) | power on the workload 34.46 of at most 45.4 mW (`lir_compact`'s 81.63 less 80% of the 45.24 mW of avoidable macro energy, run record r27); standard cell area 4,343.7 of at most 4,428 um2 |
+| `lir_compact_wide` (wide_r03) | standard cell area 4,411.8 of at most 4,428 um2 (the compact derivative's goal) |
 
 The cells-added goal of `lir_eco_sweep` allows one repair cell for each of
 the change's 14 new register paths and scan hops, rounded up path by path.
@@ -144,19 +164,19 @@ Taken over the total, the late change's ratio (21 repair cells for 64
 flops) would give 5 repair cells and a goal of 25, which the 31 cells added
 miss. The goal stays as committed (run record r22).
 
-The power of the two compact databases on the workload falls into four
+The power of the three compact databases on the workload falls into four
 groups, with leakage a part of each, given in the following table.
 
-| Group | `lir_compact` (cmp_r02) | `lir_compact_lp` (lp_r02) |
-|---|---|---|
-| SRAM macros | 65.22 mW | 19.79 mW |
-| Clock network | 7.07 mW | 5.73 mW |
-| Registers | 6.62 mW | 6.56 mW |
-| Other logic | 2.72 mW | 2.37 mW |
-| Total | 81.63 mW | 34.46 mW |
-| Leakage, part of these | 2.78 mW | 2.78 mW |
-| Drop at peak (peak_r02), VDD and VSS | | 1.24%, 1.11% at 76.31 mW |
-| Drop on the workload, VDD and VSS | 1.16%, 1.05% | 0.96%, 0.86% |
+| Group | `lir_compact` (cmp_r02) | `lir_compact_lp` (lp_r02) | `lir_compact_wide` (wide_r03) |
+|---|---|---|---|
+| SRAM macros | 65.22 mW | 19.79 mW | 15.98 mW |
+| Clock network | 7.07 mW | 5.73 mW | 4.78 mW |
+| Registers | 6.62 mW | 6.56 mW | 6.53 mW |
+| Other logic | 2.72 mW | 2.37 mW | 2.42 mW |
+| Total | 81.63 mW | 34.46 mW | 29.72 mW |
+| Leakage, part of these | 2.78 mW | 2.78 mW | 1.72 mW |
+| Drop at peak, VDD and VSS | | 1.24%, 1.11% at 76.31 mW (peak_r02) | 1.10%, 1.23% at 70.16 mW, node macros at 5.0 mW (wide_peak_r01) |
+| Drop on the workload, VDD and VSS | 1.16%, 1.05% | 0.96%, 0.86% | 1.01%, 1.15% |
 
 The IR drop and power rest on the SRAMs' typical-only Liberty and are
 estimates, and the SRAM timing paths carry 10% more derate for the same
@@ -175,6 +195,8 @@ following table.
 | lir_compact | `build/compact/final/lir.def` | `b9338ee8ff7e591d9b7f7595dbab16a7494fe233f5babdbb8b13d68d7ae7fac8` |
 | lir_compact_lp | `build/compact_lp/final/lir.v` | `450e8d6a28cb77c424e4e64a1979fbf9d0147387f4678ab1d3873fd9e889fa77` |
 | lir_compact_lp | `build/compact_lp/final/lir.def` | `42029c967ad7b21aba78110c4a4b6291643bd9ddd8c75e2465ba7da6a484644e` |
+| lir_compact_wide | `build/compact_wide/final/lir.v` | `3cd1c025a2463f0b57ba40227a316771331266c37f818d7c622394bbc6bd5a8f` |
+| lir_compact_wide | `build/compact_wide/final/lir.def` | `aa05773d41cb09a71f9b13bceb628b6042931171660ce101cbccac9afb2892cf` |
 | lir_fast | `build/fast/final/lir.v` | `9cf101d7b8993dbdedf13c07b84799171f54be1fad93698fa9d7cd8497db7ee5` |
 | lir_fast | `build/fast/final/lir.def` | `2b6c3016a0db69af56b8ec3ae10d7ebf25161c3f179629640c25bfe63450a590` |
 | lir_fast_eco | `build/fast_eco/final/lir.v` | `afd17d31e4a3d746deaa1a5a959667cb30338e2e4e212857779bd651ca2fded6` |
@@ -184,52 +206,61 @@ following table.
 
 Closed:
 
-- All seven databases gave SIGNOFF PASS with `--release` in the clean
-  release run r31, every own check passed on each, and the peak
-  configuration's power and drop checks passed.
-- `lir_compact_lp` gave SIGNOFF PASS with `--release` in run lp_r03 (30
-  checks, the frozen pin order against `lir_compact` and the goals on
-  power and cell area included), and every own check passed on its layout:
-  clock insertion and skew over every leaf with the 21 gated macro pins
-  among them, SLVT share, utilization, floorplan and scan rules with the
-  spare groups along their channels, both modes' constraints, the
+- All eight databases gave SIGNOFF PASS with `--release` in the clean
+  release run r34, every own check passed on each, and both peak
+  configurations' power and drop checks passed. The seven released
+  databases rebuilt bit for bit, and two builds of `lir_compact_wide` (run
+  wide_r03's and the release run's) give one hash.
+- `lir_compact_wide` passed every sign-off check on its layout (run
+  wide_r03, 29 checks, run with `--record` to write its row of
+  `runs/signoff.csv`), the frozen pin order against `lir_compact_lp` and
+  the cell area goal included, and every own check passed: clock
+  insertion and skew over every leaf with the 13 gated macro pins among
+  them, SLVT share, utilization, floorplan and scan rules with each
+  column's orientation and the spare groups, both modes' constraints, the
   four-state reset check with `test_mode` at 0 and at 1, and scan shift
-  through all eight chains. Two builds give one hash.
-- The macro gate assertion holds in all twelve runs of the testbench on the
-  patched RTL, and `make power-gate-fails` sees it stop a run whose gates
-  open one cycle late. The sign-off's mutants caught 30 of 30 and 20 of 20
-  on the patched RTL, with one set aside, and its coverage reached every
-  line and branch (run lp_r03).
-- The sweep bench is the derivatives' testbench, so the sign-off's
-  gate-level runs take its READY checks on the final netlists of
-  `lir_compact` and `lir_compact_lp` from four starts each, and a READY
-  edge past its bound fails the run and `make signoff`. Each gave READY at
-  edge 2,564 on one idle slot in ten (runs cmp_r02 and lp_r03, excerpts in
-  `runs/excerpts/release_1_5.txt`).
-- Every own check now ends with a verdict line, and the release excerpt is
-  written by `flow/release_excerpt.py`, which stops where a heading has
-  none. It stops on release 1.4's log, whose mode check printed no verdict.
-- The plan review's findings P1 to P4 are closed as the design review,
-  section 10, states.
-- The six released databases rebuild to the hashes above with the flow of
-  this release.
+  through all eight chains. The peak configuration's power and drop checks
+  passed (run wide_peak_r01).
+- The locked testbench passes its twelve runs on the node-wide RTL at
+  909 ps, READY at edge 2,564 among them, and on its synthesized and final
+  netlists in the sign-off; both netlists are proved equal to the patched
+  RTL. The sign-off's mutants and coverage passed on the patched RTL (run
+  wide_r03). `make wide-model-fails` sees the testbench fail with an
+  OR-write model of the node macro, and `make wide-gate-fails` sees the
+  gate assertion stop a node gate enabled one cycle late.
+- A macro gate held open is now caught: every gated wrapper of both
+  derivatives asserts `gate_closes`, and `make wide-gate-open-fails` and
+  `make power-gate-open-fails` see it stop a gate held open.
+  `lir_compact_lp` keeps its released hashes.
+- `make wide-peak-window` judges the node-wide peak configuration's window
+  on a trace of every macro's `ce` and gated clock taken on the RTL (edges
+  162,334 to 171,333, each macro enabled on nine edges in ten), and fails
+  on a window moved by half a frame.
+- The clock tree's leaf buffer sizing is a flow stage (`flow/leaves.tcl`),
+  tried alone on `lir_compact_wide` and taken (run record r33);
+  `lir_compact_lp` stays as released.
+- The floor trial (run record r32) and the plan review's findings W1 to W5
+  are closed as the design review, section 11, states.
 
 Open, and limits of what was run:
 
-- Sizing the clock tree's leaf buffers of `lir_compact_lp` to their load
-  saved 1.14 mW on a copy of the layout with every check that was run
-  passing, at 2.7 ps of hold and 8.9 ps of skew (run record r30). It is a
-  stage after the routed ECO that needs a new closure, and it was not
-  taken in this release.
-- No test catches a macro gate held open, which changes no port. The gate
-  assertion checks that a gate opens on every enabled edge, not that it
-  stays shut on the others, and the sign-off's mutant draw of lp_r03 held
-  no macro gate. With the gates in, four-state simulation no longer makes
-  an SRAM's output unknown after an edge the design did not enable.
-- The peak window's times are fixed for the present `workload_option`
+- Sizing the leaf buffers of `lir_compact_lp` (1.14 mW, run record r30)
+  stays untaken; that database stays as released.
+- `lir_compact_wide`'s saving against `lir_compact_lp` is the flat SRAM
+  Liberty's: it gives a 256x256 macro the clock edge energy and leakage of
+  a 256x128 one, and no model here gives the difference.
+- With the gates in, four-state simulation no longer makes an SRAM's
+  output unknown after an edge the design did not enable.
+- The peak windows' times are fixed for the present `workload_option`
   cases; a change to an earlier phase moves the peak phase, and the window
-  must be derived again (run record r28). It was derived on the RTL, and
-  the final netlist runs the same cycles.
+  must be derived again. They were derived on the RTL. `make
+  wide-peak-window` judges `lir_compact_wide`'s window on a trace of every
+  macro's `ce`; the power change's window has no such target (run record
+  r28).
+- The frozen pin order of `lir_compact_wide` is read from a copy of
+  `lir_compact_lp`'s final DEF without its 16 half macros
+  (`flow/def_without_macros.py`), because the sign-off reads the start
+  DEF with the derivative's macro views.
 - The clock check's bad-input run writes over the clock check's log in the
   build folder, so that log can read FAIL after a passing check.
 - `lir`, `lir_eco` and `lir_fast` keep the sweep erratum (READY by edge
@@ -243,9 +274,9 @@ Open, and limits of what was run:
 - No check here judges crosstalk. On `lir_eco_sweep` a new net beside
   ROOT's gated clock took 0.011 ps from the block's worst hold before one
   hold buffer was added on that scan hop (specification, section 12.4).
-- The compact derivative's congestion map is the open tool's global route of the
-  placed layout, not the router's; the router's own check found the layout
-  routable. Of r19's hold levers, shared leaves were not tried.
+- The compact derivatives' congestion maps are the open tool's global route
+  of the placed layout, not the router's; the router's own check found
+  each layout routable. Of r19's hold levers, shared leaves were not tried.
 - With `test_mode` at 1, the APB side's core-in-reset flag is not
   stretched, so a `rst_n` pulse shorter than one `apb_clk` period may go
   unseen there; this was found by reading the RTL and is not simulated.
@@ -261,14 +292,14 @@ Open, and limits of what was run:
   (`signoff/lir_fast_eco_placed.toml`) was written after the metal-only
   change's first sign-off run, and no layout was built for it.
 - Hold at FF has 3.8 to 4.4 ps of margin on the 1.1 GHz databases, 11.6
-  to 11.7 ps on the grades and 12.1 and 13.7 ps on the compact databases;
-  a parent that
-  times the block flat can read a few picoseconds less.
+  to 11.7 ps on the grades, 12.1 and 13.7 ps on the first two compact
+  databases and 8.4 ps on `lir_compact_wide`; a parent that times the
+  block flat can read a few picoseconds less.
 - Ten mutant survivors of release 1.1 stay with their reasons (run record
   r15).
 - The kit has one set of extraction rules, so every corner's SPEF is the
-  same nominal extraction, and the DRC deck samples 132 of the die's 660
-  windows in each run.
+  same nominal extraction, and the DRC deck samples a fifth of the die's
+  windows in each run (118 of 588 on `lir_compact_wide`).
 - Section 4 of run record r19 (the levers) is not made by `make
   hold-record`.
 - Release 1.0's ECO goal on rerouted nets was first set at 500 and missed
@@ -294,14 +325,20 @@ scan shift checks, and the early sign-off of both placed designs. It takes
 the compact derivative through placement the same way, with its floorplan
 and mode checks and their bad inputs, the equivalence proof of its placed
 netlist and its early sign-off, and the power change the same way after
-its lock, design and bench checks and the gate assertion's bad input:
-31 steps, which took 15.5 minutes on a clean clone of commit 70ad3b8 with
-an empty HOME while a release run shared the machine. Other targets:
+its lock, design and bench checks and the gate assertion's bad inputs,
+and the node-wide derivative the same way after its lock, design and
+bench checks, its OR-write model and its gate's bad inputs. The steps of
+the 1.1 GHz block's build run beside the others, which share no file with
+them: 36 steps in all, which took 31 minutes on a clean clone of commit
+27bb7c7 with an empty HOME while the release run shared the machine (the
+block's group ended after 10 minutes). CI was not timed on an idle
+machine, so whether it stays within 20 minutes there is not known. Other
+targets:
 
 | Target | Result |
 |---|---|
 | `make` | the closed block to GDS, its hand-off views and pictures |
-| `make signoff` | the seven databases from committed files, the whole sign-off command with `--release` on each configuration, the peak configuration's power and drop checks, and every own check on each; fails unless all pass |
+| `make signoff` | the eight databases from committed files, the whole sign-off command with `--release` on each configuration, both peak configurations' power and drop checks, and every own check on each; fails unless all pass |
 | `make eco` | the late change on the closed database in `build/eco/` |
 | `make fast` | the 1.3 GHz grade to GDS with its views and pictures in `build/fast/`; `make GRADE=fast TARGET` runs any flow or check target on it |
 | `make sweep` | the sweep change on the grade's released layout in `build/fast_eco/`, with the instance list and the paths of the change (`make sweep-report`) |
@@ -311,9 +348,12 @@ an empty HOME while a release run shared the machine. Other targets:
 | `make eco-sweep-bench`, `make eco-sweep-bench-released`, `make check-xprop-test` | the sweep bench at 909 ps, the same bench failing on `lir_eco`'s RTL, and the reset check with `test_mode` at 1 |
 | `make compact` | the compact derivative to GDS with its views and pictures in `build/compact/`; `make GRADE=compact TARGET` runs any flow or check target on it, and `make GRADE=compact congestion-map` draws its congestion map at global route |
 | `make compact-lp` | the power change to GDS with its views and pictures in `build/compact_lp/`; `make GRADE=compact_lp TARGET` runs any flow or check target on it |
-| `make power-src`, `make power-bench`, `make power-gate-fails` | the power change's patched copy, its testbench at 909 ps, and the gate assertion stopping a late gate |
+| `make power-src`, `make power-bench`, `make power-gate-fails`, `make power-gate-open-fails` | the power change's patched copy, its testbench at 909 ps, and the gate assertions stopping a late gate and a gate held open |
+| `make compact-wide` | the node-wide derivative to GDS with its views and pictures in `build/compact_wide/`; `make GRADE=compact_wide TARGET` runs any flow or check target on it, `make GRADE=compact_wide hop-slack` gives the slack of each hop between units and `make GRADE=compact_wide congestion-map` its congestion map |
+| `make wide-src`, `make wide-bench`, `make wide-model-fails`, `make wide-gate-fails`, `make wide-gate-open-fails` | the node-wide derivative's patched copy, its testbench at 909 ps, the testbench failing with an OR-write node macro model, and the gate assertions stopping a late gate and a gate held open |
+| `make wide-peak-window`, `make wide-peak-window-fails` | the node-wide peak window judged on a trace of every macro's `ce`, and the same check failing on a moved window |
 | `make hold-record` | the hold and spare clock tables of run record r19, from a built grade and its sign-off run fast_r05 |
-| `make handoff`, `make handoff-eco`, `make GRADE=compact handoff`, `make GRADE=compact_lp handoff` | GDS, LEF abstract, netlists, Liberty at SS, TT and FF, SPEF per corner, SDC per mode and a manifest |
+| `make handoff`, `make handoff-eco`, `make GRADE=compact handoff`, `make GRADE=compact_lp handoff`, `make GRADE=compact_wide handoff` | GDS, LEF abstract, netlists, Liberty at SS, TT and FF, SPEF per corner, SDC per mode and a manifest |
 | `make check-routed`, `check-xprop`, `check-scan` | the own checks of clock, Vt, utilization, reset state and scan chains |
 | `make paths` | the worst paths of the routed block by class and into each stage |
 | `make bench`, `make eco-bench` | every bench run on the frozen and the patched RTL |
