@@ -57,6 +57,63 @@ foreach {from to} $hops {
                        [get_full_name [get_property $path endpoint]]]
 }
 
+# ------------------------------------------------------------------------------
+# Ports and macro clock gates
+# ------------------------------------------------------------------------------
+# The port paths into and out of the block, and the enable of each macro's
+# clock gate where the build gates the macro clocks.
+proc worst_path {args} {
+    set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1]
+    if {![llength $paths]} { return {} }
+    return [lindex $paths 0]
+}
+
+foreach {label direction pattern} {in_* from in_* out_* to out_*} {
+    set ports [get_ports $pattern]
+    set path [worst_path -$direction $ports]
+    if {$path eq {}} {
+        puts "FAIL  hops: no timed path $direction $pattern"
+        exit 1
+    }
+    set name [expr {$direction eq "from" ? "ports" : "registers"}]
+    set other [expr {$direction eq "from" ? "registers" : "ports"}]
+    lappend lines [format "%-12s %-12s %9.1f  %s" [expr {$direction eq "from" ? $label : $name}] \
+                       [expr {$direction eq "from" ? $other : $label}] [get_property $path slack] \
+                       [get_full_name [get_property $path endpoint]]]
+}
+
+set gated [expr {[info exists ::env(LIR_GATED_MACROS)] && $::env(LIR_GATED_MACROS)}]
+foreach inst [expr {$gated ? [sram_instances] : {}}] {
+    set wrapper [join [lrange [split [$inst getName] .] 0 end-1] .]
+    set pin [get_pins -quiet "$wrapper.u_gate.u_icg/ENA"]
+    if {![llength $pin]} {
+        puts "FAIL  hops: no clock gate enable at $wrapper.u_gate.u_icg"
+        exit 1
+    }
+    set path [worst_path -to $pin]
+    if {$path eq {}} {
+        puts "FAIL  hops: no timed path to $wrapper.u_gate.u_icg/ENA"
+        exit 1
+    }
+    lappend lines [format "%-12s %-12s %9.1f  %s" gate-enable $wrapper [get_property $path slack] \
+                       [get_full_name [get_property $path startpoint]]]
+}
+
+# Paths into and out of each macro, which set the macro clock lead
+foreach inst [sram_instances] {
+    set cell [get_cells [$inst getName]]
+    foreach {label direction} {macro-in to macro-out from} {
+        set path [worst_path -$direction $cell]
+        if {$path eq {}} {
+            puts "FAIL  hops: no timed path $direction [$inst getName]"
+            exit 1
+        }
+        set other [expr {$direction eq "to" ? "startpoint" : "endpoint"}]
+        lappend lines [format "%-12s %-12s %9.1f  %s" $label [$inst getName] [get_property $path slack] \
+                           [get_full_name [get_property $path $other]]]
+    }
+}
+
 set channel [open $report w]
 puts $channel "Worst setup slack at SS between units, stage $stage, times in ps"
 puts $channel [join $lines \n]

@@ -4,12 +4,16 @@
 
 # Pairs of units, from and to: the walk down the levels, ROOT into level 0,
 # the tap of level 6 into the exact stage, level 7 into MERGE, and the write
-# bus from the control unit into every level, the exact stage and ROOT.
+# bus from the control unit into every level, the exact stage and ROOT, and
+# each level's own read and compare paths. The script adds the port paths
+# and, where the build gates the macro clocks, each gate's enable.
 HOPS := u_ingress u_root  u_root u_level0  u_level0 u_level1  u_level1 u_level2  u_level2 u_level3 \
         u_level3 u_level4  u_level4 u_level5  u_level5 u_level6  u_level6 u_level7 \
         u_level6 u_exact  u_level7 u_merge  u_exact u_merge  u_merge u_record \
         u_control u_root  u_control u_level0  u_control u_level1  u_control u_level2  u_control u_level3 \
-        u_control u_level4  u_control u_level5  u_control u_level6  u_control u_level7  u_control u_exact
+        u_control u_level4  u_control u_level5  u_control u_level6  u_control u_level7  u_control u_exact \
+        u_level0 u_level0  u_level1 u_level1  u_level2 u_level2  u_level3 u_level3 \
+        u_level4 u_level4  u_level5 u_level5  u_level6 u_level6  u_level7 u_level7
 HOP_STAGE  ?= 9_place
 HOP_REPORT ?= $(BUILD)/reports/hops_$(HOP_STAGE).txt
 

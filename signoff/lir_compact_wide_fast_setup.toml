@@ -1,0 +1,106 @@
+# ==============================================================================
+# lir_compact_wide_fast_setup.toml  Design and files of the 1.3 GHz grade of
+#                      the node-wide derivative
+# ==============================================================================
+
+# Included by lir_compact_wide_fast.toml and lir_compact_wide_fast_peak.toml,
+# each with the grade's locked limits.
+design  = "designs/lir_compact_wide_fast.json"
+
+# A run on a saved copy of a layout gives -D build=FOLDER.
+[vars]
+build   = "build/compact_wide_fast"
+wide    = "build/compact_wide"
+
+[files]
+synth = "$build/synth/lir_synth.v"
+def   = "$build/final/lir.def"
+gds   = "$build/final/lir.gds"
+
+# ------------------------------------------------------------------------------
+# Slot of the node-wide derivative
+# ------------------------------------------------------------------------------
+# The grade is a new layout that drops into the node-wide derivative's slot:
+# its die, core, pins, their positions and order are those of
+# lir_compact_wide, whose final DEF names the same macros.
+[frozen]
+start  = "$wide/final/lir.def"
+keep   = ["outline", "pins", "pin_order"]
+reason = "the grade replaces lir_compact_wide in the parent's floorplan without a change there"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+# The node-wide derivative's cell area (4,411.8 um2, run wide_r03) plus the
+# 3.9% that the 1.3 GHz grade of the 1.1 GHz block grew over it, written
+# here before the first sign-off run.
+[[goal]]
+figure = "cell_area_um2"
+max    = 4584
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/lir_compact_wide_fast_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lir_compact_wide_fast_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.u_bridge.request", "u_control.u_regfile.acknowledge"]
+reason = "four-phase request and acknowledge of the APB handshake, each through lir_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_bridge.request_addr", "u_control.u_bridge.request_wdata", "u_control.u_bridge.request_write"]
+reason = "held in apb_clk flops from the request's rise until the acknowledge falls; the core copies them when the synchronized request first reads high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.u_regfile.response_data", "u_control.u_regfile.response_error"]
+reason = "held in clk flops while the acknowledge is high; the bridge takes them when the synchronized acknowledge reads high"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core_reset.meta", "u_core_reset.held", "u_control.u_core_flag.meta", "u_control.u_core_flag.held"]
+reason = "the core reset is released through its clk synchronizer, and raises the core-in-reset flag through a second synchronizer on apb_clk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["apb_rst_n"]
+to     = ["u_control.u_apb_reset.meta", "u_control.u_apb_reset.held"]
+reason = "the APB reset is released through its apb_clk synchronizer"
