@@ -72,3 +72,5 @@ wide_r01,19813fc,signoff,104.4,0.0,13.5,0,0,,4474.2
 wide_r02,a54a564,signoff,103.9,0.0,8.4,0,0,27386,4411.8
 wide_r03,bf9171d,signoff,103.9,0.0,8.4,0,0,27386,4411.8
 r34_release_compact_wide,0bf3239,signoff,103.9,0.0,8.4,0,0,27386,4411.8
+wf_t0,23f4f94-dirty,11_groute,-23.8,-127.2,5.8,0,,,
+wf_t1,caff061,11_groute,7.5,0.0,2.1,0,,,
