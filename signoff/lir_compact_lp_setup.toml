@@ -19,12 +19,12 @@ gds   = "$build/final/lir.gds"
 # ------------------------------------------------------------------------------
 # Ports of the compact derivative
 # ------------------------------------------------------------------------------
-# The power change is a new layout in the derivative's outline, so the edge
-# and order of its pins are held to those of lir_compact.
+# The power change is a new layout in the derivative's outline, so its die,
+# core, pin shapes and pin order are held to those of lir_compact.
 [frozen]
 start  = "$compact/final/lir.def"
-keep   = ["pin_order"]
-reason = "the power change keeps the ports of lir_compact on the same edges in the same order, so the parent's pin plan carries over"
+keep   = ["outline", "pins", "pin_order"]
+reason = "the power change takes lir_compact's die and core with its ports in the same places and order, so chip integration sees the same slot"
 
 # ------------------------------------------------------------------------------
 # Goals

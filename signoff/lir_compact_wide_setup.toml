@@ -18,15 +18,15 @@ gds   = "$build/final/lir.gds"
 # ------------------------------------------------------------------------------
 # Ports of the power change
 # ------------------------------------------------------------------------------
-# The derivative is a new layout in the compact slot, so the edge and order
-# of its pins are held to those of lir_compact_lp. The power change's final
-# DEF names the 256x128 half macros, which this design does not load, so
-# the check reads a copy without them, as flow/def_without_macros.py writes
-# it (make wide-frozen-start).
+# The derivative is a new layout in the compact slot, so its die, core, pin
+# shapes and pin order are held to those of lir_compact_lp. The power
+# change's final DEF names the 256x128 half macros, which this design does
+# not load, so the check reads a copy without them, as
+# flow/def_without_macros.py writes it (make wide-frozen-start).
 [frozen]
 start  = "$build/frozen/lir_compact_lp.def"
-keep   = ["pin_order"]
-reason = "the node-wide derivative takes the compact slot with the ports of lir_compact_lp on the same edges in the same order"
+keep   = ["outline", "pins", "pin_order"]
+reason = "the node-wide derivative takes lir_compact_lp's die and core with its ports in the same places and order, so chip integration sees the same slot"
 
 # ------------------------------------------------------------------------------
 # Goals
