@@ -18,8 +18,8 @@ FLOW_LIBS    = $(shell echo 'source flow/config.tcl; puts $$slow_libs' | tclsh)
 # its stamp holds their hashes and is rewritten only when one differs.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # Runs a command with its output in a log, and shows the log's end on failure.
@@ -98,21 +98,25 @@ $(FINAL)/lir_shift.sdc: $(BUILD)/$(LAST_STAGE).odb flow/final_shift.tcl $(SDC_FI
 ROUTED_DEF ?= $(FINAL)/lir.def
 CLOCK_DB   ?= $(BUILD)/$(LAST_STAGE).odb
 CLOCK_SPEF ?= $(FINAL)/lir.spef
+CLOCK_LOG  ?= $(LOGS)/check_clock.log
+VT_LOG     ?= $(LOGS)/check_vt.log
+UTIL_LOG   ?= $(LOGS)/check_utilization.log
+SLOW_MACRO ?= u_level0.u_sram_lo.u_macro
 TESTS      := $(BUILD)/tests
 
 .PHONY: check-clock check-vt check-utilization check-routed
 .PHONY: check-clock-fails check-vt-fails check-utilization-fails
 check-clock:
 	@LIR_CHECK_DB=$(CLOCK_DB) LIR_CHECK_SPEF=$(CLOCK_SPEF) $(call run_layout,flow/check_clock.tcl) \
-	    > $(LOGS)/check_clock.log 2>&1; status=$$?; grep -E '^  |^(PASS|FAIL)' $(LOGS)/check_clock.log; exit $$status
+	    > $(CLOCK_LOG) 2>&1; status=$$?; grep -E '^  |^(PASS|FAIL)' $(CLOCK_LOG); exit $$status
 
 check-vt:
-	@LIR_CHECK_DEF=$(ROUTED_DEF) $(call run_layout,flow/check_vt.tcl) > $(LOGS)/check_vt.log 2>&1; \
-	    status=$$?; grep -E '^  |^(PASS|FAIL)' $(LOGS)/check_vt.log; exit $$status
+	@LIR_CHECK_DEF=$(ROUTED_DEF) $(call run_layout,flow/check_vt.tcl) > $(VT_LOG) 2>&1; \
+	    status=$$?; grep -E '^  |^(PASS|FAIL)' $(VT_LOG); exit $$status
 
 check-utilization:
-	@LIR_CHECK_DEF=$(ROUTED_DEF) $(call run_layout,flow/check_utilization.tcl) > $(LOGS)/check_utilization.log 2>&1; \
-	    status=$$?; grep -E '^  |^(PASS|FAIL)' $(LOGS)/check_utilization.log; exit $$status
+	@LIR_CHECK_DEF=$(ROUTED_DEF) $(call run_layout,flow/check_utilization.tcl) > $(UTIL_LOG) 2>&1; \
+	    status=$$?; grep -E '^  |^(PASS|FAIL)' $(UTIL_LOG); exit $$status
 
 check-routed: check-clock check-vt check-utilization
 
@@ -123,22 +127,24 @@ define must_fail
 	else grep '^FAIL' $(TESTS)/$(1).log; echo "$(1) failed on $(3), as it must"; fi
 endef
 
+# The bad inputs write their check logs beside them, so the layout's own
+# logs in $(LOGS) stay its results.
 check-clock-fails: $(FINAL)/lir.spef
 	@mkdir -p $(TESTS)
 	tclsh tests/cases/slow_trunk.tcl $< $(TESTS)/slow_trunk.spef clk_trunk_west
-	$(call must_fail,check-clock,CLOCK_SPEF=$(TESTS)/slow_trunk.spef,a trunk net at fifty times its resistance)
-	tclsh tests/cases/slow_macro_clock.tcl $< $(TESTS)/slow_macro_clock.spef u_level0.u_sram_lo.u_macro 50
-	$(call must_fail,check-clock,CLOCK_SPEF=$(TESTS)/slow_macro_clock.spef,one macro clock net at fifty times its resistance)
+	$(call must_fail,check-clock,CLOCK_SPEF=$(TESTS)/slow_trunk.spef CLOCK_LOG=$(TESTS)/check_clock_slow_trunk.log,a trunk net at fifty times its resistance)
+	tclsh tests/cases/slow_macro_clock.tcl $< $(TESTS)/slow_macro_clock.spef $(SLOW_MACRO) 50
+	$(call must_fail,check-clock,CLOCK_SPEF=$(TESTS)/slow_macro_clock.spef CLOCK_LOG=$(TESTS)/check_clock_slow_macro_clock.log,one macro clock net at fifty times its resistance)
 
 check-vt-fails: $(FINAL)/lir.def
 	@mkdir -p $(TESTS)
 	tclsh tests/cases/slvt_swap.tcl $< $(TESTS)/slvt_swap.def
-	$(call must_fail,check-vt,ROUTED_DEF=$(TESTS)/slvt_swap.def,cells swapped to SLVT)
+	$(call must_fail,check-vt,ROUTED_DEF=$(TESTS)/slvt_swap.def VT_LOG=$(TESTS)/check_vt_slvt_swap.log,cells swapped to SLVT)
 
 check-utilization-fails: $(FINAL)/lir.def
 	@mkdir -p $(TESTS)
 	tclsh tests/cases/shrink_core.tcl $< $(TESTS)/shrink_core.def
-	$(call must_fail,check-utilization,ROUTED_DEF=$(TESTS)/shrink_core.def,a core cut by a third)
+	$(call must_fail,check-utilization,ROUTED_DEF=$(TESTS)/shrink_core.def UTIL_LOG=$(TESTS)/check_utilization_shrink_core.log,a core cut by a third)
 
 CHECK_DEF ?= $(BUILD)/lir_place.def
 

@@ -17,9 +17,9 @@ POWER_PATCHES  = $(foreach name,$(POWER_ORDER),$(wildcard eco/power/$(name).patc
 # ------------------------------------------------------------------------------
 $(POWER_STAMPS)/src.sha256: build/fast_eco/src.done eco/power/rtl.patch FORCE
 	@mkdir -p $(@D)
-	@{ cd $(POWER_BASE) && find . -type f ! -path '*/__pycache__/*' | sort | xargs sha256sum; } > $@.new
-	@sha256sum $(POWER_PATCHES) mk/power.mk >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ cd $(POWER_BASE) && find . -type f ! -path '*/__pycache__/*' | sort | xargs sha256sum; } > $@.new.$$$$; \
+	  sha256sum $(POWER_PATCHES) mk/power.mk >> $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # The cases hold the model's results, so they are written again from the
 # patched model and case generator.

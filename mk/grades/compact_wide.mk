@@ -35,6 +35,7 @@ IR_RUN           := $(BUILD)/signoff_ir
 CHECK_DEF            := $(BUILD)/lir_cts.def
 GRADE_BAD_SCRIPT     := tests/cases/bad_wide_floorplan.tcl
 GRADE_BAD_PLACEMENTS := guided_out spare_untied wide_orient
+SLOW_MACRO           := u_level0.u_sram.u_macro
 
 export LIR_BUILD        := $(BUILD)
 export LIR_GRADE_CONFIG := $(GRADE_CONFIG)
