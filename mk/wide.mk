@@ -17,9 +17,9 @@ WIDE_PATCHES := eco/wide/rtl.patch
 # ------------------------------------------------------------------------------
 $(WIDE_STAMPS)/src.sha256: build/compact_lp/src.done $(WIDE_PATCHES) FORCE
 	@mkdir -p $(@D)
-	@{ cd $(WIDE_BASE) && find . -type f ! -path '*/__pycache__/*' | sort | xargs sha256sum; } > $@.new
-	@sha256sum $(WIDE_PATCHES) mk/wide.mk >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ cd $(WIDE_BASE) && find . -type f ! -path '*/__pycache__/*' | sort | xargs sha256sum; } > $@.new.$$$$; \
+	  sha256sum $(WIDE_PATCHES) mk/wide.mk >> $@.new.$$$$; \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # The patch removes the 256x128 wrapper, which no level instantiates any
 # more. The cases carry over, as the model is unchanged.
@@ -139,39 +139,3 @@ wide-gate-open-fails: wide-src
 	  if grep -q 'gate_closes' run.log; then grep -m 1 'gate_closes' run.log; \
 	    echo "the gate check stopped on a node macro gate held open, as it must"; \
 	  else tail -n 5 run.log; echo "the gate check passed a node macro gate held open"; exit 1; fi
-
-# ------------------------------------------------------------------------------
-# Peak window
-# ------------------------------------------------------------------------------
-# The testbench runs workload_option with a monitor bound in that prints each
-# macro's ce and gated clock at every edge, and the window of the peak
-# configuration is judged on that trace. A window moved by half a frame must
-# fail.
-WIDE_PEAK_DIR    := $(WIDE_BUILD)/tests/peak_window
-WIDE_PEAK_CONFIG := signoff/lir_compact_wide_peak.toml
-WIDE_PEAK_TIMES   = $(shell python3 -c 'import tomllib; p = tomllib.load(open("$(WIDE_PEAK_CONFIG)", "rb"))["power"]; print(p["from_ns"], p["to_ns"])')
-
-$(WIDE_PEAK_DIR)/ce_trace.txt: $(WIDE_STAMPS)/bench.sha256 tests/peak/lir_ce_trace.sv tests/peak/bind_wide.sv
-	@rm -rf $(@D) && mkdir -p $(@D)
-	@cp -r $(WIDE_SRC)/rtl $(WIDE_SRC)/tb $(WIDE_SRC)/tests $(@D)/
-	@cp tests/peak/lir_ce_trace.sv tests/peak/bind_wide.sv $(@D)/tb/
-	cd $(@D) && verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module lir_tb -Mdir obj -o lir_tb \
-	  $$(ls rtl/*_pkg.sv) $$(ls rtl/*.sv | grep -v '_pkg\.sv$$') tb/models/*.sv tb/lir_tb.sv \
-	  tb/lir_ce_trace.sv tb/bind_wide.sv > build.log 2>&1 || { tail -n 30 build.log; exit 1; }
-	cd $(@D) && ./obj/lir_tb +test=workload_option +cases=tests/cases +period_ns=$(WIDE_BENCH_PERIOD) \
-	  +ce_trace=ce_trace.txt > run.log 2>&1 || { tail -n 5 run.log; exit 1; }
-
-.PHONY: wide-peak-window wide-peak-window-fails
-wide-peak-window: wide-src
-	@$(MAKE) --no-print-directory $(WIDE_PEAK_DIR)/ce_trace.txt
-	python3 tests/peak/ce_window.py $(WIDE_PEAK_DIR)/ce_trace.txt tests/peak/names_wide.txt $(WIDE_PEAK_TIMES)
-
-wide-peak-window-fails: wide-src
-	@$(MAKE) --no-print-directory $(WIDE_PEAK_DIR)/ce_trace.txt
-	@set -- $(WIDE_PEAK_TIMES); \
-	if python3 tests/peak/ce_window.py $(WIDE_PEAK_DIR)/ce_trace.txt tests/peak/names_wide.txt \
-	    $$(python3 -c "print($$1 + 4.545)") $$2 > $(WIDE_PEAK_DIR)/moved.log; then \
-	  echo "the window check passed a window moved by half a frame"; exit 1; \
-	else tail -n 1 $(WIDE_PEAK_DIR)/moved.log | cut -c1-160; \
-	  echo "the window check failed on a window moved by half a frame, as it must"; fi

@@ -7,14 +7,10 @@
 The window must lie in the last phase's run of edges on which every macro's
 ce is high on nine edges of each ten, hold whole frames of ten edges, and
 enable each macro on nine edges in ten.
-
-usage: ce_window.py TRACE NAMES FROM_NS TO_NS
 """
 
+import argparse
 import sys
-
-PERIOD_PS = 909
-FIRST_EDGE_PS = 456
 
 
 def fail(message):
@@ -22,19 +18,30 @@ def fail(message):
     sys.exit(1)
 
 
-def first_edge_from(time_ns):
-    return -(-(round(time_ns * 1000) - FIRST_EDGE_PS) // PERIOD_PS) + 1
+# The testbench starts clk low for 1 ps and raises it after the low half of
+# the period, the longer half at an odd period (456 ps at 909 ps).
+def first_edge_ps(period_ps):
+    return period_ps - period_ps // 2 + 1
 
 
-def last_edge_to(time_ns):
-    return (round(time_ns * 1000) - FIRST_EDGE_PS) // PERIOD_PS + 1
+def first_edge_from(time_ns, period_ps):
+    return -(-(round(time_ns * 1000) - first_edge_ps(period_ps)) // period_ps) + 1
+
+
+def last_edge_to(time_ns, period_ps):
+    return (round(time_ns * 1000) - first_edge_ps(period_ps)) // period_ps + 1
 
 
 def main():
-    if len(sys.argv) != 5:
-        sys.exit(__doc__.strip().splitlines()[-1])
-    trace, names_path = sys.argv[1], sys.argv[2]
-    from_ns, to_ns = float(sys.argv[3]), float(sys.argv[4])
+    parser = argparse.ArgumentParser(description="Judge a peak power window on a macro ce trace.")
+    parser.add_argument("trace")
+    parser.add_argument("names")
+    parser.add_argument("from_ns", type=float)
+    parser.add_argument("to_ns", type=float)
+    parser.add_argument("--period-ps", type=int, default=909, help="clk period of the traced run (default 909)")
+    arguments = parser.parse_args()
+    trace, names_path = arguments.trace, arguments.names
+    from_ns, to_ns, period_ps = arguments.from_ns, arguments.to_ns, arguments.period_ps
     names = open(names_path).read().split()
 
     # Trace
@@ -77,9 +84,9 @@ def main():
     print(f"      every ce high on nine edges in each ten: edges {run[0]} to {run[1]}")
 
     # Window
-    first, final = first_edge_from(from_ns), last_edge_to(to_ns)
+    first, final = first_edge_from(from_ns, period_ps), last_edge_to(to_ns, period_ps)
     span = final - first + 1
-    print(f"      window {from_ns:g} to {to_ns:g} ns: edges {first} to {final}, {span} edges")
+    print(f"      window {from_ns:g} to {to_ns:g} ns at {period_ps} ps: edges {first} to {final}, {span} edges")
     if first < 1 or final > edges or span < 10:
         fail(f"edges {first} to {final} are not within the trace's {edges} edges")
     problems = []
