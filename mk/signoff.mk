@@ -4,14 +4,21 @@
 
 SIGNOFF_LOGS  := build/signoff
 
-# The configurations are signed off in two lanes side by side, at six
-# threads each, beside the own checks, and the logs are shown in order when
-# all have ended. The instance list of the sweep change on the 1.1 GHz
-# database is compared with its sign-off run after that run. Each sign-off run holds up to 9 GB, and four side by side
-# ran out of memory.
-SIGNOFF_LANE_A := lir lir_fast lir_eco_sweep lir_compact_lp
+# The configurations are signed off in lanes side by side beside the own
+# checks, and the logs are shown in order when all have ended. The instance
+# list of the sweep change on the 1.1 GHz database is compared with its
+# sign-off run after that run. One whole sign-off run took the machine's
+# used memory to about 15 GB at eight threads and a power and drop run to
+# about 8 GB (run record r36), and in release 1.6 four runs side by side ran
+# out of memory, so two lanes take the whole runs and a third the peak
+# configurations' power and drop.
+SIGNOFF_LANES  := A B C
+SIGNOFF_LANE_A := lir lir_fast lir_eco_sweep lir_compact_lp lir_compact_wide_fast
 SIGNOFF_LANE_B := lir_eco lir_fast_eco lir_compact lir_compact_wide
-SIGNOFF_JOBS   := 6
+SIGNOFF_LANE_C := lir_compact_lp_peak lir_compact_wide_peak lir_compact_wide_fast_peak
+SIGNOFF_JOBS_A := 6
+SIGNOFF_JOBS_B := 6
+SIGNOFF_JOBS_C := 3
 
 # Own checks of a routed layout, each run whatever the others gave. FOLDER
 # stands for the build folder of the database.
@@ -23,12 +30,17 @@ SIGNOFF_OWN = check-clock check-vt check-utilization check-floorplan check-modes
 SIGNOFF_DATABASES := lir@@build/lir lir_eco@@build/eco lir_fast@GRADE=fast@build/fast lir_fast_eco@@build/fast_eco \
                      lir_eco_sweep@@build/eco_sweep lir_compact@GRADE=compact@build/compact \
                      lir_compact_lp@GRADE=compact_lp@build/compact_lp \
-                     lir_compact_wide@GRADE=compact_wide@build/compact_wide
+                     lir_compact_wide@GRADE=compact_wide@build/compact_wide \
+                     lir_compact_wide_fast@GRADE=compact_wide_fast@build/compact_wide_fast
 
 # The drop of the databases with gated macro clocks is judged at peak by a
 # configuration of each one's own, which runs only the power and drop
 # checks on the same layout.
-SIGNOFF_PEAKS := lir_compact_lp_peak lir_compact_wide_peak
+SIGNOFF_PEAKS := lir_compact_lp_peak lir_compact_wide_peak lir_compact_wide_fast_peak
+
+# The peak window of each peak configuration, judged on a trace of every
+# macro's ce on its own RTL and period
+SIGNOFF_WINDOWS := lp-peak-window wide-peak-window wide-fast-peak-window
 
 # Every configuration runs with the release bars, so an open item fails too.
 # Only SIGNOFF PASS on each, and every own check on each, signs off.
@@ -48,6 +60,7 @@ signoff:
 	$(MAKE) --no-print-directory GRADE=compact_lp gds handoff
 	$(MAKE) --no-print-directory wide-src
 	$(MAKE) --no-print-directory GRADE=compact_wide gds handoff
+	$(MAKE) --no-print-directory GRADE=compact_wide_fast gds handoff
 	$(MAKE) --no-print-directory wide-frozen-start
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/own_checks.failed; \
@@ -70,7 +83,7 @@ signoff:
 	      continue; \
 	    fi; \
 	    extra=""; \
-	    case $$config in lir_compact|lir_compact_lp|lir_compact_wide) extra="check-xprop-test@XCHECK_NETLIST=FOLDER/final/lir.v";; esac; \
+	    case $$config in lir_compact|lir_compact_lp|lir_compact_wide|lir_compact_wide_fast) extra="check-xprop-test@XCHECK_NETLIST=FOLDER/final/lir.v";; esac; \
 	    for entry in $(SIGNOFF_OWN) $$extra; do \
 	      target=$${entry%%@*}; setting=$${entry#*@}; \
 	      [ "$$setting" = "$$entry" ] && setting=""; \
@@ -79,13 +92,18 @@ signoff:
 	      $(MAKE) --no-print-directory $$options $$target $$setting || own_failed="$$own_failed $$config:$$target"; \
 	    done; \
 	  done; \
+	  for window in $(SIGNOFF_WINDOWS); do \
+	    echo "=== $$window"; \
+	    $(MAKE) --no-print-directory $$window || own_failed="$$own_failed $$window"; \
+	  done; \
 	  echo "$$own_failed" > $(SIGNOFF_LOGS)/own_checks.failed ) > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & \
-	for lane in "$(SIGNOFF_LANE_A) $(word 1,$(SIGNOFF_PEAKS))" "$(SIGNOFF_LANE_B) $(word 2,$(SIGNOFF_PEAKS))"; do \
-	  ( for config in $$lane; do \
+	for lane in $(foreach lane,$(SIGNOFF_LANES),"$(SIGNOFF_JOBS_$(lane)) $(SIGNOFF_LANE_$(lane))"); do \
+	  ( set -- $$lane; jobs=$$1; shift; \
+	    for config in "$$@"; do \
 	      case $$config in \
-	        *_peak) signoff run signoff/$$config.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LOGS)/$$config \
+	        *_peak) signoff run signoff/$$config.toml --only power,ir -j $$jobs --out $(SIGNOFF_LOGS)/$$config \
 	                  > $(SIGNOFF_LOGS)/$$config.log 2>&1;; \
-	        *) signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$config.log 2>&1;; \
+	        *) signoff run signoff/$$config.toml --release -j $$jobs > $(SIGNOFF_LOGS)/$$config.log 2>&1;; \
 	      esac; \
 	    done ) & \
 	done; \
