@@ -60,15 +60,16 @@ The power change ``lir_compact_lp`` (release 1.5), signed off by
 ``signoff/lir_compact_lp.toml``, is ``lir_compact`` with each SRAM macro's
 clock gated by its own enable. Its outline, pins and their order, supply
 pins and timing budgets are those of ``lir_compact``, whose slot it takes
-without any change in the parent. Its function at the ports is the same.
+without any change in the parent; its sign-off holds the outline, the pins
+and their order against that database's layout. Its function at the ports is the same.
 
 The node-wide derivative ``lir_compact_wide`` (release 1.6), signed off by
 ``signoff/lir_compact_wide.toml``, is ``lir_compact_lp`` with the two
 256x128 macros of each tree level replaced by one 256x256 macro, laid out
 anew. Its outline, pins and their order, supply pins and timing budgets are
-those of ``lir_compact_lp``, and its sign-off holds the pin order against
-that database's layout, so it takes the same slot without any change in
-the parent. Its function at the ports is the same, and READY rises by edge
+those of ``lir_compact_lp``, and its sign-off holds the outline, the pins
+and their order against that database's layout, so it takes the same slot
+without any change in the parent. Its function at the ports is the same, and READY rises by edge
 2,564 after ``rst_n`` on every legal stream, as on ``lir_compact_lp``. It
 holds the 13 SRAM macros of the following table, against 21 in the other
 databases.

@@ -1957,8 +1957,9 @@ VSS      1.11%           0.86%           3%
 The outline, the pins and their order, the channel plan, the power grid,
 the spare groups and the bands are those of ``lir_compact`` (section 13),
 laid out again from the power change's own scan netlist within the
-derivative's locked limits. The configuration's frozen table holds the pin
-order against the final DEF of ``lir_compact``. Each gate is placed at its
+derivative's locked limits. The configuration's frozen table holds the
+outline, the pins and the pin order against the final DEF of
+``lir_compact`` (pin order alone up to release 1.6). Each gate is placed at its
 macro's clock pin on the macro clock branch. Insertion delay and skew are
 held over every leaf of ``clk``, the gated macro pins included. Each gate
 is locked on the free site nearest its macro's clock pin, about 2.9 um
@@ -2002,7 +2003,7 @@ SLVT share                      at most 32% of cells                10.3%
 Size                            at most 34,600 synthesized cells    17,347
 Die area                        at most 55,850 um2, ratio 1.32 to   55,630 um2, 1.3246
                                 1.335
-Ports                           edges and order of lir_compact      unchanged
+Ports                           die, pins and order of lir_compact  unchanged (frozen check)
 ==============================  ==================================  ===================
 
 ======================================================
@@ -2099,7 +2100,8 @@ ports with a different memory list.
 
 The pin placement of section 13.5 runs on the same die, so each pin stands
 where it stands in ``lir_compact_lp``. The configuration's frozen table
-holds the pin order against the final DEF of ``lir_compact_lp``. That DEF's
+holds the outline, the pins and the pin order against the final DEF of
+``lir_compact_lp`` (pin order alone up to release 1.6). That DEF's
 components name the 256x128 half macros, whose views this design does not
 load, so the sign-off reads a copy without them, which
 ``flow/def_without_macros.py`` writes (``make wide-frozen-start``). The
@@ -2454,5 +2456,6 @@ SLVT share                      at most 32% of cells                6.8%
 Size                            at most 34,600 synthesized cells    17,394
 Die area                        at most 55,850 um2, ratio 1.32 to   55,630 um2, 1.3246
                                 1.335
-Ports                           edges and order of lir_compact_lp   held (frozen check)
+Ports                           die, pins and order of              held (frozen check)
+                                lir_compact_lp
 ==============================  ==================================  ===================
