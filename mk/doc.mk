@@ -103,3 +103,22 @@ doc-picture-compact-wide: doc-clean-tree
 	cp build/compact_wide/lir_congestion.png doc/images/lir_compact_wide_congestion.png
 	$(MAKE) --no-print-directory GRADE=compact_wide ir-map IR_RUN=$(COMPACT_WIDE_IR_RUN)
 	cp $(COMPACT_WIDE_IR_RUN)/ir_map.png doc/images/lir_compact_wide_ir.png
+
+# The 1.3 GHz grade of the node-wide derivative: its pictures, its
+# congestion map at global route and its drop map from the sign-off run
+# named by COMPACT_WIDE_FAST_IR_RUN
+COMPACT_WIDE_FAST_IR_RUN ?= build/signoff/lir_compact_wide_fast
+
+.PHONY: doc-picture-compact-wide-fast
+doc-picture-compact-wide-fast: doc-clean-tree
+	$(MAKE) --no-print-directory wide-src
+	rm -f build/compact_wide_fast/lir_route.png build/compact_wide_fast/lir_layout.png \
+	  build/compact_wide_fast/lir_clock.png build/compact_wide_fast/lir_congestion.png \
+	  build/compact_wide_fast/lir_congestion.txt
+	$(MAKE) --no-print-directory GRADE=compact_wide_fast picture congestion-map
+	cp build/compact_wide_fast/lir_route.png doc/images/lir_compact_wide_fast_route.png
+	cp build/compact_wide_fast/lir_layout.png doc/images/lir_compact_wide_fast_layout.png
+	cp build/compact_wide_fast/lir_clock.png doc/images/lir_compact_wide_fast_clock.png
+	cp build/compact_wide_fast/lir_congestion.png doc/images/lir_compact_wide_fast_congestion.png
+	$(MAKE) --no-print-directory GRADE=compact_wide_fast ir-map IR_RUN=$(COMPACT_WIDE_FAST_IR_RUN)
+	cp $(COMPACT_WIDE_FAST_IR_RUN)/ir_map.png doc/images/lir_compact_wide_fast_ir.png
