@@ -62,6 +62,22 @@ lir_compact_wide,setup_slack_ns,0.103931
 lir_compact_wide,synth_cells,17394
 lir_compact_wide,timed_endpoints,32204
 lir_compact_wide,wire_length_um,395168
+lir_compact_wide_fast,bench_latency_cycles,29
+lir_compact_wide_fast,bench_lookup_rate_mlps,1170.35
+lir_compact_wide_fast,cell_area_um2,4553.06
+lir_compact_wide_fast,core_area_um2,53590.6
+lir_compact_wide_fast,die_area_um2,55629.9
+lir_compact_wide_fast,die_aspect,1.32464
+lir_compact_wide_fast,excepted_endpoints,4492
+lir_compact_wide_fast,exceptions,22
+lir_compact_wide_fast,hold_slack_ns,0.00435
+lir_compact_wide_fast,max_delays_ns,6.769
+lir_compact_wide_fast,period_ns,0.769
+lir_compact_wide_fast,power_mw,35.2377
+lir_compact_wide_fast,setup_slack_ns,0.107855
+lir_compact_wide_fast,synth_cells,17356
+lir_compact_wide_fast,timed_endpoints,32204
+lir_compact_wide_fast,wire_length_um,403408
 lir_eco,bench_latency_cycles,29
 lir_eco,bench_lookup_rate_mlps,990.1
 lir_eco,cell_area_um2,4350.92
