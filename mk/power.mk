@@ -17,7 +17,7 @@ POWER_PATCHES  = $(foreach name,$(POWER_ORDER),$(wildcard eco/power/$(name).patc
 # ------------------------------------------------------------------------------
 $(POWER_STAMPS)/src.sha256: build/fast_eco/src.done eco/power/rtl.patch FORCE
 	@mkdir -p $(@D)
-	@{ cd $(POWER_BASE) && find . -type f ! -path '*/__pycache__/*' | sort | xargs sha256sum; } > $@.new.$$$$; \
+	@( cd $(POWER_BASE) && find . -type f ! -path '*/__pycache__/*' | sort | xargs sha256sum ) > $@.new.$$$$; \
 	  sha256sum $(POWER_PATCHES) mk/power.mk >> $@.new.$$$$; \
 	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 

@@ -22,7 +22,7 @@ $(SWEEP_STAMPS)/src.sha256: $(ECO_BUILD)/src.done $(SWEEP_PATCHES) FORCE
 	  [ -f $$patch ] || { echo "$$patch is missing"; exit 1; }; \
 	done
 	@mkdir -p $(@D)
-	@{ cd $(SWEEP_BASE) && find . -type f ! -path '*/__pycache__/*' | sort | xargs sha256sum; } > $@.new.$$$$; \
+	@( cd $(SWEEP_BASE) && find . -type f ! -path '*/__pycache__/*' | sort | xargs sha256sum ) > $@.new.$$$$; \
 	  sha256sum $(SWEEP_PATCHES) mk/sweep.mk >> $@.new.$$$$; \
 	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 

@@ -17,7 +17,7 @@ WIDE_PATCHES := eco/wide/rtl.patch
 # ------------------------------------------------------------------------------
 $(WIDE_STAMPS)/src.sha256: build/compact_lp/src.done $(WIDE_PATCHES) FORCE
 	@mkdir -p $(@D)
-	@{ cd $(WIDE_BASE) && find . -type f ! -path '*/__pycache__/*' | sort | xargs sha256sum; } > $@.new.$$$$; \
+	@( cd $(WIDE_BASE) && find . -type f ! -path '*/__pycache__/*' | sort | xargs sha256sum ) > $@.new.$$$$; \
 	  sha256sum $(WIDE_PATCHES) mk/wide.mk >> $@.new.$$$$; \
 	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
