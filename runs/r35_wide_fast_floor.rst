@@ -83,18 +83,18 @@ after repair)::
     registers to out_*             89.5    114.1    116.6   out_desc[58]
 
 The enables of the 13 macro clock gates kept +145.6 ps or more in both
-trials (way 3's, from ``u_exact.h_ce[3]``, is the least). Into and out of
+trials (the exact ways' enables, from ``u_exact.h_ce``, are the least). Into and out of
 the macros at global route, worst of each kind:
 
-==========================  ==============  ==============
-Macro paths                 wf_t0           wf_t1
-==========================  ==============  ==============
-into a node macro           -23.8 (level 2) +10.4 (level 0)
-into an exact way           -19.7 (way 3)   +10.3 (way 3)
-into the record macro       +32.2           +83.5
-out of a node macro         +60.5 (level 4) +73.1 (level 7)
-out of an exact way         +74.0 (way 2)   +102.1 (way 0)
-==========================  ==============  ==============
+==========================  ================  ================
+Macro paths (ps)            wf_t0             wf_t1
+==========================  ================  ================
+into a node macro           -23.8 (level 2)   +10.4 (level 0)
+into an exact way           -19.7 (way 3)     +10.3 (way 3)
+into the record macro       +32.2             +83.5
+out of a node macro         +60.5 (level 4)   +73.1 (level 7)
+out of an exact way         +74.0 (way 2)     +102.1 (way 0)
+==========================  ================  ================
 
 3. Misses and their fixes
 =========================
