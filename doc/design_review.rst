@@ -695,3 +695,67 @@ enable were low (Bergerac-LIR Specification, section 15.1). ``make
 wide-gate-open-fails`` and ``make power-gate-open-fails`` run the workload
 on copies whose gates are held open, and each run stops on
 ``gate_closes``.
+
+12 Review of the node-wide derivative's speed grade
+===================================================
+
+The plan of the 1.3 GHz grade of the node-wide derivative (Bergerac-LIR
+Specification, section 16) was reviewed against the requirements, the whole
+plan, the drafted limits, the floor trial and sign-off records of
+``lir_compact_wide``, its RTL patch, the locked testbench and the sign-off
+make file. The hop arithmetic at 769 ps, the port budgets (347 and 309 ps,
+the worst input path at about +27 ps), the exact stage's freedom to start a
+stage earlier, the order of tokens and lookups when a whole slot moves
+together, READY coming from ROOT's take, the power bar (35 x 1,170 / 990 =
+41.36 mW), the node macro's Liberty power at peak (3.28 mW) against 5.91 mW,
+the peak configuration including the same limits under ``--only
+power,ir``, and the other limits were found sound. The five cases of the
+following table were shown, and the plan was changed for each.
+
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                             | Severity | Fix, or reason for none                  | Covered by             |
++======+==========================================+==========+==========================================+========================+
+| V1   | The plan let one serial hop take a       | high     | The latency stays 29 cycles. No register | the locked testbench   |
+|      | register, making the latency 30 within   |          | stands on the serial path from IN to     | at 769 ps on the RTL   |
+|      | the locked limit. The locked testbench   |          | OUT; the serial misses close by          | (make wide-fast-bench, |
+|      | checks every result at exactly 29 cycles |          | placement, wiring, floorplan or logic    | 12 of 12) and on the   |
+|      | and the interface gives ``out_valid`` as |          | moved across a stage boundary.           | synthesized and final  |
+|      | ``in_valid`` delayed by 29, so every run |          |                                          | netlists (run wf_r01,  |
+|      | would fail.                              |          |                                          | gatesim 24 of 24)      |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V2   | The budget took four hops from run       | medium   | The budget takes every row of r32, the   | floor trial at 769 ps, |
+|      | record r32 and said nothing inside a     |          | trial reports the R-stage compares and   | run record r35         |
+|      | channel misses, but r32's other rows     |          | the write bus into every macro, no       |                        |
+|      | give ingress to ROOT -84 ps and the      |          | register stands ahead of ROOT, and the   |                        |
+|      | write bus -114 to -23 ps at 769 ps, and  |          | write bus may take a multicycle path     |                        |
+|      | the R-stage compares are not in the hop  |          | only with a proof or assertion of its    |                        |
+|      | table. A register ahead of ROOT would    |          | data's stability.                        |                        |
+|      | move READY off its edge.                 |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V3   | "Same slot, same pins" was held by       | medium   | The frozen table keeps ``outline``,      | the frozen check of    |
+|      | ``pin_order`` alone, which checks edges  |          | ``pins`` and ``pin_order`` against       | run wf_r01 (3 of 3)    |
+|      | and order; a die of 272.6 x 204.8 um or  |          | ``lir_compact_wide``'s final DEF.        |                        |
+|      | a pin moved along its edge would pass.   |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V4   | Keeping an earlier SIGNOFF PASS for      | high     | No verdict is carried. The release run   | the release run's      |
+|      | unchanged inputs would miss inputs       |          | starts at the beginning of a session on  | record (not yet run)   |
+|      | (generated sources, case files, the      |          | a clean clone of a landed commit with    |                        |
+|      | kit's views), leave the sweep change's   |          | closed layouts, with as many sign-off    |                        |
+|      | instance check without its report, and   |          | lanes as memory allows, and a layout     |                        |
+|      | conflict with the requirements, which    |          | closed late lands first.                 |                        |
+|      | sign off only on one ``make signoff``    |          |                                          |                        |
+|      | run that passes every configuration.     |          |                                          |                        |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+| V5   | The cell area goal (4,600 um2) was       | low      | 4,584 um2.                               | the goal in the        |
+|      | rounded up from its own formula          |          |                                          | configuration of       |
+|      | (4,411.8 x 1.039 = 4,583.9 um2).         |          |                                          | commit caff061, before |
+|      |                                          |          |                                          | the first sign-off run |
++------+------------------------------------------+----------+------------------------------------------+------------------------+
+
+The trial of V2 found every hop within the period at global route once the
+macro clock lead was derived again (0 ps); the misses of the scaled budget
+did not appear, as synthesis and repair at 769 ps size the paths for the
+shorter period. No register, stage or exception was added. The grade's
+sign-off (run wf_r01) passed with ``--record``; the release run of V4 has
+not been made, so the grade is not yet signed off by one ``make signoff``
+run over all nine configurations.

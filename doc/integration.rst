@@ -82,6 +82,15 @@ Instances                                   Macro                   Count
 ``u_record.u_sram.u_macro``                 ``fakeram7_2048x39``    1
 ==========================================  ======================  =====
 
+The grade ``lir_compact_wide_fast`` (release 1.7), signed off by
+``signoff/lir_compact_wide_fast.toml``, is ``lir_compact_wide`` laid out
+anew at 1.3 GHz (769 ps). Its function, latency (29 cycles), macros, outline,
+pins and their order and supply pins are those of ``lir_compact_wide``, and
+its sign-off holds the outline, the pins and their order against that
+database's layout, so it takes the same slot without any change in the
+parent. Its port budgets on ``clk`` are those of ``lir_fast`` (section 2),
+and READY rises by edge 2,564 after ``rst_n``, 1.97 us at 769 ps.
+
 The die is 291.168 by 219.510 um and the core 286.848 by 215.190 um. The
 parser abuts the west edge, where the descriptor enters, and the results
 leave on the east edge. The APB port is on the north edge, and the clock,
@@ -104,9 +113,9 @@ following table.
 Pins                            Edge        Budget at the block's pins
 ==============================  ==========  ========================================
 ``in_valid``, ``in_desc``       west        410 ps input delay on ``clk``
-                                            (347 ps for ``lir_fast``)
+                                            (347 ps for the 1.3 GHz grades)
 ``out_valid``, ``out_desc``     east        365 ps output delay on ``clk``
-                                            (309 ps for ``lir_fast``)
+                                            (309 ps for the 1.3 GHz grades)
 ``apb_*``                       north       2.5 ns of the 5 ns ``apb_clk`` period
 ``clk``, ``rst_n``              south, W    see section 3
 ``apb_clk``, ``apb_rst_n``      north       see section 3
@@ -189,17 +198,17 @@ are line-rate figures. The power of the three compact databases on it falls
 into four groups, with leakage a part of each, given in the following
 table.
 
-=================  ==================  =====================  =========================
-Group              ``lir_compact``     ``lir_compact_lp``     ``lir_compact_wide``
-                   (cmp_r02)           (lp_r02)               (wide_r03)
-=================  ==================  =====================  =========================
-SRAM macros        65.22 mW            19.79 mW               15.98 mW
-Clock network      7.07 mW             5.73 mW                4.78 mW
-Registers          6.62 mW             6.56 mW                6.53 mW
-Other logic        2.72 mW             2.37 mW                2.42 mW
-Total              81.63 mW            34.46 mW               29.72 mW
-Leakage, in these  2.78 mW             2.78 mW                1.72 mW
-=================  ==================  =====================  =========================
+=================  ==================  =====================  =========================  ===========================
+Group              ``lir_compact``     ``lir_compact_lp``     ``lir_compact_wide``       ``lir_compact_wide_fast``
+                   (cmp_r02)           (lp_r02)               (wide_r03)                 (wf_r01, 769 ps)
+=================  ==================  =====================  =========================  ===========================
+SRAM macros        65.22 mW            19.79 mW               15.98 mW                   18.61 mW
+Clock network      7.07 mW             5.73 mW                4.78 mW                    5.91 mW
+Registers          6.62 mW             6.56 mW                6.53 mW                    7.75 mW
+Other logic        2.72 mW             2.37 mW                2.42 mW                    2.97 mW
+Total              81.63 mW            34.46 mW               29.72 mW                   35.24 mW
+Leakage, in these  2.78 mW             2.78 mW                1.72 mW                    1.76 mW
+=================  ==================  =====================  =========================  ===========================
 
 The SRAM Liberty is typical only and charges its read energy, 1.345 pJ,
 on every clock edge whatever ``ce_in`` says. The 45.2 mW that the gates of
@@ -220,7 +229,10 @@ rests on the same caveat as that of ``lir_compact_lp``. Its drop is judged
 at the same peak with each node macro at 5.0 mW, twice the specification's
 figure for a 256x128 macro. There it is 1.10% on VDD and 1.23% on VSS at
 70.16 mW (run wide_peak_r01), against 1.01% and 1.15% on the workload (run
-wide_r03). These figures are estimates.
+wide_r03). At 1.3 GHz, ``lir_compact_wide_fast`` takes each node macro at
+5.91 mW, the same figure scaled by 909 / 769, and its drop is 1.47% on VDD
+and 1.50% on VSS at 83.38 mW at peak (run wf_peak_r01), against 1.22% on
+each rail on the workload (run wf_r01). These figures are estimates.
 
 ================
 6 Hand-off views
@@ -268,6 +280,9 @@ the table and the constraints of both modes at 909 ps. Those of
 ``lir_compact_wide`` are made in the same way in
 ``build/compact_wide/handoff/`` by ``make compact-wide``, from the
 derivative's constraints, whose 10% macro derate names the node macro.
+Those of ``lir_compact_wide_fast`` are made in
+``build/compact_wide_fast/handoff/`` by ``make compact-wide-fast``, from
+the grade's constraints of both modes at 769 ps.
 
 Each view is read back and compared with the DEF as part of the target.
 The instances that the ECO added, removed, resized or moved are listed by
@@ -290,7 +305,8 @@ reason, and the nets rerouted with their layers. The runs table in
   4.35 ps on ``lir_eco_sweep`` (run esw_r02), 11.6 ps on ``lir_fast``,
   11.7 ps on ``lir_fast_eco`` and 12.1 ps on ``lir_compact`` (run
   cmp_r02), 13.7 ps on ``lir_compact_lp`` (run lp_r02) and
-  8.4 ps on ``lir_compact_wide`` (run wide_r03). Timed flat
+  8.4 ps on ``lir_compact_wide`` (run wide_r03) and 4.35 ps on
+  ``lir_compact_wide_fast`` (run wf_r01). Timed flat
   inside a parent, hold can read a few picoseconds worse than the block
   alone, so the parent must time the block flat or keep that margin.
 - No testbench run uses ``test_mode`` at 1. The reset bypass for the tester

@@ -139,21 +139,22 @@ On a stream whose idle slots never come two in a row, such as one idle slot
 in ten, they also meet the bound of 2,564 edges. Bergerac-LIR Specification,
 section 11.5, derives these figures.
 
-====================  =======  ============================================  ===========  ========
-Database              Release  Worst legal stream                            READY by     Time
-                                                                             edge
-====================  =======  ============================================  ===========  ========
-``lir``               1.0      two idle slots and nine lookups, repeated,    2,819        2.56 us
-                               idle at edges 1 and 2, 12 and 13, and so on
-``lir_eco``           1.0      as for ``lir``                                2,819        2.56 us
-``lir_fast``          1.1      as for ``lir``                                2,819        2.17 us
-``lir_fast_eco``      1.2      one idle slot in ten, idle at edges 2, 12,    2,564        1.97 us
-                               22 and so on
-``lir_eco_sweep``     1.3      as for ``lir_fast_eco``                       2,564        2.33 us
-``lir_compact``       1.4      as for ``lir_fast_eco``                       2,564        2.33 us
-``lir_compact_lp``    1.5      as for ``lir_fast_eco``                       2,564        2.33 us
-``lir_compact_wide``  1.6      as for ``lir_fast_eco``                       2,564        2.33 us
-====================  =======  ============================================  ===========  ========
+=========================  =======  ============================================  ===========  ========
+Database                   Release  Worst legal stream                            READY by     Time
+                                                                                  edge
+=========================  =======  ============================================  ===========  ========
+``lir``                    1.0      two idle slots and nine lookups, repeated,    2,819        2.56 us
+                                    idle at edges 1 and 2, 12 and 13, and so on
+``lir_eco``                1.0      as for ``lir``                                2,819        2.56 us
+``lir_fast``               1.1      as for ``lir``                                2,819        2.17 us
+``lir_fast_eco``           1.2      one idle slot in ten, idle at edges 2, 12,    2,564        1.97 us
+                                    22 and so on
+``lir_eco_sweep``          1.3      as for ``lir_fast_eco``                       2,564        2.33 us
+``lir_compact``            1.4      as for ``lir_fast_eco``                       2,564        2.33 us
+``lir_compact_lp``         1.5      as for ``lir_fast_eco``                       2,564        2.33 us
+``lir_compact_wide``       1.6      as for ``lir_fast_eco``                       2,564        2.33 us
+``lir_compact_wide_fast``  1.7      as for ``lir_fast_eco``                       2,564        1.97 us
+=========================  =======  ============================================  ===========  ========
 
 On ``lir_fast_eco`` and ``lir_eco_sweep`` READY rises by edge 1,412 on two
 idle slots and nine lookups, at edge 1,034 on the testbench's stream of

@@ -738,7 +738,8 @@ limit is 3% of the supply on each rail. IR-drop figures rest on the
 typical-only macro models and are estimates. For the gated macros of
 ``lir_compact_lp`` the limit is judged at a peak stream instead (section
 14.4), and the node macros of ``lir_compact_wide`` at the same peak, each
-at 5.0 mW (section 15.9).
+at 5.0 mW (section 15.9), and of ``lir_compact_wide_fast`` at 5.91 mW, the
+same figure at 1.3 GHz (section 16.7).
 
 8.4 Size
 --------
@@ -2459,3 +2460,255 @@ Die area                        at most 55,850 um2, ratio 1.32 to   55,630 um2, 
 Ports                           die, pins and order of              held (frozen check)
                                 lir_compact_lp
 ==============================  ==================================  ===================
+
+16 Speed grade lir_compact_wide_fast (release 1.7)
+==================================================
+
+16.1 Grade
+----------
+
+``lir_compact_wide_fast`` takes the node-wide derivative of section 15 to
+1.3 GHz (769 ps) in the same compact slot with the same pins, as section 10
+took the 1.1 GHz block to 1.3 GHz in its slot. The router's next chip,
+which takes its memories from the compiler with the 256x256 macro, runs its
+ingress pipelines at that rate. The grade is a new implementation:
+synthesis, scan, floorplan, grid, placement, clock tree, routing, fill and
+GDS. It changes no function. Its RTL is the node-wide derivative's, the
+copy that ``make wide-src`` writes in ``build/compact_wide/src``, and its
+testbench is the same, run at 769 ps. It is built in
+``build/compact_wide_fast`` by ``make compact-wide-fast`` and signed off by
+``signoff/lir_compact_wide_fast.toml``, whose locked limits are those of
+the 1.3 GHz grade of section 10 in the compact slot, with a power of at
+most 41.4 mW on the workload. The peak configuration
+``signoff/lir_compact_wide_fast_peak.toml`` judges the drop (section 16.7).
+
+The period, port budgets and lookup rate are those of section 10:
+
+============================  ===========================  ===========================
+Item                          ``lir_compact_wide``         ``lir_compact_wide_fast``
+============================  ===========================  ===========================
+``clk`` period, ``func``      909 ps                       769 ps
+``in_*``, ``out_*``           410, 365 ps                  347, 309 ps (same shares)
+Lookup rate                   at least 990 M/s             at least 1,170 M/s
+Latency                       29 cycles                    29 cycles
+Power on the workload         at most 35 mW                at most 41.4 mW
+Node macro power at peak      5.0 mW                       5.91 mW
+Cell area (own goal)          at most 4,428 um2            at most 4,584 um2
+============================  ===========================  ===========================
+
+The latency stays 29 cycles. The interface gives ``out_valid`` as
+``in_valid`` delayed by 29 cycles, and the locked testbench checks every
+result at exactly that cycle, so no register may stand on the serial path
+from IN through ROOT, the eight levels, MERGE and the record read to OUT;
+ahead of ROOT a register would also move READY off its edge. The power bar
+is the slot's 35 mW at 990 M lookups/s at the same energy per lookup at
+1,170 M lookups/s (35 x 1,170 / 990 = 41.36 mW). The cell area goal is
+``lir_compact_wide``'s 4,411.8 um2 plus the 3.9% that ``lir_fast`` grew over
+``lir_eco`` (4,583.9 um2), written into the configuration before the first
+sign-off run.
+
+The locked testbench passes its twelve runs on the RTL at 769 ps (``make
+wide-fast-bench``), with 29 cycles of latency, 1,170.35 M lookups/s and
+READY at edge 2,564 on the sweep's stream of one idle slot in ten; the
+sign-off runs it on the synthesized and final netlists.
+
+16.2 Outline and pins
+---------------------
+
+The die, the core, the margin, the pins, their positions and their order
+are those of ``lir_compact_wide`` (271.458 by 204.930 um, core 267.138 by
+200.610 um). The configuration's frozen table holds the outline, the pins
+and the pin order against ``lir_compact_wide``'s final DEF, which names the
+same macros, so the grade takes that slot without any change in the parent.
+
+16.3 Budget at 769 ps
+---------------------
+
+The plan's budget scaled the closed layout of ``lir_compact_wide`` to 769
+ps: at 140 ps less per cycle, level 7 to MERGE (+27.4 ps at 909 ps), ingress
+to ROOT (+56.4), level 3 to level 4 (+67.4), level 6 to the exact stage
+(+42.8) and the write bus into ROOT and the macros (+26.4 to +117.3) would
+miss by 23 to 114 ps, and the R-stage compares keep about -36 ps. A floor
+trial at 769 ps at placement and global route, with the columns and strips
+of section 15, replaced that scaling before the layout (run record r35).
+Synthesis and repair at 769 ps size and buffer the paths for the shorter
+period, so the layout at 769 ps is not the 909 ps layout with less time.
+
+The trial's worst setup slack at SS of each hop is given in the following
+table, with ideal clocks at placement and with the built tree after the
+repair at global route, for the derivative's macro clock lead of 30 ps
+(trial wf_t0) and for a lead of 0 ps (trial wf_t1).
+
+============================  ===========  ===========  ===========
+Hop                           Placed (ps)  wf_t0 (ps)   wf_t1 (ps)
+============================  ===========  ===========  ===========
+Ingress to ROOT               +146.5       +27.0        +49.4
+ROOT to level 0               +116.5       -6.8         +63.7
+Level 3 to level 4            +166.1       -0.8         +43.3
+Other level-to-level hops     +246.3       +146.2       +134.8
+Level 6 to the exact stage    +115.7       +19.9        +22.9
+Level 7 to MERGE              +39.9        +48.4        +26.5
+Exact stage to MERGE          +379.5       +304.1       +277.8
+MERGE to record               +283.3       +205.1       +169.2
+Write bus to ROOT             +106.0       +24.4        +39.3
+Write bus to a node macro     +88.0        -23.8        +10.4
+Write bus to the exact ways   +122.2       +4.1         +10.3
+R-stage compares (worst)      +30.7        +27.1        +40.4
+``in_*`` to registers         +131.0       +38.4        +23.4
+Registers to ``out_*``        +89.5        +114.1       +116.6
+Macro clock gate enables      +227.1       +147.8       +145.6
+============================  ===========  ===========  ===========
+
+16.4 Fixes
+----------
+
+With the derivative's settings every miss at global route was a path into
+a macro: the write bus from the control unit's staging flops in the north
+band into the south node macro of each column (level 2 -23.8 ps, level 6
+-13.0, level 1 -7.2, level 5 -1.3), the clear of the exact ways (-6.0 to
+-19.7), ROOT's address into level 0 (-6.8) and level 3's address into
+level 4 (-0.8). Every path out of a macro kept +60.5 ps or more. The cause
+was the macro clock lead: the flow balanced each macro's clock pin 30 ps
+ahead of its channel's registers (section 13.7), which takes 30 ps from
+every path into a macro and gives it to the paths out. The fix is the
+first of the plan's levers, placement and wiring of the hop: the lead is
+derived again from the paths into and out of the macros at 769 ps and set
+to 0 ps, so that the macro clock pins are balanced with their channel's
+registers (section 16.5). With it every hop, every R-stage compare and both
+port paths met at global route, and the worst paths into and out of the
+macros kept +10.3 and +73.1 ps.
+
+No floorplan change and no logic moved across a stage boundary were
+needed, so no stage was added and the RTL is the node-wide derivative's.
+No timing exception was added: the write bus meets its single cycle, so it
+takes no multicycle path and needs no proof of its data's stability.
+
+16.5 Clock and hold
+-------------------
+
+The trunk, the taps, the macro gates and the hold repair are those of
+section 15.6. The macro clock lead is 0 ps (section 16.4): each macro's
+branch is padded so that its clock pin meets the middle of its tap's
+register arrivals at SS, at the routed estimates of global route.
+
+The leaf buffer stage of section 15.6 is kept, as every check passes with
+it. All 479 BUFx12f leaves took a smaller cell (474 BUFx4f and 5 BUFx6f),
+689 nets were routed again, and the worst leaf clock pin slew is 69.6 ps at
+SS. In the router's aimed view, which keeps a margin for switching
+neighbours, the stage took the setup slack at SS from +22.7 to -7.1 ps on
+the write bus into level 0, as the smaller leaves of the control unit's
+staging flops launch later; the sign-off's view of the same layout keeps
++107.9 ps. Without the stage the layout's cells cover 4,622.7 um2 in the
+utilization check, above the goal of 4,584 um2, against 4,553.1 um2 with
+it (build cwf_nl, the same settings without the stage).
+
+Clock insertion at SS is 307.9 ps at most over the 6,662 register and macro
+clock pins of ``clk``, and skew 41.2 ps (the worst of SS, TT and FF). Hold
+at FF keeps +4.35 ps at sign-off.
+
+16.6 Constraints
+----------------
+
+The grade's constraints of both modes are files of their own:
+``constraints/lir_compact_wide_fast_func.sdc`` sets the 769 ps period and
+the 347 and 309 ps port budgets, and
+``constraints/lir_compact_wide_fast_shift.sdc`` bounds the crossings
+between ``clk`` and ``apb_clk`` by the same 769 ps in shift mode. Both
+source the node-wide derivative's common file, which names the derivative's
+macro types for the 10% derate (section 15.8). No exception was added to
+those of section 15.8.
+
+16.7 Power and drop
+-------------------
+
+The locked limits hold the power on the workload to at most 41.4 mW. The
+workload and its measurement are those of section 14.1, run at 769 ps with
+no window and no added macro power. The power on the workload is 35.24 mW
+(run wf_r01), in the groups of the following table beside those of
+``lir_compact_wide`` (run wide_r03).
+
+=================  ===========================  ===========================
+Group              ``lir_compact_wide``, mW     ``lir_compact_wide_fast``, mW
+=================  ===========================  ===========================
+Macros             15.98                        18.61
+Clock network      4.78                         5.91
+Registers          6.53                         7.75
+Other logic        2.42                         2.97
+Total              29.72                        35.24
+Leakage, part      1.72                         1.76
+=================  ===========================  ===========================
+
+The dynamic groups scale with the clock: the total is 1.186 times the
+derivative's, and the plan expected about 35.5 mW.
+
+The specification gives 2.5 mW per ``fakeram_256x128`` reading every cycle
+at 1.1 GHz, so at 1.3 GHz a half draws 2.5 x 909 / 769 = 2.955 mW and a
+node macro, which reads the bits of two, is taken at 5.91 mW. The exact
+ways and the record macro scale to 1.77 and 2.36 mW. In the peak window
+every macro is enabled on 8,100 of its 9,000 edges, so a node macro's
+Liberty power there is 8,100 x 2 x 1.345 pJ / 6,921 ns + 0.1289 mW =
+3.277 mW, and the peak configuration adds ``power.macro_mw`` of 2.64 mW to
+each node macro, which makes 5.917 mW. The exact ways and the record macro
+draw 3.28 mW at peak and get nothing added.
+
+The peak window was derived again on this RTL at 769 ps from a trace of
+the 13 macros' ``ce`` and gated clocks at every edge of the testbench
+(``make wide-fast-peak-window``). Edge 1 of ``clk`` comes at 386 ps and one
+follows every 769 ps. The APB operations of the earlier phases take more
+core edges at 769 ps than at 909 ps, so the peak phase starts later:
+
+=========================================  ===================================
+Item                                       Value
+=========================================  ===================================
+First key of the peak phase                edge 189,747
+Last key of the peak phase                 edge 199,745
+Every ``ce`` high on nine edges in ten     edges 189,709 to 199,748
+Window, 900 whole frames                   edges 190,248 to 199,247
+Window times                               146,300 to 153,221 ns
+Enabled edges of each macro in the window  8,100 of 9,000
+=========================================  ===================================
+
+``make wide-fast-peak-window-fails`` sees the check fail on the window with
+its start moved by half a frame. The limit is 3% per rail at peak, and the
+drop on the workload is reported beside it (runs wf_peak_r01 and wf_r01).
+The peak configuration's power in the window is 83.38 mW. The figures rest
+on typical-only macro models and are estimates.
+
+=======  =======================  ==========================  ======
+Rail     Drop at peak             Drop, workload              Limit
+=======  =======================  ==========================  ======
+VDD      1.47%                    1.22%                   3%
+VSS      1.50%                    1.22%                   3%
+=======  =======================  ==========================  ======
+
+16.8 Targets
+------------
+
+The targets of the grade against its figures (runs wf_r01 and
+wf_peak_r01, run record r36) are listed in the following table.
+
+==============================  ==================================  ===================
+Item                            Target                              Figure
+==============================  ==================================  ===================
+Power at line rate              at most 41.4 mW                     35.24 mW
+Static IR drop at peak          at most 3% per rail, node macros    1.47%,
+                                at 5.91 mW                          1.50%
+Static IR drop on workload      at most 3% per rail, reported       1.22%,
+                                                                    1.22%
+Cell area (own goal)            at most 4,584 um2                   4,553.1 um2
+Setup and hold                  met in ``func`` and ``shift``       +107.9 ps,
+                                                                    +4.35 ps
+Latency                         29 cycles (at most 30)              29 cycles
+Throughput                      at least 1,170 M lookups/s          1,170.35 M/s
+Clock insertion delay           at most 350 ps, every leaf of clk   307.9 ps
+Clock skew                      at most 80 ps, every leaf of clk    41.2 ps
+SLVT share                      at most 32% of cells                17.9%
+Size                            at most 34,600 synthesized cells    17,356
+Die area                        at most 55,850 um2, ratio 1.32 to   55,630 um2, 1.3246
+                                1.335
+Ports                           die, pins and order of              held (frozen check)
+                                lir_compact_wide
+==============================  ==================================  ===================
+
+The figures rest on typical-only macro models where they touch the macros
+and are estimates there.
