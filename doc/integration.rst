@@ -194,7 +194,7 @@ is 1.16% on VDD and 1.05% on VSS (run cmp_r02), estimates on the same
 grounds.
 
 The workload is a line-rate stream, nine lookups in ten slots, so these
-are line-rate figures. The power of the three compact databases on it falls
+are line-rate figures. The power of the compact databases on it falls
 into four groups, with leakage a part of each, given in the following
 table.
 

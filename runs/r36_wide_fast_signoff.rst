@@ -33,7 +33,9 @@ keeps a margin for switching neighbours, it took setup at SS from +22.7 to
 -7.1 ps: the three failing paths run from the control unit's staging flops
 into the level 0 and level 2 macros (``wd_in``), whose launching leaves
 became smaller and later. The same layout without the stage was built in
-``build/cwf_nl`` (same commit, ``GRADE_STAGES`` empty).
+``build/cwf_nl`` (``GRADE_STAGES`` empty), on commit d8e94ff with make
+file and peak-window changes uncommitted that no layout stage reads, as was
+run wf_leaves_slack.
 
 ==============================  ======================  ======================
 Item                            with the stage          without (cwf_nl)

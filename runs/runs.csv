@@ -74,5 +74,7 @@ wide_r03,bf9171d,signoff,103.9,0.0,8.4,0,0,27386,4411.8
 r34_release_compact_wide,0bf3239,signoff,103.9,0.0,8.4,0,0,27386,4411.8
 wf_t0,23f4f94-dirty,11_groute,-23.8,-127.2,5.8,0,,,
 wf_t1,caff061,11_groute,7.5,0.0,2.1,0,,,
+cwf_nl,d8e94ff-dirty,14_eco,22.7,0.0,2.5,,0,,4622.7
+wf_leaves_slack,d8e94ff-dirty,signoff,107.9,,4.4,,,,
 wf_r01,e630fec,signoff,107.9,0.0,4.4,0,0,29202,4553.1
 wf_peak_r01,e630fec,signoff,,,,,,,

@@ -10,28 +10,39 @@ Specification gives the design, its floorplan and clocking, Bergerac-LIR
 Interface the ports, registers and commands, and the Integration Notes what
 chip integration needs; all three are in `doc/`.
 
-<img src="doc/images/lir_compact_wide_route.png" alt="Routed layout of lir_compact_wide" width="480">
+<img src="doc/images/lir_compact_wide_fast_route.png" alt="Routed layout of lir_compact_wide_fast" width="480">
 
-The picture shows the routed layout of `lir_compact_wide` of run wide_r03
-(drawn at commit f1a393c): six SRAM columns in data-flow order, the eight
-node macros in four columns with the two climbing columns mirrored,
+The picture shows the routed layout of `lir_compact_wide_fast` of run
+wf_r01 (drawn at commit eeb9038): six SRAM columns in data-flow order, the
+eight node macros in four columns with the two climbing columns mirrored,
 the exact ways and the record macro, with the logic in the four strips
 between them, the control unit in the north band and the clock trunk along
 the south band, in the compact outline. `make doc-picture`, `make
 doc-picture-fast`, `make doc-picture-compact`, `make
-doc-picture-compact-lp` and `make doc-picture-compact-wide` draw the
-pictures of each layout in `doc/images/` from committed files, with the
-compact derivatives' congestion maps at global route. `make
+doc-picture-compact-lp`, `make doc-picture-compact-wide` and `make
+doc-picture-compact-wide-fast` draw the pictures of each layout in
+`doc/images/` from committed files, with the compact derivatives'
+congestion maps at global route. `make
 doc-picture-sweep` and `make doc-picture-eco-sweep` draw the cells and nets
 of the sweep change on the grade and on the 1.1 GHz block.
 
-## Release 1.6
+## Release 1.7, in progress
 
-Release 1.6 hands off eight databases. At 1.1 GHz the database to integrate
-in the block's slot is `lir_eco_sweep`. Where the chip gives the block the
-compact slot, it is `lir_compact_lp`, or `lir_compact_wide` where the chip
-takes its memories from a compiler with a 256-word by 256-bit macro. At
-1.3 GHz it is `lir_fast_eco`.
+Release 1.7 adds a ninth database, `lir_compact_wide_fast`, the 1.3 GHz
+grade of `lir_compact_wide` in the same compact slot. Its layout is closed:
+its own sign-off run passed every check (run wf_r01, `--record`) and its
+peak configuration's power and drop passed (run wf_peak_r01). Release 1.7
+is not yet signed off: that takes one `make signoff` run on a clean clone
+that passes all nine configurations, which has not been made (see Closed
+and open). The eight databases of release 1.6 stay signed off by its
+release run r34.
+
+At 1.1 GHz the database to integrate in the block's slot is
+`lir_eco_sweep`. Where the chip gives the block the compact slot, it is
+`lir_compact_lp`, or `lir_compact_wide` where the chip takes its memories
+from a compiler with a 256-word by 256-bit macro, and
+`lir_compact_wide_fast` for that chip at 1.3 GHz. At 1.3 GHz in the
+block's own slot it is `lir_fast_eco`.
 
 | Database | Configuration | What it is |
 |---|---|---|
@@ -42,7 +53,25 @@ takes its memories from a compiler with a 256-word by 256-bit macro. At
 | `lir_eco_sweep` | `signoff/lir_eco_sweep.toml` | `lir_eco` after the same sweep change, placed on its released layout, as released in 1.3 |
 | `lir_compact` | `signoff/lir_compact.toml` | the function of `lir_eco_sweep` laid out anew at 1.1 GHz in a 4:3 outline at 60% starting utilization, as released in 1.4 |
 | `lir_compact_lp` | `signoff/lir_compact_lp.toml` | `lir_compact` with each SRAM macro's clock gated by its own enable, laid out anew in the same outline with the same pins, as released in 1.5 |
-| `lir_compact_wide` | `signoff/lir_compact_wide.toml` | `lir_compact_lp` with one 256x256 SRAM per tree level, 13 macros in place of 21, laid out anew in the same slot with the same pins (new in 1.6) |
+| `lir_compact_wide` | `signoff/lir_compact_wide.toml` | `lir_compact_lp` with one 256x256 SRAM per tree level, 13 macros in place of 21, laid out anew in the same slot with the same pins, as released in 1.6 |
+| `lir_compact_wide_fast` | `signoff/lir_compact_wide_fast.toml` | `lir_compact_wide` laid out anew at 1.3 GHz (769 ps) in the same slot with the same pins and 29 cycles of latency (new in 1.7) |
+
+`lir_compact_wide_fast` changes no function: its RTL, testbench and
+macros are `lir_compact_wide`'s, run at 769 ps with the port budgets of
+`lir_fast` (347 and 309 ps). Its configuration holds its die, pins and
+their order to `lir_compact_wide`'s layout. A floor trial at placement and
+global route at 769 ps came first (run record r35): with the derivative's
+macro clock lead of 30 ps every miss was a path into a macro (the write bus
+into level 2 at -23.8 ps, ROOT's address into level 0 at -6.8 ps), while
+the paths out kept +60.5 ps or more; with the lead derived again at 0 ps,
+every hop, R-stage compare and port path met at global route with no
+overflow. No register, stage or timing exception was added, so the latency
+stays 29 cycles. The leaf buffer stage was kept, as every check passes with
+it and the layout without it exceeds the cell area goal (run record r36).
+It draws 35.24 mW on the workload against the locked 41.4 mW, and the
+drop at peak, with each node macro carried at 5.91 mW (the
+specification's 2.5 mW per 256x128 half scaled to 1.3 GHz), is 1.47% on
+VDD and 1.50% on VSS at 83.38 mW (run wf_peak_r01).
 
 `lir_compact_wide` changes no function. Each tree level's two
 `fakeram_256x128` wrappers become one `lir_sram_256x256` wrapper holding the
@@ -91,7 +120,7 @@ deselected edge, which no model here gives.
 `lir_compact` has a die of 271.458 x 204.930 um (55,630 um2, against
 63,914 um2), a core of 267.138 x 200.610 um derived from its own scan
 netlist at 60%, and the same ports on the same edges in the same order as
-`lir_eco_sweep`, each at its share of the shorter edge. The three compact
+`lir_eco_sweep`, each at its share of the shorter edge. The compact
 databases are therefore not a drop-in for the other databases' slot
 (Bergerac-LIR Integration Notes, section 1).
 
@@ -101,7 +130,7 @@ lookups READY rose at edge 2,819 after the rise of `rst_n`. With the change
 every legal stream gets READY by edge 2,564 (Bergerac-LIR Interface,
 section 4). `lir`, `lir_eco` and `lir_fast` keep the erratum.
 
-All eight are signed off. A clean clone of commit f1a393c ran `make
+The eight databases of release 1.6 are signed off. A clean clone of commit f1a393c ran `make
 signoff` (run r34): it rebuilt the eight databases to the hashes below, the
 seven released ones bit for bit as released and `lir_compact_wide` as in
 run wide_r03. Signed off one after another, the configurations took about
@@ -117,33 +146,36 @@ from commit 0bf3239 and each names the run that first measured it:
 full_r12b and eco_r01 are of release 1.0, fast_r05 of 1.1, fast_eco_r02 of
 1.2, esw_r02 of 1.3, cmp_r02 of 1.4, lp_r02, lp_r03 and peak_r02 of 1.5,
 and wide_r03 and wide_peak_r01 of 1.6 (the layout of commit a54a564,
-rebuilt unchanged since).
+rebuilt unchanged since). The figures of `lir_compact_wide_fast` come from
+its runs wf_r01 and wf_peak_r01 on commit e630fec, whose layout was built
+with the settings of commit caff061; two builds of it give one hash (run
+record r36).
 
 ## Targets
 
 The following table gives each target against the measured figure on each
 database. The grades have their own period, port budgets and lookup rate
 (specification, section 10); their other targets are those of the 1.1 GHz
-block. The three compact databases have the 1.1 GHz block's targets with
-their own outline, and `lir_compact_lp` and `lir_compact_wide` also a
-power limit each.
+block. The compact databases have those targets with their own outline,
+and `lir_compact_lp`, `lir_compact_wide` and `lir_compact_wide_fast` also
+a power limit each.
 
-| Target | lir | lir_eco | lir_eco_sweep | lir_compact | lir_compact_lp | lir_compact_wide | lir_fast | lir_fast_eco |
-|---|---|---|---|---|---|---|---|---|
-| Clock period, `clk` | 909 ps | 909 ps | 909 ps | 909 ps | 909 ps | 909 ps | 769 ps | 769 ps |
-| Latency, at most 30 cycles | 29 (full_r12b) | 29 (eco_r01) | 29 (esw_r02) | 29 (cmp_r02) | 29 (lp_r02) | 29 (wide_r03) | 29 (fast_r05) | 29 (fast_eco_r02) |
-| Lookup rate, at least 990 M/s (1,170 at 769 ps) | 990.1 (full_r12b) | 990.1 (eco_r01) | 990.1 (esw_r02) | 990.1 (cmp_r02) | 990.1 (lp_r02) | 990.1 (wide_r03) | 1,170.3 (fast_r05) | 1,170.3 (fast_eco_r02) |
-| READY after `rst_n` rises, worst legal stream | edge 2,819, erratum (r18) | edge 2,819, erratum | edge 2,564 (r22) | edge 2,564 (RTL of r22) | edge 2,564 (gate-level run of lp_r02) | edge 2,564 (gate-level run of wide_r03) | edge 2,819, erratum (r18) | edge 2,564 (r18) |
-| Setup, SS, slack >= 0 | +126.5 ps (full_r12b) | +126.5 ps (eco_r01) | +126.5 ps (esw_r02) | +104.7 ps (cmp_r02) | +157.5 ps (lp_r02) | +103.9 ps (wide_r03) | +77.6 ps (fast_r05) | +78.4 ps (fast_eco_r02) |
-| Hold, FF, slack >= 0 | +3.8 ps (full_r12b) | +3.8 ps (eco_r01) | +4.4 ps (esw_r02) | +12.1 ps (cmp_r02) | +13.7 ps (lp_r02) | +8.4 ps (wide_r03) | +11.6 ps (fast_r05) | +11.7 ps (fast_eco_r02) |
-| Insertion of `clk`, at most 350 ps (SS) | 324.4 ps (r12) | 324.4 ps (r13) | 324.4 ps (r22) | 315.2 ps (r25) | 323.9 ps (r29) | 323.8 ps (r33) | 332.9 ps (r16) | 340.1 ps (r20) |
-| Skew of `clk`, at most 80 ps (SS) | 43.5 ps (r12) | 43.4 ps (r13) | 43.4 ps (r22) | 50.9 ps (r25) | 60.8 ps (r29) | 44.6 ps (r33) | 43.3 ps (r16) | 44.8 ps (r20) |
-| SLVT share, at most 32% | 7.9% (r12) | 8.1% (r13) | 8.1% (r22) | 11.0% (r25) | 10.3% (r29) | 6.8% (r33) | 15.8% (r16) | 15.8% (r20) |
-| Static IR drop, at most 3% (estimate) | 1.28% (full_r12b) | 1.28% (eco_r01) | 1.28% (esw_r02) | 1.16% (cmp_r02) | 0.96% (lp_r02); 1.24% at peak (peak_r02) | 1.15% (wide_r03); 1.23% at peak (wide_peak_r01) | 1.56% (fast_r05) | 1.56% (fast_eco_r02) |
-| Die and pins | 291.168 x 219.510 um (full_r12b) | same die and pins (eco_r01) | same die and pins (esw_r02) | 271.458 x 204.930 um, at most 55,850 um2 and 1.32 to 1.335 wide to high; pin order of lir_eco_sweep (cmp_r02) | same die, pin order of lir_compact (lp_r02) | same die, pin order of lir_compact_lp (wide_r03) | same die and pins (fast_r05) | same die and pins (fast_eco_r02) |
-| Cells, at most 34,600 synthesized | 17,231 (full_r12b) | 17,356 (eco_r01) | 17,326 (esw_r02) | 17,326 (cmp_r02) | 17,347 (lp_r02) | 17,394 (wide_r03) | 17,287 (fast_r05) | 17,324 (fast_eco_r02) |
-| Cells placed | 26,396 | 26,524 | 26,555 | 26,894 | 25,935 | 27,386 | 28,452 | 28,452 |
-| Power on the workload (line rate) at TT, estimate; lir_compact_lp at most 72 mW, lir_compact_wide at most 35 mW | 80.3 mW (full_r12b) | 80.3 mW (eco_r01) | 80.3 mW (esw_r02) | 81.6 mW (cmp_r02) | 34.5 mW (lp_r02) | 29.7 mW (wide_r03) | 94.9 mW (fast_r05) | 94.9 mW (fast_eco_r02) |
+| Target | lir | lir_eco | lir_eco_sweep | lir_compact | lir_compact_lp | lir_compact_wide | lir_fast | lir_fast_eco | lir_compact_wide_fast |
+|---|---|---|---|---|---|---|---|---|---|
+| Clock period, `clk` | 909 ps | 909 ps | 909 ps | 909 ps | 909 ps | 909 ps | 769 ps | 769 ps | 769 ps |
+| Latency, at most 30 cycles | 29 (full_r12b) | 29 (eco_r01) | 29 (esw_r02) | 29 (cmp_r02) | 29 (lp_r02) | 29 (wide_r03) | 29 (fast_r05) | 29 (fast_eco_r02) | 29 (wf_r01) |
+| Lookup rate, at least 990 M/s (1,170 at 769 ps) | 990.1 (full_r12b) | 990.1 (eco_r01) | 990.1 (esw_r02) | 990.1 (cmp_r02) | 990.1 (lp_r02) | 990.1 (wide_r03) | 1,170.3 (fast_r05) | 1,170.3 (fast_eco_r02) | 1,170.3 (wf_r01) |
+| READY after `rst_n` rises, worst legal stream | edge 2,819, erratum (r18) | edge 2,819, erratum | edge 2,564 (r22) | edge 2,564 (RTL of r22) | edge 2,564 (gate-level run of lp_r02) | edge 2,564 (gate-level run of wide_r03) | edge 2,819, erratum (r18) | edge 2,564 (r18) | edge 2,564 (gate-level run of wf_r01) |
+| Setup, SS, slack >= 0 | +126.5 ps (full_r12b) | +126.5 ps (eco_r01) | +126.5 ps (esw_r02) | +104.7 ps (cmp_r02) | +157.5 ps (lp_r02) | +103.9 ps (wide_r03) | +77.6 ps (fast_r05) | +78.4 ps (fast_eco_r02) | +107.9 ps (wf_r01) |
+| Hold, FF, slack >= 0 | +3.8 ps (full_r12b) | +3.8 ps (eco_r01) | +4.4 ps (esw_r02) | +12.1 ps (cmp_r02) | +13.7 ps (lp_r02) | +8.4 ps (wide_r03) | +11.6 ps (fast_r05) | +11.7 ps (fast_eco_r02) | +4.4 ps (wf_r01) |
+| Insertion of `clk`, at most 350 ps (SS) | 324.4 ps (r12) | 324.4 ps (r13) | 324.4 ps (r22) | 315.2 ps (r25) | 323.9 ps (r29) | 323.8 ps (r33) | 332.9 ps (r16) | 340.1 ps (r20) | 307.9 ps (r36) |
+| Skew of `clk`, at most 80 ps (SS) | 43.5 ps (r12) | 43.4 ps (r13) | 43.4 ps (r22) | 50.9 ps (r25) | 60.8 ps (r29) | 44.6 ps (r33) | 43.3 ps (r16) | 44.8 ps (r20) | 41.2 ps (r36) |
+| SLVT share, at most 32% | 7.9% (r12) | 8.1% (r13) | 8.1% (r22) | 11.0% (r25) | 10.3% (r29) | 6.8% (r33) | 15.8% (r16) | 15.8% (r20) | 17.9% (r36) |
+| Static IR drop, at most 3% (estimate) | 1.28% (full_r12b) | 1.28% (eco_r01) | 1.28% (esw_r02) | 1.16% (cmp_r02) | 0.96% (lp_r02); 1.24% at peak (peak_r02) | 1.15% (wide_r03); 1.23% at peak (wide_peak_r01) | 1.56% (fast_r05) | 1.56% (fast_eco_r02) | 1.22% (wf_r01); 1.50% at peak (wf_peak_r01) |
+| Die and pins | 291.168 x 219.510 um (full_r12b) | same die and pins (eco_r01) | same die and pins (esw_r02) | 271.458 x 204.930 um, at most 55,850 um2 and 1.32 to 1.335 wide to high; pin order of lir_eco_sweep (cmp_r02) | same die, pins and order of lir_compact (lp_r02; pin order in its sign-off, die and pins compared since, run record r36) | same die, pins and order of lir_compact_lp (wide_r03; likewise) | same die and pins (fast_r05) | same die and pins (fast_eco_r02) | same die, pins and order of lir_compact_wide (wf_r01) |
+| Cells, at most 34,600 synthesized | 17,231 (full_r12b) | 17,356 (eco_r01) | 17,326 (esw_r02) | 17,326 (cmp_r02) | 17,347 (lp_r02) | 17,394 (wide_r03) | 17,287 (fast_r05) | 17,324 (fast_eco_r02) | 17,356 (wf_r01) |
+| Cells placed | 26,396 | 26,524 | 26,555 | 26,894 | 25,935 | 27,386 | 28,452 | 28,452 | 29,202 |
+| Power on the workload (line rate) at TT, estimate; lir_compact_lp at most 72 mW, lir_compact_wide at most 35 mW, lir_compact_wide_fast at most 41.4 mW | 80.3 mW (full_r12b) | 80.3 mW (eco_r01) | 80.3 mW (esw_r02) | 81.6 mW (cmp_r02) | 34.5 mW (lp_r02) | 29.7 mW (wide_r03) | 94.9 mW (fast_r05) | 94.9 mW (fast_eco_r02) | 35.2 mW (wf_r01) |
 
 Each change and each compact database have goals of their own, set in their
 configurations before their first sign-off runs. They are given against
@@ -157,6 +189,7 @@ their figures in the following table.
 | `lir_compact` (cmp_r02) | standard cell area 4,408.0 of at most 4,428 um2 (`lir_eco_sweep`'s 4,354.1 plus 73.8 for the 23 spare groups it lacks); die 55,630 of at most 55,850 um2, width to height 1.3246 |
 | `lir_compact_lp` (lp_r02) | power on the workload 34.46 of at most 45.4 mW (`lir_compact`'s 81.63 less 80% of the 45.24 mW of avoidable macro energy, run record r27); standard cell area 4,343.7 of at most 4,428 um2 |
 | `lir_compact_wide` (wide_r03) | standard cell area 4,411.8 of at most 4,428 um2 (the compact derivative's goal) |
+| `lir_compact_wide_fast` (wf_r01) | standard cell area 4,553.1 of at most 4,584 um2 (`lir_compact_wide`'s 4,411.8 plus the 3.9% that `lir_fast` grew over `lir_eco`) |
 
 The cells-added goal of `lir_eco_sweep` allows one repair cell for each of
 the change's 14 new register paths and scan hops, rounded up path by path.
@@ -164,19 +197,19 @@ Taken over the total, the late change's ratio (21 repair cells for 64
 flops) would give 5 repair cells and a goal of 25, which the 31 cells added
 miss. The goal stays as committed (run record r22).
 
-The power of the three compact databases on the workload falls into four
+The power of the compact databases on the workload falls into four
 groups, with leakage a part of each, given in the following table.
 
-| Group | `lir_compact` (cmp_r02) | `lir_compact_lp` (lp_r02) | `lir_compact_wide` (wide_r03) |
-|---|---|---|---|
-| SRAM macros | 65.22 mW | 19.79 mW | 15.98 mW |
-| Clock network | 7.07 mW | 5.73 mW | 4.78 mW |
-| Registers | 6.62 mW | 6.56 mW | 6.53 mW |
-| Other logic | 2.72 mW | 2.37 mW | 2.42 mW |
-| Total | 81.63 mW | 34.46 mW | 29.72 mW |
-| Leakage, part of these | 2.78 mW | 2.78 mW | 1.72 mW |
-| Drop at peak, VDD and VSS | | 1.24%, 1.11% at 76.31 mW (peak_r02) | 1.10%, 1.23% at 70.16 mW, node macros at 5.0 mW (wide_peak_r01) |
-| Drop on the workload, VDD and VSS | 1.16%, 1.05% | 0.96%, 0.86% | 1.01%, 1.15% |
+| Group | `lir_compact` (cmp_r02) | `lir_compact_lp` (lp_r02) | `lir_compact_wide` (wide_r03) | `lir_compact_wide_fast` (wf_r01, 769 ps) |
+|---|---|---|---|---|
+| SRAM macros | 65.22 mW | 19.79 mW | 15.98 mW | 18.61 mW |
+| Clock network | 7.07 mW | 5.73 mW | 4.78 mW | 5.91 mW |
+| Registers | 6.62 mW | 6.56 mW | 6.53 mW | 7.75 mW |
+| Other logic | 2.72 mW | 2.37 mW | 2.42 mW | 2.97 mW |
+| Total | 81.63 mW | 34.46 mW | 29.72 mW | 35.24 mW |
+| Leakage, part of these | 2.78 mW | 2.78 mW | 1.72 mW | 1.76 mW |
+| Drop at peak, VDD and VSS | | 1.24%, 1.11% at 76.31 mW (peak_r02) | 1.10%, 1.23% at 70.16 mW, node macros at 5.0 mW (wide_peak_r01) | 1.47%, 1.50% at 83.38 mW, node macros at 5.91 mW (wf_peak_r01) |
+| Drop on the workload, VDD and VSS | 1.16%, 1.05% | 0.96%, 0.86% | 1.01%, 1.15% | 1.22%, 1.22% |
 
 The IR drop and power rest on the SRAMs' typical-only Liberty and are
 estimates, and the SRAM timing paths carry 10% more derate for the same
@@ -197,6 +230,8 @@ following table.
 | lir_compact_lp | `build/compact_lp/final/lir.def` | `42029c967ad7b21aba78110c4a4b6291643bd9ddd8c75e2465ba7da6a484644e` |
 | lir_compact_wide | `build/compact_wide/final/lir.v` | `3cd1c025a2463f0b57ba40227a316771331266c37f818d7c622394bbc6bd5a8f` |
 | lir_compact_wide | `build/compact_wide/final/lir.def` | `aa05773d41cb09a71f9b13bceb628b6042931171660ce101cbccac9afb2892cf` |
+| lir_compact_wide_fast | `build/compact_wide_fast/final/lir.v` | `e953c7a49f56131560366b4863a535fcfcdcaeae79d56d5ad7cd5e339e7b1995` |
+| lir_compact_wide_fast | `build/compact_wide_fast/final/lir.def` | `ecc233d0553cf2dc4b84732ce7ebfb875f02dba8c5465ca2cd3f7fd953689718` |
 | lir_fast | `build/fast/final/lir.v` | `9cf101d7b8993dbdedf13c07b84799171f54be1fad93698fa9d7cd8497db7ee5` |
 | lir_fast | `build/fast/final/lir.def` | `2b6c3016a0db69af56b8ec3ae10d7ebf25161c3f179629640c25bfe63450a590` |
 | lir_fast_eco | `build/fast_eco/final/lir.v` | `afd17d31e4a3d746deaa1a5a959667cb30338e2e4e212857779bd651ca2fded6` |
@@ -206,71 +241,85 @@ following table.
 
 Closed:
 
-- All eight databases gave SIGNOFF PASS with `--release` in the clean
-  release run r34, every own check passed on each, and both peak
-  configurations' power and drop checks passed. The seven released
-  databases rebuilt bit for bit, and two builds of `lir_compact_wide` (run
-  wide_r03's and the release run's) give one hash.
-- `lir_compact_wide` passed every sign-off check on its layout (run
-  wide_r03, 29 checks, run with `--record` to write its row of
-  `runs/signoff.csv`), the frozen pin order against `lir_compact_lp` and
-  the cell area goal included, and every own check passed: clock
-  insertion and skew over every leaf with the 13 gated macro pins among
-  them, SLVT share, utilization, floorplan and scan rules with each
-  column's orientation and the spare groups, both modes' constraints, the
-  four-state reset check with `test_mode` at 0 and at 1, and scan shift
-  through all eight chains. The peak configuration's power and drop checks
-  passed (run wide_peak_r01).
+- `lir_compact_wide_fast` passed every sign-off check on its layout (run
+  wf_r01 on commit e630fec, 29 checks, with `--record` writing its row of
+  `runs/signoff.csv`): the frozen die, pins and pin order against
+  `lir_compact_wide`, the locked testbench on its synthesized and final
+  netlists at 769 ps, the equivalence of both netlists with the RTL,
+  mutants and coverage, 35.24 mW of at most 41.4 mW, and the cell area goal
+  of 4,584 um2 (4,553.1) included. Every own check passed on it: clock
+  insertion 307.9 ps and skew 41.2 ps over every leaf with the 13 gated
+  macro pins, SLVT 17.9%, utilization, the floorplan check with the grade's
+  columns, order and orientation, both modes' constraints, the four-state
+  reset check with `test_mode` at 0 and at 1, and scan shift through all
+  eight chains; the bad inputs of the clock and floorplan checks fail. Its
+  peak configuration's power and drop passed (run wf_peak_r01), and `make
+  wide-fast-peak-window` judges its window on a trace at 769 ps and fails on
+  a moved window. Run records r35 (floor trial) and r36 (layout and
+  sign-off).
 - The locked testbench passes its twelve runs on the node-wide RTL at
-  909 ps, READY at edge 2,564 among them, and on its synthesized and final
-  netlists in the sign-off; both netlists are proved equal to the patched
-  RTL. The sign-off's mutants and coverage passed on the patched RTL (run
-  wide_r03). `make wide-model-fails` sees the testbench fail with an
-  OR-write model of the node macro, and `make wide-gate-fails` sees the
-  gate assertion stop a node gate enabled one cycle late.
-- A macro gate held open is now caught: every gated wrapper of both
-  derivatives asserts `gate_closes`, and `make wide-gate-open-fails` and
-  `make power-gate-open-fails` see it stop a gate held open.
-  `lir_compact_lp` keeps its released hashes.
-- `make wide-peak-window` judges the node-wide peak configuration's window
-  on a trace of every macro's `ce` and gated clock taken on the RTL (edges
-  162,334 to 171,333, each macro enabled on nine edges in ten), and fails
-  on a window moved by half a frame.
-- The clock tree's leaf buffer sizing is a flow stage (`flow/leaves.tcl`),
-  tried alone on `lir_compact_wide` and taken (run record r33);
-  `lir_compact_lp` stays as released.
-- The floor trial (run record r32) and the plan review's findings W1 to W5
-  are closed as the design review, section 11, states.
+  769 ps (`make wide-fast-bench`), with 29 cycles of latency, 1,170.35 M
+  lookups/s and READY at edge 2,564.
+- The plan review's findings V1 to V5 are closed as the design review,
+  section 12, states, except that V4's release run has not been made.
+- `lir_compact_lp` and `lir_compact_wide` now hold die, pins and pin order
+  to their parents' final DEFs: `signoff run --only frozen` with all three
+  passed on the release 1.6 builds (run record r36, section 7); their
+  layouts and hashes are unchanged. `lir_compact` holds the pin order of
+  `lir_eco_sweep` only, as its outline is smaller by design.
+- The clock, Vt and utilization checks' bad-input runs write logs of their
+  own, so each layout's check logs keep its own result.
+- `make lp-peak-window` judges the power change's peak window on a trace
+  of its 21 macros' `ce` and fails on a moved window, as `make
+  wide-peak-window` does for `lir_compact_wide`.
+- CI (42 steps, three groups side by side) passed on a clean clone on an
+  idle machine in 18 minutes 14 seconds, within the 20-minute aim (run
+  record r37).
+- All eight databases of release 1.6 gave SIGNOFF PASS with `--release` in
+  its clean release run r34, with every own check and both peak
+  configurations passing, and rebuilt bit for bit.
 
 Open, and limits of what was run:
 
+- Release 1.7 is not signed off. The release run, one `make signoff` on a
+  clean clone that builds the nine databases and passes every
+  configuration, the three peak configurations and every own check, takes
+  about an hour of builds and three and a half hours of sign-off runs in
+  two lanes, so it starts at the beginning of a session on a clean clone of
+  a landed commit; it has not been made. `make signoff`'s lanes follow the
+  memory measured in run record r36 and are not yet tried together.
+- The hold margin of `lir_compact_wide_fast` at FF is 4.35 ps, the least of
+  the compact databases; a parent that times the block flat can read a few
+  picoseconds less.
+- The leaf buffer stage's power saving on the grade and a sign-off of the
+  grade without it were not run; the stage was judged by the cell area of
+  the layout without it and by the sign-off passing with it.
 - Sizing the leaf buffers of `lir_compact_lp` (1.14 mW, run record r30)
   stays untaken; that database stays as released.
-- `lir_compact_wide`'s saving against `lir_compact_lp` is the flat SRAM
+- The node macros' saving against `lir_compact_lp` is the flat SRAM
   Liberty's: it gives a 256x256 macro the clock edge energy and leakage of
   a 256x128 one, and no model here gives the difference.
 - With the gates in, four-state simulation no longer makes an SRAM's
   output unknown after an edge the design did not enable.
 - The peak windows' times are fixed for the present `workload_option`
-  cases; a change to an earlier phase moves the peak phase, and the window
-  must be derived again. They were derived on the RTL. `make
-  wide-peak-window` judges `lir_compact_wide`'s window on a trace of every
-  macro's `ce`; the power change's window has no such target (run record
-  r28).
-- The frozen pin order of `lir_compact_wide` is read from a copy of
-  `lir_compact_lp`'s final DEF without its 16 half macros
-  (`flow/def_without_macros.py`), because the sign-off reads the start
-  DEF with the derivative's macro views.
-- The clock check's bad-input run writes over the clock check's log in the
-  build folder, so that log can read FAIL after a passing check.
+  cases and each period; a change to an earlier phase moves the peak
+  phase, and the window must be derived again. They were derived on the
+  RTL.
+- The frozen start of `lir_compact_wide` is a copy of `lir_compact_lp`'s
+  final DEF without its 16 half macros (`flow/def_without_macros.py`),
+  because the sign-off reads the start DEF with the derivative's macro
+  views.
 - `lir`, `lir_eco` and `lir_fast` keep the sweep erratum (READY by edge
   2,819 on idle pairs).
-- The 1.1 GHz databases and the grades keep the trunk rule at 0.16 um,
-  whose wires the flow's extraction reads at a third to a half of the
-  sign-off's resistance. On `lir_eco_sweep` this is why the router's views
-  read hold 9 to 23 ps higher than the sign-off on the scan hops into
-  ROOT's slot register (run record r25), so on the released databases only
-  the sign-off judges hold there.
+- The 1.1 GHz databases and the grades in the block's slot keep the trunk
+  rule at 0.16 um, whose wires the flow's extraction reads at a third to a
+  half of the sign-off's resistance. On `lir_eco_sweep` this is why the
+  router's views read hold 9 to 23 ps higher than the sign-off on the scan
+  hops into ROOT's slot register (run record r25), so on the released
+  databases only the sign-off judges hold there.
+- The router's aimed view and the sign-off differ by about 110 ps of setup
+  on `lir_compact_wide_fast` (-7.1 against +107.9 ps); only the sign-off
+  judges timing.
 - No check here judges crosstalk. On `lir_eco_sweep` a new net beside
   ROOT's gated clock took 0.011 ps from the block's worst hold before one
   hold buffer was added on that scan hop (specification, section 12.4).
@@ -280,9 +329,9 @@ Open, and limits of what was run:
 - With `test_mode` at 1, the APB side's core-in-reset flag is not
   stretched, so a `rst_n` pulse shorter than one `apb_clk` period may go
   unseen there; this was found by reading the RTL and is not simulated.
-- The channel spare groups of the grade stand at the north end of channels
-  A to E rather than along them (specification, section 10.3). Groups A1
-  to A3 and north1 have no x2 gate left.
+- The channel spare groups of the grade `lir_fast` stand at the north end
+  of channels A to E rather than along them (specification, section 10.3).
+  Groups A1 to A3 and north1 have no x2 gate left.
 - The sweep bench checks READY at the ports through STATUS reads, to the
   slot of the last take; its pinned phases break the one-in-ten rule for
   80 slots around that take, and the unpadded edges (1,412, 1,034, 260) are
@@ -292,14 +341,14 @@ Open, and limits of what was run:
   (`signoff/lir_fast_eco_placed.toml`) was written after the metal-only
   change's first sign-off run, and no layout was built for it.
 - Hold at FF has 3.8 to 4.4 ps of margin on the 1.1 GHz databases, 11.6
-  to 11.7 ps on the grades, 12.1 and 13.7 ps on the first two compact
-  databases and 8.4 ps on `lir_compact_wide`; a parent that times the
-  block flat can read a few picoseconds less.
+  to 11.7 ps on the grades in the block's slot, 12.1 and 13.7 ps on the
+  first two compact databases, 8.4 ps on `lir_compact_wide` and 4.35 ps on
+  `lir_compact_wide_fast`.
 - Ten mutant survivors of release 1.1 stay with their reasons (run record
   r15).
 - The kit has one set of extraction rules, so every corner's SPEF is the
   same nominal extraction, and the DRC deck samples a fifth of the die's
-  windows in each run (118 of 588 on `lir_compact_wide`).
+  windows in each run.
 - Section 4 of run record r19 (the levers) is not made by `make
   hold-record`.
 - Release 1.0's ECO goal on rerouted nets was first set at 500 and missed
@@ -326,19 +375,21 @@ the compact derivative through placement the same way, with its floorplan
 and mode checks and their bad inputs, the equivalence proof of its placed
 netlist and its early sign-off, and the power change the same way after
 its lock, design and bench checks and the gate assertion's bad inputs,
-and the node-wide derivative the same way after its lock, design and
-bench checks, its OR-write model and its gate's bad inputs. The steps of
-the 1.1 GHz block's build run beside the others, which share no file with
-them: 36 steps in all, which took 31 minutes on a clean clone of commit
-27bb7c7 with an empty HOME while the release run shared the machine (the
-block's group ended after 10 minutes). CI was not timed on an idle
-machine, so whether it stays within 20 minutes there is not known. Other
-targets:
+the node-wide derivative the same way after its lock, design and bench
+checks, its OR-write model and its gate's bad inputs, and its 1.3 GHz
+grade the same way after its lock, design and bench checks at 769 ps. One
+step judges the three peak windows and their moved windows. The patched
+sources are written first; then three groups of steps that share no build
+folder run side by side (the 1.1 GHz block; the late and sweep changes
+with the compact derivative; the derivatives with gated macros): 42 steps
+in all. On an idle machine a clean clone of commit ce65edf with an empty
+HOME passed all 42 in 18 minutes 14 seconds (run record r37), within the
+20-minute aim. Other targets:
 
 | Target | Result |
 |---|---|
 | `make` | the closed block to GDS, its hand-off views and pictures |
-| `make signoff` | the eight databases from committed files, the whole sign-off command with `--release` on each configuration, both peak configurations' power and drop checks, and every own check on each; fails unless all pass |
+| `make signoff` | the nine databases from committed files, the whole sign-off command with `--release` on each configuration, the three peak configurations' power and drop checks, and every own check on each with the three peak windows; fails unless all pass |
 | `make eco` | the late change on the closed database in `build/eco/` |
 | `make fast` | the 1.3 GHz grade to GDS with its views and pictures in `build/fast/`; `make GRADE=fast TARGET` runs any flow or check target on it |
 | `make sweep` | the sweep change on the grade's released layout in `build/fast_eco/`, with the instance list and the paths of the change (`make sweep-report`) |
@@ -351,9 +402,11 @@ targets:
 | `make power-src`, `make power-bench`, `make power-gate-fails`, `make power-gate-open-fails` | the power change's patched copy, its testbench at 909 ps, and the gate assertions stopping a late gate and a gate held open |
 | `make compact-wide` | the node-wide derivative to GDS with its views and pictures in `build/compact_wide/`; `make GRADE=compact_wide TARGET` runs any flow or check target on it, `make GRADE=compact_wide hop-slack` gives the slack of each hop between units and `make GRADE=compact_wide congestion-map` its congestion map |
 | `make wide-src`, `make wide-bench`, `make wide-model-fails`, `make wide-gate-fails`, `make wide-gate-open-fails` | the node-wide derivative's patched copy, its testbench at 909 ps, the testbench failing with an OR-write node macro model, and the gate assertions stopping a late gate and a gate held open |
-| `make wide-peak-window`, `make wide-peak-window-fails` | the node-wide peak window judged on a trace of every macro's `ce`, and the same check failing on a moved window |
+| `make compact-wide-fast` | the 1.3 GHz grade of the node-wide derivative to GDS with its views and pictures in `build/compact_wide_fast/`; `make GRADE=compact_wide_fast TARGET` runs any flow or check target on it, `hop-slack` among them |
+| `make wide-fast-bench` | the locked testbench on the node-wide RTL at 769 ps |
+| `make lp-peak-window`, `make wide-peak-window`, `make wide-fast-peak-window`, each with `-fails` | the peak window of each peak configuration judged on a trace of every macro's `ce` at its period, and the same check failing on a window whose start moved by half a frame |
 | `make hold-record` | the hold and spare clock tables of run record r19, from a built grade and its sign-off run fast_r05 |
-| `make handoff`, `make handoff-eco`, `make GRADE=compact handoff`, `make GRADE=compact_lp handoff`, `make GRADE=compact_wide handoff` | GDS, LEF abstract, netlists, Liberty at SS, TT and FF, SPEF per corner, SDC per mode and a manifest |
+| `make handoff`, `make handoff-eco`, `make GRADE=compact handoff`, `make GRADE=compact_lp handoff`, `make GRADE=compact_wide handoff`, `make GRADE=compact_wide_fast handoff` | GDS, LEF abstract, netlists, Liberty at SS, TT and FF, SPEF per corner, SDC per mode and a manifest |
 | `make check-routed`, `check-xprop`, `check-scan` | the own checks of clock, Vt, utilization, reset state and scan chains |
 | `make paths` | the worst paths of the routed block by class and into each stage |
 | `make bench`, `make eco-bench` | every bench run on the frozen and the patched RTL |
