@@ -287,7 +287,10 @@ Open, and limits of what was run:
   about an hour of builds and three and a half hours of sign-off runs in
   two lanes, so it starts at the beginning of a session on a clean clone of
   a landed commit; it has not been made. `make signoff`'s lanes follow the
-  memory measured in run record r36 and are not yet tried together.
+  memory measured in run record r36; a rehearsal on a clean clone rebuilt
+  all nine databases to the hashes below in 49 minutes and ran the peak
+  lane, the own checks and the peak windows of the grade (run record r38),
+  but the two lanes of whole runs have not yet run side by side.
 - The hold margin of `lir_compact_wide_fast` at FF is 4.35 ps, the least of
   the compact databases; a parent that times the block flat can read a few
   picoseconds less.
