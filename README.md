@@ -31,7 +31,8 @@ of the sweep change on the grade and on the 1.1 GHz block.
 Release 1.7 adds a ninth database, `lir_compact_wide_fast`, the 1.3 GHz
 grade of `lir_compact_wide` in the same compact slot. Its layout is closed:
 its own sign-off run passed every check (run wf_r01, `--record`) and its
-peak configuration's power and drop passed (run wf_peak_r01). Release 1.7
+peak configuration's power and drop passed (run wf_peak_r01); the logs'
+excerpt is `runs/excerpts/wide_fast_r01.txt`. Release 1.7
 is not yet signed off: that takes one `make signoff` run on a clean clone
 that passes all nine configurations, which has not been made (see Closed
 and open). The eight databases of release 1.6 stay signed off by its
