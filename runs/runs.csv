@@ -78,3 +78,4 @@ cwf_nl,d8e94ff-dirty,14_eco,22.7,0.0,2.5,,0,,4622.7
 wf_leaves_slack,d8e94ff-dirty,signoff,107.9,,4.4,,,,
 wf_r01,e630fec,signoff,107.9,0.0,4.4,0,0,29202,4553.1
 wf_peak_r01,e630fec,signoff,,,,,,,
+r39_release_compact_wide_fast,e9a487c,signoff,107.9,0.0,4.4,0,0,29202,4553.1
