@@ -737,8 +737,8 @@ following table were shown, and the plan was changed for each.
 |      | and order; a die of 272.6 x 204.8 um or  |          | ``lir_compact_wide``'s final DEF.        |                        |
 |      | a pin moved along its edge would pass.   |          |                                          |                        |
 +------+------------------------------------------+----------+------------------------------------------+------------------------+
-| V4   | Keeping an earlier SIGNOFF PASS for      | high     | No verdict is carried. The release run   | the release run's      |
-|      | unchanged inputs would miss inputs       |          | starts at the beginning of a session on  | record (not yet run)   |
+| V4   | Keeping an earlier SIGNOFF PASS for      | high     | No verdict is carried. The release run   | the release run, run   |
+|      | unchanged inputs would miss inputs       |          | starts at the beginning of a session on  | record r39             |
 |      | (generated sources, case files, the      |          | a clean clone of a landed commit with    |                        |
 |      | kit's views), leave the sweep change's   |          | closed layouts, with as many sign-off    |                        |
 |      | instance check without its report, and   |          | lanes as memory allows, and a layout     |                        |
@@ -756,6 +756,8 @@ The trial of V2 found every hop within the period at global route once the
 macro clock lead was derived again (0 ps); the misses of the scaled budget
 did not appear, as synthesis and repair at 769 ps size the paths for the
 shorter period. No register, stage or exception was added. The grade's
-sign-off (run wf_r01) passed with ``--record``; the release run of V4 has
-not been made, so the grade is not yet signed off by one ``make signoff``
-run over all nine configurations.
+sign-off (run wf_r01) passed with ``--record``. The release run of V4
+started at the beginning of a session on a clean clone of commit e9a487c,
+whose layouts were closed and landed, and one ``make signoff`` gave SIGNOFF
+PASS with ``--release`` on all nine configurations, the three peak
+configurations' power and drop, and every own check (run record r39).

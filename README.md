@@ -26,17 +26,16 @@ congestion maps at global route. `make
 doc-picture-sweep` and `make doc-picture-eco-sweep` draw the cells and nets
 of the sweep change on the grade and on the 1.1 GHz block.
 
-## Release 1.7, in progress
+## Release 1.7
 
 Release 1.7 adds a ninth database, `lir_compact_wide_fast`, the 1.3 GHz
-grade of `lir_compact_wide` in the same compact slot. Its layout is closed:
-its own sign-off run passed every check (run wf_r01, `--record`) and its
-peak configuration's power and drop passed (run wf_peak_r01); the logs'
-excerpt is `runs/excerpts/wide_fast_r01.txt`. Release 1.7
-is not yet signed off: that takes one `make signoff` run on a clean clone
-that passes all nine configurations, which has not been made (see Closed
-and open). The eight databases of release 1.6 stay signed off by its
-release run r34.
+grade of `lir_compact_wide` in the same compact slot. The nine databases
+are signed off: a clean clone of commit e9a487c ran `make signoff` once
+(run r39). It rebuilt the nine databases from committed files to the
+hashes below and gave SIGNOFF PASS with `--release` on every
+configuration, with nothing pending; the three peak configurations' power
+and drop checks passed, and every own check passed on each layout. Run
+record r39 and `runs/excerpts/release_1_7.txt` hold the verdicts.
 
 At 1.1 GHz the database to integrate in the block's slot is
 `lir_eco_sweep`. Where the chip gives the block the compact slot, it is
@@ -131,26 +130,20 @@ lookups READY rose at edge 2,819 after the rise of `rst_n`. With the change
 every legal stream gets READY by edge 2,564 (Bergerac-LIR Interface,
 section 4). `lir`, `lir_eco` and `lir_fast` keep the erratum.
 
-The eight databases of release 1.6 are signed off. A clean clone of commit f1a393c ran `make
-signoff` (run r34): it rebuilt the eight databases to the hashes below, the
-seven released ones bit for bit as released and `lir_compact_wide` as in
-run wide_r03. Signed off one after another, the configurations took about
-35 minutes each on this machine, so `make signoff` was changed to run them
-in two lanes beside the own checks (commit 0bf3239; four lanes ran out of
-memory), and the clone, brought to that commit, ran it again with no layout
-stage run, in 163 minutes. It gave SIGNOFF PASS with `--release` on every
-configuration (29 checks on `signoff/lir.toml`, 30 on each of the others),
-with nothing pending. Both peak configurations' power and drop checks
-passed, and every own check passed on each layout. Run record r34 and
-`runs/excerpts/release_1_6.txt` hold the verdicts. The figures below come
-from commit 0bf3239 and each names the run that first measured it:
-full_r12b and eco_r01 are of release 1.0, fast_r05 of 1.1, fast_eco_r02 of
-1.2, esw_r02 of 1.3, cmp_r02 of 1.4, lp_r02, lp_r03 and peak_r02 of 1.5,
-and wide_r03 and wide_peak_r01 of 1.6 (the layout of commit a54a564,
-rebuilt unchanged since). The figures of `lir_compact_wide_fast` come from
-its runs wf_r01 and wf_peak_r01 on commit e630fec, whose layout was built
-with the settings of commit caff061; two builds of it give one hash (run
-record r36).
+The eight databases of release 1.6 were first signed off by its release
+run r34 (a clean clone of commit f1a393c, brought to commit 0bf3239 to run
+the configurations side by side, with no layout stage run again). Run r39
+signed all nine off in one `make signoff`: the builds took 55 minutes, and
+the sign-off ran in three lanes side by side, two of whole runs at six
+threads and one of the peak configurations at three, beside the own
+checks. The figures below come from commit e9a487c, whose layouts are those
+of the runs named: full_r12b and eco_r01 are of release 1.0, fast_r05 of
+1.1, fast_eco_r02 of 1.2, esw_r02 of 1.3, cmp_r02 of 1.4, lp_r02, lp_r03
+and peak_r02 of 1.5, wide_r03 and wide_peak_r01 of 1.6 (the layout of
+commit a54a564, rebuilt unchanged since), and wf_r01 and wf_peak_r01 of
+1.7 (commit e630fec, the layout built with the settings of commit caff061).
+Each of these layouts rebuilt in run r39 to the hash it has here, and the
+sign-off figures of run r39 are those of the runs named.
 
 ## Targets
 
@@ -242,6 +235,15 @@ following table.
 
 Closed:
 
+- Release 1.7 is signed off. One `make signoff` on a clean clone of commit
+  e9a487c (run r39) rebuilt the nine databases to the hashes above and gave
+  SIGNOFF PASS with `--release` on all nine configurations (29 checks on
+  `signoff/lir.toml`, 30 on each of the others), with nothing pending;
+  the power and drop checks of the three peak configurations passed,
+  every own check passed on each layout with the three peak windows, and
+  the sweep change's instance list matched its sign-off run. It took 4
+  hours 33 minutes: 55 minutes of builds, then the sign-off lanes (run
+  record r39).
 - `lir_compact_wide_fast` passed every sign-off check on its layout (run
   wf_r01 on commit e630fec, 29 checks, with `--record` writing its row of
   `runs/signoff.csv`): the frozen die, pins and pin order against
@@ -262,7 +264,7 @@ Closed:
   769 ps (`make wide-fast-bench`), with 29 cycles of latency, 1,170.35 M
   lookups/s and READY at edge 2,564.
 - The plan review's findings V1 to V5 are closed as the design review,
-  section 12, states, except that V4's release run has not been made.
+  section 12, states, V4 by the release run r39.
 - `lir_compact_lp` and `lir_compact_wide` now hold die, pins and pin order
   to their parents' final DEFs: `signoff run --only frozen` with all three
   passed on the release 1.6 builds (run record r36, section 7); their
@@ -276,22 +278,17 @@ Closed:
 - CI (42 steps, three groups side by side) passed on a clean clone on an
   idle machine in 18 minutes 14 seconds, within the 20-minute aim (run
   record r37).
-- All eight databases of release 1.6 gave SIGNOFF PASS with `--release` in
-  its clean release run r34, with every own check and both peak
-  configurations passing, and rebuilt bit for bit.
 
 Open, and limits of what was run:
 
-- Release 1.7 is not signed off. The release run, one `make signoff` on a
-  clean clone that builds the nine databases and passes every
-  configuration, the three peak configurations and every own check, takes
-  about an hour of builds and three and a half hours of sign-off runs in
-  two lanes, so it starts at the beginning of a session on a clean clone of
-  a landed commit; it has not been made. `make signoff`'s lanes follow the
-  memory measured in run record r36; a rehearsal on a clean clone rebuilt
-  all nine databases to the hashes below in 49 minutes and ran the peak
-  lane, the own checks and the peak windows of the grade (run record r38),
-  but the two lanes of whole runs have not yet run side by side.
+- `make signoff`'s lanes are not balanced. In run r39 the lane of the peak
+  configurations ended at 20:32, 47 minutes after the sign-off began,
+  lane B (four whole runs) at 22:38 and lane A (five) at 23:22, so its last
+  run ran alone for 44 minutes. The machine's used memory, sampled once a
+  minute, peaked at 35.1 GB of 47 with the three lanes and the own checks,
+  32.9 GB with two whole runs and 14.7 GB with one, so a third lane of
+  whole runs would take it to about 48 GB and is not added; moving a whole
+  run into lane C after the peak configurations has not been tried.
 - The hold margin of `lir_compact_wide_fast` at FF is 4.35 ps, the least of
   the compact databases; a parent that times the block flat can read a few
   picoseconds less.
