@@ -35,7 +35,9 @@ module lir_apb_bridge (
 
   apb_state_t state;
   logic       acknowledge_sync;
+  logic       pending;
   logic       transfer;
+  logic       refuse_owed;
   logic       start;
   logic       refuse;
   logic       abort;
@@ -50,9 +52,10 @@ module lir_apb_bridge (
   // A select in the access phase's last cycle belongs to the transfer that
   // is ending. Any other select starts one, also in the access phase, so that
   // a transfer that arrived during an APB reset is still served after it.
-  assign transfer = (state == A_IDLE) && apb_psel && !(apb_penable && apb_pready);
-  assign start    = transfer && !core_down;
-  assign refuse   = transfer && core_down;
+  assign pending  = apb_psel && !(apb_penable && apb_pready);
+  assign transfer = (state == A_IDLE) && pending;
+  assign start    = transfer && !core_down && !refuse_owed;
+  assign refuse   = transfer && (core_down || refuse_owed);
   assign abort    = (state == A_REQUEST) && core_down;
   assign answer   = (state == A_REQUEST) && !core_down && acknowledge_sync;
 
@@ -102,9 +105,18 @@ module lir_apb_bridge (
       request     <= 1'b0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
+      refuse_owed <= 1'b0;
     end else begin
       apb_pready  <= refuse || abort || answer;
       apb_pslverr <= refuse || abort || (answer && response_error);
+
+      // A transfer that waits for an old acknowledge to fall while the core
+      // is in reset is refused once the bridge is idle, even if the flag has
+      // cleared by then.
+      if (refuse)
+        refuse_owed <= 1'b0;
+      else if (core_down && pending && state != A_REQUEST)
+        refuse_owed <= 1'b1;
 
       case (state)
         A_SETTLE: begin

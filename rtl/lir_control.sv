@@ -50,8 +50,8 @@ module lir_control
     .rst_n_sync (apb_rst_n_sync)
   );
 
-  // The core reset is seen on apb_clk at once and released two edges after
-  // rst_n rises, so a pulse shorter than one apb_clk period is not missed.
+  // The core-in-reset flag falls with rst_n at any moment and rises at the
+  // second apb_clk edge after rst_n rises, so no pulse is missed.
   lir_reset_sync u_core_flag (
     .clk        (apb_clk),
     .rst_n      (rst_n),
@@ -59,17 +59,26 @@ module lir_control
     .rst_n_sync (core_up)
   );
 
-  // The flag falls with rst_n at any moment, so it is resampled before it
-  // reaches the bridge's state, to avoid flops that disagree at one edge.
-  logic core_up_sync;
+  // The bridge reads the flag through one flop, so that its flops never
+  // disagree at an edge near the fall. The flop has a whole apb_clk period
+  // to settle.
+  logic core_seen;
 
-  lir_sync u_core_flag_sync (
-    .clk (apb_clk),
-    .d   (core_up),
-    .q   (core_up_sync)
+  always_ff @(posedge apb_clk) begin
+    core_seen <= core_up;
+  end
+
+  assign core_down = !core_seen;
+
+  // Until the bridge has seen the flag it can raise a request that it will
+  // abort, so the core arms only on the bridge's own view of the flag.
+  logic core_seen_sync;
+
+  lir_sync u_seen_sync (
+    .clk (clk),
+    .d   (core_seen),
+    .q   (core_seen_sync)
   );
-
-  assign core_down = !core_up_sync;
 
   // ==========================================================================
   // APB side
@@ -121,6 +130,7 @@ module lir_control
     .clk            (clk),
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
+    .core_seen      (core_seen_sync),
     .request        (request),
     .request_addr   (request_addr),
     .request_wdata  (request_wdata),

@@ -8,6 +8,7 @@ module lir_regfile
   input  logic         clk,
   input  logic         core_rst_n,
   input  logic         scan_en,
+  input  logic         core_seen,
 
   // request from the apb_clk domain
   input  logic         request,
@@ -43,7 +44,8 @@ module lir_regfile
     C_IDLE,
     C_BUSY,
     C_ISSUED,
-    C_ACKED
+    C_ACKED,
+    C_ARMING
   } core_state_t;
 
   core_state_t state;
@@ -245,9 +247,12 @@ module lir_regfile
   assign command_start = perform && write_command;
   assign enter_acked   = (perform && !write_command) || ((state == C_ISSUED) && request_sync && command_taken);
 
-  // A request that falls before its acknowledge is dropped without one. A
-  // token that was already raised still runs, and the next command waits for
-  // it because the command stays busy until the token leaves the pipeline.
+  // After its reset the core arms only once the APB side has shown the core
+  // in reset and then out of it, with the request low, so that a request the
+  // bridge raised before it saw the reset is never served. A request that
+  // falls before its acknowledge is dropped without one. A token that was
+  // already raised still runs, and the next command waits for it because the
+  // command stays busy until the token leaves the pipeline.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       state       <= C_UNARMED;
@@ -255,7 +260,11 @@ module lir_regfile
     end else begin
       case (state)
         C_UNARMED: begin
-          if (!request_sync)
+          if (!core_seen)
+            state <= C_ARMING;
+        end
+        C_ARMING: begin
+          if (core_seen && !request_sync)
             state <= C_IDLE;
         end
         C_IDLE: begin
