@@ -71,10 +71,12 @@ Seed  No.  Place                       Change                              Reaso
                                                                            and every use of the select is qualified by a node,
                                                                            exact, record or read opcode. The proof ended
                                                                            inconclusive (1,160 s).
-4     8    ``lir_reset_sync.sv:15``    ``u_core_flag.held`` not reset      The APB side sees the core go down one ``apb_clk``
-                                                                           edge later. It could show only for an acknowledge
-                                                                           that rises within one ``clk`` period before
-                                                                           ``rst_n`` falls, which no case can place.
+4     8    ``lir_reset_sync.sv:15``    ``u_core_flag.held`` not reset      The bridge sees the core go down one ``apb_clk``
+                                                                           edge later, so a read whose acknowledge rises just
+                                                                           before the fall completes normally at the third
+                                                                           edge after it. No case of the frozen bench places
+                                                                           an acknowledge there. The reset flag's test
+                                                                           (``make reset-flag-bench``) kills it.
 4     109  ``lir_regfile.sv:244``      a CMD read with a command word on   The bench drives ``apb_pwdata`` at 0 in every read.
                                        ``apb_pwdata`` issues it
 5     9    ``lir_apb_bridge.sv:111``   one low acknowledge sample after    A stale acknowledge has left the synchronizer before
