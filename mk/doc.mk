@@ -9,7 +9,7 @@
 # holds every file that made it.
 DOC_IR_RUN ?= build/signoff/lir
 
-.PHONY: doc-clean-tree doc-picture doc-picture-fast doc-picture-sweep doc-picture-eco-sweep
+.PHONY: doc-clean-tree doc-picture doc-picture-fast doc-picture-eco-sweep
 doc-clean-tree:
 	@git diff --quiet HEAD -- || { echo "tracked files differ from $$(git rev-parse --short HEAD): commit them before drawing"; exit 1; }
 
@@ -36,14 +36,7 @@ doc-picture-fast: doc-clean-tree
 	$(MAKE) --no-print-directory GRADE=fast ir-map IR_RUN=$(FAST_IR_RUN)
 	cp $(FAST_IR_RUN)/ir_map.png doc/images/lir_fast_ir.png
 
-# The sweep change's picture, from its build
-doc-picture-sweep: doc-clean-tree
-	rm -f build/fast_eco/lir_sweep.png build/fast_eco/lir_sweep_zoom.png
-	$(MAKE) --no-print-directory sweep-picture
-	cp build/fast_eco/lir_sweep.png doc/images/lir_fast_eco_sweep.png
-	cp build/fast_eco/lir_sweep_zoom.png doc/images/lir_fast_eco_channel_a.png
-
-# The 1.1 GHz sweep change's picture, from its build
+# The 1.1 GHz sweep change's picture, from its released build
 doc-picture-eco-sweep: doc-clean-tree
 	rm -f $(ESW_BUILD)/lir_sweep.png $(ESW_BUILD)/lir_sweep_zoom.png
 	$(MAKE) --no-print-directory eco-sweep-picture

@@ -6,7 +6,11 @@ ECO_BUILD  := build/eco
 ECO_SRC     = $(ECO_BUILD)/src
 ECO_STAMPS  = $(ECO_BUILD)/stamps
 ECO_COPY   := rtl model tb tests doc design.json
-ECO_INPUTS := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv tests/cases/* doc/*.rst)) \
+
+# The released late change's copy takes its RTL from the released sources
+# (make released-src) in place of the frozen RTL.
+ECO_RTL_BASE ?= .
+ECO_INPUTS := $(sort $(wildcard $(ECO_RTL_BASE)/rtl/*.sv model/*.py tb/*.sv tb/models/*.sv tests/cases/* doc/*.rst)) \
               design.json mk/eco.mk
 
 # Patches apply in this order, and a missing one stops the copy.
@@ -27,6 +31,7 @@ $(ECO_STAMPS)/src.sha256: $(ECO_INPUTS) $(ECO_PATCHES) FORCE
 $(ECO_BUILD)/src.done: $(ECO_STAMPS)/src.sha256
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@cp -r $(ECO_COPY) $(ECO_SRC)/
+	@if [ "$(ECO_RTL_BASE)" != . ]; then rm -rf $(ECO_SRC)/rtl && cp -r $(ECO_RTL_BASE)/rtl $(ECO_SRC)/; fi
 	@find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	@for name in $(ECO_ORDER); do \
 	  [ -f eco/$$name.patch ] || exit 1; \

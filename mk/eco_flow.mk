@@ -3,10 +3,13 @@
 # ==============================================================================
 
 # This file is read ahead of flow.mk, so it names the closed build's files
-# and the flow's inputs itself.
+# and the flow's inputs itself. The late change of release 1.0 is rebuilt
+# on the closed block as released (make GRADE=released final) into
+# build/released/eco, and the reset flag's mend is a second ECO on that
+# routed layout, with the same stages and the hold stage after them.
 ECO_BUILD  := build/eco
-ECO_CLOSED ?= build/lir
-ECO_START  := $(ECO_CLOSED)/14_eco.odb
+ECO_CLOSED ?= build/released/eco
+ECO_START  ?= $(ECO_CLOSED)/6_repair.odb
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_LOGS   := $(ECO_BUILD)/logs
 ECO_SRC    := $(ECO_BUILD)/src
@@ -59,7 +62,7 @@ $(ECO_BUILD)/1_netlist.odb: $(ECO_STAMPS)/1_netlist.sha256
 	$(call eco_logged,1_netlist,$(ECO_ENV) $(call run_layout,flow/eco/netlist.tcl))
 
 # Each later stage reads the database of the one before.
-ECO_STAGES := 1_netlist 2_place 3_clock 4_scan 5_route 6_repair
+ECO_STAGES := 1_netlist 2_place 3_clock 4_scan 5_route 6_repair 7_hold
 
 define eco_stage
 $(ECO_STAMPS)/$(2).sha256: flow/eco/$(word 2,$(subst _, ,$(2))).tcl $(ECO_COMMON) $(ECO_HOOK_FILES) $(ECO_SDC) $(ECO_BUILD)/$(1).odb FORCE
@@ -69,12 +72,12 @@ $(ECO_BUILD)/$(2).odb: $(ECO_STAMPS)/$(2).sha256
 	$$(call eco_logged,$(2),$$(ECO_ENV) $$(call run_layout,flow/eco/$(word 2,$(subst _, ,$(2))).tcl))
 endef
 
-$(foreach index,2 3 4 5 6,$(eval $(call eco_stage,$(word $(shell expr $(index) - 1),$(ECO_STAGES)),$(word $(index),$(ECO_STAGES)))))
+$(foreach index,2 3 4 5 6 7,$(eval $(call eco_stage,$(word $(shell expr $(index) - 1),$(ECO_STAGES)),$(word $(index),$(ECO_STAGES)))))
 
 # ------------------------------------------------------------------------------
 # Final views and GDS
 # ------------------------------------------------------------------------------
-ECO_LAST := 6_repair
+ECO_LAST := 7_hold
 
 $(ECO_FINAL)/lir.def $(ECO_FINAL)/lir.v $(ECO_FINAL)/lir.spef $(ECO_FINAL)/lir_func.sdc &: $(ECO_BUILD)/$(ECO_LAST).odb flow/final.tcl
 	$(call eco_logged,final,$(ECO_ENV) LIR_FINAL_STAGE=$(ECO_LAST) $(call run_layout,flow/final.tcl))
@@ -104,7 +107,14 @@ $(ECO_INSTANCES): $(ECO_CLOSED)/final/lir.def $(ECO_FINAL)/lir.def flow/eco/inst
 # The patched source comes first, so that the layout's make reads its file
 # list once it exists.
 .PHONY: eco eco-layout eco-instances eco-checks
+ECO_RELEASED = ECO_BUILD=build/released/eco ECO_CLOSED=build/released/lir ECO_START=build/released/lir/14_eco.odb \
+               ECO_RTL_BASE=build/released/src ECO_LAST=6_repair
+
 eco:
+	$(MAKE) --no-print-directory released-src
+	$(MAKE) --no-print-directory GRADE=released final
+	$(MAKE) --no-print-directory $(ECO_RELEASED) eco-src
+	$(MAKE) --no-print-directory $(ECO_RELEASED) eco-layout
 	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory eco-layout
 

@@ -2,13 +2,16 @@
 # eco_sweep.mk         Sweep change placed on the late change's layout
 # ==============================================================================
 
-# The change starts from the routed database of the late change, whose DEF
-# make rebuilds to its recorded hash, and takes the RTL of the grade's sweep
-# change (make sweep-src) with the 1.1 GHz constraints.
-ESW_BUILD   := build/eco_sweep
-ESW_CLOSED  := build/eco
+# The change starts from the routed database of the late change as
+# released, whose DEF make rebuilds to its recorded hash, and takes the
+# released RTL of the grade's sweep change with the 1.1 GHz constraints, so
+# that make rebuilds the released layout in build/released/eco_sweep. The
+# reset flag's mend is then taken as a second ECO on that layout into
+# build/eco_sweep, with the stages of the late change's flow.
+ESW_BUILD   := build/released/eco_sweep
+ESW_CLOSED  := build/released/eco
 ESW_START   := $(ESW_CLOSED)/6_repair.odb
-ESW_SRC     := build/fast_eco/src
+ESW_SRC     := build/released/fast_eco/src
 ESW_STAMPS  := $(ESW_BUILD)/stamps
 ESW_LOGS    := $(ESW_BUILD)/logs
 ESW_FINAL   := $(ESW_BUILD)/final
@@ -96,10 +99,19 @@ $(ESW_BUILD)/lir_place.def: $(ESW_BUILD)/$(ESW_LAST).odb flow/eco/place_view.tcl
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: eco-sweep eco-sweep-layout
+ESW_MEND = ECO_BUILD=build/eco_sweep ECO_CLOSED=$(ESW_BUILD) ECO_START=$(ESW_BUILD)/$(ESW_LAST).odb \
+           ECO_SRC=build/fast_eco/src
+
+.PHONY: eco-sweep eco-sweep-layout released-sweep-src
 eco-sweep:
-	$(MAKE) --no-print-directory sweep-src
+	$(MAKE) --no-print-directory released-sweep-src
 	$(MAKE) --no-print-directory eco-sweep-layout
+	$(MAKE) --no-print-directory sweep-src
+	$(MAKE) --no-print-directory $(ESW_MEND) eco-layout
+
+released-sweep-src:
+	$(MAKE) --no-print-directory ECO_BUILD=build/released/eco ECO_RTL_BASE=build/released/src SWEEP_BUILD=build/released/fast_eco \
+	  SWEEP_BASE=build/released/eco/src build/released/fast_eco/src.done
 
 eco-sweep-layout: $(ESW_FINAL)/lir.gds $(ESW_FINAL)/lir.v $(ESW_FINAL)/lir.spef $(ESW_FINAL)/lir_func.sdc $(ESW_FINAL)/lir_shift.sdc \
                   $(ESW_BUILD)/lir_place.def
@@ -164,29 +176,22 @@ eco-sweep-instances-check-fails: $(ESW_INSTANCES)
 # ------------------------------------------------------------------------------
 ESW_CHECK_RUN = $(MAKE) --no-print-directory LOGS=$(ESW_LOGS) CHECKS_DIR=$(ESW_BUILD)/checks
 
+# The own checks and views are those of the mended database, made by the
+# late change's targets in its folder. The reset check also runs with
+# test_mode at 1.
 .PHONY: eco-sweep-checks eco-sweep-handoff eco-sweep-picture
 eco-sweep-checks: SHELL := /bin/bash
-eco-sweep-checks: eco-sweep-layout
-	@mkdir -p $(ESW_LOGS)
+eco-sweep-checks:
 	@failed=""; \
-	$(ESW_CHECK_RUN) check-clock CLOCK_DB=$(ESW_BUILD)/$(ESW_LAST).odb CLOCK_SPEF=$(ESW_FINAL)/lir.spef || failed="$$failed check-clock"; \
-	$(ESW_CHECK_RUN) check-vt ROUTED_DEF=$(ESW_FINAL)/lir.def || failed="$$failed check-vt"; \
-	$(ESW_CHECK_RUN) check-utilization ROUTED_DEF=$(ESW_FINAL)/lir.def || failed="$$failed check-utilization"; \
-	$(ESW_CHECK_RUN) check-floorplan CHECK_DEF=$(ESW_BUILD)/lir_place.def || failed="$$failed check-floorplan"; \
-	for sdc in constraints/lir_func.sdc constraints/lir_shift.sdc; do \
-	  log=$(ESW_LOGS)/mode_$$(basename $$sdc .sdc).log; \
-	  $(ESW_ENV) LIR_MODE_STAGE=$(ESW_LAST) LIR_MODE_SDC=$$sdc $(call run_layout,flow/check_mode.tcl) > $$log 2>&1 \
-	    && tail -n 1 $$log || { tail -n 5 $$log; failed="$$failed check-modes"; }; \
-	done; \
-	$(ESW_CHECK_RUN) check-scan SCAN_NETLIST=$(ESW_FINAL)/lir.v || failed="$$failed check-scan"; \
-	$(ESW_CHECK_RUN) check-xprop XCHECK_NETLIST=$(ESW_FINAL)/lir.v CHECK_RTL="$(ESW_RTL)" || failed="$$failed check-xprop"; \
-	$(ESW_CHECK_RUN) check-xprop-test XCHECK_NETLIST=$(ESW_FINAL)/lir.v CHECK_RTL="$(ESW_RTL)" || failed="$$failed check-xprop-test"; \
+	$(MAKE) --no-print-directory $(ESW_MEND) eco-checks || failed="$$failed eco-checks"; \
+	$(MAKE) --no-print-directory LOGS=build/eco_sweep/logs CHECKS_DIR=build/eco_sweep/checks check-xprop-test \
+	  XCHECK_NETLIST=build/eco_sweep/final/lir.v CHECK_RTL="$(filter %_pkg.sv,$(wildcard build/fast_eco/src/rtl/*.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard build/fast_eco/src/rtl/*.sv)))" \
+	  || failed="$$failed check-xprop-test"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
 	echo "every own check passed on the 1.1 GHz sweep change's layout"
 
-# handoff.mk is read after this file, so its list is taken in the recipe.
 eco-sweep-handoff:
-	$(MAKE) --no-print-directory $(call handoff_files,$(ESW_BUILD))
+	$(MAKE) --no-print-directory $(ESW_MEND) handoff-eco
 
 $(ESW_BUILD)/lir_sweep.png $(ESW_BUILD)/lir_sweep_zoom.png &: $(ESW_FINAL)/lir.def $(ESW_INSTANCES) flow/eco_sweep/picture.tcl
 	$(call esw_logged,picture,LIR_PICTURE_DEF=$< LIR_PICTURE=$(ESW_BUILD)/lir_sweep.png LIR_PICTURE_ZOOM=$(ESW_BUILD)/lir_sweep_zoom.png \

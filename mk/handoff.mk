@@ -79,7 +79,7 @@ $(eval $(call timing_view,ff,tt))
 # do not.
 %/handoff/MANIFEST.json: $(addprefix %/handoff/,$(HANDOFF_VIEWS)) %/stamps/handoff_check \
         flow/handoff_manifest.py FORCE
-	python3 flow/handoff_manifest.py --build $* $(if $(filter $(ECO_BUILD),$*),--start $(ECO_START))$(if $(filter $(SWEEP_BUILD),$*),--start $(SWEEP_START))$(if $(filter $(ESW_BUILD),$*),--start $(ESW_CLOSED)/final/lir.def) \
+	python3 flow/handoff_manifest.py --build $* $(if $(filter $(ECO_BUILD),$*),--start $(ECO_START))$(if $(filter $(ESW_BUILD),$*),--start $(ESW_CLOSED)/final/lir.def) \
 	  $(@D) $(HANDOFF_VIEWS)
 
 # ------------------------------------------------------------------------------

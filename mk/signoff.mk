@@ -5,9 +5,8 @@
 SIGNOFF_LOGS  := build/signoff
 
 # The configurations are signed off in lanes side by side beside the own
-# checks, and the logs are shown in order when all have ended. The instance
-# list of the sweep change on the 1.1 GHz database is compared with its
-# sign-off run after that run. One whole sign-off run took the machine's
+# checks, and the logs are shown in order when all have ended. One whole
+# sign-off run took the machine's
 # used memory to about 15 GB at eight threads and a power and drop run to
 # about 8 GB (run record r36), and in release 1.6 four runs side by side ran
 # out of memory, so two lanes take the whole runs and a third the peak
@@ -27,7 +26,7 @@ SIGNOFF_OWN = check-clock check-vt check-utilization check-floorplan check-modes
               check-scan@SCAN_NETLIST=FOLDER/final/lir.v
 
 # Databases: configuration, make options and build folder
-SIGNOFF_DATABASES := lir@@build/lir lir_eco@@build/eco lir_fast@GRADE=fast@build/fast lir_fast_eco@@build/fast_eco \
+SIGNOFF_DATABASES := lir@@build/lir lir_eco@@build/eco lir_fast@GRADE=fast@build/fast lir_fast_eco@GRADE=fast_eco@build/fast_eco \
                      lir_eco_sweep@@build/eco_sweep lir_compact@GRADE=compact@build/compact \
                      lir_compact_lp@GRADE=compact_lp@build/compact_lp \
                      lir_compact_wide@GRADE=compact_wide@build/compact_wide \
@@ -51,8 +50,8 @@ signoff:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory handoff-eco
 	$(MAKE) --no-print-directory GRADE=fast gds handoff
-	$(MAKE) --no-print-directory sweep
-	$(MAKE) --no-print-directory sweep-handoff
+	$(MAKE) --no-print-directory sweep-src
+	$(MAKE) --no-print-directory GRADE=fast_eco gds handoff
 	$(MAKE) --no-print-directory eco-sweep
 	$(MAKE) --no-print-directory eco-sweep-handoff eco-sweep-report
 	$(MAKE) --no-print-directory GRADE=compact gds handoff
@@ -72,18 +71,13 @@ signoff:
 	      $(MAKE) --no-print-directory eco-checks || own_failed="$$own_failed eco-checks"; \
 	      continue; \
 	    fi; \
-	    if [ $$config = lir_fast_eco ]; then \
-	      echo "=== sweep-checks"; \
-	      $(MAKE) --no-print-directory sweep-checks sweep-report || own_failed="$$own_failed sweep-checks"; \
-	      continue; \
-	    fi; \
 	    if [ $$config = lir_eco_sweep ]; then \
 	      echo "=== eco-sweep-checks"; \
 	      $(MAKE) --no-print-directory eco-sweep-checks || own_failed="$$own_failed eco-sweep-checks"; \
 	      continue; \
 	    fi; \
 	    extra=""; \
-	    case $$config in lir_compact|lir_compact_lp|lir_compact_wide|lir_compact_wide_fast) extra="check-xprop-test@XCHECK_NETLIST=FOLDER/final/lir.v";; esac; \
+	    case $$config in lir_fast_eco|lir_compact|lir_compact_lp|lir_compact_wide|lir_compact_wide_fast) extra="check-xprop-test@XCHECK_NETLIST=FOLDER/final/lir.v";; esac; \
 	    for entry in $(SIGNOFF_OWN) $$extra; do \
 	      target=$${entry%%@*}; setting=$${entry#*@}; \
 	      [ "$$setting" = "$$entry" ] && setting=""; \
@@ -122,9 +116,6 @@ signoff:
 	    || failed="$$failed $$peak"; \
 	done; \
 	cat $(SIGNOFF_LOGS)/own_checks.log; \
-	echo "=== eco-sweep-instances-check"; \
-	$(MAKE) --no-print-directory eco-sweep-instances-check ESW_SIGNOFF=$(SIGNOFF_LOGS)/lir_eco_sweep \
-	  || failed="$$failed eco-sweep-instances-check"; \
 	[ -f $(SIGNOFF_LOGS)/own_checks.failed ] || failed="$$failed own-checks-unfinished"; \
 	failed="$$failed $$(cat $(SIGNOFF_LOGS)/own_checks.failed 2>/dev/null)"; failed=$$(echo $$failed); \
 	if [ -n "$$failed" ]; then echo "not signed off: $$failed"; exit 1; fi; \

@@ -48,10 +48,28 @@ proc output_net {flop} {
     $output getNet
 }
 
-set ties {}
+# A flop that the change removes is taken out of its chain, and the next
+# link shifts from the flop or port before it.
+set links {}
+set sources {}
 set file [open $build_dir/chains.txt]
 while {[gets $file line] >= 0} {
     lassign $line kind name source_kind source
+    lappend links [list $kind $name $source_kind $source]
+    if {$kind eq "SI"} { dict set sources $name [list $source_kind $source] }
+}
+close $file
+
+set ties {}
+set bridged 0
+foreach link $links {
+    lassign $link kind name source_kind source
+    if {$kind eq "SI" && [[block] findInst $name] eq "NULL"} continue
+    while {$source_kind eq "flop" && [[block] findInst $source] eq "NULL"} {
+        if {![dict exists $sources $source]} { error "removed scan flop $source has no source in the chains" }
+        lassign [dict get $sources $source] source_kind source
+        incr bridged
+    }
     set net [expr {$source_kind eq "port" ? [[[block] findBTerm $source] getNet] : [output_net $source]}]
     if {$kind eq "SI"} {
         [[[block] findInst $name] findITerm SI] connect $net
@@ -62,7 +80,6 @@ while {[gets $file line] >= 0} {
         $port connect $net
     }
 }
-close $file
 
 # The RTL ties scan_out low.
 foreach net [lsort -unique $ties] {
@@ -85,5 +102,6 @@ foreach inst [[block] getInsts] {
 puts "Scan"
 puts [format "  %5d flops swapped" $swapped]
 puts [format "  %5d flops left off the chains" [llength $open]]
+puts [format "  %5d removed flops bridged" $bridged]
 
 write_verilog $build_dir/synth/lir_layout.v

@@ -21,7 +21,8 @@ file mkdir $reports
 # ------------------------------------------------------------------------------
 # The incremental route follows only the edits of its own session, and the
 # nets changed by the earlier stages have lost their wires. One pin of each
-# is joined again inside the session to mark the net.
+# is joined again inside the session to mark the net, a pin of a cell that
+# is not held where the net has one.
 set open_nets {}
 foreach net [[block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
@@ -33,8 +34,14 @@ puts "  [llength $open_nets] nets without wires"
 global_route -start_incremental
 foreach net $open_nets {
     set iterm [lindex [$net getITerms] 0]
+    foreach candidate [$net getITerms] {
+        if {![[$candidate getInst] isDoNotTouch]} { set iterm $candidate; break }
+    }
+    set held [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    [$iterm getInst] setDoNotTouch $held
 }
 global_route -end_incremental
 

@@ -1,0 +1,23 @@
+# ==============================================================================
+# released.mk          Frozen RTL of release 1.7, the start of the late change
+# ==============================================================================
+
+# The late change and the reset flag's mend are taken as one ECO on the
+# closed block of release 1.0, so that block is rebuilt from the RTL as it
+# was released: the frozen RTL with the mend taken back.
+RELEASED_SRC    := build/released/src
+RELEASED_STAMPS := build/released/stamps
+RELEASED_PATCH  := eco/reset_flag/rtl.patch
+
+$(RELEASED_STAMPS)/src.sha256: $(sort $(wildcard rtl/*.sv)) $(RELEASED_PATCH) mk/released.mk FORCE
+	$(content_stamp)
+
+$(RELEASED_SRC)/src.done: $(RELEASED_STAMPS)/src.sha256
+	@rm -rf $(RELEASED_SRC) && mkdir -p $(RELEASED_SRC)
+	@cp -r rtl $(RELEASED_SRC)/
+	@echo "patch: $(RELEASED_PATCH) taken back"
+	@patch -d $(RELEASED_SRC) -p1 -R -s --no-backup-if-mismatch < $(RELEASED_PATCH)
+	@touch $@
+
+.PHONY: released-src
+released-src: $(RELEASED_SRC)/src.done
