@@ -99,6 +99,11 @@ to     = ["u_core_reset.meta", "u_core_reset.held", "u_control.u_core_flag.meta"
 reason = "the core reset is released through its clk synchronizer, and raises the core-in-reset flag through a second synchronizer on apb_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.core_seen"]
+reason = "the bridge's view of the core-in-reset flag crosses to clk through lir_sync, and the core arms only after it has read it low and then high"
+
+[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["apb_rst_n"]

@@ -7,8 +7,8 @@ design  = "designs/lir_eco.json"
 
 # A run on a saved copy of a layout gives -D build=FOLDER.
 [vars]
-build  = "build/eco"
-closed = "build/lir"
+build    = "build/eco"
+released = "build/released/eco"
 
 [files]
 synth = "$build/synth/lir_synth.v"
@@ -18,36 +18,37 @@ gds   = "$build/final/lir.gds"
 # ------------------------------------------------------------------------------
 # Frozen layout
 # ------------------------------------------------------------------------------
-# The change is a patch on the closed block's routed layout. The option flops
-# are new sinks of their entries' clock branches. The netlist update removes
-# the select and read gates that the new cones replace, and brings four new
-# gates that take the names of removed ones from the new netlist. Repair
-# sized up three gates of the port decode that drives the new select and
-# moved them by under half a micron.
+# The late change of release 1.0 stands as released (make rebuilds it in
+# build/released/eco to its recorded hash), and the reset flag's mend is a
+# second ECO on that routed layout. Its four flops join existing leaves of
+# the apb_clk and clk trees. The old flag synchronizer, an inverter of the
+# bridge and four gates of the register file's state decode that the new
+# cones replace are removed, one of them a hold buffer of release 1.0, and
+# one decode gate takes another function in its place.
 [frozen]
-start  = "$closed/final/lir.def"
+start  = "$released/final/lir.def"
 keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["u_merge.g_entry[*].range_first*",
-          "u_merge._2070_", "u_merge._2102_", "u_merge._2135_", "u_merge._2168_", "u_merge._2202_",
-          "u_merge._2235_", "u_merge._2269_", "u_merge._2303_", "u_merge._2397_",
-          "u_merge._1971_", "u_merge._2004_", "u_merge._2037_", "u_merge._2340_",
-          "u_merge._1872_", "u_merge._1893_", "u_merge._1895_"]
-reason = "the option flops join their entries' clock branches; the select and read gates that the new cones replace are removed, and four new gates take removed gates' names; three decode gates that drive the new select were sized up and moved under half a micron"
+except = ["u_control.core_seen*", "u_control.u_bridge.refuse_owed*", "u_control.u_seen_sync.*",
+          "u_control.u_core_flag_sync.*", "u_control.u_bridge._061_", "hold9379",
+          "u_control.u_regfile._0714_", "u_control.u_regfile._0715_", "u_control.u_regfile._0721_",
+          "u_control.u_regfile._0722_"]
+reason = "the mend's flops join existing clock leaves, and the gates that its new cones replace are removed or take another function where they stood"
 
-# The netlist update on the closed layout of run r12 adds 116 cells (64
-# option flops, 51 gates of the new select and read data, one inverter taken
-# from a spare) and removes 9. Repair adds up to about 30 buffers on the
-# patch's paths. The route stage starts with 284 nets of the patch without
-# wires, repair adds up to about 60, and the router moves neighbours aside,
-# one rerouted net in four on the first trial. A first plan of 500 nets,
-# counted by hand before the cones' nets were known, was missed at 507.
+# Goals of the mend, written after one trial of its stages. The netlist
+# update maps the mend to 23 cells: the four flops, 14 gates of the
+# bridge's and the register file's decode and five inverters for the
+# polarity of the flops' outputs. As for the sweep change, each of the 13
+# registers, macros and ports that the change reaches is allowed one repair
+# or hold cell, so the figure is 23 + 13. The route stage starts with 52
+# nets without wires, and the late change rerouted 1.79 nets for each of its
+# own, so the figure is 52 x 1.79, rounded up.
 [[goal]]
 figure = "cells_added"
-max    = 150
+max    = 36
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 550
+max    = 94
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -108,6 +109,11 @@ modes  = ["func"]
 from   = ["rst_n"]
 to     = ["u_core_reset.meta", "u_core_reset.held", "u_control.u_core_flag.meta", "u_control.u_core_flag.held"]
 reason = "the core reset is released through its clk synchronizer, and raises the core-in-reset flag through a second synchronizer on apb_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.core_seen"]
+reason = "the bridge's view of the core-in-reset flag crosses to clk through lir_sync, and the core arms only after it has read it low and then high"
 
 [[crossing]]
 scheme = "reset"

@@ -7,8 +7,8 @@ design  = "designs/lir_eco_sweep.json"
 
 # A run on a saved copy of a layout gives -D build=FOLDER.
 [vars]
-build = "build/eco_sweep"
-start = "build/eco"
+build    = "build/eco_sweep"
+released = "build/released/eco_sweep"
 
 [files]
 synth = "$build/synth/lir_synth.v"
@@ -18,37 +18,38 @@ gds   = "$build/final/lir.gds"
 # ------------------------------------------------------------------------------
 # Frozen layout
 # ------------------------------------------------------------------------------
-# The change is placed on the late change's routed layout. sweep_taken is a
-# new sink of an existing leaf of the clk tree. No existing cell is moved.
+# The sweep change stands as released on the late change's layout (make
+# rebuilds it in build/released/eco_sweep to its recorded hash), and the
+# reset flag's mend is a second ECO on that routed layout, as on lir_eco.
+# Its four flops join existing leaves of the apb_clk and clk trees. The old
+# flag synchronizer, two gates of the bridge and four gates of the register
+# file's state decode that the new cones replace are removed, one of them a
+# hold buffer of release 1.0, and one decode gate takes another function in
+# its place.
 [frozen]
-start  = "$start/final/lir.def"
+start  = "$released/final/lir.def"
 keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
-except = ["u_root.sweep_taken*"]
-reason = "sweep_taken, the change's one new register, joins an existing leaf of the clk tree"
+except = ["u_control.core_seen*", "u_control.u_bridge.refuse_owed*", "u_control.u_seen_sync.*",
+          "u_control.u_core_flag_sync.*", "u_control.u_bridge._067_", "u_control.u_bridge._109_", "hold9379",
+          "u_control.u_regfile._0714_", "u_control.u_regfile._0715_", "u_control.u_regfile._0721_",
+          "u_control.u_regfile._0722_"]
+reason = "the mend's flops join existing clock leaves, and the gates that its new cones replace are removed or take another function where they stood"
 
-# Goals, written before the first sign-off run, after one trial of the
-# layout stages. The netlist update maps the patch to 20 cells, one of them
-# a flop. The late change's repair added 21 cells for its 64 flops, about
-# one for every three, each flop with one new register path and one scan
-# hop. Cells come whole, so each of this change's new register paths and
-# scan hops is allowed one repair cell: 12 registers whose input cones
-# change, sweep_taken among them, and the 2 scan hops into and out of
-# sweep_taken, so the figure is 20 + 14. Rounding up for each path, not
-# over the total, is what sets it: the late change's ratio over the 14 paths
-# and hops would give 14 x 21 / 64 = 4.6, so 5 repair cells and a goal of
-# 25, which the 31 cells added in run esw_r02 would miss. The goal stays as
-# committed before that run. The route stage starts with 47
-# nets of the patch without wires. The late change rerouted 507 nets for
-# its 284, 1.79 for each, so the figure is 47 x 1.79, rounded up. The
+# Goals of the mend, written after one trial of its stages, as for lir_eco.
+# The netlist update maps the mend to 21 cells: the four flops, 13 gates of
+# the bridge's and the register file's decode and four inverters. Each of
+# the 13 registers, macros and ports that the change reaches is allowed one
+# repair or hold cell, so the figure is 21 + 13. The route stage starts with
+# 52 nets without wires, so the figure is 52 x 1.79, rounded up. The
 # block's worst setup and hold slack may not fall below those of the late
-# change in its release run r21.
+# change in its release run r21, as for the sweep change.
 [[goal]]
 figure = "cells_added"
 max    = 34
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 84
+max    = 94
 
 [[goal]]
 figure = "setup_slack_ns"
@@ -117,6 +118,11 @@ modes  = ["func"]
 from   = ["rst_n"]
 to     = ["u_core_reset.meta", "u_core_reset.held", "u_control.u_core_flag.meta", "u_control.u_core_flag.held"]
 reason = "the core reset is released through its clk synchronizer, and raises the core-in-reset flag through a second synchronizer on apb_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.core_seen"]
+reason = "the bridge's view of the core-in-reset flag crosses to clk through lir_sync, and the core arms only after it has read it low and then high"
 
 [[crossing]]
 scheme = "reset"

@@ -1,5 +1,5 @@
 # ==============================================================================
-# lir_fast_eco.toml    Sign-off configuration of the grade's sweep change
+# lir_fast_eco.toml    Sign-off configuration of the grade after the sweep change
 # ==============================================================================
 
 include = "signoff/lir_fast.limits.toml"
@@ -16,31 +16,16 @@ def   = "$build/final/lir.def"
 gds   = "$build/final/lir.gds"
 
 # ------------------------------------------------------------------------------
-# Metal-only change
+# Slot of the grade
 # ------------------------------------------------------------------------------
-# The change is taken in metal on the grade's released layout: every cell,
-# fill included, stays where it is, and spare cells are rewired. Its nets
-# run on M2 to M5, so V5 and every layer above it are held as they were.
+# The grade after the sweep change is laid out anew with the reset flag's
+# mend, in the grade's slot: its die, core, pins, their positions and order
+# are those of lir_fast. The metal-only change of releases 1.2 to 1.7 and
+# its goals belong to the released layout and are not run.
 [frozen]
 start  = "$start/final/lir.def"
-keep   = ["base_layers", "outline", "pins", "pin_order", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "a metal-only change on the released grade: cells, fill, clock tree, pins and the layers above M5 stay as they were"
-
-# Goals, set from the change's plan before its first run. The patch table
-# (flow/sweep/patch.tsv) moves the pins of 69 nets: 38 new nets, 18 that
-# gain a pin and 13 that only lose one. The router takes no other net,
-# because every other wire is held during the route. A repair of the new
-# paths may take at most two more spare cells, with up to three nets each,
-# so the figure is 69 + 6. The patch takes 42 spare cells into service; the
-# instance list (make sweep-report) holds that to 42 + 2.
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 75
+keep   = ["outline", "pins", "pin_order"]
+reason = "the grade after the sweep change replaces lir_fast in the parent's floorplan without a change there"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -101,6 +86,11 @@ modes  = ["func"]
 from   = ["rst_n"]
 to     = ["u_core_reset.meta", "u_core_reset.held", "u_control.u_core_flag.meta", "u_control.u_core_flag.held"]
 reason = "the core reset is released through its clk synchronizer, and raises the core-in-reset flag through a second synchronizer on apb_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.core_seen"]
+reason = "the bridge's view of the core-in-reset flag crosses to clk through lir_sync, and the core arms only after it has read it low and then high"
 
 [[crossing]]
 scheme = "reset"
