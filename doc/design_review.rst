@@ -95,13 +95,14 @@ changed the lookup pipeline.
 |     | not contain 120.                         |          |                                          |                        |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------+
 | S2  | A core reset shorter than one apb_clk    | high     | The APB side holds a core-in-reset flag, | +test=core_reset, the  |
-|     | period arrives during an open APB        |          | which rst_n sets asynchronously and a    | handshake model        |
-|     | transfer. After its reset the core       |          | two-stage apb_clk synchronizer releases, |                        |
-|     | ignores the request until it has seen it |          | resampled by two more apb_clk flops.     |                        |
-|     | low, while the APB side holds the        |          | While it is set, any open transfer ends  |                        |
-|     | request until it is acknowledged, so     |          | with apb_pslverr and the request is      |                        |
-|     | apb_pready stays at 0 and the port       |          | lowered.                                 |                        |
-|     | hangs.                                   |          |                                          |                        |
+|     | period arrives during an open APB        |          | which rst_n sets asynchronously and a    | handshake model,       |
+|     | transfer. After its reset the core       |          | two-stage apb_clk synchronizer releases, | +test=reset_flag       |
+|     | ignores the request until it has seen it |          | read by the bridge through one more      |                        |
+|     | low, while the APB side holds the        |          | flop. While it is set, any open transfer |                        |
+|     | request until it is acknowledged, so     |          | ends with apb_pslverr and the request is |                        |
+|     | apb_pready stays at 0 and the port       |          | lowered. The core arms only once the     |                        |
+|     | hangs.                                   |          | bridge's view of the flag, crossed back  |                        |
+|     |                                          |          | to clk, has shown the reset end.         |                        |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------+
 | S3  | apb_rst_n pulses while a root commit is  | high     | A command counts only when its APB write | +test=apb_reset, the   |
 |     | open, so the commit is abandoned before  |          | completes without an error, and the      | handshake model        |

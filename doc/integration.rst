@@ -156,12 +156,16 @@ pin drives its domain's reset net directly, for the tester.
 4 Software
 ====================
 
-After a release of ``rst_n`` the software waits for STATUS.READY, clears
-STATUS.CORE_RESET, writes every table and commits the roots last. A command
-counts as done only when its APB write has completed without
-``apb_pslverr``, and after a reset of the APB side an unfinished command
-is repeated before any node of an old tree is reused. Bergerac-LIR
-Interface, sections 6 to 8, gives the details.
+A short core reset need not end any transfer with ``apb_pslverr``, and the
+block has no interrupt, so the software reads STATUS after every command and
+after any unexpected ``apb_pslverr``, and polls it while it sends no
+command. When STATUS.CORE_RESET is 1 it waits for STATUS.READY, clears
+STATUS.CORE_RESET, writes every table again and commits the roots last, as
+rule 4 of Bergerac-LIR Interface, section 8, gives. A command counts as done
+only when its APB write has completed without ``apb_pslverr``, and after a
+reset of the APB side an unfinished command is repeated before any node of
+an old tree is reused. Bergerac-LIR Interface, sections 6 to 8, gives the
+details.
 
 On every database but the closed block, bit 12 of a default write's DATA0
 is the port's range-first option, written with the port's default in one command. A core

@@ -22,7 +22,7 @@ Port               Dir  Width  Clock        Edge              Budget
 =================  ===  =====  ===========  ================  ======================
 ``clk``            in   1                   south, west end   period 909 ps
 ``rst_n``          in   1      async        south, west end   asynchronous assert
-``apb_clk``        in   1                   north             period 5 ns
+``apb_clk``        in   1                   north             period 5 ns or longer
 ``apb_rst_n``      in   1      async        north             asynchronous assert
 ``in_valid``       in   1      clk          west              input delay 410 ps
 ``in_desc``        in   96     clk          west              input delay 410 ps
@@ -44,7 +44,7 @@ Port               Dir  Width  Clock        Edge              Budget
 
 Bits 0 to 6 of ``scan_in`` and ``scan_out`` belong to chains on ``clk`` and
 bit 7 to the chain on ``apb_clk``. In ``shift`` both ``scan_en`` and
-``test_mode`` are 1. Every input is driven by ``BUFx4_ASAP7_75t_R``, the two
+``test_mode`` are 1, and ``scan_in`` is ignored while ``scan_en`` is 0. Every input is driven by ``BUFx4_ASAP7_75t_R``, the two
 clocks by ``BUFx8_ASAP7_75t_R``, and every output carries 5 fF.
 
 =========================
@@ -180,7 +180,9 @@ Address       Register      Access          Reset         Held  Contents
 0x000         ID            RO              0x4C495201    no    block identifier
 0x004         STATUS        RO, bit 2 W1C   0x00000004    no    BUSY, READY, CORE_RESET
 0x008         CONFIG        RO              0x00000006    no    RANGES_PER_NODE
-0x010         CMD           RW              0x00000000    yes   last accepted command word
+0x010         CMD           RW              0x00000000    yes   last accepted command
+                                                                  word, all 32 bits as
+                                                                  written
 0x020..0x03C  DATA0..DATA7  RW              0x00000000    yes   staging buffer
 0x040         RDATA0        RO              0x00000000    yes   read result, bits 31:0
 0x044         RDATA1        RO              0x00000000    yes   read result, bits 63:32
@@ -325,19 +327,28 @@ Bergerac-LIR Specification, section 6.
 Event                  At the ports
 =====================  ========================================================
 ``rst_n`` falls        ``out_valid`` is 0 from the next rising edge of
-                       ``clk``, and descriptors are dropped. Every open or new
-                       transfer ends with ``apb_pslverr``.
+                       ``clk``, and descriptors are dropped. A transfer that
+                       completes at the first two rising edges of ``apb_clk``
+                       may end normally. From the third edge every open or
+                       new transfer ends with ``apb_pslverr``.
 ``rst_n`` rises        With ``test_mode`` at 0, descriptors at the first three
                        rising edges of ``clk`` may be dropped, and later ones
-                       are accepted. Transfers are served from the fourth
-                       rising edge of ``apb_clk``. STATUS reads 0x4 until the
-                       sweep ends, then 0x6.
+                       are accepted. A transfer whose setup phase is sampled
+                       at the first three rising edges of ``apb_clk`` may end
+                       with ``apb_pslverr``, and from the fourth edge every
+                       transfer is served. STATUS reads 0x4 until the sweep
+                       ends, then 0x6.
 ``apb_rst_n`` falls    ``apb_pready`` is 0 from the next rising edge of
                        ``apb_clk``, and no transfer completes. Lookups go on.
 ``apb_rst_n`` rises    The APB side leaves reset at the second rising edge of
                        ``apb_clk``, and a transfer already started is then
                        served.
 =====================  ========================================================
+
+Edges of ``apb_clk`` are counted from the first rising edge after the fall
+or the rise of ``rst_n``. A fall within a setup time of an edge, or a rise
+within the recovery time of the APB side's reset synchronizer, can count
+from the next edge.
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, and the core
 leaves reset as ``rst_n`` rises. ``in_valid`` must then be 0 or 1 at every
@@ -363,9 +374,11 @@ and every table in a known state.
    repeated with its data before anything else is written. An unfinished
    commit is repeated and completed before any old node is written.
 4. CORE_RESET at 1 means that the core has been reset since software last
-   cleared it, and software reads it after any unexpected ``apb_pslverr``.
-   It then waits for READY, clears CORE_RESET and writes every table again,
-   committing every root last.
+   cleared it. A short core reset need not end any transfer with
+   ``apb_pslverr``, so software reads STATUS after every command and after
+   any unexpected ``apb_pslverr``, and polls it while it sends no command.
+   When CORE_RESET is 1, software waits for READY, clears CORE_RESET and
+   writes every table again, committing every root last.
 5. Overlapping outer ranges are compiled as in Bergerac-LIR Specification,
    section 2.3, and ranges whose order matters get distinct priorities.
 
@@ -437,21 +450,23 @@ Protocol models.
 | A lookup or command in flight  | The lookup is lost and gives no result. The command's token may or may   |
 | when rst_n falls               | not have written, which is free.                                         |
 +--------------------------------+--------------------------------------------------------------------------+
-| A transfer that completes at   | It ends normally or with apb_pslverr, which is free. The core's state is |
-| the first two apb_clk edges    | lost either way.                                                         |
-| after rst_n falls              |                                                                          |
+| A transfer that completes at   | It ends normally or with apb_pslverr, which is free. A read that ends    |
+| the first two apb_clk edges    | normally returns the value read before the reset. The core's state is    |
+| after rst_n falls              | lost either way.                                                         |
 +--------------------------------+--------------------------------------------------------------------------+
 | A descriptor at the first      | It may be dropped, which is free. From the fourth edge every descriptor  |
 | three clk edges after rst_n    | is accepted, and until the tables are written it returns kind 0. With    |
 | rises                          | test_mode at 1 the rules of section 7 apply.                             |
 +--------------------------------+--------------------------------------------------------------------------+
-| A transfer that starts within  | It ends with apb_pslverr or is served normally, which is free. Later     |
-| four apb_clk cycles after      | transfers are served, with CMD, DATA and RDATA held until READY is 1.    |
-| rst_n rises                    |                                                                          |
+| A transfer whose setup phase   | It ends with apb_pslverr or is served normally, which is free. From the  |
+| is sampled at the first three  | fourth edge every transfer is served, with CMD, DATA and RDATA held      |
+| apb_clk edges after rst_n      | until READY is 1.                                                        |
+| rises                          |                                                                          |
 +--------------------------------+--------------------------------------------------------------------------+
-| A transfer open when apb_rst_n | It never completes. A token already issued completes without an          |
-| falls                          | acknowledge, and whether the command took effect is free. Lookups are    |
-|                                | not affected.                                                            |
+| A transfer open when apb_rst_n | It does not complete while the APB side is in reset. If the master keeps |
+| falls                          | it open, it is served once the APB side has left reset. A token already  |
+|                                | issued completes without an acknowledge, and whether the command took    |
+|                                | effect is free. Lookups are not affected.                                |
 +--------------------------------+--------------------------------------------------------------------------+
 | A transfer that starts in the  | Held until the APB side has left reset and the core has dropped any old  |
 | first cycle after apb_rst_n    | acknowledge, then served normally.                                       |

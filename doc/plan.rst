@@ -409,8 +409,9 @@ Clock        Period  Frequency  Domain
 Uncertainty is 27 ps for setup and 8 ps for hold on both clocks, with 5% OCV
 on cells and nets and 10% on the macros, which have only a typical view.
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS, TT and FF. Only
-the request, the acknowledge and the core-in-reset flag cross between the
-domains through two-stage synchronizers. The held address, write data, read
+the request, the acknowledge, the core-in-reset flag (from ``rst_n`` to
+apb_clk) and the bridge's view of that flag (from apb_clk to clk) cross
+between the domains through two-stage synchronizers. The held address, write data, read
 data and error flag are sampled only after the synchronized request or
 acknowledge, and their paths carry a maximum delay of one clk period
 (909 ps), which is shorter than the two synchronizer stages.
@@ -446,16 +447,34 @@ Reset           Effect
 ==============  =============================================================
 
 The APB side holds a core-in-reset flag, which ``rst_n`` sets asynchronously
-and a two-stage apb_clk synchronizer releases. The flag is resampled by two
-more apb_clk flops before it reaches the bridge's state, because it can fall
-at any moment. While it is set, any open transfer ends with ``apb_pslverr``
-and the request is lowered. The handshake needs at least two clk edges
-between any two apb_clk edges, which the ratio of 5.5 gives (see Protocol
-models). Because the
-apb_clk period (5 ns) is longer than two clk periods, the flag is released
-only after the core has left reset. STATUS.CORE_RESET is set by every core
-reset and cleared by software, so the control plane learns that the roots
-and defaults were lost.
+and a two-stage apb_clk synchronizer releases at the second apb_clk edge
+after the rise. The bridge reads the flag through one more apb_clk flop, so
+that all its flops take the same value of the flag at an edge even when
+``rst_n`` falls close to it, and that flop has a whole apb_clk period to
+settle. The bridge therefore acts on a fall from the second apb_clk edge
+after it, and it starts transfers again from the fourth edge after the rise.
+While it sees the flag set, an open transfer ends with ``apb_pslverr`` and
+the request is lowered, and a new transfer ends with ``apb_pslverr`` without
+a request. A transfer that is still waiting for an earlier acknowledge to
+fall while the flag is set is marked, and it ends with ``apb_pslverr``
+without a request once the bridge is idle, even where the flag has cleared
+by then. Because the apb_clk period (5 ns or longer) exceeds two clk
+periods, the flag is released only after the core has left reset.
+
+At the first edge after a fall the bridge can still raise a request, while
+the core can already have left a short reset. The core therefore arms on the
+bridge's own view of the flag, which crosses to clk through ``lir_sync``.
+After its reset the register file waits until that view shows the core in
+reset, and then until it shows the core out of reset with the synchronized
+request low. The first wait passes over a view that is still stale when a
+short reset ends. The view is released one apb_clk edge before the bridge
+can start again and after any request raised before the bridge saw the flag
+has been lowered, so the core performs no access after a reset for a
+transfer that then ends with ``apb_pslverr``. The handshake needs at least
+two clk edges between any two apb_clk edges, which the ratio of 5.5 gives
+(see Protocol models). STATUS.CORE_RESET is set by every core reset and
+cleared by software, so the control plane learns that the roots and defaults
+were lost.
 
 6.3 Modes and scan
 ------------------

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -253,13 +253,16 @@
+@@ -267,13 +267,16 @@
  node write     DATA7..DATA0 (255:0)           node bits 255:0
  exact write    DATA1[9:0], DATA0 (41:0)       entry bits 41:0, bits 63:42 written 0
  record write   DATA1[6:0], DATA0 (38:0)       record bits 38:0
@@ -21,7 +21,7 @@
  
  6.4 Read results
  ----------------
-@@ -273,7 +276,8 @@
+@@ -287,7 +290,8 @@
  0..7   node level     0 to 255      node bits 64w+63 to 64w, for WORD w
  8..11  exact ways     0 to 255      entry bits 63:0, with 63:42 at 0
  12     record         0 to 2047     record bits 38:0
@@ -31,9 +31,9 @@
  14     root           0 to 63       valid (8), level-0 node (7:0)
  =====  =============  ============  ================================================
  
-@@ -326,6 +330,10 @@
-                        served.
- =====================  ========================================================
+@@ -357,6 +361,10 @@
+ reaches the take logic, and four-state simulation of the netlist then keeps
+ the sweep and READY unknown.
  
 +A core reset clears the range-first option of every port with its default, so
 +every port is exact first until software writes its default again. An APB
@@ -42,16 +42,17 @@
  ================
  8 Software rules
  ================
-@@ -345,7 +353,7 @@
- 4. CORE_RESET at 1 means that the core has been reset since software last
-    cleared it, and software reads it after any unexpected ``apb_pslverr``.
-    It then waits for READY, clears CORE_RESET and writes every table again,
--   committing every root last.
-+   every default with its range-first option, committing every root last.
+@@ -378,7 +386,8 @@
+    ``apb_pslverr``, so software reads STATUS after every command and after
+    any unexpected ``apb_pslverr``, and polls it while it sends no command.
+    When CORE_RESET is 1, software waits for READY, clears CORE_RESET and
+-   writes every table again, committing every root last.
++   writes every table again, every default with its range-first option,
++   committing every root last.
  5. Overlapping outer ranges are compiled as in Bergerac-LIR Specification,
     section 2.3, and ranges whose order matters get distinct priorities.
  
-@@ -374,6 +382,11 @@
+@@ -407,6 +416,11 @@
  | An exact, default or record    | A lookup sees the new entry exactly when the token entered ROOT ahead of |
  | write with lookups in flight   | it, as for a commit.                                                     |
  +--------------------------------+--------------------------------------------------------------------------+
@@ -63,7 +64,7 @@
  | A node write over one node of  | The node is written in one cycle at both macros, so a lookup sees it     |
  | a committed tree               | whole, old or new. A change that spans several nodes must be made by     |
  |                                | copy and commit (section 8).                                             |
-@@ -400,7 +413,8 @@
+@@ -433,7 +447,8 @@
  +--------------------------------+--------------------------------------------------------------------------+
  | Several exact ways hit         | The lowest way wins.                                                     |
  +--------------------------------+--------------------------------------------------------------------------+
@@ -140,7 +141,7 @@
  commit ``wbus_data[8:0]``.
  
  5.5 Handshake
-@@ -434,15 +437,16 @@
+@@ -435,15 +438,16 @@
  Reset           Effect
  ==============  =============================================================
  ``rst_n``       Lookups in flight are lost, descriptors are dropped and
@@ -165,7 +166,7 @@
  ==============  =============================================================
  
  The APB side holds a core-in-reset flag, which ``rst_n`` sets asynchronously
-@@ -790,13 +794,53 @@
+@@ -813,13 +817,53 @@
  9 Late change
  =============
  
