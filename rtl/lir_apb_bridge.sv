@@ -37,6 +37,7 @@ module lir_apb_bridge (
   logic       acknowledge_sync;
   logic       pending;
   logic       transfer;
+  logic       core_was_down;
   logic       refuse_owed;
   logic       start;
   logic       refuse;
@@ -95,6 +96,10 @@ module lir_apb_bridge (
   // Transfer control
   // ==========================================================================
 
+  always_ff @(posedge apb_clk) begin
+    core_was_down <= core_down;
+  end
+
   // After a reset of either side, the synchronized acknowledge must be low on
   // two edges in a row before a request is raised. An acknowledge that the
   // core raised for the dropped request can still be in the synchronizer
@@ -110,12 +115,12 @@ module lir_apb_bridge (
       apb_pready  <= refuse || abort || answer;
       apb_pslverr <= refuse || abort || (answer && response_error);
 
-      // A transfer that waits for an old acknowledge to fall while the core
-      // is in reset is refused once the bridge is idle, even if the flag has
-      // cleared by then.
+      // A transfer that is waiting for an old acknowledge to fall when the
+      // bridge first sees the core go down is refused once the bridge is
+      // idle, even if the flag has cleared by then.
       if (refuse)
         refuse_owed <= 1'b0;
-      else if (core_down && pending && state != A_REQUEST)
+      else if (core_down && !core_was_down && pending && state != A_REQUEST)
         refuse_owed <= 1'b1;
 
       case (state)

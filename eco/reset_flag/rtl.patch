@@ -1,16 +1,17 @@
 --- a/rtl/lir_apb_bridge.sv
 +++ b/rtl/lir_apb_bridge.sv
-@@ -35,7 +35,9 @@ module lir_apb_bridge (
+@@ -35,7 +35,10 @@ module lir_apb_bridge (
  
    apb_state_t state;
    logic       acknowledge_sync;
 +  logic       pending;
    logic       transfer;
++  logic       core_was_down;
 +  logic       refuse_owed;
    logic       start;
    logic       refuse;
    logic       abort;
-@@ -50,9 +52,10 @@ module lir_apb_bridge (
+@@ -50,9 +53,10 @@ module lir_apb_bridge (
    // A select in the access phase's last cycle belongs to the transfer that
    // is ending. Any other select starts one, also in the access phase, so that
    // a transfer that arrived during an APB reset is still served after it.
@@ -24,7 +25,18 @@
    assign abort    = (state == A_REQUEST) && core_down;
    assign answer   = (state == A_REQUEST) && !core_down && acknowledge_sync;
  
-@@ -102,10 +105,19 @@ module lir_apb_bridge (
+@@ -92,6 +96,10 @@ module lir_apb_bridge (
+   // Transfer control
+   // ==========================================================================
+ 
++  always_ff @(posedge apb_clk) begin
++    core_was_down <= core_down;
++  end
++
+   // After a reset of either side, the synchronized acknowledge must be low on
+   // two edges in a row before a request is raised. An acknowledge that the
+   // core raised for the dropped request can still be in the synchronizer
+@@ -102,10 +110,19 @@ module lir_apb_bridge (
        request     <= 1'b0;
        apb_pready  <= 1'b0;
        apb_pslverr <= 1'b0;
@@ -33,12 +45,12 @@
        apb_pready  <= refuse || abort || answer;
        apb_pslverr <= refuse || abort || (answer && response_error);
  
-+      // A transfer that waits for an old acknowledge to fall while the core
-+      // is in reset is refused once the bridge is idle, even if the flag has
-+      // cleared by then.
++      // A transfer that is waiting for an old acknowledge to fall when the
++      // bridge first sees the core go down is refused once the bridge is
++      // idle, even if the flag has cleared by then.
 +      if (refuse)
 +        refuse_owed <= 1'b0;
-+      else if (core_down && pending && state != A_REQUEST)
++      else if (core_down && !core_was_down && pending && state != A_REQUEST)
 +        refuse_owed <= 1'b1;
 +
        case (state)
