@@ -16,6 +16,7 @@ ECO_SRC    := $(ECO_BUILD)/src
 ECO_RTL     = $(filter %_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 ECO_FINAL  := $(ECO_BUILD)/final
 ECO_SDC    := $(filter-out constraints/lir_fast_%,$(sort $(wildcard constraints/*.sdc)))
+ECO_SYNTH_SDC ?= constraints/lir_func.sdc
 ECO_FLOW   := flow/config.tcl flow/util.tcl
 ECO_COMMON := $(ECO_FLOW) flow/eco/common.tcl $(LIR_HOOK_TIMING)
 ECO_ENV     = LIR_BUILD=$(ECO_BUILD) LIR_ECO_START=$(ECO_START) $(ECO_HOOKS)
@@ -36,7 +37,7 @@ $(ECO_STAMPS)/synth.sha256: $(ECO_RTL) $(ECO_SDC) $(SYNTH_SCRIPT) FORCE
 
 $(ECO_BUILD)/synth/lir_synth.v: $(ECO_STAMPS)/synth.sha256
 	@mkdir -p $(@D)
-	$(call eco_logged,synth,$(call run_synthesis,$(@D),lir,constraints/lir_func.sdc,$(ECO_RTL)))
+	$(call eco_logged,synth,$(call run_synthesis,$(@D),lir,$(ECO_SYNTH_SDC),$(ECO_RTL)))
 
 # ------------------------------------------------------------------------------
 # Stages on the closed database
