@@ -329,8 +329,10 @@ Event                  At the ports
 ``rst_n`` falls        ``out_valid`` is 0 from the next rising edge of
                        ``clk``, and descriptors are dropped. A transfer that
                        completes at the first two rising edges of ``apb_clk``
-                       may end normally. From the third edge every open or
-                       new transfer ends with ``apb_pslverr``.
+                       may end normally. From the third edge every transfer
+                       that was open at the fall, or that the APB side takes
+                       before the core is out of reset, ends with
+                       ``apb_pslverr``.
 ``rst_n`` rises        With ``test_mode`` at 0, descriptors at the first three
                        rising edges of ``clk`` may be dropped, and later ones
                        are accepted. A transfer whose setup phase is sampled
@@ -444,8 +446,12 @@ Protocol models.
 | A present tag carrying VID     | Looked up exactly as an absent tag.                                      |
 | 4095                           |                                                                          |
 +--------------------------------+--------------------------------------------------------------------------+
-| A lookup or transfer while     | The descriptor is dropped. The transfer ends with apb_pslverr and has no |
-| rst_n is low                   | effect, however short the pulse.                                         |
+| A lookup or transfer while     | The descriptor is dropped. A transfer open when rst_n falls, or taken by |
+| rst_n is low                   | the APB side while rst_n is low, ends with apb_pslverr and has no        |
+|                                | effect, however short the pulse. A transfer that starts while rst_n is   |
+|                                | low, while the APB side is still leaving its own reset or waiting for an |
+|                                | earlier acknowledge to fall, can be served once the core is out of       |
+|                                | reset, as at power-up.                                                   |
 +--------------------------------+--------------------------------------------------------------------------+
 | A lookup or command in flight  | The lookup is lost and gives no result. The command's token may or may   |
 | when rst_n falls               | not have written, which is free.                                         |
