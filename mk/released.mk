@@ -21,3 +21,13 @@ $(RELEASED_SRC)/src.done: $(RELEASED_STAMPS)/src.sha256
 
 .PHONY: released-src
 released-src: $(RELEASED_SRC)/src.done
+
+# The derivatives' released copies, for the layouts that take the mend as
+# an ECO, from the released sweep change's copy (make eco-sweep writes it)
+.PHONY: released-wide-src
+released-wide-src:
+	$(MAKE) --no-print-directory released-sweep-src
+	$(MAKE) --no-print-directory POWER_BUILD=build/released/compact_lp POWER_BASE=build/released/fast_eco/src \
+	  build/released/compact_lp/src.done
+	$(MAKE) --no-print-directory WIDE_BUILD=build/released/compact_wide WIDE_BASE=build/released/compact_lp/src \
+	  build/released/compact_wide/src.done

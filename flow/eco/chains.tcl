@@ -51,3 +51,27 @@ set file [open $build_dir/chains.txt w]
 foreach link $links { puts $file $link }
 close $file
 puts "[llength $links] scan links of [file tail $::env(LIR_ECO_START)]"
+
+# Spare flops on the chains, which no synthesized netlist holds, with the
+# tie cell of their data pin and the port of their clock
+set chained {}
+foreach link $links {
+    if {[lindex $link 0] eq "SI"} { dict set chained [lindex $link 1] 1 }
+}
+set spares {}
+foreach inst [[block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![dict exists $chained [$inst getName]]} continue
+    set low [[$inst findITerm D] getNet]
+    set tie ""
+    foreach iterm [$low getITerms] {
+        if {[$iterm isOutputSignal]} { set tie [$iterm getInst] }
+    }
+    if {$tie eq "" || ![string match TIELO* [[$tie getMaster] getName]]} { error "spare flop [$inst getName] has no tie cell on its data pin" }
+    set clock [clock_source [$inst findITerm CLK]]
+    if {$clock eq ""} { error "spare flop [$inst getName] has no clock port" }
+    lappend spares [list [$inst getName] [[$inst getMaster] getName] [$tie getName] [[$tie getMaster] getName] [$low getName] $clock]
+}
+set file [open $build_dir/spare_flops.txt w]
+foreach spare $spares { puts $file $spare }
+close $file
+puts "[llength $spares] spare flops on the chains"

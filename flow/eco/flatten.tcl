@@ -48,6 +48,28 @@ proc output_net {flop} {
     $output getNet
 }
 
+# Spare flops stand in the new netlist as in the layout, each with its tie
+# cell and clock port, so that the update finds their chains unchanged.
+set spare_flops 0
+if {[file exists $build_dir/spare_flops.txt]} {
+    set file [open $build_dir/spare_flops.txt]
+    while {[gets $file line] >= 0} {
+        lassign $line name master tie tie_master low clock
+        set inst [odb::dbInst_create [block] [find_master $master] $name]
+        set tie_inst [[block] findInst $tie]
+        if {$tie_inst eq "NULL"} {
+            set tie_inst [odb::dbInst_create [block] [find_master $tie_master] $tie]
+            set low_net [odb::dbNet_create [block] $low]
+            [$tie_inst findITerm L] connect $low_net
+        }
+        [$inst findITerm D] connect [[$tie_inst findITerm L] getNet]
+        [$inst findITerm CLK] connect [[[block] findBTerm $clock] getNet]
+        [$inst findITerm SE] connect $scan_enable
+        incr spare_flops
+    }
+    close $file
+}
+
 # A flop that the change removes is taken out of its chain, and the next
 # link shifts from the flop or port before it.
 set links {}
@@ -103,5 +125,6 @@ puts "Scan"
 puts [format "  %5d flops swapped" $swapped]
 puts [format "  %5d flops left off the chains" [llength $open]]
 puts [format "  %5d removed flops bridged" $bridged]
+puts [format "  %5d spare flops as in the layout" $spare_flops]
 
 write_verilog $build_dir/synth/lir_layout.v

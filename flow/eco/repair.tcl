@@ -27,10 +27,36 @@ proc electrical_misses {} {
 }
 
 proc violated {} {
+    if {[info exists ::env(LIR_ECO_PATCH_TIMING)]} { return [patch_violated] }
     foreach corner [dict keys $::corners] {
         if {[worst_slack -min -scene $corner] < 0} { return 1 }
     }
     expr {[worst_slack -max -scene ss] < 0 || [electrical_misses]}
+}
+
+# A layout whose own view of timing reads below zero far from the change
+# (the 1.3 GHz grade of the node-wide derivative reads -7 ps of setup where
+# sign-off reads +108 ps) is judged on the change's endpoints alone: every
+# input but the clock of a register the change reaches. Hold there is left
+# to the hold stage.
+proc patch_violated {} {
+    set worst 1e9
+    set worst_pin ""
+    foreach inst [find_insts [read_names $::build_dir/changed_registers.txt]] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI SETN RESETN}} continue
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+            if {$pin eq ""} { error "endpoint $name of the change is not found by the timer" }
+            set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1 -scene ss] 0]
+            if {$path ne "" && [get_property $path slack] < $worst} {
+                set worst [get_property $path slack]
+                set worst_pin $name
+            }
+        }
+    }
+    puts [format "  worst setup of the change's endpoints at ss %.1f ps at %s" $worst $worst_pin]
+    expr {$worst < 0}
 }
 
 # ------------------------------------------------------------------------------
