@@ -27,10 +27,10 @@ SIGNOFF_OWN = check-clock check-vt check-utilization check-floorplan check-modes
 
 # Databases: configuration, make options and build folder
 SIGNOFF_DATABASES := lir@@build/lir lir_eco@@build/eco lir_fast@GRADE=fast@build/fast lir_fast_eco@GRADE=fast_eco@build/fast_eco \
-                     lir_eco_sweep@@build/eco_sweep lir_compact@GRADE=compact@build/compact \
+                     lir_eco_sweep@@build/eco_sweep lir_compact@GRADE=compact@build/compact_mend \
                      lir_compact_lp@GRADE=compact_lp@build/compact_lp \
                      lir_compact_wide@GRADE=compact_wide@build/compact_wide \
-                     lir_compact_wide_fast@GRADE=compact_wide_fast@build/compact_wide_fast
+                     lir_compact_wide_fast@GRADE=compact_wide_fast@build/compact_wide_fast_mend
 
 # The drop of the databases with gated macro clocks is judged at peak by a
 # configuration of each one's own, which runs only the power and drop
@@ -54,12 +54,14 @@ signoff:
 	$(MAKE) --no-print-directory GRADE=fast_eco gds handoff
 	$(MAKE) --no-print-directory eco-sweep
 	$(MAKE) --no-print-directory eco-sweep-handoff eco-sweep-report
-	$(MAKE) --no-print-directory GRADE=compact gds handoff
+	$(MAKE) --no-print-directory compact-mend
+	$(MAKE) --no-print-directory compact-mend-handoff
 	$(MAKE) --no-print-directory power-src
 	$(MAKE) --no-print-directory GRADE=compact_lp gds handoff
 	$(MAKE) --no-print-directory wide-src
 	$(MAKE) --no-print-directory GRADE=compact_wide gds handoff
-	$(MAKE) --no-print-directory GRADE=compact_wide_fast gds handoff
+	$(MAKE) --no-print-directory compact-wide-fast-mend
+	$(MAKE) --no-print-directory compact-wide-fast-mend-handoff
 	$(MAKE) --no-print-directory wide-frozen-start
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/own_checks.failed; \
@@ -74,6 +76,16 @@ signoff:
 	    if [ $$config = lir_eco_sweep ]; then \
 	      echo "=== eco-sweep-checks"; \
 	      $(MAKE) --no-print-directory eco-sweep-checks || own_failed="$$own_failed eco-sweep-checks"; \
+	      continue; \
+	    fi; \
+	    if [ $$config = lir_compact ]; then \
+	      echo "=== compact-mend-checks"; \
+	      $(MAKE) --no-print-directory compact-mend-checks || own_failed="$$own_failed compact-mend-checks"; \
+	      continue; \
+	    fi; \
+	    if [ $$config = lir_compact_wide_fast ]; then \
+	      echo "=== compact-wide-fast-mend-checks"; \
+	      $(MAKE) --no-print-directory compact-wide-fast-mend-checks || own_failed="$$own_failed compact-wide-fast-mend-checks"; \
 	      continue; \
 	    fi; \
 	    extra=""; \
