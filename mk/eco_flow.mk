@@ -126,7 +126,8 @@ eco-instances: $(ECO_INSTANCES)
 	@tail -n 6 $<
 
 # The project's own checks on the ECO layout, each run whatever the others
-# gave
+# gave. The floorplan check takes the spare gates that the netlist update put
+# in service from its report.
 ECO_CHECK_RUN = $(MAKE) --no-print-directory LOGS=$(ECO_LOGS) CHECKS_DIR=$(ECO_BUILD)/checks
 
 eco-checks: SHELL := /bin/bash
@@ -135,7 +136,9 @@ eco-checks: eco-layout
 	$(ECO_CHECK_RUN) check-clock CLOCK_DB=$(ECO_BUILD)/$(ECO_LAST).odb CLOCK_SPEF=$(ECO_FINAL)/lir.spef || failed="$$failed check-clock"; \
 	$(ECO_CHECK_RUN) check-vt ROUTED_DEF=$(ECO_FINAL)/lir.def || failed="$$failed check-vt"; \
 	$(ECO_CHECK_RUN) check-utilization ROUTED_DEF=$(ECO_FINAL)/lir.def || failed="$$failed check-utilization"; \
-	$(ECO_CHECK_RUN) check-floorplan CHECK_DEF=$(ECO_BUILD)/lir_place.def || failed="$$failed check-floorplan"; \
+	grep -E '^  spare_[^ ]+ for [^ ]+$$' $(ECO_BUILD)/reports/eco_netlist.rpt | sed 's/^  //' > $(ECO_BUILD)/reports/spares_in_service.txt; \
+	LIR_SPARE_TABLE=$(ECO_BUILD)/reports/spares_in_service.txt \
+	  $(ECO_CHECK_RUN) check-floorplan CHECK_DEF=$(ECO_BUILD)/lir_place.def || failed="$$failed check-floorplan"; \
 	$(ECO_CHECK_RUN) check-scan SCAN_NETLIST=$(ECO_FINAL)/lir.v || failed="$$failed check-scan"; \
 	$(ECO_CHECK_RUN) check-xprop XCHECK_NETLIST=$(ECO_FINAL)/lir.v CHECK_RTL="$(ECO_RTL)" || failed="$$failed check-xprop"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
