@@ -96,8 +96,17 @@ module lir_apb_bridge (
   // Transfer control
   // ==========================================================================
 
+  // A transfer that is waiting, for an old acknowledge to fall or for the
+  // APB side to leave its own reset, when the bridge first sees the core go
+  // down is refused once the bridge is idle, even if the flag has cleared by
+  // then. The mark outlives an APB reset, and falls with the select.
   always_ff @(posedge apb_clk) begin
     core_was_down <= core_down;
+
+    if (refuse || !pending)
+      refuse_owed <= 1'b0;
+    else if (core_down && !core_was_down && state != A_REQUEST)
+      refuse_owed <= 1'b1;
   end
 
   // After a reset of either side, the synchronized acknowledge must be low on
@@ -110,18 +119,9 @@ module lir_apb_bridge (
       request     <= 1'b0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
-      refuse_owed <= 1'b0;
     end else begin
       apb_pready  <= refuse || abort || answer;
       apb_pslverr <= refuse || abort || (answer && response_error);
-
-      // A transfer that is waiting for an old acknowledge to fall when the
-      // bridge first sees the core go down is refused once the bridge is
-      // idle, even if the flag has cleared by then.
-      if (refuse)
-        refuse_owed <= 1'b0;
-      else if (core_down && !core_was_down && pending && state != A_REQUEST)
-        refuse_owed <= 1'b1;
 
       case (state)
         A_SETTLE: begin
