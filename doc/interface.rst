@@ -332,7 +332,9 @@ Event                  At the ports
                        may end normally. From the third edge every transfer
                        that was open at the fall, or that the APB side takes
                        before the core is out of reset, ends with
-                       ``apb_pslverr``.
+                       ``apb_pslverr``, but for the case of section 9 where
+                       the transfer started while the core was still seen in
+                       reset.
 ``rst_n`` rises        With ``test_mode`` at 0, descriptors at the first three
                        rising edges of ``clk`` may be dropped, and later ones
                        are accepted. A transfer whose setup phase is sampled
@@ -448,10 +450,11 @@ Protocol models.
 +--------------------------------+--------------------------------------------------------------------------+
 | A lookup or transfer while     | The descriptor is dropped. A transfer open when rst_n falls, or taken by |
 | rst_n is low                   | the APB side while rst_n is low, ends with apb_pslverr and has no        |
-|                                | effect, however short the pulse. A transfer that starts while rst_n is   |
-|                                | low, while the APB side is still leaving its own reset or waiting for an |
-|                                | earlier acknowledge to fall, can be served once the core is out of       |
-|                                | reset, as at power-up.                                                   |
+|                                | effect, however short the pulse. A transfer that starts while the APB    |
+|                                | side still sees the core in reset (up to the fourth apb_clk edge after   |
+|                                | rst_n rises) and waits for the APB side's own reset or for an earlier    |
+|                                | acknowledge to fall can be served once the core is out of reset, as at   |
+|                                | power-up, also where rst_n falls again meanwhile.                        |
 +--------------------------------+--------------------------------------------------------------------------+
 | A lookup or command in flight  | The lookup is lost and gives no result. The command's token may or may   |
 | when rst_n falls               | not have written, which is free.                                         |
@@ -470,9 +473,10 @@ Protocol models.
 | rises                          |                                                                          |
 +--------------------------------+--------------------------------------------------------------------------+
 | A transfer open when apb_rst_n | It does not complete while the APB side is in reset. If the master keeps |
-| falls                          | it open, it is served once the APB side has left reset. A token already  |
-|                                | issued completes without an acknowledge, and whether the command took    |
-|                                | effect is free. Lookups are not affected.                                |
+| falls                          | it open, it is served once the APB side has left reset, or ends with     |
+|                                | apb_pslverr where rst_n fell while it was open. A token already issued   |
+|                                | completes without an acknowledge, and whether the command took effect is |
+|                                | free. Lookups are not affected.                                          |
 +--------------------------------+--------------------------------------------------------------------------+
 | A transfer that starts in the  | Held until the APB side has left reset and the core has dropped any old  |
 | first cycle after apb_rst_n    | acknowledge, then served normally.                                       |

@@ -455,10 +455,11 @@ settle. The bridge therefore acts on a fall from the second apb_clk edge
 after it, and it starts transfers again from the fourth edge after the rise.
 While it sees the flag set, an open transfer ends with ``apb_pslverr`` and
 the request is lowered, and a new transfer ends with ``apb_pslverr`` without
-a request. A transfer that is waiting for an earlier acknowledge to fall
-at the edge where the bridge first sees the flag set is marked, and it ends
-with ``apb_pslverr`` without a request once the bridge is idle, even where
-the flag has cleared by then. Because the apb_clk period (5 ns or longer) exceeds two clk
+a request. A transfer that is waiting, for an earlier acknowledge to fall
+or for the APB side to leave its own reset, at the edge where the bridge
+first sees the flag set is marked. It ends with ``apb_pslverr`` without a
+request once the bridge is idle, even where the flag has cleared by then.
+The mark is kept through an APB reset and falls with the select. Because the apb_clk period (5 ns or longer) exceeds two clk
 periods, the flag is released only after the core has left reset.
 
 At the first edge after a fall the bridge can still raise a request, while

@@ -31,7 +31,7 @@
  14     root           0 to 63       valid (8), level-0 node (7:0)
  =====  =============  ============  ================================================
  
-@@ -359,6 +363,10 @@
+@@ -361,6 +365,10 @@
  reaches the take logic, and four-state simulation of the netlist then keeps
  the sweep and READY unknown.
  
@@ -42,7 +42,7 @@
  ================
  8 Software rules
  ================
-@@ -380,7 +388,8 @@
+@@ -382,7 +390,8 @@
     ``apb_pslverr``, so software reads STATUS after every command and after
     any unexpected ``apb_pslverr``, and polls it while it sends no command.
     When CORE_RESET is 1, software waits for READY, clears CORE_RESET and
@@ -52,7 +52,7 @@
  5. Overlapping outer ranges are compiled as in Bergerac-LIR Specification,
     section 2.3, and ranges whose order matters get distinct priorities.
  
-@@ -409,6 +418,11 @@
+@@ -411,6 +420,11 @@
  | An exact, default or record    | A lookup sees the new entry exactly when the token entered ROOT ahead of |
  | write with lookups in flight   | it, as for a commit.                                                     |
  +--------------------------------+--------------------------------------------------------------------------+
@@ -64,7 +64,7 @@
  | A node write over one node of  | The node is written in one cycle at both macros, so a lookup sees it     |
  | a committed tree               | whole, old or new. A change that spans several nodes must be made by     |
  |                                | copy and commit (section 8).                                             |
-@@ -435,7 +449,8 @@
+@@ -437,7 +451,8 @@
  +--------------------------------+--------------------------------------------------------------------------+
  | Several exact ways hit         | The lowest way wins.                                                     |
  +--------------------------------+--------------------------------------------------------------------------+
@@ -166,7 +166,7 @@
  ==============  =============================================================
  
  The APB side holds a core-in-reset flag, which ``rst_n`` sets asynchronously
-@@ -813,13 +817,53 @@
+@@ -814,13 +818,53 @@
  9 Late change
  =============
  
