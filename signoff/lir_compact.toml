@@ -22,15 +22,14 @@ gds   = "$build/final/lir.gds"
 # build/released/compact to its recorded hash, with the pin order of
 # lir_eco_sweep), and the reset flag's mend is an ECO on that routed layout,
 # with the late change's stages. Its five flops join existing leaves of the
-# apb_clk and clk trees, five of its gates are spare gates of the control
-# unit's group, and the old flag synchronizer and five decode gates that the
-# new cones replace are removed.
+# apb_clk and clk trees, four of its gates are spare gates of the control
+# unit's group, and the old flag synchronizer and three decode gates that
+# the new cones replace are removed.
 [frozen]
 start  = "$released/final/lir.def"
 keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 except = ["u_control.core_seen*", "u_control.u_bridge.refuse_owed*", "u_control.u_bridge.core_was_down*",
-          "u_control.u_seen_sync.*", "u_control.u_core_flag_sync.*", "u_control.u_bridge._067_",
-          "u_control.u_bridge._109_", "u_control.u_regfile._0716_", "u_control.u_regfile._0722_",
+          "u_control.u_seen_sync.*", "u_control.u_core_flag_sync.*", "u_control.u_regfile._0715_", "u_control.u_regfile._0722_",
           "u_control.u_regfile._0723_"]
 reason = "the mend's flops join existing clock leaves, and the gates that its new cones replace are removed"
 
@@ -45,17 +44,17 @@ figure = "cell_area_um2"
 max    = 4428
 
 # Goals of the mend, written after one trial of its stages, as for
-# lir_eco. The netlist update maps the mend to 18 cells, and each of the 14
+# lir_eco. The netlist update maps the mend to 21 cells, and each of the 14
 # registers, macros and ports that the change reaches is allowed one repair
-# or hold cell, so the figure is 18 + 14. The route stage starts with 54
-# nets without wires, so the figure is 54 x 1.79, rounded up.
+# or hold cell, so the figure is 21 + 14. The route stage starts with 55
+# nets without wires, so the figure is 55 x 1.79, rounded up.
 [[goal]]
 figure = "cells_added"
-max    = 32
+max    = 35
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 97
+max    = 99
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -24,14 +24,14 @@ gds   = "$build/final/lir.gds"
 # build/released/compact_wide_fast to its recorded hash, with the die, pins
 # and pin order of lir_compact_wide), and the reset flag's mend is an ECO on
 # that routed layout, with the late change's stages. Its five flops join
-# existing leaves of the apb_clk and clk trees, four of its gates are spare
-# gates of the control unit's group, and the old flag synchronizer and three
+# existing leaves of the apb_clk and clk trees, five of its gates are spare
+# gates of the control unit's group, and the old flag synchronizer and four
 # decode gates that the new cones replace are removed.
 [frozen]
 start  = "$released/final/lir.def"
 keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 except = ["u_control.core_seen*", "u_control.u_bridge.refuse_owed*", "u_control.u_bridge.core_was_down*",
-          "u_control.u_seen_sync.*", "u_control.u_core_flag_sync.*", "u_control.u_bridge._070_",
+          "u_control.u_seen_sync.*", "u_control.u_core_flag_sync.*", "u_control.u_bridge._065_", "u_control.u_bridge._069_",
           "u_control.u_bridge._112_", "u_control.u_regfile._0716_"]
 reason = "the mend's flops join existing clock leaves, and the gates that its new cones replace are removed"
 
@@ -46,13 +46,13 @@ figure = "cell_area_um2"
 max    = 4584
 
 # Goals of the mend, written after one trial of its stages, as for
-# lir_eco. The netlist update maps the mend to 21 cells, and each of the 14
+# lir_eco. The netlist update maps the mend to 19 cells, and each of the 14
 # registers, macros and ports that the change reaches is allowed one repair
-# or hold cell, so the figure is 21 + 14. The route stage starts with 47
+# or hold cell, so the figure is 19 + 14. The route stage starts with 47
 # nets without wires, so the figure is 47 x 1.79, rounded up.
 [[goal]]
 figure = "cells_added"
-max    = 35
+max    = 33
 
 [[goal]]
 figure = "nets_rerouted"

@@ -21,34 +21,30 @@ gds   = "$build/final/lir.gds"
 # The late change of release 1.0 stands as released (make rebuilds it in
 # build/released/eco to its recorded hash), and the reset flag's mend is a
 # second ECO on that routed layout. Its five flops join existing leaves of
-# the apb_clk and clk trees. The old flag synchronizer, three gates of the
-# bridge and four gates of the register file's state decode that the new
-# cones replace are removed, one of them a hold buffer of release 1.0, and
-# one decode gate takes another function in its place.
+# the apb_clk and clk trees. The old flag synchronizer, a hold buffer of
+# release 1.0, an inverter of the bridge and three gates of the register
+# file's state decode that the new cones replace are removed.
 [frozen]
 start  = "$released/final/lir.def"
 keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 except = ["u_control.core_seen*", "u_control.u_bridge.refuse_owed*", "u_control.u_bridge.core_was_down*",
-          "u_control.u_seen_sync.*", "u_control.u_core_flag_sync.*", "u_control.u_bridge._061_",
-          "u_control.u_bridge._067_", "u_control.u_bridge._109_", "hold9379", "u_control.u_regfile._0714_",
-          "u_control.u_regfile._0715_", "u_control.u_regfile._0721_", "u_control.u_regfile._0722_"]
-reason = "the mend's flops join existing clock leaves, and the gates that its new cones replace are removed or take another function where they stood"
+          "u_control.u_seen_sync.*", "u_control.u_core_flag_sync.*", "u_control.u_bridge._061_", "hold9379",
+          "u_control.u_regfile._0714_", "u_control.u_regfile._0721_", "u_control.u_regfile._0722_"]
+reason = "the mend's flops join existing clock leaves, and the gates that its new cones replace are removed"
 
 # Goals of the mend, written after one trial of its stages. The netlist
-# update maps the mend to 23 cells: the five flops, 13 gates of the
-# bridge's and the register file's decode and five inverters for the
-# polarity of the flops' outputs. As for the sweep change, each of the 14
-# registers, macros and ports that the change reaches is allowed one repair
-# or hold cell, so the figure is 23 + 14. The route stage starts with 51
-# nets without wires, and the late change rerouted 1.79 nets for each of its
-# own, so the figure is 51 x 1.79, rounded up.
+# update maps the mend to 23 cells, and, as for the sweep change, each of
+# the 14 registers, macros and ports that the change reaches is allowed one
+# repair or hold cell, so the figure is 23 + 14. The route stage starts with
+# 50 nets without wires, and the late change rerouted 1.79 nets for each of
+# its own, so the figure is 50 x 1.79, rounded up.
 [[goal]]
 figure = "cells_added"
 max    = 37
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 92
+max    = 90
 
 # ------------------------------------------------------------------------------
 # Modes
