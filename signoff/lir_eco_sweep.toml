@@ -22,34 +22,31 @@ gds   = "$build/final/lir.gds"
 # rebuilds it in build/released/eco_sweep to its recorded hash), and the
 # reset flag's mend is a second ECO on that routed layout, as on lir_eco.
 # Its five flops join existing leaves of the apb_clk and clk trees. The old
-# flag synchronizer, two gates of the bridge and two gates of the register
-# file's state decode that the new cones replace are removed, one of them a
-# hold buffer of release 1.0, and two decode gates take other functions or
-# places.
+# flag synchronizer, a hold buffer of release 1.0, a gate of the bridge and
+# three gates of the register file's state decode that the new cones replace
+# are removed.
 [frozen]
 start  = "$released/final/lir.def"
 keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 except = ["u_control.core_seen*", "u_control.u_bridge.refuse_owed*", "u_control.u_bridge.core_was_down*",
-          "u_control.u_seen_sync.*", "u_control.u_core_flag_sync.*", "u_control.u_bridge._067_",
-          "u_control.u_bridge._109_", "hold9379", "u_control.u_regfile._0714_", "u_control.u_regfile._0715_",
-          "u_control.u_regfile._0721_"]
-reason = "the mend's flops join existing clock leaves, and the gates that its new cones replace are removed or take another function where they stood"
+          "u_control.u_seen_sync.*", "u_control.u_core_flag_sync.*", "u_control.u_bridge._109_", "hold9379",
+          "u_control.u_regfile._0714_", "u_control.u_regfile._0715_", "u_control.u_regfile._0721_"]
+reason = "the mend's flops join existing clock leaves, and the gates that its new cones replace are removed"
 
 # Goals of the mend, written after one trial of its stages, as for lir_eco.
-# The netlist update maps the mend to 23 cells: the five flops, 12 gates of
-# the bridge's and the register file's decode and six inverters. Each of the
-# 14 registers, macros and ports that the change reaches is allowed one
-# repair or hold cell, so the figure is 23 + 14. The route stage starts with
-# 52 nets without wires, so the figure is 52 x 1.79, rounded up. The block's
+# The netlist update maps the mend to 24 cells, and each of the 14
+# registers, macros and ports that the change reaches is allowed one repair
+# or hold cell, so the figure is 24 + 14. The route stage starts with 55
+# nets without wires, so the figure is 55 x 1.79, rounded up. The block's
 # worst setup and hold slack may not fall below those of the late change in
 # its release run r21, as for the sweep change.
 [[goal]]
 figure = "cells_added"
-max    = 37
+max    = 38
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 94
+max    = 99
 
 [[goal]]
 figure = "setup_slack_ns"
