@@ -31,11 +31,14 @@ the following table.
 ================  =======================  ===========================================
 Machine           States                   Role
 ================  =======================  ===========================================
-APB master        idle, waiting            one transfer at a time, any kind, any time
+APB master        idle, waiting,           one transfer at a time, any kind, any time;
+                  completing               it completes at the apb_clk edge after
+                                           the one that decides it
 Bridge            settle, idle, request,   holds the request, completes the transfer
                   wait for low
-Core side         unarmed, idle, busy,     performs the access, issues the token,
-                  acknowledged             raises the acknowledge
+Core side         unarmed, arming, idle,   arms on the bridge's view of the flag,
+                  busy, acknowledged       performs the access, issues the token,
+                                           raises the acknowledge
 Token             none, pending,           taken at ROOT and leaving at OUT at any
                   in flight                later ``clk`` edge
 Sweep             running, done            ends at any ``clk`` edge
@@ -43,32 +46,50 @@ Sweep             running, done            ends at any ``clk`` edge
 
 Each synchronizer has two flops. The ``req`` and ``ack`` synchronizers have no
 reset. The core-in-reset flag is a two-flop ``apb_clk`` chain that ``rst_n``
-clears at once and that releases two edges after ``rst_n`` rises. Each domain's
-reset is asserted at any moment, alone, and is released through its own two-flop
-synchronizer, so a ``rst_n`` pulse can fall between two ``apb_clk`` edges and
-between two ``clk`` edges. An ``apb_rst_n`` pulse also drops the master's open
+clears at once and that releases two edges after ``rst_n`` rises. The bridge
+reads the flag through one more ``apb_clk`` flop, its view of the flag, and a
+two-flop ``clk`` synchronizer carries that view to the register file. The
+bridge also keeps its view of the edge before and the mark of a waiting
+transfer (``refuse_owed``). Neither of these has a reset. Each reset is
+asserted at any moment and any number of times, alone or overlapping the
+other, and is released through its own two-flop synchronizer. A ``rst_n``
+pulse can therefore fall and rise between two ``apb_clk`` edges, and between
+two ``clk`` edges. An ``apb_rst_n`` pulse also drops the master's open
 transfer.
 
-The transfer kinds are a STATUS read (answered at once), a DATA write (held while
-a command is in flight or the sweep runs), a node write and a root commit. The
-software keeps two node sets. It builds in the set it believes free, commits that
-set, and then reuses the other.
+The transfer kinds are a STATUS write of 1 to CORE_RESET (answered at once), a
+DATA write (held while a command is in flight or the sweep runs), a node write
+and a root commit. A STATUS read has the same handshake as the write, and the
+write is modelled because its effect can be seen. The software keeps two node
+sets. It builds in the set it believes free, commits that set, and then reuses
+the other.
+
+The model is checked in two runs from one source. The safety run lets the
+resets go on for ever. It keeps ghost records of the open transfer: whether the
+core has performed or answered it since the last fall of ``rst_n``, and whether
+it must end with ``pslverr``. The liveness run lets the resets stop and leaves
+the ghost records out. The final liveness pass runs on one thread, and the
+records would double its states.
 
 1.2 Size and run time
 ---------------------
 
 The model runs at three ghost transfer numbers, the smallest count at which a
-stale answer of an abandoned transfer cannot alias the open one. Its size is given
-in the following table, for two threads.
+stale answer of an abandoned transfer cannot alias the open one. The size of
+each run, with two threads, is given in the following table. The times were
+taken on a machine shared with other runs.
 
-=====================  ============
-Item                   Value
-=====================  ============
-Reachable states       8,457,555
-Rules fired            34,870,084
-Run time               56 to 60 s
-Memory                 about 400 MB
-=====================  ============
+=====================  =============  =============
+Item                   Safety run     Liveness run
+=====================  =============  =============
+Reachable states       10,163,868     11,280,318
+Rules fired            44,591,769     48,064,380
+Run time               38 to 43 s     140 to 153 s
+Memory                 about 455 MB   about 490 MB
+=====================  =============  =============
+
+The liveness run spends about 40 s on the search, and the rest of its time on
+the final pass on one thread.
 
 1.3 Checks
 ----------
@@ -85,20 +106,49 @@ Each transfer gets its own answer               at completion, the answer carrie
 No stale acknowledge of another transfer        same, and no answer after the core
                                                 left the acknowledged state
 A transfer during core reset ends with pslverr  no completion without error while
-                                                ``rst_n`` or its synchronizer is low
+                                                ``rst_n`` or its synchronizer is
+                                                low, except the stale completion
+                                                below
+A transfer that ends with pslverr has no        at pslverr, the core has not
+effect                                          performed it since the last fall of
+                                                ``rst_n`` and does not perform it
+                                                later. A STATUS write that ends so
+                                                leaves CORE_RESET at 1
+A transfer open when ``rst_n`` falls, or taken  such a transfer completes normally
+while the core is in reset, ends with pslverr   only at the first or second edge
+from the third ``apb_clk`` edge                 after the fall, and then only on the
+                                                answer that the core gave before
+                                                the fall. A taken one never
+                                                completes normally
+A stale completion can occur                    cover: an answer lost to the reset
+                                                completes normally at the second
+                                                edge
 A CMD completes only after its token exists     at completion, the last token taken
                                                 is this transfer's
 Software never writes a node of the live tree   at token entry, node set differs from
                                                 the committed root
-Every transfer ends                             liveness: once the resets stop, all
-                                                machines can return to idle
+Every transfer ends and requests are served     liveness: once the resets stop, all
+                                                machines can return to idle, with
+                                                CORE_RESET cleared by a served
+                                                STATUS write
 ==============================================  =====================================
+
+A completion is checked at the edge that registers ``apb_pready``, one edge
+before the master sees it. A transfer open when ``rst_n`` falls is held to
+``pslverr`` only if the bridge's view of the flag showed the core out of reset
+at the fall. Otherwise the transfer started while the core was still seen in
+reset, and Bergerac-LIR Interface, sections 7 and 9, allow it to be served once
+the core is out of reset.
 
 1.4 What is left out
 --------------------
 
-Both resets are never asserted together. Address decoding and the error of an
-undefined command are not modelled, because they do not change the handshake.
+Address decoding and the error of an undefined command are not modelled,
+because they do not change the handshake. The flops without reset start at 0.
+Software takes a completed commit at the edge that registers ``apb_pready``, so
+an APB reset between that edge and the completion is not modelled. No check
+asks that a given transfer be served, so a transfer that a short APB reset
+leaves marked (Bergerac-LIR Interface, section 9) passes.
 Metastable resolution is covered only through the interleaving of the two clocks.
 The data paths are reduced to transfer numbers.
 
@@ -205,13 +255,29 @@ H4    After its own reset, and after a transfer ended by the            stale_ac
       row.
 H5    Synchronized ``ack`` high while the bridge is idle is a protocol
       error and is asserted in the testbench.
-H6    The core-in-reset flag is set by ``rst_n`` at once and is         short_core_reset_missed
-      released by a two-flop ``apb_clk`` chain. While it is set, an
-      open transfer ends with ``pslverr`` and ``req`` falls, and a new
-      one ends with ``pslverr`` without a request. The flag takes
-      priority over ``ack`` in the same edge.
-H7    After its reset the core ignores ``req`` until it has seen it     unarmed_core_takes_request
-      low.
+H6    The core-in-reset flag is cleared by ``rst_n`` at once and is     short_core_reset_missed,
+      released at the second ``apb_clk`` edge after ``rst_n`` rises.    stale_ack_at_third_edge,
+      The bridge reads it through one ``apb_clk`` flop, so a decision   waiting_transfer_served,
+      at the first edge after the fall can be stale, and every later    flag_seen_in_apb_reset
+      decision sees the flag. While the bridge sees the flag, an open
+      request ends with ``pslverr`` and ``req`` falls, and a new
+      transfer ends with ``pslverr`` without a request. A transfer
+      that waits at the first edge at which the bridge sees the flag,
+      in the bridge's own reset, in settle or for ``ack`` low, is
+      marked. The mark has no reset and falls only when the transfer
+      is refused or the select is sampled low, so the transfer ends
+      with ``pslverr`` once the bridge is idle, even if the flag has
+      released by then. A transfer that starts to wait later can be
+      served once the core is out of reset. The flag takes priority
+      over ``ack`` in the same edge.
+H7    After its reset the core ignores ``req`` until the bridge's       unarmed_core_takes_request,
+      view of the flag, carried to ``clk`` by two flops, has shown      core_armed_before_flag
+      the core in reset and then out of reset with ``req`` low. The
+      first wait passes over a view that is still stale when a short
+      reset ends. The view shows the core out of reset one
+      ``apb_clk`` edge before the bridge can raise a request, and
+      after any request raised before the bridge saw the flag has
+      been lowered.
 H8    A request withdrawn before its acknowledge is dropped. A token
       already raised (``tok_pending``) completes. An access still
       waiting under the waiting rule has no effect.
@@ -265,7 +331,11 @@ P9    A core reset clears the slots, roots, default, sweep count,
 
 Each counterexample was produced by a copy of a model with one rule broken, and
 is replayed by the testbench run ``+test=model`` under the case name given. The
-handshake cases are listed in the following table.
+four cases of the flag's mend (core_armed_before_flag to flag_seen_in_apb_reset)
+come from ``make model-flag-fails`` instead. The testbench run
+``+test=reset_flag`` (``make reset-flag-bench``) sweeps the first three, and no
+testbench run replays flag_seen_in_apb_reset. The handshake cases are listed in
+the following table.
 
 ============================  ============================================================
 Case                          Event sequence and expected outcome
@@ -293,6 +363,32 @@ unarmed_core_takes_request    ``rst_n`` pulses for two ``clk`` cycles inside an 
 short_core_reset_missed       ``rst_n`` is low for three ``clk`` cycles inside one
                               ``apb_clk`` period during a STATUS read. The read ends with
                               ``pslverr`` and STATUS.CORE_RESET reads 1 afterwards.
+core_armed_before_flag        A STATUS write of 0x4 waits in its setup phase, and
+                              ``rst_n`` pulses for less than one ``apb_clk`` period
+                              before the edge that samples it. The bridge raises
+                              ``req`` at that edge, before it sees the flag, and
+                              aborts at the next. The core leaves reset within two
+                              ``clk`` cycles and must not serve the request. The
+                              write ends with ``pslverr``, and STATUS.CORE_RESET
+                              reads 1 afterwards.
+stale_ack_at_third_edge       A STATUS write is acknowledged, and ``rst_n`` falls
+                              after the first ``ack`` flop has sampled the
+                              acknowledge but before the bridge has seen it. The
+                              write ends with ``pslverr`` at the third ``apb_clk``
+                              edge after the fall, and STATUS.CORE_RESET reads 1
+                              afterwards.
+waiting_transfer_served       A STATUS write of 0x4 is opened while the bridge
+                              waits, in settle after its own reset or for the
+                              acknowledge of the transfer before to fall, and
+                              ``rst_n`` pulses for less than one ``apb_clk`` period.
+                              The write ends with ``pslverr``, and
+                              STATUS.CORE_RESET reads 1 afterwards.
+flag_seen_in_apb_reset        Both resets are released, ``apb_rst_n`` last, and a
+                              STATUS write of 0x4 is opened at once. ``rst_n``
+                              pulses for less than one ``apb_clk`` period, so that
+                              the bridge first sees the flag at the last edge of
+                              its own reset. The write ends with ``pslverr``, and
+                              STATUS.CORE_RESET reads 1 afterwards.
 cancelled_commit_forgotten    A root commit is issued and ``apb_rst_n`` pulses before
                               ``apb_pready``. Software repeats the commit and only then
                               rewrites the old nodes. No lookup sees a mixed tree.
@@ -328,8 +424,39 @@ in_flight_stuck               A root commit is followed by a node write, which m
 5 Running the models
 ====================
 
-``make model`` generates each verifier, compiles it with ``-O2 -mcx16`` and runs it
-with two threads into ``build/model``. A run fails when the verifier reports an
-error, a failed invariant or liveness property, or a deadlock, and when it runs
-longer than five minutes. The target was seen to fail on broken copies of both
-models, on a five-second limit and on a missing model checker.
+``make model`` generates each verifier, compiles it with ``-O2 -mcx16`` and runs
+it with two threads into ``build/model``. The handshake model runs twice, once
+as its source stands and once with ``LIVENESS_RUN`` set (section 1.1). A run
+fails when the verifier reports an error, a failed invariant, liveness property
+or cover, or a deadlock, and when it runs longer than five minutes. The target
+was seen to fail on broken copies of both models, on a five-second limit and on
+a missing model checker.
+
+``make model-flag-fails`` runs the handshake model's safety run with parts of
+the flag path taken away, and passes only if each run stops on the property
+given in the following table. Each run takes about a second. The two threads
+search in no fixed order, so the counterexample and the state count at which a
+run stops can change from run to run. The target was seen to fail when a
+variant stopped on another property, passed, ran past its time limit, found no
+switch to set, or found no model checker.
+
+==================  ================================  =====================================
+Variant             FLAG_FLOPS, ARM_GATE,             Stops on (counterexample)
+                    REFUSE_OWED
+==================  ================================  =====================================
+two_flops           2, false, false                   pslverr after the core performed the
+                                                      transfer, or a normal completion at
+                                                      the third edge (core_armed_before_flag
+                                                      or stale_ack_at_third_edge)
+one_flop_ungated    1, false, true                    pslverr after the core performed the
+                                                      transfer (core_armed_before_flag)
+two_flops_gated     2, true, true                     normal completion at the third edge
+                                                      (stale_ack_at_third_edge)
+one_flop_unowed     1, true, false                    normal completion at the third edge
+                                                      (waiting_transfer_served or
+                                                      flag_seen_in_apb_reset)
+==================  ================================  =====================================
+
+The first variant is the flag path with two resample flops, no arming and no
+refusal. Searched to the end, it shows both of the first two counterexamples.
+In two_flops_gated the core arms on the first of the two flops.

@@ -4,7 +4,7 @@
 
 MODEL_SRC     ?= model/murphi
 MODEL_OUT     ?= build/model
-MODEL_NAMES   := lir_handshake lir_pipeline
+MODEL_NAMES   := lir_handshake lir_handshake_live lir_pipeline
 MODEL_THREADS := 2
 MODEL_LIMIT_S ?= 300
 
@@ -12,7 +12,7 @@ RUMUR         ?= rumur
 MODEL_CC      ?= gcc
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16 -pthread
 
-.PHONY: model
+.PHONY: model model-flag-fails
 .PRECIOUS: $(MODEL_OUT)/%.c $(MODEL_OUT)/%.verifier
 model: $(MODEL_NAMES:%=$(MODEL_OUT)/%.pass)
 
@@ -26,6 +26,16 @@ $(MODEL_OUT)/%.c: $(MODEL_SRC)/%.m
 
 $(MODEL_OUT)/%.verifier: $(MODEL_OUT)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $<
+
+# The handshake model's liveness run is its source with LIVENESS_RUN at true.
+$(MODEL_OUT)/lir_handshake_live.m: $(MODEL_SRC)/lir_handshake.m
+	@mkdir -p $(@D)
+	sed -e 's/^\(  LIVENESS_RUN *: \)false;/\1true;/' $< > $@
+	@grep -q "^  LIVENESS_RUN *: true;" $@ || \
+	 { echo "$@: LIVENESS_RUN not found in $<"; rm -f $@; exit 1; }
+
+$(MODEL_OUT)/lir_handshake_live.c: $(MODEL_OUT)/lir_handshake_live.m
+	$(RUMUR) --threads $(MODEL_THREADS) --counterexample-trace diff --output $@ $<
 
 # ------------------------------------------------------------------------------
 # Run
@@ -43,4 +53,56 @@ $(MODEL_OUT)/%.pass: $(MODEL_OUT)/%.verifier
 	  echo "$*: failed (exit $$status), trace in $(MODEL_OUT)/$*.log"; exit 1; \
 	fi
 	@grep -q "No error found" $(MODEL_OUT)/$*.log
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Broken flag paths
+# ------------------------------------------------------------------------------
+
+# Each variant is the handshake model's safety run with other values of
+# FLAG_FLOPS, ARM_GATE and REFUSE_OWED, and must stop on one of the
+# properties named for it.
+FLAG_VARIANTS            := two_flops one_flop_ungated two_flops_gated one_flop_unowed
+
+FLAG_two_flops           := 2 false false
+FLAG_one_flop_ungated    := 1 false true
+FLAG_two_flops_gated     := 2 true true
+FLAG_one_flop_unowed     := 1 true false
+
+EXPECT_served            := took effect after the core reset|cleared CORE_RESET
+EXPECT_third_edge        := third apb_clk edge after rst_n fell or later
+
+EXPECT_two_flops         := $(EXPECT_served)|$(EXPECT_third_edge)
+EXPECT_one_flop_ungated  := $(EXPECT_served)
+EXPECT_two_flops_gated   := $(EXPECT_third_edge)
+EXPECT_one_flop_unowed   := $(EXPECT_third_edge)
+
+model-flag-fails: $(FLAG_VARIANTS:%=$(MODEL_OUT)/flag/%.fails)
+
+$(MODEL_OUT)/flag/%.fails: $(MODEL_SRC)/lir_handshake.m
+	@mkdir -p $(@D)
+	@rm -f $@
+	sed -e 's/^\(  FLAG_FLOPS *: \)1;/\1$(word 1,$(FLAG_$*));/' \
+	    -e 's/^\(  ARM_GATE *: \)true;/\1$(word 2,$(FLAG_$*));/' \
+	    -e 's/^\(  REFUSE_OWED *: \)true;/\1$(word 3,$(FLAG_$*));/' \
+	    $< > $(@D)/$*.m
+	@grep -q "^  FLAG_FLOPS *: $(word 1,$(FLAG_$*));" $(@D)/$*.m && \
+	 grep -q "^  ARM_GATE *: $(word 2,$(FLAG_$*));" $(@D)/$*.m && \
+	 grep -q "^  REFUSE_OWED *: $(word 3,$(FLAG_$*));" $(@D)/$*.m && \
+	 grep -q "^  LIVENESS_RUN *: false;" $(@D)/$*.m || \
+	 { echo "$*: switches not found in $<"; exit 1; }
+	$(RUMUR) --threads $(MODEL_THREADS) --counterexample-trace diff --output $(@D)/$*.c $(@D)/$*.m
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(@D)/$*.verifier $(@D)/$*.c
+	@timeout $(MODEL_LIMIT_S) $(@D)/$*.verifier > $(@D)/$*.log 2>&1; \
+	status=$$?; \
+	grep -E "states, |error\(s\) found|No error found" $(@D)/$*.log; \
+	if [ $$status -eq 124 ]; then \
+	  echo "$*: cut off after $(MODEL_LIMIT_S) s"; exit 1; \
+	elif [ $$status -eq 0 ]; then \
+	  echo "$*: passed, but must fail"; exit 1; \
+	fi; \
+	found=$$(grep -A2 "error trace for the error" $(@D)/$*.log | sed -n 3p); \
+	echo "$*: $$found"; \
+	echo "$$found" | grep -qE "$(EXPECT_$*)" || \
+	{ echo "$*: stopped on another property, trace in $(@D)/$*.log"; exit 1; }
 	@touch $@

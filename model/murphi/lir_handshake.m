@@ -13,17 +13,35 @@ const
   CLK_EDGES_MIN : 2;
   ID_COUNT      : 3;
 
+-- Flag path as built: one apb_clk flop between the core-in-reset flag and
+-- the bridge, the core arms on that flop's view of the flag, and a transfer
+-- that waits when the bridge first sees the flag is refused. Other values
+-- are kept for make model-flag-fails, which must see the checks below fail.
+const
+  FLAG_FLOPS    : 1;
+  ARM_GATE      : true;
+  REFUSE_OWED   : true;
+
+-- The checks take two runs. At false the resets never stop and the ghost
+-- records are kept for the safety checks. At true the resets can stop and
+-- the liveness property is checked without the ghost records, which would
+-- double the states of a final pass that runs on one thread.
+const
+  LIVENESS_RUN  : false;
+
 type
   Count   : 0 .. CLK_EDGES_MIN;
+  Age     : 0 .. 2;
   Id      : 0 .. ID_COUNT - 1;
   Kind    : enum { K_STATUS, K_DATA, K_NODE, K_COMMIT };
   NodeSet : 0 .. 1;
   Root    : enum { ROOT_NONE, ROOT_SET0, ROOT_SET1 };
 
-  Master  : enum { M_IDLE, M_WAIT };
+  Master  : enum { M_IDLE, M_WAIT, M_DONE };
   Bridge  : enum { A_SETTLE, A_IDLE, A_REQ, A_WAITLOW };
-  Core    : enum { C_UNARMED, C_IDLE, C_BUSY, C_ACKED };
+  Core    : enum { C_UNARMED, C_ARMING, C_IDLE, C_BUSY, C_ACKED };
   Token   : enum { T_NONE, T_PENDING, T_FLIGHT };
+  Served  : enum { S_NONE, S_ISSUED, S_ANSWERED, S_LOST };
 
 -- -----------------------------------------------------------------------------
 -- State
@@ -50,24 +68,35 @@ var
 
   -- APB side (apb_clk)
   bridge       : Bridge;
+  was_down     : boolean;
+  owed         : boolean;
   req          : boolean;
   held_kind    : Kind;
   held_id      : Id;
   held_set     : NodeSet;
   ack_sync1    : boolean;
   ack_sync2    : boolean;
-  down_sync1   : boolean;
-  down_sync2   : boolean;
+
+  -- core-in-reset flag (apb_clk, cleared by rst_n)
+  flag_meta    : boolean;
+  core_up      : boolean;
+
+  -- flag as the bridge reads it (apb_clk, no reset)
+  core_seen    : boolean;
+  core_seen2   : boolean;
 
   -- core side (clk)
   req_sync1    : boolean;
   req_sync2    : boolean;
+  seen_sync1   : boolean;
+  seen_sync2   : boolean;
   core         : Core;
   core_ack     : boolean;
   core_kind    : Kind;
   core_id      : Id;
   core_set     : NodeSet;
   core_issued  : boolean;
+  reset_seen   : boolean;
   resp_valid   : boolean;
   resp_id      : Id;
   sweep_done   : boolean;
@@ -82,6 +111,10 @@ var
   taken_valid  : boolean;
   taken_id     : Id;
   root         : Root;
+  served       : Served;
+  held_void    : boolean;
+  m_low        : boolean;
+  m_low_edges  : Age;
 
 -- -----------------------------------------------------------------------------
 -- Functions
@@ -100,11 +133,20 @@ begin
   return ROOT_SET1;
 end;
 
-procedure MasterDone();
+-- A completed transfer leaves the master busy until the apb_clk edge at
+-- which it completes, so that the next one starts after that edge.
+procedure MasterDone(completed : boolean);
 begin
-  master := M_IDLE;
+  if completed then
+    master := M_DONE;
+  else
+    master := M_IDLE;
+  end;
   undefine m_kind;
   undefine m_id;
+  m_low := false;
+  undefine m_low_edges;
+  served := S_NONE;
 end;
 
 procedure CoreIdle();
@@ -121,27 +163,70 @@ begin
   undefine taken_id;
 end;
 
--- A transfer that completes without pslverr must carry the answer the core
--- gave to exactly this transfer.
+-- A STATUS access is modelled as the write of 1 to CORE_RESET, so that a
+-- served access leaves a mark. A command takes effect when its token is
+-- raised and is answered when it is acknowledged.
+procedure CorePerforms(answered : boolean);
+begin
+  if held_void then
+    if core_id = held_id then
+      error "a transfer that ended with pslverr took effect after the core reset";
+    end;
+  end;
+  if core_kind = K_STATUS then
+    reset_seen := false;
+  end;
+  if master = M_WAIT & !LIVENESS_RUN then
+    if core_id = m_id then
+      if answered then
+        served := S_ANSWERED;
+      else
+        served := S_ISSUED;
+      end;
+    end;
+  end;
+end;
+
+-- The model completes a transfer at the apb_clk edge that registers
+-- apb_pready, and the master sees it one edge later. A transfer open when
+-- rst_n fell may therefore complete normally only at the first edge after
+-- the fall, which the master sees at the second, and then only on the answer
+-- that the core gave before the fall. One that the bridge took while the
+-- core was in reset never completes normally.
 procedure CompleteOk();
 begin
-  assert resp_valid "completed with no answer from the core";
-  assert resp_id = m_id "completed with the answer of another transfer";
-  assert held_id = m_id "held request is not the open transfer";
-  assert !core_rst & core_sync2 "completed while the core is in reset";
-  if IsCommand(m_kind) then
-    assert taken_valid & taken_id = m_id "command completed before its token was taken";
+  if m_low then
+    assert m_low_edges < 2 "completed normally at the third apb_clk edge after rst_n fell or later";
+  end;
+
+  -- The liveness run keeps no ghost records, so there every completion counts.
+  cover served = S_LOST | LIVENESS_RUN
+    "a lost answer completed normally at the second apb_clk edge";
+
+  if served != S_LOST & !LIVENESS_RUN then
+    assert resp_valid "completed with no answer from the core";
+    assert resp_id = m_id "completed with the answer of another transfer";
+    assert held_id = m_id "held request is not the open transfer";
+    assert !core_rst & core_sync2 "completed while the core is in reset";
+    if IsCommand(m_kind) then
+      assert taken_valid & taken_id = m_id "command completed before its token was taken";
+    end;
   end;
   if m_kind = K_COMMIT then
     sw_live := held_set;
     commit_open := false;
   end;
-  MasterDone();
+  MasterDone(true);
 end;
 
 procedure CompleteError();
 begin
-  MasterDone();
+  if m_kind = K_STATUS then
+    assert reset_seen "a STATUS write that ended with pslverr cleared CORE_RESET";
+  end;
+  assert served != S_ISSUED & served != S_ANSWERED
+    "a transfer that ended with pslverr took effect after the core reset";
+  MasterDone(true);
 end;
 
 -- -----------------------------------------------------------------------------
@@ -167,23 +252,31 @@ begin
   sw_live := 0;
 
   bridge := A_SETTLE;
+  was_down := false;
+  owed := false;
   req := false;
   undefine held_kind;
   undefine held_id;
   undefine held_set;
   ack_sync1 := false;
   ack_sync2 := false;
-  down_sync1 := false;
-  down_sync2 := false;
+
+  flag_meta := false;
+  core_up := false;
+  core_seen := false;
+  core_seen2 := false;
 
   req_sync1 := false;
   req_sync2 := false;
+  seen_sync1 := false;
+  seen_sync2 := false;
   core := C_UNARMED;
   core_ack := false;
   undefine core_kind;
   undefine core_id;
   undefine core_set;
   core_issued := false;
+  reset_seen := true;
   resp_valid := false;
   undefine resp_id;
   sweep_done := false;
@@ -196,6 +289,10 @@ begin
   taken_valid := false;
   undefine taken_id;
   root := ROOT_NONE;
+  served := S_NONE;
+  held_void := false;
+  m_low := false;
+  undefine m_low_edges;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -203,7 +300,7 @@ end;
 -- -----------------------------------------------------------------------------
 
 rule "apb_rst_n asserted"
-  !quiet & !apb_rst & !core_rst
+  !quiet & !apb_rst
 ==>
 begin
   apb_rst := true;
@@ -212,8 +309,8 @@ begin
 
   -- The master shares the reset, so an open transfer is dropped. Software
   -- keeps commit_open and repeats the commit.
-  if master = M_WAIT then
-    MasterDone();
+  if master != M_IDLE then
+    MasterDone(false);
   end;
 end;
 
@@ -225,16 +322,32 @@ begin
 end;
 
 rule "rst_n asserted"
-  !quiet & !core_rst & !apb_rst
+  !quiet & !core_rst
 ==>
 begin
   core_rst := true;
   core_sync1 := false;
   core_sync2 := false;
 
-  -- core-in-reset flag, cleared at once
-  down_sync1 := false;
-  down_sync2 := false;
+  -- flag cleared at once
+  flag_meta := false;
+  core_up := false;
+
+  -- The open transfer's effects are lost, and it must end with pslverr.
+  -- Where the bridge still shows an earlier reset, the transfer counts as
+  -- started while the core was in reset, which can be served later.
+  if master = M_WAIT & !m_low & !LIVENESS_RUN then
+    if FLAG_FLOPS = 1 ? core_seen : core_seen2 then
+      m_low := true;
+      m_low_edges := 0;
+    end;
+  end;
+  switch served
+  case S_ISSUED:
+    served := S_NONE;
+  case S_ANSWERED:
+    served := S_LOST;
+  end;
 end;
 
 rule "rst_n released"
@@ -245,7 +358,7 @@ begin
 end;
 
 rule "resets end"
-  !quiet & !apb_rst & !core_rst
+  LIVENESS_RUN & !quiet & !apb_rst & !core_rst
 ==>
 begin
   quiet := true;
@@ -278,24 +391,26 @@ rule "apb_clk edge"
   clk_edges >= CLK_EDGES_MIN
 ==>
 var
-  in_reset  : boolean;
-  ack_seen  : boolean;
-  core_down : boolean;
+  in_reset   : boolean;
+  ack_seen   : boolean;
+  core_down  : boolean;
+  first_down : boolean;
+  refuse     : boolean;
 begin
   in_reset := !apb_sync2;
   ack_seen := ack_sync2;
-  core_down := !down_sync2;
+  core_down := FLAG_FLOPS = 1 ? !core_seen : !core_seen2;
+  first_down := core_down & !was_down;
+  refuse := bridge = A_IDLE & master = M_WAIT & (core_down | owed);
+
+  -- completion edge of the transfer decided at the edge before
+  if master = M_DONE then
+    master := M_IDLE;
+  end;
 
   -- synchronizers
   ack_sync2 := ack_sync1;
   ack_sync1 := core_ack;
-  if core_rst then
-    down_sync1 := false;
-    down_sync2 := false;
-  else
-    down_sync2 := down_sync1;
-    down_sync1 := true;
-  end;
   if apb_rst then
     apb_sync1 := false;
     apb_sync2 := false;
@@ -304,6 +419,57 @@ begin
     apb_sync1 := true;
   end;
   clk_edges := 0;
+
+  -- flag path
+  if REFUSE_OWED then
+    was_down := core_down;
+  end;
+  if FLAG_FLOPS = 2 then
+    core_seen2 := core_seen;
+  end;
+  core_seen := core_up;
+  if core_rst then
+    flag_meta := false;
+    core_up := false;
+  else
+    core_up := flag_meta;
+    flag_meta := true;
+  end;
+
+  -- The refusal mark has no reset and is kept until the select falls, so a
+  -- transfer that waits in the bridge's own reset when the flag is first
+  -- seen is marked as well.
+  if REFUSE_OWED then
+    if refuse | master != M_WAIT then
+      owed := false;
+    elsif first_down & bridge != A_REQ then
+      owed := true;
+    end;
+  end;
+
+  -- held registers keep their value, but no core can read them now
+  if !req & !req_sync1 & !req_sync2 then
+    undefine held_kind;
+    undefine held_id;
+    undefine held_set;
+    held_void := false;
+  end;
+
+  -- edges since the fall
+  if m_low then
+    if m_low_edges < 2 then
+      m_low_edges := m_low_edges + 1;
+    end;
+  end;
+
+  -- A transfer that the bridge takes while the core is in reset can have
+  -- no answer, so it may never complete normally.
+  if bridge = A_IDLE & master = M_WAIT & !in_reset & !LIVENESS_RUN then
+    if core_rst | !core_sync2 then
+      m_low := true;
+      m_low_edges := 2;
+    end;
+  end;
 
   -- After its own reset, and after a transfer ended by the core-in-reset
   -- flag, the bridge needs the acknowledge low on two edges in a row. An
@@ -323,14 +489,8 @@ begin
         error "acknowledge rose while no request was open";
       end;
 
-      -- held registers keep their value, but no core can read them now
-      if !req_sync1 & !req_sync2 then
-        undefine held_kind;
-        undefine held_id;
-        undefine held_set;
-      end;
       if master = M_WAIT then
-        if core_down then
+        if refuse then
           CompleteError();
         else
           req := true;
@@ -341,12 +501,14 @@ begin
           else
             undefine held_set;
           end;
+          held_void := false;
           bridge := A_REQ;
         end;
       end;
     case A_REQ:
       if core_down then
         req := false;
+        held_void := !LIVENESS_RUN;
         CompleteError();
         bridge := A_SETTLE;
       elsif ack_seen then
@@ -376,15 +538,21 @@ ruleset take : boolean; leave : boolean; sweep_end : boolean do
   var
     in_reset  : boolean;
     req_seen  : boolean;
+    view_up   : boolean;
     old_token : Token;
   begin
     in_reset := !core_sync2;
     req_seen := req_sync2;
+    view_up := seen_sync2;
     old_token := token;
 
     -- synchronizers
     req_sync2 := req_sync1;
     req_sync1 := req;
+    if ARM_GATE then
+      seen_sync2 := seen_sync1;
+      seen_sync1 := core_seen;
+    end;
     if core_rst then
       core_sync1 := false;
       core_sync2 := false;
@@ -403,6 +571,7 @@ ruleset take : boolean; leave : boolean; sweep_end : boolean do
       undefine core_kind;
       undefine core_id;
       undefine core_set;
+      reset_seen := true;
       resp_valid := false;
       undefine resp_id;
       sweep_done := false;
@@ -415,10 +584,20 @@ ruleset take : boolean; leave : boolean; sweep_end : boolean do
       root := ROOT_NONE;
     else
 
-      -- request
+      -- The core arms once the bridge's view has shown it in reset, and
+      -- then out of reset with the request low. A view that is still stale
+      -- when a short reset ends is passed over by the first wait.
       switch core
       case C_UNARMED:
-        if !req_seen then
+        if !ARM_GATE then
+          if !req_seen then
+            CoreIdle();
+          end;
+        elsif !view_up then
+          core := C_ARMING;
+        end;
+      case C_ARMING:
+        if view_up & !req_seen then
           CoreIdle();
         end;
       case C_IDLE:
@@ -450,12 +629,14 @@ ruleset take : boolean; leave : boolean; sweep_end : boolean do
                 tok_id := core_id;
                 tok_set := core_set;
                 core_issued := true;
+                CorePerforms(false);
               end;
             elsif old_token != T_PENDING then
               core := C_ACKED;
             end;
           end;
           if core = C_ACKED then
+            CorePerforms(true);
             core_ack := true;
             resp_valid := true;
             resp_id := core_id;
@@ -501,8 +682,10 @@ invariant "acknowledge only from an acknowledging core"
 invariant "request held while the bridge waits"
   bridge = A_REQ -> req;
 
--- Once the resets stop, every transfer and command must be able to finish.
-liveness "transfers end"
+-- Once the resets stop, every transfer and command must be able to finish,
+-- and a request must be served. Transfers that all end with pslverr would
+-- leave CORE_RESET at 1.
+liveness "transfers end and are served"
   !quiet |
   (master = M_IDLE & bridge = A_IDLE & core = C_IDLE & token = T_NONE &
-   sweep_done);
+   sweep_done & !reset_seen);
