@@ -479,6 +479,8 @@ Protocol models.
 |                                | free. Lookups are not affected.                                          |
 +--------------------------------+--------------------------------------------------------------------------+
 | A transfer that starts in the  | Held until the APB side has left reset and the core has dropped any old  |
-| first cycle after apb_rst_n    | acknowledge, then served normally.                                       |
-| rises                          |                                                                          |
+| first cycle after apb_rst_n    | acknowledge, then served normally. Where an apb_rst_n pulse shorter than |
+| rises                          | one apb_clk period dropped a transfer that a core reset had marked, and  |
+|                                | the master opens the next at once, that transfer can end with            |
+|                                | apb_pslverr.                                                             |
 +--------------------------------+--------------------------------------------------------------------------+
