@@ -241,8 +241,10 @@ set trunk_layers       M6-M7
 # metal, more than twice the default on both counts.
 set trunk_width        0.16
 set trunk_spacing      0.072
-# Leaf nets that span as far take the rule too, unless a grade says not.
+# Leaf nets that span as far take the rule too, unless a grade says not,
+# and so do the nets below a unit's clock gate.
 set trunk_rule_on_leaves 1
+set trunk_rule_on_gated  1
 set hold_margin        10
 # Hold is repaired after the tree on placement estimates, and again at
 # global route.

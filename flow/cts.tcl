@@ -182,6 +182,7 @@ foreach net [[block] getNets] {
     set box [$net getTermBBox]
     if {[microns [$box dx]] + [microns [$box dy]] < $trunk_span && ![string match clk_trunk_* [$net getName]]} continue
     if {!$trunk_rule_on_leaves && [string match clknet_leaf_* [$net getName]]} continue
+    if {!$trunk_rule_on_gated && [string match clknet_*_u_* [$net getName]]} continue
     assign_ndr -ndr clock_trunk -net [$net getName]
     set_net_routing -layers $trunk_layers [get_nets [$net getName]]
     incr trunk

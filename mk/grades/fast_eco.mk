@@ -11,8 +11,8 @@ SYNTH_RTL        := $(filter %_pkg.sv,$(wildcard $(GRADE_SRC)/rtl/*.sv)) \
                     $(filter-out %_pkg.sv,$(sort $(wildcard $(GRADE_SRC)/rtl/*.sv)))
 FUNC_SDC         := constraints/lir_fast_func.sdc
 GRADE_SDC_FILES  := $(FUNC_SDC)
-GRADE_CONFIG     := flow/fast/config.tcl
-GRADE_FLOW_FILES := flow/fast/pins.tsv flow/spares.tcl flow/restitch.tcl
+GRADE_CONFIG     := flow/fast_eco/config.tcl
+GRADE_FLOW_FILES := flow/fast/config.tcl flow/fast/pins.tsv flow/spares.tcl flow/restitch.tcl
 SIGNOFF_CONFIG   := signoff/lir_fast_eco.toml
 
 # Checks
