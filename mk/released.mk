@@ -31,3 +31,20 @@ released-wide-src:
 	  build/released/compact_lp/src.done
 	$(MAKE) --no-print-directory WIDE_BUILD=build/released/compact_wide WIDE_BASE=build/released/compact_lp/src \
 	  build/released/compact_wide/src.done
+
+# The closed block with the reset flag's mend as an ECO on its released
+# layout, so that it keeps its pins: the block's own flow places the pins of
+# a new layout of the mended RTL elsewhere.
+LIR_MEND = ECO_BUILD=build/lir_mend ECO_CLOSED=build/released/lir ECO_START=build/released/lir/14_eco.odb ECO_SRC=.
+
+.PHONY: lir-mend lir-mend-checks lir-mend-handoff
+lir-mend:
+	$(MAKE) --no-print-directory released-src
+	$(MAKE) --no-print-directory GRADE=released final
+	$(MAKE) --no-print-directory $(LIR_MEND) eco-layout
+
+lir-mend-checks:
+	$(MAKE) --no-print-directory $(LIR_MEND) eco-checks
+
+lir-mend-handoff:
+	$(MAKE) --no-print-directory $(LIR_MEND) handoff-eco

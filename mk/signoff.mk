@@ -26,7 +26,7 @@ SIGNOFF_OWN = check-clock check-vt check-utilization check-floorplan check-modes
               check-scan@SCAN_NETLIST=FOLDER/final/lir.v
 
 # Databases: configuration, make options and build folder
-SIGNOFF_DATABASES := lir@@build/lir lir_eco@@build/eco lir_fast@GRADE=fast@build/fast lir_fast_eco@GRADE=fast_eco@build/fast_eco \
+SIGNOFF_DATABASES := lir@@build/lir_mend lir_eco@@build/eco lir_fast@GRADE=fast@build/fast lir_fast_eco@GRADE=fast_eco@build/fast_eco \
                      lir_eco_sweep@@build/eco_sweep lir_compact@GRADE=compact@build/compact_mend \
                      lir_compact_lp@GRADE=compact_lp@build/compact_lp \
                      lir_compact_wide@GRADE=compact_wide@build/compact_wide \
@@ -46,7 +46,8 @@ SIGNOFF_WINDOWS := lp-peak-window wide-peak-window wide-fast-peak-window
 .PHONY: signoff
 signoff: SHELL := /bin/bash
 signoff:
-	$(MAKE) --no-print-directory gds handoff
+	$(MAKE) --no-print-directory lir-mend
+	$(MAKE) --no-print-directory lir-mend-handoff
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory handoff-eco
 	$(MAKE) --no-print-directory GRADE=fast gds handoff
@@ -68,6 +69,11 @@ signoff:
 	( own_failed=""; \
 	  for database in $(SIGNOFF_DATABASES); do \
 	    config=$${database%%@*}; rest=$${database#*@}; options=$${rest%%@*}; folder=$${rest#*@}; \
+	    if [ $$config = lir ]; then \
+	      echo "=== lir-mend-checks"; \
+	      $(MAKE) --no-print-directory lir-mend-checks || own_failed="$$own_failed lir-mend-checks"; \
+	      continue; \
+	    fi; \
 	    if [ $$config = lir_eco ]; then \
 	      echo "=== eco-checks"; \
 	      $(MAKE) --no-print-directory eco-checks || own_failed="$$own_failed eco-checks"; \

@@ -7,12 +7,45 @@ design  = "design.json"
 
 # A run on a saved copy of a layout gives -D build=FOLDER.
 [vars]
-build = "build/lir"
+build    = "build/lir_mend"
+released = "build/released/lir"
 
 [files]
 synth = "$build/synth/lir_synth.v"
 def   = "$build/final/lir.def"
 gds   = "$build/final/lir.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------------------
+# The closed block stands as released (make rebuilds it in
+# build/released/lir to its recorded hash), and the reset flag's mend is an
+# ECO on that routed layout with the late change's stages, so that the block
+# keeps its pins. Its five flops join existing leaves of the apb_clk and clk
+# trees. The old flag synchronizer, a hold buffer, two gates of the bridge
+# and four gates of the register file's state decode that the new cones
+# replace are removed.
+[frozen]
+start  = "$released/final/lir.def"
+keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
+except = ["u_control.core_seen*", "u_control.u_bridge.refuse_owed*", "u_control.u_bridge.core_was_down*",
+          "u_control.u_seen_sync.*", "u_control.u_core_flag_sync.*", "u_control.u_bridge._061_",
+          "u_control.u_bridge._109_", "hold9379", "u_control.u_regfile._0714_", "u_control.u_regfile._0715_",
+          "u_control.u_regfile._0721_", "u_control.u_regfile._0722_"]
+reason = "the mend's flops join existing clock leaves, and the gates that its new cones replace are removed"
+
+# Goals of the mend, written after one trial of its stages, as for
+# lir_eco. The netlist update maps the mend to 23 cells, and each of the 14
+# registers, macros and ports that the change reaches is allowed one repair
+# or hold cell, so the figure is 23 + 14. The route stage starts with 51
+# nets without wires, so the figure is 51 x 1.79, rounded up.
+[[goal]]
+figure = "cells_added"
+max    = 37
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 92
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -8,7 +8,7 @@ design  = "designs/lir_fast.json"
 # A run on a saved copy of a layout gives -D build=FOLDER.
 [vars]
 build  = "build/fast"
-closed = "build/lir"
+closed = "build/lir_mend"
 
 [files]
 synth = "$build/synth/lir_synth.v"
