@@ -13,7 +13,9 @@ chip integration needs; all three are in `doc/`.
 <img src="doc/images/lir_compact_wide_fast_route.png" alt="Routed layout of lir_compact_wide_fast" width="480">
 
 The picture shows the routed layout of `lir_compact_wide_fast` of run
-wf_r01 (drawn at commit eeb9038): six SRAM columns in data-flow order, the
+wf_r01 (drawn at commit eeb9038), as released before the reset flag's mend,
+which its ECO adds in the control unit without moving a cell: six SRAM
+columns in data-flow order, the
 eight node macros in four columns with the two climbing columns mirrored,
 the exact ways and the record macro, with the logic in the four strips
 between them, the control unit in the north band and the clock trunk along
@@ -26,11 +28,75 @@ congestion maps at global route. `make
 doc-picture-sweep` and `make doc-picture-eco-sweep` draw the cells and nets
 of the sweep change on the grade and on the 1.1 GHz block.
 
+## Release 1.8 (in progress)
+
+Release 1.8 mends the path of the core-in-reset flag from `rst_n` to the
+APB side in every database. The released RTL resampled the flag through two
+more `apb_clk` flops before the bridge used it, so the bridge first acted on
+a fall of `rst_n` at the third `apb_clk` edge after it. A transfer could
+then complete normally at that edge while the core was in reset, and after a
+short core reset the core served a request that the bridge had raised before
+it saw the flag and then aborted, so a STATUS write that ended with
+`apb_pslverr` still cleared CORE_RESET. Now the bridge reads the flag
+through one flop, so it refuses and aborts from the second edge after the
+fall and serves again from the fourth after the rise. After its reset the
+core arms only once the bridge's view, crossed to `clk` through `lir_sync`,
+has shown the core in reset and then out of it with the request low. A
+transfer that waits for an earlier acknowledge, or for the APB side's own
+reset, when the bridge first sees the flag is refused once the bridge is
+idle. Bergerac-LIR Interface, sections 7 to 9, gives the outcome at the
+ports and the software rule that follows from it, the Specification,
+section 6.2, the design, and Protocol models, rule H6, the rules that the
+handshake model checks (`make model`, with `make model-flag-fails` seeing
+the released path and three partial mends fail). The test
+`+test=reset_flag` (`eco/reset_flag/tb.patch` on a copy of the frozen
+testbench, `make reset-flag-bench`) sweeps short `rst_n` pulses around a
+STATUS write of 0x4 and around a read whose acknowledge rises before the
+fall at `apb_clk` periods of 5, 10 and 2 ns, and all three runs fail on the
+released flag path (`make reset-flag-bench-released`, run in CI).
+
+The mend is in the frozen RTL, and `eco/reset_flag/rtl.patch` holds the same
+change, which make takes back to rebuild the released layouts. Each database
+takes it as the following table gives.
+
+| Database | How it takes the mend |
+|---|---|
+| `lir` | an ECO on its layout as released, rebuilt in `build/released/lir` (`make lir-mend`, into `build/lir_mend`), because its flow placed the pins of a new layout of the mended RTL elsewhere (177 pins moved, so `lir_fast`'s frozen pins against it failed) |
+| `lir_eco` | a second ECO on the late change's layout as released, which make rebuilds in `build/released/eco` to the hash of release 1.7 |
+| `lir_fast` | laid out anew with the grade's flow |
+| `lir_fast_eco` | laid out anew with the grade's flow from the RTL after the sweep change; the metal-only change of releases 1.2 to 1.7 and its make file (`flow/sweep/sweep_flow.mk`) are outside the build and run at commit ffb108b |
+| `lir_eco_sweep` | a second ECO on the sweep change's layout as released, rebuilt in `build/released/eco_sweep` |
+| `lir_compact` | an ECO on its layout as released, rebuilt in `build/released/compact` (`make compact-mend`), because its layout of the mended RTL covered 4,443.6 um2 of cells in the utilization check's count against its goal of 4,428 |
+| `lir_compact_lp` | laid out anew with its flow |
+| `lir_compact_wide` | laid out anew with its flow |
+| `lir_compact_wide_fast` | an ECO on its layout as released, rebuilt in `build/released/compact_wide_fast` (`make compact-wide-fast-mend`), because its layout of the mended RTL covered 4,614.1 um2 of cells in the utilization check's count against its goal of 4,584 |
+
+Every released layout rebuilt to the hash that release 1.7 gives, before the
+ECO of the mend. The ECOs use the late change's stages, with a hold stage
+after the routed repair (`flow/eco/hold.tcl`); on the compact layouts the
+spare flops of the chains are carried into the new netlist and the netlist
+update puts four or five spare gates of the control unit's group in
+service. Each ECO configuration judges the mend against the released layout
+(frozen placement and clock tree but for the mend's cells) with goals of its
+own, written after one trial of the stages; the goals of the late and sweep
+changes were judged against their parents in releases 1.0 to 1.7.
+
+This session's sign-off runs (run record r40, each a whole run with
+`--record` on the working build) gave SIGNOFF PASS on all nine
+configurations. The first layout of `lir_fast_eco` failed the
+routing and DRC checks on a clock wire that the router had tapered on M7,
+and passed after the grade's trunk setting below unit clock gates. The
+three peak configurations' power and drop checks passed (drop 1.13% on
+`lir_compact_lp`, 1.22% on `lir_compact_wide`, 1.50% on
+`lir_compact_wide_fast`), and every own check passed on the nine layouts. A
+release run, one `make signoff` on a clean clone at the start of a session,
+has not been made, so release 1.8 is not signed off.
+
 ## Release 1.7
 
 Release 1.7 adds a ninth database, `lir_compact_wide_fast`, the 1.3 GHz
-grade of `lir_compact_wide` in the same compact slot. The nine databases
-are signed off: a clean clone of commit e9a487c ran `make signoff` once
+grade of `lir_compact_wide` in the same compact slot. Its nine databases
+were signed off: a clean clone of commit e9a487c ran `make signoff` once
 (run r39). It rebuilt the nine databases from committed files to the
 hashes below and gave SIGNOFF PASS with `--release` on every
 configuration, with nothing pending; the three peak configurations' power
@@ -136,14 +202,12 @@ the configurations side by side, with no layout stage run again). Run r39
 signed all nine off in one `make signoff`: the builds took 55 minutes, and
 the sign-off ran in three lanes side by side, two of whole runs at six
 threads and one of the peak configurations at three, beside the own
-checks. The figures below come from commit e9a487c, whose layouts are those
-of the runs named: full_r12b and eco_r01 are of release 1.0, fast_r05 of
-1.1, fast_eco_r02 of 1.2, esw_r02 of 1.3, cmp_r02 of 1.4, lp_r02, lp_r03
-and peak_r02 of 1.5, wide_r03 and wide_peak_r01 of 1.6 (the layout of
-commit a54a564, rebuilt unchanged since), and wf_r01 and wf_peak_r01 of
-1.7 (commit e630fec, the layout built with the settings of commit caff061).
-Each of these layouts rebuilt in run r39 to the hash it has here, and the
-sign-off figures of run r39 are those of the runs named.
+checks. The layouts of release 1.7 are those of the runs full_r12b and
+eco_r01 (release 1.0), fast_r05 (1.1), fast_eco_r02 (1.2), esw_r02 (1.3),
+cmp_r02 (1.4), lp_r02, lp_r03 and peak_r02 (1.5), wide_r03 and
+wide_peak_r01 (1.6), and wf_r01 and wf_peak_r01 (1.7); five of them are
+rebuilt in `build/released` as the start of the mend's ECO. The figures
+below are those of release 1.8's sign-off runs.
 
 ## Targets
 
@@ -157,33 +221,38 @@ a power limit each.
 | Target | lir | lir_eco | lir_eco_sweep | lir_compact | lir_compact_lp | lir_compact_wide | lir_fast | lir_fast_eco | lir_compact_wide_fast |
 |---|---|---|---|---|---|---|---|---|---|
 | Clock period, `clk` | 909 ps | 909 ps | 909 ps | 909 ps | 909 ps | 909 ps | 769 ps | 769 ps | 769 ps |
-| Latency, at most 30 cycles | 29 (full_r12b) | 29 (eco_r01) | 29 (esw_r02) | 29 (cmp_r02) | 29 (lp_r02) | 29 (wide_r03) | 29 (fast_r05) | 29 (fast_eco_r02) | 29 (wf_r01) |
-| Lookup rate, at least 990 M/s (1,170 at 769 ps) | 990.1 (full_r12b) | 990.1 (eco_r01) | 990.1 (esw_r02) | 990.1 (cmp_r02) | 990.1 (lp_r02) | 990.1 (wide_r03) | 1,170.3 (fast_r05) | 1,170.3 (fast_eco_r02) | 1,170.3 (wf_r01) |
+| Latency, at most 30 cycles | 29 (rf_lir) | 29 (rf_eco) | 29 (rf_eco_sweep) | 29 (rf_compact) | 29 (rf_compact_lp) | 29 (rf_compact_wide) | 29 (rf_fast) | 29 (rf_fast_eco) | 29 (rf_compact_wide_fast) |
+| Lookup rate, at least 990 M/s (1,170 at 769 ps) | 990.1 (rf_lir) | 990.1 (rf_eco) | 990.1 (rf_eco_sweep) | 990.1 (rf_compact) | 990.1 (rf_compact_lp) | 990.1 (rf_compact_wide) | 1,170.3 (rf_fast) | 1,170.3 (rf_fast_eco) | 1,170.3 (rf_compact_wide_fast) |
 | READY after `rst_n` rises, worst legal stream | edge 2,819, erratum (r18) | edge 2,819, erratum | edge 2,564 (r22) | edge 2,564 (RTL of r22) | edge 2,564 (gate-level run of lp_r02) | edge 2,564 (gate-level run of wide_r03) | edge 2,819, erratum (r18) | edge 2,564 (r18) | edge 2,564 (gate-level run of wf_r01) |
-| Setup, SS, slack >= 0 | +126.5 ps (full_r12b) | +126.5 ps (eco_r01) | +126.5 ps (esw_r02) | +104.7 ps (cmp_r02) | +157.5 ps (lp_r02) | +103.9 ps (wide_r03) | +77.6 ps (fast_r05) | +78.4 ps (fast_eco_r02) | +107.9 ps (wf_r01) |
-| Hold, FF, slack >= 0 | +3.8 ps (full_r12b) | +3.8 ps (eco_r01) | +4.4 ps (esw_r02) | +12.1 ps (cmp_r02) | +13.7 ps (lp_r02) | +8.4 ps (wide_r03) | +11.6 ps (fast_r05) | +11.7 ps (fast_eco_r02) | +4.4 ps (wf_r01) |
-| Insertion of `clk`, at most 350 ps (SS) | 324.4 ps (r12) | 324.4 ps (r13) | 324.4 ps (r22) | 315.2 ps (r25) | 323.9 ps (r29) | 323.8 ps (r33) | 332.9 ps (r16) | 340.1 ps (r20) | 307.9 ps (r36) |
-| Skew of `clk`, at most 80 ps (SS) | 43.5 ps (r12) | 43.4 ps (r13) | 43.4 ps (r22) | 50.9 ps (r25) | 60.8 ps (r29) | 44.6 ps (r33) | 43.3 ps (r16) | 44.8 ps (r20) | 41.2 ps (r36) |
-| SLVT share, at most 32% | 7.9% (r12) | 8.1% (r13) | 8.1% (r22) | 11.0% (r25) | 10.3% (r29) | 6.8% (r33) | 15.8% (r16) | 15.8% (r20) | 17.9% (r36) |
-| Static IR drop, at most 3% (estimate) | 1.28% (full_r12b) | 1.28% (eco_r01) | 1.28% (esw_r02) | 1.16% (cmp_r02) | 0.96% (lp_r02); 1.24% at peak (peak_r02) | 1.15% (wide_r03); 1.23% at peak (wide_peak_r01) | 1.56% (fast_r05) | 1.56% (fast_eco_r02) | 1.22% (wf_r01); 1.50% at peak (wf_peak_r01) |
+| Setup, SS, slack >= 0 | +126.5 ps (rf_lir) | +126.5 ps (rf_eco) | +126.5 ps (rf_eco_sweep) | +104.7 ps (rf_compact) | +119.4 ps (rf_compact_lp) | +166.5 ps (rf_compact_wide) | +99.9 ps (rf_fast) | +77.5 ps (rf_fast_eco) | +106.7 ps (rf_compact_wide_fast) |
+| Hold, FF, slack >= 0 | +3.83 ps (rf_lir) | +3.83 ps (rf_eco) | +4.35 ps (rf_eco_sweep) | +12.08 ps (rf_compact) | +13.41 ps (rf_compact_lp) | +6.20 ps (rf_compact_wide) | +13.89 ps (rf_fast) | +12.42 ps (rf_fast_eco) | +4.35 ps (rf_compact_wide_fast) |
+| Insertion of `clk`, at most 350 ps (SS) | 324.4 ps (r40) | 324.4 ps (r40) | 324.4 ps (r40) | 315.2 ps (r40) | 321.2 ps (r40) | 318.0 ps (r40) | 339.1 ps (r40) | 304.8 ps (r40) | 308.2 ps (r40) |
+| Skew of `clk`, at most 80 ps (SS) | 43.5 ps (r40) | 43.4 ps (r40) | 43.4 ps (r40) | 50.9 ps (r40) | 40.4 ps (r40) | 46.6 ps (r40) | 44.2 ps (r40) | 35.4 ps (r40) | 41.4 ps (r40) |
+| SLVT share, at most 32% | 7.9% (r40) | 8.1% (r40) | 8.1% (r40) | 11.0% (r40) | 12.1% (r40) | 10.0% (r40) | 17.5% (r40) | 13.8% (r40) | 17.9% (r40) |
+| Static IR drop, worst rail, at most 3% (estimate) | 1.28% (rf_lir) | 1.28% (rf_eco) | 1.28% (rf_eco_sweep) | 1.16% (rf_compact) | 1.07% (rf_compact_lp); 1.13% at peak (rf_compact_lp_peak) | 1.14% (rf_compact_wide); 1.22% at peak (rf_compact_wide_peak) | 1.50% (rf_fast) | 1.59% (rf_fast_eco) | 1.22% (rf_compact_wide_fast); 1.50% at peak (rf_compact_wide_fast_peak) |
 | Die and pins | 291.168 x 219.510 um (full_r12b) | same die and pins (eco_r01) | same die and pins (esw_r02) | 271.458 x 204.930 um, at most 55,850 um2 and 1.32 to 1.335 wide to high; pin order of lir_eco_sweep (cmp_r02) | same die, pins and order of lir_compact (lp_r02; pin order in its sign-off, die and pins compared since, run record r36) | same die, pins and order of lir_compact_lp (wide_r03; likewise) | same die and pins (fast_r05) | same die and pins (fast_eco_r02) | same die, pins and order of lir_compact_wide (wf_r01) |
-| Cells, at most 34,600 synthesized | 17,231 (full_r12b) | 17,356 (eco_r01) | 17,326 (esw_r02) | 17,326 (cmp_r02) | 17,347 (lp_r02) | 17,394 (wide_r03) | 17,287 (fast_r05) | 17,324 (fast_eco_r02) | 17,356 (wf_r01) |
-| Cells placed | 26,396 | 26,524 | 26,555 | 26,894 | 25,935 | 27,386 | 28,452 | 28,452 | 29,202 |
-| Power on the workload (line rate) at TT, estimate; lir_compact_lp at most 72 mW, lir_compact_wide at most 35 mW, lir_compact_wide_fast at most 41.4 mW | 80.3 mW (full_r12b) | 80.3 mW (eco_r01) | 80.3 mW (esw_r02) | 81.6 mW (cmp_r02) | 34.5 mW (lp_r02) | 29.7 mW (wide_r03) | 94.9 mW (fast_r05) | 94.9 mW (fast_eco_r02) | 35.2 mW (wf_r01) |
+| Cells, at most 34,600 synthesized | 17,225 (rf_lir) | 17,311 (rf_eco) | 17,326 (rf_eco_sweep) | 17,326 (rf_compact) | 17,328 (rf_compact_lp) | 17,316 (rf_compact_wide) | 17,360 (rf_fast) | 17,308 (rf_fast_eco) | 17,376 (rf_compact_wide_fast) |
+| Cells placed | 26,410 (rf_lir) | 26,540 (rf_eco) | 26,572 (rf_eco_sweep) | 26,912 (rf_compact) | 26,283 (rf_compact_lp) | 26,972 (rf_compact_wide) | 28,841 (rf_fast) | 29,679 (rf_fast_eco) | 29,217 (rf_compact_wide_fast) |
+| Power on the workload (line rate) at TT, estimate; lir_compact_lp at most 72 mW, lir_compact_wide at most 35 mW, lir_compact_wide_fast at most 41.4 mW | 80.3 mW (rf_lir) | 80.3 mW (rf_eco) | 80.3 mW (rf_eco_sweep) | 81.6 mW (rf_compact) | 34.7 mW (rf_compact_lp) | 29.5 mW (rf_compact_wide) | 94.9 mW (rf_fast) | 95.3 mW (rf_fast_eco) | 35.2 mW (rf_compact_wide_fast) |
 
-Each change and each compact database have goals of their own, set in their
-configurations before their first sign-off runs. They are given against
-their figures in the following table.
+Each change and each compact database have goals of their own. The goals
+of the mend's ECOs were written after one trial of their stages, the others
+before the first sign-off runs of their databases. In release 1.7 the late
+change added 137 cells of at most 150 and rerouted 507 nets of at most 550
+(eco_r01), the metal-only sweep change on the grade added no cell and
+rerouted 69 nets of at most 75 (fast_eco_r02), and the sweep change on
+`lir_eco` added 31 cells of at most 34 and rerouted 65 nets of at most 84
+(esw_r02). The goals of release 1.8 are given against its figures in the
+following table.
 
 | Database | Goals and figures |
 |---|---|
-| `lir_eco` (eco_r01) | cells added 137 of at most 150, nets rerouted 507 of at most 550 |
-| `lir_fast_eco` (fast_eco_r02) | cells added 0 of at most 0, nets rerouted 69 of at most 75, spares 42 of at most 44 |
-| `lir_eco_sweep` (esw_r02) | cells added 31 of at most 34, nets rerouted 65 of at most 84, worst setup +126.54 ps and hold +4.35 ps, no lower than `lir_eco`'s +126.54 ps and +3.83 ps |
-| `lir_compact` (cmp_r02) | standard cell area 4,408.0 of at most 4,428 um2 (`lir_eco_sweep`'s 4,354.1 plus 73.8 for the 23 spare groups it lacks); die 55,630 of at most 55,850 um2, width to height 1.3246 |
-| `lir_compact_lp` (lp_r02) | power on the workload 34.46 of at most 45.4 mW (`lir_compact`'s 81.63 less 80% of the 45.24 mW of avoidable macro energy, run record r27); standard cell area 4,343.7 of at most 4,428 um2 |
-| `lir_compact_wide` (wide_r03) | standard cell area 4,411.8 of at most 4,428 um2 (the compact derivative's goal) |
-| `lir_compact_wide_fast` (wf_r01) | standard cell area 4,553.1 of at most 4,584 um2 (`lir_compact_wide`'s 4,411.8 plus the 3.9% that `lir_fast` grew over `lir_eco`) |
+| `lir_eco` (rf_eco) | the mend against the released layout: cells added 23 of at most 37, nets rerouted 57 of at most 92 |
+| `lir_eco_sweep` (rf_eco_sweep) | the mend against the released layout: cells added 24 of at most 38, nets rerouted 62 of at most 99; worst setup +126.54 ps and hold +4.35 ps, no lower than `lir_eco`'s +126.54 ps and +3.83 ps of release run r21 |
+| `lir_compact` (rf_compact) | standard cell area 4,410.3 of at most 4,428 um2 (`lir_eco_sweep`'s 4,354.1 plus 73.8 for the 23 spare groups it lacks); die 55,630 of at most 55,850 um2; the mend: cells added 23 of at most 35, nets rerouted 65 of at most 99 |
+| `lir_compact_lp` (rf_compact_lp) | power on the workload 34.67 of at most 45.4 mW (`lir_compact`'s 81.63 less 80% of the 45.24 mW of avoidable macro energy, run record r27); standard cell area 4,368.0 of at most 4,428 um2 |
+| `lir_compact_wide` (rf_compact_wide) | standard cell area 4,341.9 of at most 4,428 um2 (the compact derivative's goal) |
+| `lir_compact_wide_fast` (rf_compact_wide_fast) | standard cell area 4,555.1 of at most 4,584 um2 (`lir_compact_wide`'s 4,411.8 plus the 3.9% that `lir_fast` grew over `lir_eco`); the mend: cells added 21 of at most 33, nets rerouted 76 of at most 85 |
 
 The cells-added goal of `lir_eco_sweep` allows one repair cell for each of
 the change's 14 new register paths and scan hops, rounded up path by path.
@@ -194,101 +263,116 @@ miss. The goal stays as committed (run record r22).
 The power of the compact databases on the workload falls into four
 groups, with leakage a part of each, given in the following table.
 
-| Group | `lir_compact` (cmp_r02) | `lir_compact_lp` (lp_r02) | `lir_compact_wide` (wide_r03) | `lir_compact_wide_fast` (wf_r01, 769 ps) |
+| Group | `lir_compact` (rf_compact) | `lir_compact_lp` (rf_compact_lp) | `lir_compact_wide` (rf_compact_wide) | `lir_compact_wide_fast` (rf_compact_wide_fast, 769 ps) |
 |---|---|---|---|---|
-| SRAM macros | 65.22 mW | 19.79 mW | 15.98 mW | 18.61 mW |
-| Clock network | 7.07 mW | 5.73 mW | 4.78 mW | 5.91 mW |
-| Registers | 6.62 mW | 6.56 mW | 6.53 mW | 7.75 mW |
-| Other logic | 2.72 mW | 2.37 mW | 2.42 mW | 2.97 mW |
-| Total | 81.63 mW | 34.46 mW | 29.72 mW | 35.24 mW |
+| SRAM macros | 65.22 mW | 19.80 mW | 15.98 mW | 18.61 mW |
+| Clock network | 7.07 mW | 5.83 mW | 4.62 mW | 5.91 mW |
+| Registers | 6.63 mW | 6.61 mW | 6.54 mW | 7.75 mW |
+| Other logic | 2.72 mW | 2.42 mW | 2.40 mW | 2.97 mW |
+| Total | 81.64 mW | 34.67 mW | 29.54 mW | 35.24 mW |
 | Leakage, part of these | 2.78 mW | 2.78 mW | 1.72 mW | 1.76 mW |
-| Drop at peak, VDD and VSS | | 1.24%, 1.11% at 76.31 mW (peak_r02) | 1.10%, 1.23% at 70.16 mW, node macros at 5.0 mW (wide_peak_r01) | 1.47%, 1.50% at 83.38 mW, node macros at 5.91 mW (wf_peak_r01) |
-| Drop on the workload, VDD and VSS | 1.16%, 1.05% | 0.96%, 0.86% | 1.01%, 1.15% | 1.22%, 1.22% |
+| Drop at peak, worst rail |  | 1.13% at 76.58 mW (rf_compact_lp_peak) | 1.22% at 69.99 mW (rf_compact_wide_peak) | 1.50% at 83.38 mW (rf_compact_wide_fast_peak) |
+| Drop on the workload, worst rail | 1.16% | 1.07% | 1.14% | 1.22% |
 
 The IR drop and power rest on the SRAMs' typical-only Liberty and are
 estimates, and the SRAM timing paths carry 10% more derate for the same
-reason. The content hashes of the final netlists and DEFs are given in the
-following table.
+reason. The content hashes of the final netlists and DEFs of release 1.8's
+layouts are given in the following table.
 
 | Database | File | sha256 |
 |---|---|---|
-| lir | `build/lir/final/lir.v` | `500723899c283986184bfe9a94e59697041f4da5b5b07b458eb69e12eb243c36` |
-| lir | `build/lir/final/lir.def` | `54cd28268bafd0399a264cb19bc175bd60445fd7083dc0c8be683c0bab7d2264` |
-| lir_eco | `build/eco/final/lir.v` | `02a4b58c78b491d3fe7131b7a594e225217df8dfc85531dbb7120b4afd9c63bd` |
-| lir_eco | `build/eco/final/lir.def` | `f0d35bb324eb7b2d8f70c6a78f6e901f33d5b46c48e0550807b0633250fd8b7d` |
-| lir_eco_sweep | `build/eco_sweep/final/lir.v` | `8bb21c910d5ee182f0fca607a47822ff2a49e762ce827c3c93df831707862064` |
-| lir_eco_sweep | `build/eco_sweep/final/lir.def` | `3e12630dbca6b23c9e7f4e83623b7f38c8a00780211da9611fae8914779c25f0` |
-| lir_compact | `build/compact/final/lir.v` | `561a9f205c701143f6cd8c3be3bef1c1fee9208e07331a4529226892f6e05753` |
-| lir_compact | `build/compact/final/lir.def` | `b9338ee8ff7e591d9b7f7595dbab16a7494fe233f5babdbb8b13d68d7ae7fac8` |
-| lir_compact_lp | `build/compact_lp/final/lir.v` | `450e8d6a28cb77c424e4e64a1979fbf9d0147387f4678ab1d3873fd9e889fa77` |
-| lir_compact_lp | `build/compact_lp/final/lir.def` | `42029c967ad7b21aba78110c4a4b6291643bd9ddd8c75e2465ba7da6a484644e` |
-| lir_compact_wide | `build/compact_wide/final/lir.v` | `3cd1c025a2463f0b57ba40227a316771331266c37f818d7c622394bbc6bd5a8f` |
-| lir_compact_wide | `build/compact_wide/final/lir.def` | `aa05773d41cb09a71f9b13bceb628b6042931171660ce101cbccac9afb2892cf` |
-| lir_compact_wide_fast | `build/compact_wide_fast/final/lir.v` | `e953c7a49f56131560366b4863a535fcfcdcaeae79d56d5ad7cd5e339e7b1995` |
-| lir_compact_wide_fast | `build/compact_wide_fast/final/lir.def` | `ecc233d0553cf2dc4b84732ce7ebfb875f02dba8c5465ca2cd3f7fd953689718` |
-| lir_fast | `build/fast/final/lir.v` | `9cf101d7b8993dbdedf13c07b84799171f54be1fad93698fa9d7cd8497db7ee5` |
-| lir_fast | `build/fast/final/lir.def` | `2b6c3016a0db69af56b8ec3ae10d7ebf25161c3f179629640c25bfe63450a590` |
-| lir_fast_eco | `build/fast_eco/final/lir.v` | `afd17d31e4a3d746deaa1a5a959667cb30338e2e4e212857779bd651ca2fded6` |
-| lir_fast_eco | `build/fast_eco/final/lir.def` | `fe40419e1547a16011f4bb6194c33d5acab0e26277ba95653a5236179917d62d` |
+| lir | `build/lir_mend/final/lir.v` | `4cb1ddf3baeffd116c75c0735d5e51690d1c691cf85f5868437c02e9897d7b5c` |
+| lir | `build/lir_mend/final/lir.def` | `70e67c737309639f9d6a431aa021bad617d41fa652a4a28fe296baa6029d79bf` |
+| lir_eco | `build/eco/final/lir.v` | `dd766d79d4c4be7c451abca717b2fc5a338442f73d9c393b3a16bbb3fcd154e6` |
+| lir_eco | `build/eco/final/lir.def` | `7ffc1c6504787605736a4e390bd718f8a58a7714084e27032bf93ff53e860e5b` |
+| lir_eco_sweep | `build/eco_sweep/final/lir.v` | `0c3e8ad0b23f1c38e921b6bdbfa3e8152c64a1ca854cc5ca6632ad5d7ad6f626` |
+| lir_eco_sweep | `build/eco_sweep/final/lir.def` | `87bec81683284d804970280ab491092d0d9f23c7db0e052b088f2d892e40e615` |
+| lir_compact | `build/compact_mend/final/lir.v` | `c55d13b56bd70492ef8d943dcd11689050184b077c22685855b89f26684b89e8` |
+| lir_compact | `build/compact_mend/final/lir.def` | `e74e205124a226db95f439fa7385c9908ae50a0abc661c5b31c9a21b803d2e5d` |
+| lir_compact_lp | `build/compact_lp/final/lir.v` | `3c63963f507278bf7da67498265ac08c991fb1be525e1b1e9b2e11710a0f1873` |
+| lir_compact_lp | `build/compact_lp/final/lir.def` | `1813ccc0935abe6e05412fbc5bcd2d0af55f2eed7f60847d884052ebcf4266b2` |
+| lir_compact_wide | `build/compact_wide/final/lir.v` | `8a224823036bf741e8eb0260570b4c39cc82234864beba23c3c9f967875beaf2` |
+| lir_compact_wide | `build/compact_wide/final/lir.def` | `66b58672683f8ff25601f50ff970ba1039dddefbf4984f12ea939717fcca8367` |
+| lir_compact_wide_fast | `build/compact_wide_fast_mend/final/lir.v` | `e3d725e61f504ba6e415f3cf155d7830434ea54b5125dfd1eabc09254cd6929b` |
+| lir_compact_wide_fast | `build/compact_wide_fast_mend/final/lir.def` | `6211dcb813fb612c5fd41c8d278ab4f60c09820630df2c78950309f34313c503` |
+| lir_fast | `build/fast/final/lir.v` | `49e2de289d59fcf7a40ea570ff688c6f18453cb76fa5a0088a93dc0aeec99215` |
+| lir_fast | `build/fast/final/lir.def` | `1203e78c42298da6461ef332ef996cdf12d7390a21deb957fb2648029c089d17` |
+| lir_fast_eco | `build/fast_eco/final/lir.v` | `b077e17eccdcef8cd10f3d91ff5c4372e9b84068ec39da90d0ea6991d47ca826` |
+| lir_fast_eco | `build/fast_eco/final/lir.def` | `af51e9eed4ddcc40c40f3226c89a8f49a8cc3fdc15660bdb5519a685ff7bd755` |
 
 ## Closed and open
 
 Closed:
 
-- Release 1.7 is signed off. One `make signoff` on a clean clone of commit
-  e9a487c (run r39) rebuilt the nine databases to the hashes above and gave
-  SIGNOFF PASS with `--release` on all nine configurations (29 checks on
-  `signoff/lir.toml`, 30 on each of the others), with nothing pending;
-  the power and drop checks of the three peak configurations passed,
-  every own check passed on each layout with the three peak windows, and
-  the sweep change's instance list matched its sign-off run. It took 4
-  hours 33 minutes: 55 minutes of builds, then the sign-off lanes (run
-  record r39).
-- `lir_compact_wide_fast` passed every sign-off check on its layout (run
-  wf_r01 on commit e630fec, 29 checks, with `--record` writing its row of
-  `runs/signoff.csv`): the frozen die, pins and pin order against
-  `lir_compact_wide`, the locked testbench on its synthesized and final
-  netlists at 769 ps, the equivalence of both netlists with the RTL,
-  mutants and coverage, 35.24 mW of at most 41.4 mW, and the cell area goal
-  of 4,584 um2 (4,553.1) included. Every own check passed on it: clock
-  insertion 307.9 ps and skew 41.2 ps over every leaf with the 13 gated
-  macro pins, SLVT 17.9%, utilization, the floorplan check with the grade's
-  columns, order and orientation, both modes' constraints, the four-state
-  reset check with `test_mode` at 0 and at 1, and scan shift through all
-  eight chains; the bad inputs of the clock and floorplan checks fail. Its
-  peak configuration's power and drop passed (run wf_peak_r01), and `make
-  wide-fast-peak-window` judges its window on a trace at 769 ps and fails on
-  a moved window. Run records r35 (floor trial) and r36 (layout and
-  sign-off).
-- The locked testbench passes its twelve runs on the node-wide RTL at
-  769 ps (`make wide-fast-bench`), with 29 cycles of latency, 1,170.35 M
-  lookups/s and READY at edge 2,564.
-- The plan review's findings V1 to V5 are closed as the design review,
-  section 12, states, V4 by the release run r39.
-- `lir_compact_lp` and `lir_compact_wide` now hold die, pins and pin order
-  to their parents' final DEFs: `signoff run --only frozen` with all three
-  passed on the release 1.6 builds (run record r36, section 7); their
-  layouts and hashes are unchanged. `lir_compact` holds the pin order of
-  `lir_eco_sweep` only, as its outline is smaller by design.
-- The clock, Vt and utilization checks' bad-input runs write logs of their
-  own, so each layout's check logs keep its own result.
-- `make lp-peak-window` judges the power change's peak window on a trace
-  of its 21 macros' `ce` and fails on a moved window, as `make
-  wide-peak-window` does for `lir_compact_wide`.
-- CI (42 steps, three groups side by side) passed on a clean clone on an
-  idle machine in 18 minutes 14 seconds, within the 20-minute aim (run
-  record r37).
+- The reset flag's mend is in the frozen RTL and in every database. The
+  reset flag's test passes at `apb_clk` 5, 10 and 2 ns on the mended RTL
+  and fails in all three runs on the released flag path; the frozen
+  testbench passes its ten runs; the four-state reset checks pass with
+  `test_mode` at 0 and 1; the handshake model passes its safety and
+  liveness runs with the flag path as built, and `make model-flag-fails`
+  sees the released path and three partial mends fail, each on its own
+  property (run record r40).
+- The released layouts of `lir`, `lir_eco`, `lir_eco_sweep`, `lir_compact`
+  and `lir_compact_wide_fast` rebuilt from the released RTL to the hashes of
+  release 1.7, and the mend was taken on each as an ECO; `lir_fast`,
+  `lir_fast_eco`, `lir_compact_lp` and `lir_compact_wide` were laid out
+  anew (table of section Release 1.8).
+- Sign-off runs of release 1.8 (run record r40, whole runs with `--record`):
+  SIGNOFF PASS on `lir`, `lir_eco`, `lir_eco_sweep`, `lir_compact`,
+  `lir_compact_lp`, `lir_compact_wide`, `lir_fast`, `lir_fast_eco` and
+  `lir_compact_wide_fast`; the power and drop checks of the three peak
+  configurations passed.
+- Every own check passed on the nine mended layouts: clock insertion and
+  skew over every register and macro clock pin, SLVT share, utilization,
+  the floorplan checks (with the spare gates that the compact ECOs put in
+  service), the mode checks on the new layouts, scan shift through all
+  eight chains, the four-state reset check with `test_mode` at 0 on all and
+  at 1 on the compact and sweep databases, and the three peak windows.
+- Interface sections 1, 5.1, 7, 8 and 9, the Specification, section 6.2,
+  the Integration Notes, section 4, and Protocol models state the mended
+  design: `apb_clk` at 5 ns or longer, CMD read back as written,
+  `scan_in` ignored while `scan_en` is 0, rule 4 reading STATUS after every
+  command and polling it while idle, and the edges at which transfers are
+  refused and served around a core reset.
+- Release 1.7 was signed off by run r39 (one `make signoff` on a clean
+  clone of commit e9a487c, SIGNOFF PASS with `--release` on all nine
+  configurations).
 
 Open, and limits of what was run:
 
-- `make signoff`'s lanes are not balanced. In run r39 the lane of the peak
-  configurations ended at 20:32, 47 minutes after the sign-off began,
-  lane B (four whole runs) at 22:38 and lane A (five) at 23:22, so its last
-  run ran alone for 44 minutes. The machine's used memory, sampled once a
-  minute, peaked at 35.1 GB of 47 with the three lanes and the own checks,
-  32.9 GB with two whole runs and 14.7 GB with one, so a third lane of
-  whole runs would take it to about 48 GB and is not added; moving a whole
-  run into lane C after the peak configurations has not been tried.
+- Release 1.8 has no release run: this session's sign-off runs were whole
+  runs with `--record` (not `--release`) on the working builds, made in
+  lanes beside other work, and `make signoff` in its new order (the
+  released layouts, the mend's ECOs, the new layouts) has not run end to
+  end on a clean clone. The new layouts were each built once, so no second
+  build has shown their hashes, and the layouts other than `lir_fast_eco`
+  were built before the grade's trunk setting was added, with the same
+  values.
+- The goals of the mend's ECOs on `lir_eco`, `lir_eco_sweep`,
+  `lir_compact` and `lir_compact_wide_fast` were written after one trial of
+  their stages. Their configurations judge the mend against the released
+  layouts, so the late change's goals against the closed block of 1.0 are
+  no longer judged; with the mend, `lir_eco` adds 160 cells to that block,
+  more than the late change's goal of 150, which applied to the late change
+  alone. `lir_fast_eco`, laid out anew, has no goals of its own; the
+  metal-only change's goals belonged to its released layout.
+- The new layouts of the compact derivative and its node-wide grade
+  (`make compact`, `make compact-wide-fast`, which CI takes through
+  placement) cover 4,443.6 and 4,614.1 um2 of cells, above their goals, so
+  those databases are the ECOs on their released layouts instead.
+- A transfer that starts while the APB side still sees the core in reset
+  and waits can be served once the core is out of reset, also where
+  `rst_n` falls again meanwhile, and a transfer opened at once after an APB
+  reset shorter than one `apb_clk` period that dropped a marked transfer
+  ends with `apb_pslverr` (Interface, section 9). The second case was
+  reached only in a scratch copy of the model, which has no check that a
+  given transfer is served.
+- No testbench run replays the model's case flag_seen_in_apb_reset, and the
+  four new counterexamples have no phases in `+test=model`; the reset
+  flag's test has no APB reset in it. The model's run times were taken on a
+  machine shared with sign-off runs.
+- The ECO own checks (`eco-checks`) run no mode check, on `lir_compact` and
+  `lir_compact_wide_fast` now as on the late change before.
 - The hold margin of `lir_compact_wide_fast` at FF is 4.35 ps, the least of
   the compact databases; a parent that times the block flat can read a few
   picoseconds less.
@@ -296,7 +380,7 @@ Open, and limits of what was run:
   grade without it were not run; the stage was judged by the cell area of
   the layout without it and by the sign-off passing with it.
 - Sizing the leaf buffers of `lir_compact_lp` (1.14 mW, run record r30)
-  stays untaken; that database stays as released.
+  stays untaken.
 - The node macros' saving against `lir_compact_lp` is the flat SRAM
   Liberty's: it gives a 256x256 macro the clock edge energy and leakage of
   a 256x128 one, and no model here gives the difference.
@@ -313,14 +397,15 @@ Open, and limits of what was run:
 - `lir`, `lir_eco` and `lir_fast` keep the sweep erratum (READY by edge
   2,819 on idle pairs).
 - The 1.1 GHz databases and the grades in the block's slot keep the trunk
-  rule at 0.16 um, whose wires the flow's extraction reads at a third to a
+  rule at 0.16 um (the grade after the sweep change not on the nets below a
+  unit's clock gate), whose wires the flow's extraction reads at a third to a
   half of the sign-off's resistance. On `lir_eco_sweep` this is why the
   router's views read hold 9 to 23 ps higher than the sign-off on the scan
   hops into ROOT's slot register (run record r25), so on the released
   databases only the sign-off judges hold there.
 - The router's aimed view and the sign-off differ by about 110 ps of setup
-  on `lir_compact_wide_fast` (-7.1 against +107.9 ps); only the sign-off
-  judges timing.
+  on `lir_compact_wide_fast` (-7.3 against +106.7 ps); only the sign-off
+  judges timing, and the mend's ECO judged the change's own endpoints.
 - No check here judges crosstalk. On `lir_eco_sweep` a new net beside
   ROOT's gated clock took 0.011 ps from the block's worst hold before one
   hold buffer was added on that scan hop (specification, section 12.4).
@@ -338,15 +423,16 @@ Open, and limits of what was run:
   80 slots around that take, and the unpadded edges (1,412, 1,034, 260) are
   the model's. No run releases `rst_n` inside the reset synchronizer's
   recovery window.
-- The fallback configuration of the grade's sweep change
-  (`signoff/lir_fast_eco_placed.toml`) was written after the metal-only
-  change's first sign-off run, and no layout was built for it.
-- Hold at FF has 3.8 to 4.4 ps of margin on the 1.1 GHz databases, 11.6
-  to 11.7 ps on the grades in the block's slot, 12.1 and 13.7 ps on the
-  first two compact databases, 8.4 ps on `lir_compact_wide` and 4.35 ps on
-  `lir_compact_wide_fast`.
+- The fallback configuration of the grade's metal-only sweep change
+  (`signoff/lir_fast_eco_placed.toml`) stays with that change outside the
+  build, and no layout was built for it.
+- Hold at FF has 3.83 to 4.35 ps of margin on the 1.1 GHz databases, 13.89
+  and 12.42 ps on the grades in the block's slot, 12.08 and 13.41 ps on the
+  first two compact databases, 6.20 ps on `lir_compact_wide` and 4.35 ps on
+  `lir_compact_wide_fast` (release 1.8's runs).
 - Ten mutant survivors of release 1.1 stay with their reasons (run record
-  r15).
+  r15); the reset flag's test kills the one of `u_core_flag.held`, which
+  the frozen testbench cannot.
 - The kit has one set of extraction rules, so every corner's SPEF is the
   same nominal extraction, and the DRC deck samples a fifth of the die's
   windows in each run.
@@ -382,36 +468,43 @@ grade the same way after its lock, design and bench checks at 769 ps. One
 step judges the three peak windows and their moved windows. The patched
 sources are written first; then three groups of steps that share no build
 folder run side by side (the 1.1 GHz block; the late and sweep changes
-with the compact derivative; the derivatives with gated macros): 42 steps
-in all. On an idle machine a clean clone of commit ce65edf with an empty
-HOME passed all 42 in 18 minutes 14 seconds (run record r37), within the
-20-minute aim. Other targets:
+with the compact derivative; the derivatives with gated macros): 44 steps
+in all, the reset flag's test and its run on the released flag path among
+them. On an idle machine a clean clone of commit ce65edf with an empty HOME
+passed the 42 steps of that commit in 18 minutes 14 seconds (run record
+r37), within the 20-minute aim; the two steps added since take about two
+minutes in the group of the 1.1 GHz block and were not timed on an idle
+machine. Other targets:
 
 | Target | Result |
 |---|---|
-| `make` | the closed block to GDS, its hand-off views and pictures |
+| `make` | the closed block's flow on the mended RTL to GDS, its hand-off views and pictures in `build/lir/` (not the database, whose pins it places elsewhere) |
+| `make lir-mend`, `lir-mend-checks`, `lir-mend-handoff` | the closed block as released in `build/released/lir/` and the mend as an ECO on it in `build/lir_mend/`, with its own checks and views |
 | `make signoff` | the nine databases from committed files, the whole sign-off command with `--release` on each configuration, the three peak configurations' power and drop checks, and every own check on each with the three peak windows; fails unless all pass |
-| `make eco` | the late change on the closed database in `build/eco/` |
+| `make eco` | the closed block and the late change as released in `build/released/`, and the reset flag's mend as an ECO on the late change's layout in `build/eco/`; `make eco-checks` and `make handoff-eco` give its own checks and views |
+| `make reset-flag-bench`, `make reset-flag-bench-released`, `make reset-flag-bench-derived` | the reset flag's test at `apb_clk` 5, 10 and 2 ns on the mended RTL, the same runs failing on the released flag path, and the test on the RTL of `lir_eco_sweep` and `lir_compact_wide` |
+| `make released-src`, `make GRADE=released final` | the RTL as released (the mend taken back) and the closed block's layout from it |
 | `make fast` | the 1.3 GHz grade to GDS with its views and pictures in `build/fast/`; `make GRADE=fast TARGET` runs any flow or check target on it |
-| `make sweep` | the sweep change on the grade's released layout in `build/fast_eco/`, with the instance list and the paths of the change (`make sweep-report`) |
-| `make sweep-checks`, `make sweep-handoff` | the own checks and the hand-off views of the sweep change |
+| `make GRADE=fast_eco gds handoff` | the grade after the sweep change, laid out anew in `build/fast_eco/` |
 | `make sweep-bench`, `make sweep-bench-released`, `make sweep-model` | the patched bench at 769 ps, the same bench failing on the released RTL, and the protocol models of the patched copy |
-| `make eco-sweep` | the sweep change on the late change's layout in `build/eco_sweep/`; `make eco-sweep-report`, `eco-sweep-checks`, `eco-sweep-handoff` and `eco-sweep-instances-check` give its instance list and paths, own checks, views and the list's comparison with a sign-off run |
+| `make eco-sweep` | the sweep change as released on the late change's released layout in `build/released/eco_sweep/`, and the mend as an ECO on it in `build/eco_sweep/`; `make eco-sweep-report` gives the released change's instance list and paths, and `eco-sweep-checks` and `eco-sweep-handoff` the mended database's own checks and views |
 | `make eco-sweep-bench`, `make eco-sweep-bench-released`, `make check-xprop-test` | the sweep bench at 909 ps, the same bench failing on `lir_eco`'s RTL, and the reset check with `test_mode` at 1 |
-| `make compact` | the compact derivative to GDS with its views and pictures in `build/compact/`; `make GRADE=compact TARGET` runs any flow or check target on it, and `make GRADE=compact congestion-map` draws its congestion map at global route |
+| `make compact` | the compact derivative's flow on the mended RTL to GDS in `build/compact/` (not the database, whose cells it lays out over the goal); `make GRADE=compact TARGET` runs any flow or check target on it, and `make GRADE=compact congestion-map` draws its congestion map at global route |
+| `make compact-mend`, `compact-mend-checks`, `compact-mend-handoff` | the compact derivative as released in `build/released/compact/` and the mend as an ECO on it in `build/compact_mend/`, with its own checks and views |
 | `make compact-lp` | the power change to GDS with its views and pictures in `build/compact_lp/`; `make GRADE=compact_lp TARGET` runs any flow or check target on it |
 | `make power-src`, `make power-bench`, `make power-gate-fails`, `make power-gate-open-fails` | the power change's patched copy, its testbench at 909 ps, and the gate assertions stopping a late gate and a gate held open |
 | `make compact-wide` | the node-wide derivative to GDS with its views and pictures in `build/compact_wide/`; `make GRADE=compact_wide TARGET` runs any flow or check target on it, `make GRADE=compact_wide hop-slack` gives the slack of each hop between units and `make GRADE=compact_wide congestion-map` its congestion map |
 | `make wide-src`, `make wide-bench`, `make wide-model-fails`, `make wide-gate-fails`, `make wide-gate-open-fails` | the node-wide derivative's patched copy, its testbench at 909 ps, the testbench failing with an OR-write node macro model, and the gate assertions stopping a late gate and a gate held open |
-| `make compact-wide-fast` | the 1.3 GHz grade of the node-wide derivative to GDS with its views and pictures in `build/compact_wide_fast/`; `make GRADE=compact_wide_fast TARGET` runs any flow or check target on it, `hop-slack` among them |
+| `make compact-wide-fast` | the 1.3 GHz grade of the node-wide derivative's flow on the mended RTL to GDS in `build/compact_wide_fast/` (not the database, whose cells it lays out over the goal); `make GRADE=compact_wide_fast TARGET` runs any flow or check target on it, `hop-slack` among them |
+| `make compact-wide-fast-mend`, `compact-wide-fast-mend-checks`, `compact-wide-fast-mend-handoff` | the grade as released in `build/released/compact_wide_fast/` and the mend as an ECO on it in `build/compact_wide_fast_mend/`, with its own checks and views |
 | `make wide-fast-bench` | the locked testbench on the node-wide RTL at 769 ps |
 | `make lp-peak-window`, `make wide-peak-window`, `make wide-fast-peak-window`, each with `-fails` | the peak window of each peak configuration judged on a trace of every macro's `ce` at its period, and the same check failing on a window whose start moved by half a frame |
 | `make hold-record` | the hold and spare clock tables of run record r19, from a built grade and its sign-off run fast_r05 |
-| `make handoff`, `make handoff-eco`, `make GRADE=compact handoff`, `make GRADE=compact_lp handoff`, `make GRADE=compact_wide handoff`, `make GRADE=compact_wide_fast handoff` | GDS, LEF abstract, netlists, Liberty at SS, TT and FF, SPEF per corner, SDC per mode and a manifest |
+| `make lir-mend-handoff`, `make handoff-eco`, `make GRADE=fast handoff`, `make GRADE=fast_eco handoff`, `make eco-sweep-handoff`, `make compact-mend-handoff`, `make GRADE=compact_lp handoff`, `make GRADE=compact_wide handoff`, `make compact-wide-fast-mend-handoff` | GDS, LEF abstract, netlists, Liberty at SS, TT and FF, SPEF per corner, SDC per mode and a manifest of each database |
 | `make check-routed`, `check-xprop`, `check-scan` | the own checks of clock, Vt, utilization, reset state and scan chains |
 | `make paths` | the worst paths of the routed block by class and into each stage |
 | `make bench`, `make eco-bench` | every bench run on the frozen and the patched RTL |
-| `make model` | the protocol models (outside CI, about three minutes) |
+| `make model`, `make model-flag-fails` | the protocol models, the handshake model in a safety and a liveness run (outside CI, about five minutes on a shared machine), and the handshake model failing on the released flag path and three partial mends |
 
 `build/` may be a link to a folder elsewhere; a clean checkout makes it.
 The runs and their records are in `runs/`.
