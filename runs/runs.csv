@@ -79,3 +79,16 @@ wf_leaves_slack,d8e94ff-dirty,signoff,107.9,,4.4,,,,
 wf_r01,e630fec,signoff,107.9,0.0,4.4,0,0,29202,4553.1
 wf_peak_r01,e630fec,signoff,,,,,,,
 r39_release_compact_wide_fast,e9a487c,signoff,107.9,0.0,4.4,0,0,29202,4553.1
+rf_fast_eco_first,2f6ba73,signoff,68.6,0.0,8.7,0,,29331,4610.9
+rf_compact_wide_fast,2f6ba73,signoff,106.7,0.0,4.3,0,0,29217,4555.1
+rf_compact_lp,0776d43,signoff,119.4,0.0,13.4,0,0,26283,4368.0
+rf_compact_wide,0776d43,signoff,166.5,0.0,6.2,0,0,26972,4341.9
+rf_compact_lp_peak,0776d43,signoff,,,,,,,
+rf_compact_wide_fast_peak,0776d43,signoff,,,,,,,
+rf_compact_wide_peak,0776d43,signoff,,,,,,,
+rf_eco_sweep,a7a02d3,signoff,126.5,0.0,4.3,0,0,26572,4356.3
+rf_fast_eco,a7a02d3,signoff,77.5,0.0,12.4,0,0,29679,4663.1
+rf_compact,a7a02d3,signoff,104.7,0.0,12.1,0,0,26912,4410.3
+rf_eco,a7a02d3,signoff,126.5,0.0,3.8,0,0,26540,4353.1
+rf_lir,08baa19,signoff,126.5,0.0,3.8,0,0,26410,4323.1
+rf_fast,08baa19,signoff,99.9,0.0,13.9,0,0,28841,4606.0
