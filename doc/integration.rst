@@ -313,16 +313,25 @@ reason, and the nets rerouted with their layers. The runs table in
   ``lir_compact_wide_fast`` (run wf_r01). Timed flat
   inside a parent, hold can read a few picoseconds worse than the block
   alone, so the parent must time the block flat or keep that margin.
-- No testbench run uses ``test_mode`` at 1. The reset bypass for the tester
-  is simulated only by the four-state reset check with ``test_mode`` at 1
-  and ``scan_en`` at 0, on the RTL and the final netlist of ``lir_eco`` and
-  ``lir_fast_eco`` and, in ``make eco-sweep-checks``, of ``lir_eco_sweep``.
-  It drives ``in_valid`` known from the rise of ``rst_n``, as Bergerac-LIR
-  Interface, section 7, requires in test mode.
-- With ``test_mode`` at 1 the APB side's core-in-reset flag is not
-  stretched, so a ``rst_n`` pulse shorter than one ``apb_clk`` period may go
-  unseen by the APB side. This was found by reading the RTL and is not
-  simulated.
+- The reset bypass for the tester is simulated by the four-state reset
+  check with ``test_mode`` at 1 and ``scan_en`` at 0, on the RTL and the
+  final netlist of ``lir_eco`` and ``lir_fast_eco`` and, in ``make
+  eco-sweep-checks``, of ``lir_eco_sweep``, and by the RTL test of short
+  core resets in test mode (``make reset-test-mode-bench``). Both drive
+  ``in_valid`` known from the rise of ``rst_n``, as Bergerac-LIR Interface,
+  section 7, requires in test mode. No other testbench run uses
+  ``test_mode`` at 1.
+- With ``test_mode`` at 1 the core's reset net follows ``rst_n``, so a
+  pulse that holds no rising edge of ``clk`` resets no flop of the core,
+  while the APB side sees it as in ``func``. A transfer that the core served
+  before the APB side saw the pulse can then end with ``apb_pslverr`` and
+  keep its effect. CORE_RESET is set all the same, so software rule 4 of
+  Bergerac-LIR Interface, section 8, writes the tables again. Likewise an
+  ``apb_rst_n`` pulse that holds no rising edge of ``apb_clk`` resets
+  nothing, so a master that drops its transfer on such a pulse can see the
+  next transfer complete with the dropped one's answer. In test mode the
+  tester must hold each ``apb_rst_n`` pulse over an ``apb_clk`` edge. Neither
+  case of ``apb_rst_n`` is simulated or modelled.
 - The drop is judged with ideal supplies at the M9 straps, not from the
   chip's bumps.
 - The spare groups of the grades (four scan flops, a clock gate and

@@ -129,7 +129,7 @@ idle-slot rule, the following bounds hold:
   bound, given below.
 
 A transfer that ends with ``apb_pslverr`` has no effect, and its read data
-is not defined.
+is not defined. Section 7 gives the one exception, in test mode.
 
 The bound on READY that each database meets is given in the following table,
 with the legal stream that gives its worst case and that case's time at the
@@ -200,7 +200,7 @@ Bits   Field       Meaning
 0      BUSY        a command is in flight, from its CMD write until its
                    token leaves the pipeline
 1      READY       the exact sweep has finished
-2      CORE_RESET  set by every core reset, cleared by writing 1
+2      CORE_RESET  set by every pulse of ``rst_n``, cleared by writing 1
 31:3   zero
 =====  ==========  =========================================================
 
@@ -359,7 +359,14 @@ leaves reset as ``rst_n`` rises. ``in_valid`` must then be 0 or 1 at every
 rising edge of ``clk`` from the rise of ``rst_n``, and descriptors are
 accepted from the first edge. An unknown ``in_valid`` at the first edge
 reaches the take logic, and four-state simulation of the netlist then keeps
-the sweep and READY unknown.
+the sweep and READY unknown. The APB side sees every pulse of ``rst_n`` as
+with ``test_mode`` at 0, so the ``apb_clk`` edges of the table hold. Each
+domain is reset only at the rising edges of its clock that a pulse of its
+reset pin holds. A ``rst_n`` pulse that holds no ``clk`` edge drops no
+descriptor and resets no register of the core, but sets CORE_RESET, and a
+transfer that the core served before the APB side saw the pulse can then end
+with ``apb_pslverr`` although it took effect. An ``apb_rst_n`` pulse that
+holds no ``apb_clk`` edge has no effect.
 
 ================
 8 Software rules

@@ -140,6 +140,21 @@ at the fall. Otherwise the transfer started while the core was still seen in
 reset, and Bergerac-LIR Interface, sections 7 and 9, allow it to be served once
 the core is out of reset.
 
+In test mode (``make model-test-mode``) the core's flops take ``rst_n`` as
+their synchronous reset at each ``clk`` edge, the flag path is as in
+``func``, and at least three ``clk`` edges fall in every ``apb_clk`` period.
+Every check holds but one: a transfer that ends with ``pslverr`` can keep its
+effect, because a ``rst_n`` pulse that holds no ``clk`` edge resets no flop
+of the core, so a DATA or CMD write that the core served before the bridge
+saw the flag, or just after, stands. In place of that check the run asks
+that every transfer that ends with ``pslverr`` leave CORE_RESET at 1. The
+safety run has 16,172,130 states (57 s), and the liveness run, with one
+transfer number because it reads none, 1,276,560 states (17 s). ``make
+model-test-mode-fails`` sees the dropped check fail, the safety run fail at
+two ``clk`` edges in a period, and the liveness run fail with the flag
+following ``rst_n``, as before its test bypass was removed, where the core
+never arms after a pulse between two ``apb_clk`` edges.
+
 1.4 What is left out
 --------------------
 
@@ -149,6 +164,9 @@ Software takes a completed commit at the edge that registers ``apb_pready``, so
 an APB reset between that edge and the completion is not modelled. No check
 asks that a given transfer be served, so a transfer that a short APB reset
 leaves marked (Bergerac-LIR Interface, section 9) passes.
+In test mode the model keeps the APB side's reset synchronizer, which the
+block bypasses as well, so an ``apb_rst_n`` pulse that holds no ``apb_clk``
+edge is not modelled.
 Metastable resolution is covered only through the interleaving of the two clocks.
 The data paths are reduced to transfer numbers.
 
@@ -269,7 +287,8 @@ H6    The core-in-reset flag is cleared by ``rst_n`` at once and is     short_co
       with ``pslverr`` once the bridge is idle, even if the flag has
       released by then. A transfer that starts to wait later can be
       served once the core is out of reset. The flag takes priority
-      over ``ack`` in the same edge.
+      over ``ack`` in the same edge. The flag's synchronizer has no
+      test bypass, so all of this holds with ``test_mode`` at 1.
 H7    After its reset the core ignores ``req`` until the bridge's       unarmed_core_takes_request,
       view of the flag, carried to ``clk`` by two flops, has shown      core_armed_before_flag
       the core in reset and then out of reset with ``req`` low. The

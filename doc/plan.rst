@@ -424,7 +424,8 @@ released through ``lir_reset_sync`` (two stages). Functional flops use the
 synchronized reset synchronously or have none, because no ASAP7 scan flop has
 an asynchronous reset. The synchronizer stretches a pulse of any width to at
 least two clock cycles, so every pulse resets the whole domain. In
-``test_mode`` the synchronizers are bypassed. The bypass select is an
+``test_mode`` the synchronizers of the two reset nets are bypassed, and a
+pulse then resets a domain's flops only at the clock edges that it holds. The bypass select is an
 instantiated ASAP7 AND-OR cell (AO22x2), which synthesis keeps as written, so
 with ``test_mode`` at 0 the timer blocks each reset pin at that cell and the
 pin reaches only the synchronizers' clear pins.
@@ -448,7 +449,8 @@ Reset           Effect
 
 The APB side holds a core-in-reset flag, which ``rst_n`` sets asynchronously
 and a two-stage apb_clk synchronizer releases at the second apb_clk edge
-after the rise. The bridge reads the flag through one more apb_clk flop, so
+after the rise. This synchronizer has no test bypass, because the flag
+drives no reset net, so the APB side sees every pulse in both modes. The bridge reads the flag through one more apb_clk flop, so
 that all its flops take the same value of the flag at an edge even when
 ``rst_n`` falls close to it, and that flop has a whole apb_clk period to
 settle. The bridge therefore acts on a fall from the second apb_clk edge
@@ -474,8 +476,12 @@ has been lowered, so the core performs no access after a reset for a
 transfer that then ends with ``apb_pslverr``. The handshake needs at least
 two clk edges between any two apb_clk edges, which the ratio of 5.5 gives
 (see Protocol models). STATUS.CORE_RESET is set by every core reset and
-cleared by software, so the control plane learns that the roots and defaults
-were lost.
+while the core's view of the flag shows it in reset, and it is cleared by
+software, so the control plane learns that the roots and defaults may have
+been lost. The second term covers a test-mode pulse that holds no clk edge,
+which resets no flop of the core. The result register's clock gate opens
+at every clk edge in reset and at the edge after the last one, so a result
+loaded at a reset's only edge is cleared at the next.
 
 6.3 Modes and scan
 ------------------

@@ -113,6 +113,7 @@ $(XCHECK_TEST_BENCH): tb/lir_xcheck_tb.sv tests/cases/xcheck_test_mode.sed
 	@mkdir -p $(@D)
 	@sed -f tests/cases/xcheck_test_mode.sed $< > $@
 	@grep -q "\.test_mode *(1'b1)" $@ && grep -q 'always @(posedge rst_n)' $@ \
+	  && grep -q '^    repeat (4) @(posedge apb_clk);$$' $@ \
 	  || { echo "xcheck_test_mode.sed no longer changes the bench"; rm -f $@; exit 1; }
 
 # $(call xprop_served,VARIABLE) turns the pass line in VARIABLE into a fail

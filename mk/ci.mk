@@ -79,7 +79,8 @@ ci-early:
 # compact derivative, and the derivatives with gated macros. Their output is
 # shown group by group.
 CI_GROUPS := block changes gated
-CI_STEPS_block   := ci-signoff reset-flag-bench reset-flag-bench-released ci-flow check-floorplan-fails check-modes-fails equivalence \
+CI_STEPS_block   := ci-signoff reset-flag-bench reset-flag-bench-released reset-test-mode-bench reset-test-mode-bench-unmended \
+                    ci-flow check-floorplan-fails check-modes-fails equivalence \
                     check-xprop-test check-xprop-test-fails check-xprop check-xprop-fails check-scan check-scan-fails \
                     ci-early
 CI_STEPS_changes := ci-eco-signoff \

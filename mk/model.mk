@@ -12,7 +12,7 @@ RUMUR         ?= rumur
 MODEL_CC      ?= gcc
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16 -pthread
 
-.PHONY: model model-flag-fails
+.PHONY: model model-flag-fails model-test-mode model-test-mode-fails
 .PRECIOUS: $(MODEL_OUT)/%.c $(MODEL_OUT)/%.verifier
 model: $(MODEL_NAMES:%=$(MODEL_OUT)/%.pass)
 
@@ -104,5 +104,78 @@ $(MODEL_OUT)/flag/%.fails: $(MODEL_SRC)/lir_handshake.m
 	found=$$(grep -A2 "error trace for the error" $(@D)/$*.log | sed -n 3p); \
 	echo "$*: $$found"; \
 	echo "$$found" | grep -qE "$(EXPECT_$*)" || \
+	{ echo "$*: stopped on another property, trace in $(@D)/$*.log"; exit 1; }
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Test mode
+# ------------------------------------------------------------------------------
+
+# Switches are NAME=VALUE words, each setting one constant of the source.
+model_switch_name    = $(word 1,$(subst =, ,$(1)))
+model_switch_value   = $(word 2,$(subst =, ,$(1)))
+model_switches       = $(foreach s,$(1),-e 's/^\(  $(call model_switch_name,$(s)) *: \)[^;]*;/\1$(call model_switch_value,$(s));/')
+model_switches_found = $(foreach s,$(1),grep -q "^  $(call model_switch_name,$(s)) *: $(call model_switch_value,$(s));" $(2) &&) true
+
+# The test-mode runs take three clk edges in every apb_clk period, because at
+# two CORE_RESET can rise one clk edge after the pslverr that it must cover,
+# and an acknowledge of the aborted request can reach the idle bridge. The
+# specification's clocks give 5.5. The liveness run takes one transfer
+# number, which loses nothing because it writes the numbers but never reads
+# them, and brings the run from about 260 s down to about 15 s.
+TEST_RUNS              := safety liveness
+
+SWITCH_safety          := TEST_MODE=true CLK_EDGES_MIN=3 EFFECT_CHECK=false LIVENESS_RUN=false
+SWITCH_liveness        := TEST_MODE=true CLK_EDGES_MIN=3 EFFECT_CHECK=false LIVENESS_RUN=true ID_COUNT=1
+
+model-test-mode: $(TEST_RUNS:%=$(MODEL_OUT)/test_mode/%.pass)
+
+.PRECIOUS: $(MODEL_OUT)/test_mode/%.m $(MODEL_OUT)/test_mode/%.c
+
+$(MODEL_OUT)/test_mode/%.m: $(MODEL_SRC)/lir_handshake.m
+	@mkdir -p $(@D)
+	sed $(call model_switches,$(SWITCH_$*)) $< > $@
+	@$(call model_switches_found,$(SWITCH_$*),$@) || \
+	 { echo "$@: switches not found in $<"; rm -f $@; exit 1; }
+
+$(MODEL_OUT)/test_mode/%.c: $(MODEL_OUT)/test_mode/%.m
+	$(RUMUR) --threads $(MODEL_THREADS) --counterexample-trace diff --output $@ $<
+
+# Each variant must stop on one of the properties named for it: the effect
+# check that the test-mode runs drop, the period of two clk edges that they
+# exclude, and the flag path before its mend, whose core never arms again
+# after a rst_n pulse that holds a clk edge but no apb_clk edge.
+TEST_VARIANTS          := effect_check two_clk_edges flag_bypass
+
+SWITCH_effect_check    := TEST_MODE=true CLK_EDGES_MIN=3 EFFECT_CHECK=true LIVENESS_RUN=false
+SWITCH_two_clk_edges   := TEST_MODE=true CLK_EDGES_MIN=2 EFFECT_CHECK=false LIVENESS_RUN=false
+SWITCH_flag_bypass     := $(SWITCH_liveness) FLAG_BYPASS=true
+
+EXPECT_effect_check    := took effect after the core reset
+EXPECT_two_clk_edges   := cleared CORE_RESET|left CORE_RESET at 0|acknowledge rose while no request was open
+EXPECT_flag_bypass     := liveness property "transfers end and are served" violated
+
+model-test-mode-fails: $(TEST_VARIANTS:%=$(MODEL_OUT)/test_mode_fails/%.fails)
+
+$(MODEL_OUT)/test_mode_fails/%.fails: $(MODEL_SRC)/lir_handshake.m
+	@mkdir -p $(@D)
+	@rm -f $@
+	sed $(call model_switches,$(SWITCH_$*)) $< > $(@D)/$*.m
+	@$(call model_switches_found,$(SWITCH_$*),$(@D)/$*.m) || \
+	 { echo "$*: switches not found in $<"; exit 1; }
+	$(RUMUR) --threads $(MODEL_THREADS) --counterexample-trace diff --output $(@D)/$*.c $(@D)/$*.m
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(@D)/$*.verifier $(@D)/$*.c
+	@timeout $(MODEL_LIMIT_S) $(@D)/$*.verifier > $(@D)/$*.log 2>&1; \
+	status=$$?; \
+	grep -E "states, |error\(s\) found|No error found" $(@D)/$*.log; \
+	if [ $$status -eq 124 ]; then \
+	  echo "$*: cut off after $(MODEL_LIMIT_S) s"; exit 1; \
+	elif [ $$status -eq 0 ]; then \
+	  echo "$*: passed, but must fail"; exit 1; \
+	fi; \
+	found=$$( { grep -A2 "error trace for the error" $(@D)/$*.log | sed -n 3p; \
+	            grep -m1 "liveness property .* violated" $(@D)/$*.log; } | head -1 ); \
+	echo "$*: $$found"; \
+	echo "$$found" | grep -qE '$(EXPECT_$*)' || \
 	{ echo "$*: stopped on another property, trace in $(@D)/$*.log"; exit 1; }
 	@touch $@

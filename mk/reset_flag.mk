@@ -1,5 +1,5 @@
 # ==============================================================================
-# reset_flag.mk        Core reset flag test on mended and released RTL
+# reset_flag.mk        Core reset flag and test-mode reset tests
 # ==============================================================================
 
 RF_BUILD    := build/reset_flag
@@ -129,11 +129,101 @@ reset-flag-bench-released: $(RF_RELEASED_BINARY)
 	@echo "the reset_flag runs fail on the released flag path, as they must"
 
 # ------------------------------------------------------------------------------
+# Core reset in test mode
+# ------------------------------------------------------------------------------
+# The patched bench keeps test_mode at 1, so rst_n bypasses the reset
+# synchronizers and reaches the core's flops directly, and pulses it between
+# STATUS reads at the same apb_clk periods as the flag runs. timeout stops a
+# run that never ends and leaves its message as the log's last line.
+RTM_TIMEOUT := 120
+
+define RTM_RUNS
+bypass_5ns   +test=reset_test_mode +apb_period_ns=5
+bypass_10ns  +test=reset_test_mode +apb_period_ns=10
+bypass_2ns   +test=reset_test_mode +apb_period_ns=2
+endef
+
+# The runs of one binary, named by RTM_RUN_BINARY, into RTM_RUN_LOGS
+RTM_RUN_BINARY = $(RF_BINARY)
+RTM_RUN_LOGS   = $(RF_BUILD)/test_mode
+
+.PHONY: reset-test-mode-bench reset-test-mode-run
+reset-test-mode-run: SHELL := /bin/bash
+reset-test-mode-run: BENCH_PERIOD := $(RF_PERIOD)
+reset-test-mode-run: BENCH_RUNS = $(RTM_RUNS)
+reset-test-mode-run:
+	@test -x $(RTM_RUN_BINARY) || { echo "$(RTM_RUN_BINARY) is not built"; exit 1; }
+	@echo "runs: reset_test_mode at apb_clk 5, 10 and 2 ns, clk $(BENCH_PERIOD) ns, binary $(RTM_RUN_BINARY)"
+	$(call bench_run_all,timeout -v $(RTM_TIMEOUT) $(abspath $(RTM_RUN_BINARY)),$(abspath $(RTM_RUN_LOGS)))
+
+reset-test-mode-bench: $(RF_BINARY)
+	@$(MAKE) --no-print-directory reset-test-mode-run
+
+# ------------------------------------------------------------------------------
+# Core reset in test mode on the unmended RTL
+# ------------------------------------------------------------------------------
+# The test-mode mend is taken back out of a copy of rtl/. Every run must fail,
+# on the three checks that the mend answers and on no other: a STATUS read
+# that hangs after a pulse between two apb_clk edges, CORE_RESET at 0 after a
+# pulse that no clk edge sees, and out_desc holding a result after a pulse
+# with one clk edge. The bench's own line for a transfer that is not served
+# goes with the first.
+RTM_UNMENDED        := $(RF_BUILD)/unmended
+RTM_UNMENDED_INPUT  := eco/test_mode_reset/rtl.patch
+RTM_UNMENDED_BINARY := $(RTM_UNMENDED)/verilator/lir_tb
+RTM_CHECK_HANG      := STATUS read did not complete within 32 apb_clk cycles of its setup phase
+RTM_CHECK_FLAG      := CORE_RESET is 0 after the pulse
+RTM_CHECK_DESC      := out_desc is not 0 while out_valid is 0
+
+$(RF_STAMPS)/unmended.sha256: $(sort $(wildcard rtl/*.sv)) $(RTM_UNMENDED_INPUT) FORCE
+	$(content_stamp)
+
+$(RTM_UNMENDED)/rtl.done: $(RF_STAMPS)/unmended.sha256
+	@rm -rf $(RTM_UNMENDED)/rtl && mkdir -p $(RTM_UNMENDED)
+	@cp -r rtl $(RTM_UNMENDED)/
+	@echo "patch: $(RTM_UNMENDED_INPUT) taken back"
+	@patch -d $(RTM_UNMENDED) -p1 -R -s --no-backup-if-mismatch < $(RTM_UNMENDED_INPUT)
+	@if diff -q rtl $(RTM_UNMENDED)/rtl > /dev/null; then \
+	  echo "$(RTM_UNMENDED_INPUT) no longer changes the RTL"; exit 1; fi
+	@touch $@
+
+$(RTM_UNMENDED_BINARY): $(RTM_UNMENDED)/rtl.done $(RF_STAMPS)/bench.sha256
+	$(call rf_verilate,$(RTM_UNMENDED)/rtl,$(RF_SRC)/tb/models,$(RF_SRC)/tb/lir_tb.sv,$(@D))
+
+.PHONY: reset-test-mode-bench-unmended
+reset-test-mode-bench-unmended: SHELL := /bin/bash
+reset-test-mode-bench-unmended: $(RTM_UNMENDED_BINARY)
+	@if $(MAKE) --no-print-directory reset-test-mode-run RTM_RUN_BINARY=$(RTM_UNMENDED_BINARY) \
+	      RTM_RUN_LOGS=$(RTM_UNMENDED)/bench > $(RTM_UNMENDED)/bench.log 2>&1; then \
+	  echo "the reset_test_mode runs passed on the unmended RTL"; exit 1; \
+	fi
+	@grep -E '^bypass_[0-9]+ns +(PASS|FAIL)' $(RTM_UNMENDED)/bench.log
+	@grep -q -E '^bench failed: bypass_5ns bypass_10ns bypass_2ns$$' $(RTM_UNMENDED)/bench.log \
+	  || { echo "not every run failed, see $(RTM_UNMENDED)/bench.log"; exit 1; }
+	@for log in $(RTM_UNMENDED)/bench/bypass_*.log; do \
+	  for check in "$(RTM_CHECK_HANG)" "$(RTM_CHECK_FLAG)" "$(RTM_CHECK_DESC)"; do \
+	    grep -q -F "pulses: $$check" $$log || { echo "$$log lacks the failed check: $$check"; exit 1; }; \
+	  done; \
+	  if grep '^lir_tb: failed check' $$log | grep -v -F -e "$(RTM_CHECK_HANG)" -e "$(RTM_CHECK_FLAG)" \
+	       -e "$(RTM_CHECK_DESC)"; then echo "$$log fails on other checks too"; exit 1; fi; \
+	  if grep '^ERROR' $$log | grep -v -F -e "$(RTM_CHECK_HANG)" -e "$(RTM_CHECK_FLAG)" -e "$(RTM_CHECK_DESC)" \
+	       -e 'transfer to 0x004 started at' -e 'further errors are counted only'; then \
+	    echo "$$log has other ERROR lines"; exit 1; fi; \
+	  echo "$$(basename $$log .log): $$(grep -o '[0-9]* errors$$' $$log)"; \
+	  grep '^lir_tb: failed check' $$log; \
+	  for check in "$(RTM_CHECK_HANG)" "$(RTM_CHECK_FLAG)" "$(RTM_CHECK_DESC)"; do \
+	    grep '^ERROR' $$log | grep -m 1 -F "$$check"; \
+	  done; \
+	done
+	@echo "the reset_test_mode runs fail on the unmended RTL, as they must"
+
+# ------------------------------------------------------------------------------
 # Bench on the derivatives' RTL
 # ------------------------------------------------------------------------------
 # The sweep change (lir_eco_sweep) and the node-wide derivative
 # (lir_compact_wide) are read from their own patched copies, which their
-# targets write. The bench patch must apply to each bench without fuzz.
+# targets write. The bench patch must apply to each bench without fuzz, and
+# each bench runs both the reset_flag and the reset_test_mode runs.
 RF_DERIVED := lir_eco_sweep lir_compact_wide
 
 # $(call rf_derived,NAME,RTL FOLDER,MODEL FOLDER,BENCH FILE)
@@ -159,6 +249,8 @@ reset-flag-bench-derived: $(foreach name,$(RF_DERIVED),$(RF_BUILD)/derived/$(nam
 	for name in $(RF_DERIVED); do \
 	  echo "$$name:"; \
 	  $(MAKE) --no-print-directory reset-flag-run RF_RUN_BINARY=$(RF_BUILD)/derived/$$name/verilator/lir_tb \
-	    RF_RUN_LOGS=$(RF_BUILD)/derived/$$name/bench || failed="$$failed $$name"; \
+	    RF_RUN_LOGS=$(RF_BUILD)/derived/$$name/bench || failed="$$failed $$name:reset_flag"; \
+	  $(MAKE) --no-print-directory reset-test-mode-run RTM_RUN_BINARY=$(RF_BUILD)/derived/$$name/verilator/lir_tb \
+	    RTM_RUN_LOGS=$(RF_BUILD)/derived/$$name/test_mode || failed="$$failed $$name:reset_test_mode"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "reset_flag runs failed on:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "runs failed on:$$failed"; exit 1; fi

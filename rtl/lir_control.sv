@@ -51,11 +51,13 @@ module lir_control
   );
 
   // The core-in-reset flag falls with rst_n at any moment and rises at the
-  // second apb_clk edge after rst_n rises, so no pulse is missed.
+  // second apb_clk edge after rst_n rises, so no pulse is missed. Its
+  // synchronizer is not bypassed in test mode, because the flag drives no
+  // reset net, and a pulse between two apb_clk edges must still be seen.
   lir_reset_sync u_core_flag (
     .clk        (apb_clk),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
+    .test_mode  (1'b0),
     .rst_n_sync (core_up)
   );
 

@@ -105,15 +105,22 @@ module lir_record
     end
   end
 
-  // The descriptor register loads zero in the cycle after the last result
-  // and throughout a reset, so out_desc is zero whenever out_valid is low and
-  // drives the port straight from the flops.
+  // The descriptor register loads zero in the cycle after the last result,
+  // throughout a reset and at the edge after it, so out_desc is zero whenever
+  // out_valid is low and drives the port straight from the flops. The edge
+  // after the reset clears a result loaded at a reset's only edge, which a
+  // test-mode pulse can hold.
   logic out_clk;
   logic read_clk;
+  logic out_clear;
+
+  always_ff @(posedge clk) begin
+    out_clear <= ~rst_n;
+  end
 
   lir_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (a_lookup | out_valid | ~rst_n),
+    .enable      (a_lookup | out_valid | ~rst_n | out_clear),
     .test_enable (scan_en),
     .gclk        (out_clk)
   );

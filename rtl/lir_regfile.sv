@@ -185,9 +185,11 @@ module lir_regfile
       cmd_value <= access_wdata;
   end
 
-  // Set by every core reset so that software learns the roots and defaults were lost
+  // Set by every core reset so that software learns the roots and defaults
+  // were lost. It is also set while the APB side shows the core in reset,
+  // because in test mode a pulse between two clk edges resets no flop here.
   always_ff @(posedge clk) begin
-    if (!core_rst_n)
+    if (!core_rst_n || !core_seen)
       core_reset_seen <= 1'b1;
     else if (write_access && hit_status && access_wdata[2])
       core_reset_seen <= 1'b0;

@@ -19,26 +19,30 @@ gds   = "$build/final/lir.gds"
 # Frozen layout
 # ------------------------------------------------------------------------------
 # The closed block stands as released (make rebuilds it in
-# build/released/lir to its recorded hash), and the reset flag's mend is an
-# ECO on that routed layout with the late change's stages, so that the block
-# keeps its pins. Its five flops join existing leaves of the apb_clk and clk
-# trees. The old flag synchronizer, a hold buffer, two gates of the bridge
-# and four gates of the register file's state decode that the new cones
-# replace are removed.
+# build/released/lir to its recorded hash), and the reset mends are one ECO
+# on that routed layout with the late change's stages, so that the block
+# keeps its pins. Their six flops join existing leaves of the apb_clk and
+# clk trees. The old flag synchronizer, the flag's test bypass and its
+# buffer, a hold buffer, two gates of the bridge, four gates of the register
+# file and the result register's gate enable that the new cones replace are
+# removed.
 [frozen]
 start  = "$released/final/lir.def"
 keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 except = ["u_control.core_seen*", "u_control.u_bridge.refuse_owed*", "u_control.u_bridge.core_was_down*",
           "u_control.u_seen_sync.*", "u_control.u_core_flag_sync.*", "u_control.u_bridge._061_",
           "u_control.u_bridge._109_", "hold9379", "u_control.u_regfile._0714_", "u_control.u_regfile._0715_",
-          "u_control.u_regfile._0721_", "u_control.u_regfile._0722_"]
-reason = "the mend's flops join existing clock leaves, and the gates that its new cones replace are removed"
+          "u_control.u_regfile._0721_", "u_control.u_regfile._0425_",
+          "u_control.u_core_flag.u_bypass", "u_control.u_core_flag.rebuffer4246", "u_record.out_clear*",
+          "u_record.u_out_gate._02_"]
+reason = "the mends' flops join existing clock leaves, and the gates that their new cones replace are removed"
 
-# Goals of the mend, written after one trial of its stages, as for
-# lir_eco. The netlist update maps the mend to 23 cells, and each of the 14
-# registers, macros and ports that the change reaches is allowed one repair
-# or hold cell, so the figure is 23 + 14. The route stage starts with 51
-# nets without wires, so the figure is 51 x 1.79, rounded up.
+# Goals of the mend, written after one trial of the flag's mend alone, as
+# for lir_eco. That netlist update mapped it to 23 cells, and each of the 14
+# registers, macros and ports that the change reached is allowed one repair
+# or hold cell, so the figure is 23 + 14. Its route stage started with 51
+# nets without wires, so the figure is 51 x 1.79, rounded up. The goals
+# stand for both mends.
 [[goal]]
 figure = "cells_added"
 max    = 37

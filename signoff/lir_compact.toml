@@ -20,18 +20,21 @@ gds   = "$build/final/lir.gds"
 # ------------------------------------------------------------------------------
 # The derivative stands as released (make rebuilds it in
 # build/released/compact to its recorded hash, with the pin order of
-# lir_eco_sweep), and the reset flag's mend is an ECO on that routed layout,
-# with the late change's stages. Its five flops join existing leaves of the
-# apb_clk and clk trees, four of its gates are spare gates of the control
-# unit's group, and the old flag synchronizer and three decode gates that
+# lir_eco_sweep), and the reset mends are one ECO on that routed layout,
+# with the late change's stages. Their six flops join existing leaves of the
+# apb_clk and clk trees, five of their gates are spare gates of the control
+# unit's group, and the old flag synchronizer, the flag's test bypass, four
+# gates of the register file and the result register's gate enable that
 # the new cones replace are removed.
 [frozen]
 start  = "$released/final/lir.def"
 keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 except = ["u_control.core_seen*", "u_control.u_bridge.refuse_owed*", "u_control.u_bridge.core_was_down*",
-          "u_control.u_seen_sync.*", "u_control.u_core_flag_sync.*", "u_control.u_regfile._0715_", "u_control.u_regfile._0722_",
-          "u_control.u_regfile._0723_"]
-reason = "the mend's flops join existing clock leaves, and the gates that its new cones replace are removed"
+          "u_control.u_seen_sync.*", "u_control.u_core_flag_sync.*", "u_control.u_core_flag.u_bypass",
+          "u_control.u_regfile._0715_", "u_control.u_regfile._0716_", "u_control.u_regfile._0722_",
+          "u_control.u_regfile._0723_", "u_control.u_regfile._0725_", "u_record.u_out_gate._02_",
+          "u_record.out_clear*"]
+reason = "the mends' flops join existing clock leaves, and the gates that their new cones replace are removed"
 
 # ------------------------------------------------------------------------------
 # Goals
@@ -43,11 +46,12 @@ reason = "the mend's flops join existing clock leaves, and the gates that its ne
 figure = "cell_area_um2"
 max    = 4428
 
-# Goals of the mend, written after one trial of its stages, as for
-# lir_eco. The netlist update maps the mend to 21 cells, and each of the 14
-# registers, macros and ports that the change reaches is allowed one repair
-# or hold cell, so the figure is 21 + 14. The route stage starts with 55
-# nets without wires, so the figure is 55 x 1.79, rounded up.
+# Goals of the mend, written after one trial of the flag's mend alone, as
+# for lir_eco, and kept for both mends. That netlist update mapped the mend
+# to 21 cells, and each of the 14 registers, macros and ports that the
+# change reached is allowed one repair or hold cell, so the figure is
+# 21 + 14. That route stage started with 55 nets without wires, so the
+# figure is 55 x 1.79, rounded up.
 [[goal]]
 figure = "cells_added"
 max    = 35

@@ -22,18 +22,21 @@ gds   = "$build/final/lir.gds"
 # ------------------------------------------------------------------------------
 # The grade stands as released (make rebuilds it in
 # build/released/compact_wide_fast to its recorded hash, with the die, pins
-# and pin order of lir_compact_wide), and the reset flag's mend is an ECO on
-# that routed layout, with the late change's stages. Its five flops join
-# existing leaves of the apb_clk and clk trees, five of its gates are spare
-# gates of the control unit's group, and the old flag synchronizer and four
-# decode gates that the new cones replace are removed.
+# and pin order of lir_compact_wide), and the reset mends are one ECO on
+# that routed layout, with the late change's stages. Their six flops join
+# existing leaves of the apb_clk and clk trees, eight of their gates are
+# spare gates of the control unit's group, and the old flag synchronizer,
+# the flag's test bypass, two gates of the bridge, two gates of the register
+# file and the result register's gate enable that the new cones replace are
+# removed.
 [frozen]
 start  = "$released/final/lir.def"
 keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 except = ["u_control.core_seen*", "u_control.u_bridge.refuse_owed*", "u_control.u_bridge.core_was_down*",
-          "u_control.u_seen_sync.*", "u_control.u_core_flag_sync.*", "u_control.u_bridge._065_", "u_control.u_bridge._069_",
-          "u_control.u_bridge._112_", "u_control.u_regfile._0716_"]
-reason = "the mend's flops join existing clock leaves, and the gates that its new cones replace are removed"
+          "u_control.u_seen_sync.*", "u_control.u_core_flag_sync.*", "u_control.u_bridge._070_",
+          "u_control.u_bridge._112_", "u_control.u_core_flag.u_bypass", "u_control.u_regfile._0716_",
+          "u_control.u_regfile._0728_", "u_record.u_out_gate._02_", "u_record.out_clear*"]
+reason = "the mends' flops join existing clock leaves, and the gates that their new cones replace are removed"
 
 # ------------------------------------------------------------------------------
 # Goals
@@ -45,18 +48,20 @@ reason = "the mend's flops join existing clock leaves, and the gates that its ne
 figure = "cell_area_um2"
 max    = 4584
 
-# Goals of the mend, written after one trial of its stages, as for
-# lir_eco. The netlist update maps the mend to 19 cells, and each of the 14
-# registers, macros and ports that the change reaches is allowed one repair
-# or hold cell, so the figure is 19 + 14. The route stage starts with 47
-# nets without wires, so the figure is 47 x 1.79, rounded up.
+# Goals of the mends, written by the rule of lir_eco after one trial of
+# both mends' stages, because the goal of the flag's mend alone (85 nets
+# rerouted) failed with both at 107. The netlist update maps the mends to
+# 25 cells, and each of the 16 registers, macros and ports that they reach
+# is allowed one repair or hold cell, so the figure is 25 + 16. The route
+# stage starts with 70 nets without wires, so the figure is 70 x 1.79,
+# rounded up.
 [[goal]]
 figure = "cells_added"
-max    = 33
+max    = 41
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 85
+max    = 126
 
 # ------------------------------------------------------------------------------
 # Modes

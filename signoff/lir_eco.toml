@@ -19,25 +19,29 @@ gds   = "$build/final/lir.gds"
 # Frozen layout
 # ------------------------------------------------------------------------------
 # The late change of release 1.0 stands as released (make rebuilds it in
-# build/released/eco to its recorded hash), and the reset flag's mend is a
-# second ECO on that routed layout. Its five flops join existing leaves of
-# the apb_clk and clk trees. The old flag synchronizer, a hold buffer of
-# release 1.0, an inverter of the bridge and three gates of the register
-# file's state decode that the new cones replace are removed.
+# build/released/eco to its recorded hash), and the reset mends are a
+# second ECO on that routed layout. Their six flops join existing leaves of
+# the apb_clk and clk trees. The old flag synchronizer, the flag's test
+# bypass and its buffer, a hold buffer of release 1.0, two gates of the
+# bridge, four gates of the register file and the result register's gate
+# enable that the new cones replace are removed, and one gate is resized.
 [frozen]
 start  = "$released/final/lir.def"
 keep   = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 except = ["u_control.core_seen*", "u_control.u_bridge.refuse_owed*", "u_control.u_bridge.core_was_down*",
-          "u_control.u_seen_sync.*", "u_control.u_core_flag_sync.*", "u_control.u_bridge._061_", "hold9379",
-          "u_control.u_regfile._0714_", "u_control.u_regfile._0721_", "u_control.u_regfile._0722_"]
-reason = "the mend's flops join existing clock leaves, and the gates that its new cones replace are removed"
+          "u_control.u_seen_sync.*", "u_control.u_core_flag_sync.*", "hold9379", "u_control.u_bridge._067_",
+          "u_control.u_bridge._109_", "u_control.u_core_flag.rebuffer4246", "u_control.u_core_flag.u_bypass",
+          "u_control.u_regfile._0714_", "u_control.u_regfile._0715_", "u_control.u_regfile._0721_",
+          "u_control.u_regfile._0722_", "u_record.u_out_gate._02_", "u_record.out_clear*"]
+reason = "the mends' flops join existing clock leaves, and the gates that their new cones replace are removed"
 
-# Goals of the mend, written after one trial of its stages. The netlist
-# update maps the mend to 23 cells, and, as for the sweep change, each of
-# the 14 registers, macros and ports that the change reaches is allowed one
-# repair or hold cell, so the figure is 23 + 14. The route stage starts with
-# 50 nets without wires, and the late change rerouted 1.79 nets for each of
-# its own, so the figure is 50 x 1.79, rounded up.
+# Goals of the mend, written after one trial of the flag's mend alone, and
+# kept for both mends. That netlist update mapped the mend to 23 cells,
+# and, as for the sweep change, each of the 14 registers, macros and ports
+# that the change reached is allowed one repair or hold cell, so the figure
+# is 23 + 14. That route stage started with 50 nets without wires, and the
+# late change rerouted 1.79 nets for each of its own, so the figure is
+# 50 x 1.79, rounded up.
 [[goal]]
 figure = "cells_added"
 max    = 37

@@ -47,18 +47,21 @@
    // core raised for the dropped request can still be in the synchronizer
 --- a/rtl/lir_control.sv
 +++ b/rtl/lir_control.sv
-@@ -50,8 +50,8 @@ module lir_control
+@@ -50,26 +50,37 @@ module lir_control
      .rst_n_sync (apb_rst_n_sync)
    );
  
 -  // The core reset is seen on apb_clk at once and released two edges after
 -  // rst_n rises, so a pulse shorter than one apb_clk period is not missed.
 +  // The core-in-reset flag falls with rst_n at any moment and rises at the
-+  // second apb_clk edge after rst_n rises, so no pulse is missed.
++  // second apb_clk edge after rst_n rises, so no pulse is missed. Its
++  // synchronizer is not bypassed in test mode, because the flag drives no
++  // reset net, and a pulse between two apb_clk edges must still be seen.
    lir_reset_sync u_core_flag (
      .clk        (apb_clk),
      .rst_n      (rst_n),
-@@ -59,17 +59,26 @@ module lir_control
+-    .test_mode  (test_mode),
++    .test_mode  (1'b0),
      .rst_n_sync (core_up)
    );
  
@@ -94,7 +97,7 @@
  
    // ==========================================================================
    // APB side
-@@ -121,6 +130,7 @@ module lir_control
+@@ -121,6 +132,7 @@ module lir_control
      .clk            (clk),
      .core_rst_n     (core_rst_n),
      .scan_en        (scan_en),
@@ -102,6 +105,35 @@
      .request        (request),
      .request_addr   (request_addr),
      .request_wdata  (request_wdata),
+--- a/rtl/lir_record.sv
++++ b/rtl/lir_record.sv
+@@ -105,15 +105,22 @@ module lir_record
+     end
+   end
+ 
+-  // The descriptor register loads zero in the cycle after the last result
+-  // and throughout a reset, so out_desc is zero whenever out_valid is low and
+-  // drives the port straight from the flops.
++  // The descriptor register loads zero in the cycle after the last result,
++  // throughout a reset and at the edge after it, so out_desc is zero whenever
++  // out_valid is low and drives the port straight from the flops. The edge
++  // after the reset clears a result loaded at a reset's only edge, which a
++  // test-mode pulse can hold.
+   logic out_clk;
+   logic read_clk;
++  logic out_clear;
++
++  always_ff @(posedge clk) begin
++    out_clear <= ~rst_n;
++  end
+ 
+   lir_clock_gate u_out_gate (
+     .clk         (clk),
+-    .enable      (a_lookup | out_valid | ~rst_n),
++    .enable      (a_lookup | out_valid | ~rst_n | out_clear),
+     .test_enable (scan_en),
+     .gclk        (out_clk)
+   );
 --- a/rtl/lir_regfile.sv
 +++ b/rtl/lir_regfile.sv
 @@ -8,6 +8,7 @@ module lir_regfile
@@ -122,7 +154,21 @@
    } core_state_t;
  
    core_state_t state;
-@@ -245,9 +247,12 @@ module lir_regfile
+@@ -183,9 +185,11 @@ module lir_regfile
+       cmd_value <= access_wdata;
+   end
+ 
+-  // Set by every core reset so that software learns the roots and defaults were lost
++  // Set by every core reset so that software learns the roots and defaults
++  // were lost. It is also set while the APB side shows the core in reset,
++  // because in test mode a pulse between two clk edges resets no flop here.
+   always_ff @(posedge clk) begin
+-    if (!core_rst_n)
++    if (!core_rst_n || !core_seen)
+       core_reset_seen <= 1'b1;
+     else if (write_access && hit_status && access_wdata[2])
+       core_reset_seen <= 1'b0;
+@@ -245,9 +249,12 @@ module lir_regfile
    assign command_start = perform && write_command;
    assign enter_acked   = (perform && !write_command) || ((state == C_ISSUED) && request_sync && command_taken);
  
@@ -138,7 +184,7 @@
    always_ff @(posedge clk) begin
      if (!core_rst_n) begin
        state       <= C_UNARMED;
-@@ -255,7 +260,11 @@ module lir_regfile
+@@ -255,7 +262,11 @@ module lir_regfile
      end else begin
        case (state)
          C_UNARMED: begin

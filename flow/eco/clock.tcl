@@ -22,15 +22,17 @@ set reports $build_dir/reports
 file mkdir $reports
 set file [open $reports/eco_clock.rpt w]
 puts $file [format "%-40s %-32s %8s" flop "clock net" "wire um"]
-# The reset flag's new flops share a leaf of their own clock in the control
-# unit: core_seen and the bridge's two new flops that of the acknowledge
-# synchronizer on apb_clk, which has chained flops to follow, and the
-# synchronizer of core_seen that of the request synchronizer on clk.
+# The reset mends' new flops share a leaf of their own clock: core_seen and
+# the bridge's two new flops that of the acknowledge synchronizer on
+# apb_clk, which has chained flops to follow, the synchronizer of core_seen
+# that of the request synchronizer on clk, and the result register's clear
+# flag that of out_valid.
 set flag_leaves [dict create \
     u_control.core_seen              u_control.u_bridge.u_acknowledge_sync.q \
     u_control.u_bridge.refuse_owed   u_control.u_bridge.u_acknowledge_sync.q \
     u_control.u_bridge.core_was_down u_control.u_bridge.u_acknowledge_sync.q \
-    u_control.u_seen_sync            u_control.u_regfile.u_request_sync.meta]
+    u_control.u_seen_sync            u_control.u_regfile.u_request_sync.meta \
+    u_record.out_clear               u_record.out_valid]
 
 proc leaf_of {anchor} {
     foreach inst [[block] getInsts] {
@@ -69,11 +71,11 @@ foreach inst [find_insts [read_names $build_dir/new_cells.txt]] {
     puts $file [format "%-40s %-32s %8.1f" $name [$net getName] $distance]
 }
 close $file
-# The late change brings the 64 option flops and the mend the flag's 5.
-if {$sinks ni {0 64} || $flag_sinks ni {0 5} || $sinks + $flag_sinks == 0} {
-    error "$sinks option flops and $flag_sinks flag flops found, where 64 and 5 are expected of the two changes"
+# The late change brings the 64 option flops and the reset mends 6.
+if {$sinks ni {0 64} || $flag_sinks ni {0 6} || $sinks + $flag_sinks == 0} {
+    error "$sinks option flops and $flag_sinks reset mend flops found, where 64 and 6 are expected of the two changes"
 }
 puts "  $sinks option flops on their entries' clock nets"
-puts "  $flag_sinks flops of the reset flag on the control unit's leaves"
+puts "  $flag_sinks flops of the reset mends on their units' leaves"
 
 save_stage 3_clock

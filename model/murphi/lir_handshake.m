@@ -29,6 +29,23 @@ const
 const
   LIVENESS_RUN  : false;
 
+-- Test mode: the core's flops take rst_n itself as their synchronous reset,
+-- and the flag path is as in func mode. The APB side keeps its reset
+-- synchronizer here, though test mode bypasses it as well. FLAG_BYPASS gives
+-- the flag path before its mend, which followed rst_n in test mode, and is
+-- kept for make model-test-mode-fails.
+const
+  TEST_MODE     : false;
+  FLAG_BYPASS   : false;
+
+-- In test mode a rst_n pulse that holds no clk edge resets no core flop, so
+-- a DATA or CMD write can take effect and still end with pslverr. The
+-- test-mode runs set EFFECT_CHECK to false, which drops that one check, and
+-- ask instead that every transfer that ends with pslverr leave CORE_RESET
+-- at 1, so that software rewrites the tables.
+const
+  EFFECT_CHECK  : true;
+
 type
   Count   : 0 .. CLK_EDGES_MIN;
   Age     : 0 .. 2;
@@ -149,6 +166,17 @@ begin
   served := S_NONE;
 end;
 
+-- The open transfer's effects are lost with the core's state.
+procedure CoreStateLost();
+begin
+  switch served
+  case S_ISSUED:
+    served := S_NONE;
+  case S_ANSWERED:
+    served := S_LOST;
+  end;
+end;
+
 procedure CoreIdle();
 begin
   core := C_IDLE;
@@ -165,10 +193,16 @@ end;
 
 -- A STATUS access is modelled as the write of 1 to CORE_RESET, so that a
 -- served access leaves a mark. A command takes effect when its token is
--- raised and is answered when it is acknowledged.
-procedure CorePerforms(answered : boolean);
+-- raised and is answered when it is acknowledged. A write of 1 that the
+-- view's set term overrides in the same edge has no effect.
+procedure CorePerforms(answered : boolean; view_up : boolean);
+var
+  checked : boolean;
+  masked  : boolean;
 begin
-  if held_void then
+  checked := core_kind = K_STATUS | EFFECT_CHECK;
+  masked := core_kind = K_STATUS & ARM_GATE & !view_up;
+  if held_void & checked & !masked then
     if core_id = held_id then
       error "a transfer that ended with pslverr took effect after the core reset";
     end;
@@ -207,7 +241,8 @@ begin
     assert resp_valid "completed with no answer from the core";
     assert resp_id = m_id "completed with the answer of another transfer";
     assert held_id = m_id "held request is not the open transfer";
-    assert !core_rst & core_sync2 "completed while the core is in reset";
+    -- In test mode the core is in reset once a clk edge has seen rst_n low.
+    assert (TEST_MODE | !core_rst) & core_sync2 "completed while the core is in reset";
     if IsCommand(m_kind) then
       assert taken_valid & taken_id = m_id "command completed before its token was taken";
     end;
@@ -221,11 +256,18 @@ end;
 
 procedure CompleteError();
 begin
+  -- The effect of a STATUS write is CORE_RESET at 0.
   if m_kind = K_STATUS then
     assert reset_seen "a STATUS write that ended with pslverr cleared CORE_RESET";
+  else
+    if EFFECT_CHECK then
+      assert served != S_ISSUED & served != S_ANSWERED
+        "a transfer that ended with pslverr took effect after the core reset";
+    end;
+    if TEST_MODE then
+      assert reset_seen "a transfer that ended with pslverr left CORE_RESET at 0";
+    end;
   end;
-  assert served != S_ISSUED & served != S_ANSWERED
-    "a transfer that ended with pslverr took effect after the core reset";
   MasterDone(true);
 end;
 
@@ -326,27 +368,26 @@ rule "rst_n asserted"
 ==>
 begin
   core_rst := true;
-  core_sync1 := false;
-  core_sync2 := false;
+
+  -- core state lost now, in test mode at a clk edge in reset
+  if !TEST_MODE then
+    core_sync1 := false;
+    core_sync2 := false;
+    CoreStateLost();
+  end;
 
   -- flag cleared at once
   flag_meta := false;
   core_up := false;
 
-  -- The open transfer's effects are lost, and it must end with pslverr.
-  -- Where the bridge still shows an earlier reset, the transfer counts as
-  -- started while the core was in reset, which can be served later.
+  -- The open transfer must end with pslverr. Where the bridge still shows
+  -- an earlier reset, the transfer counts as started while the core was in
+  -- reset, which can be served later.
   if master = M_WAIT & !m_low & !LIVENESS_RUN then
     if FLAG_FLOPS = 1 ? core_seen : core_seen2 then
       m_low := true;
       m_low_edges := 0;
     end;
-  end;
-  switch served
-  case S_ISSUED:
-    served := S_NONE;
-  case S_ANSWERED:
-    served := S_LOST;
   end;
 end;
 
@@ -427,13 +468,17 @@ begin
   if FLAG_FLOPS = 2 then
     core_seen2 := core_seen;
   end;
-  core_seen := core_up;
-  if core_rst then
-    flag_meta := false;
-    core_up := false;
+  if FLAG_BYPASS then
+    core_seen := !core_rst;
   else
-    core_up := flag_meta;
-    flag_meta := true;
+    core_seen := core_up;
+    if core_rst then
+      flag_meta := false;
+      core_up := false;
+    else
+      core_up := flag_meta;
+      flag_meta := true;
+    end;
   end;
 
   -- The refusal mark has no reset and is kept until the select falls, so a
@@ -533,7 +578,7 @@ end;
 ruleset take : boolean; leave : boolean; sweep_end : boolean do
   rule "clk edge"
     (take -> token = T_PENDING) & (leave -> token = T_FLIGHT) &
-    (sweep_end -> !sweep_done & !core_rst & core_sync2)
+    (sweep_end -> !sweep_done & !core_rst & (TEST_MODE | core_sync2))
   ==>
   var
     in_reset  : boolean;
@@ -541,7 +586,7 @@ ruleset take : boolean; leave : boolean; sweep_end : boolean do
     view_up   : boolean;
     old_token : Token;
   begin
-    in_reset := !core_sync2;
+    in_reset := TEST_MODE ? core_rst : !core_sync2;
     req_seen := req_sync2;
     view_up := seen_sync2;
     old_token := token;
@@ -553,7 +598,13 @@ ruleset take : boolean; leave : boolean; sweep_end : boolean do
       seen_sync2 := seen_sync1;
       seen_sync1 := core_seen;
     end;
-    if core_rst then
+    -- In test mode core_sync2 holds rst_n as the last clk edge saw it, for
+    -- the checks of the safety run alone.
+    if TEST_MODE then
+      if !LIVENESS_RUN then
+        core_sync2 := !core_rst;
+      end;
+    elsif core_rst then
       core_sync1 := false;
       core_sync2 := false;
     else
@@ -565,6 +616,9 @@ ruleset take : boolean; leave : boolean; sweep_end : boolean do
     end;
 
     if in_reset then
+      if TEST_MODE then
+        CoreStateLost();
+      end;
       core := C_UNARMED;
       core_ack := false;
       core_issued := false;
@@ -629,14 +683,14 @@ ruleset take : boolean; leave : boolean; sweep_end : boolean do
                 tok_id := core_id;
                 tok_set := core_set;
                 core_issued := true;
-                CorePerforms(false);
+                CorePerforms(false, view_up);
               end;
             elsif old_token != T_PENDING then
               core := C_ACKED;
             end;
           end;
           if core = C_ACKED then
-            CorePerforms(true);
+            CorePerforms(true, view_up);
             core_ack := true;
             resp_valid := true;
             resp_id := core_id;
@@ -646,6 +700,12 @@ ruleset take : boolean; leave : boolean; sweep_end : boolean do
         if !req_seen then
           CoreIdle();
         end;
+      end;
+
+      -- The view also sets CORE_RESET, ahead of a clear in the same edge.
+      -- Without ARM_GATE the view has no synchronizer and no set term.
+      if ARM_GATE & !view_up then
+        reset_seen := true;
       end;
 
       -- pipeline

@@ -9,3 +9,10 @@ s/^\(\s*\.test_mode\s*\)(1'b0)/\1(1'b1)/
 \
   always @(posedge rst_n)\
     in_valid = 1'b0;
+
+# The core-in-reset flag keeps its synchronizer in test mode, so a transfer
+# sampled at the first three apb_clk edges after rst_n rises may be refused
+# (Bergerac-LIR Interface, section 7). The first access waits for the fourth.
+/^    wait (apb_rst_n === 1'b1);$/a\
+    wait (rst_n === 1'b1);\
+    repeat (4) @(posedge apb_clk);
