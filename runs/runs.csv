@@ -92,3 +92,12 @@ rf_compact,a7a02d3,signoff,104.7,0.0,12.1,0,0,26912,4410.3
 rf_eco,a7a02d3,signoff,126.5,0.0,3.8,0,0,26540,4353.1
 rf_lir,08baa19,signoff,126.5,0.0,3.8,0,0,26410,4323.1
 rf_fast,08baa19,signoff,99.9,0.0,13.9,0,0,28841,4606.0
+rt_lir,1e1b4c6,signoff,126.6,0.0,3.8,0,0,26415,4323.5
+rt_eco,1e1b4c6,signoff,126.7,0.0,3.8,0,0,26541,4353.3
+rt_eco_sweep,1e1b4c6,signoff,128.1,0.0,4.3,0,0,26570,4356.5
+rt_compact,1e1b4c6,signoff,105.7,0.0,12.1,0,0,26907,4410.2
+rt_compact_lp,1e1b4c6,signoff,147.1,0.0,9.7,0,0,26669,4400.1
+rt_compact_wide,1e1b4c6,signoff,140.0,0.0,4.5,0,0,27472,4396.6
+rt_fast,1e1b4c6,signoff,82.7,0.0,8.2,0,0,29274,4590.0
+rt_fast_eco,1e1b4c6,signoff,91.7,0.0,15.0,0,0,29019,4595.7
+rt_compact_wide_fast,1e1b4c6,signoff,107.0,0.0,4.3,0,0,29222,4555.6
