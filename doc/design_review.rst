@@ -103,6 +103,8 @@ changed the lookup pipeline.
 |     | apb_pready stays at 0 and the port       |          | lowered. The core arms only once the     |                        |
 |     | hangs.                                   |          | bridge's view of the flag, crossed back  |                        |
 |     |                                          |          | to clk, has shown the reset end.         |                        |
+|     |                                          |          | The flag has no test bypass, so the      | +test=reset_test_mode  |
+|     |                                          |          | same holds with test_mode at 1.          |                        |
 +-----+------------------------------------------+----------+------------------------------------------+------------------------+
 | S3  | apb_rst_n pulses while a root commit is  | high     | A command counts only when its APB write | +test=apb_reset, the   |
 |     | open, so the commit is abandoned before  |          | completes without an error, and the      | handshake model        |

@@ -9,7 +9,7 @@ design  = "designs/lir_compact_lp.json"
 # A run on a saved copy of a layout gives -D build=FOLDER.
 [vars]
 build   = "build/compact_lp"
-compact = "build/compact"
+compact = "build/compact_mend"
 
 [files]
 synth = "$build/synth/lir_synth.v"
@@ -20,7 +20,8 @@ gds   = "$build/final/lir.gds"
 # Ports of the compact derivative
 # ------------------------------------------------------------------------------
 # The power change is a new layout in the derivative's outline, so its die,
-# core, pin shapes and pin order are held to those of lir_compact.
+# core, pin shapes and pin order are held to those of lir_compact, whose
+# database is the ECO of the mends on its released layout.
 [frozen]
 start  = "$compact/final/lir.def"
 keep   = ["outline", "pins", "pin_order"]
