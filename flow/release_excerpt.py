@@ -12,7 +12,7 @@ import re
 import sys
 
 VERDICT = re.compile(
-    r"^(SIGNOFF \w+|PASS |FAIL |check-[a-z-]+ (PASS|FAIL)|signed off|not signed off|"
+    r"^(SIGNOFF \w+|PASS |FAIL |ERROR |check-[a-z-]+ (PASS|FAIL)|signed off|not signed off|"
     r"every own check|all floorplan checks|the instance list|the sweep bench|lir_tb: sweep, one idle slot)"
 )
 
