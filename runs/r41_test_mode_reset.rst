@@ -243,18 +243,77 @@ scan on the new layouts), and the three peak windows passed.
 ==============
 
 A clean clone of commit 1e1b4c6 in a folder beside the project, with its
-own empty build folder, started ``make signoff`` at 19:39:59, with nothing
-else running on the machine. It has not ended at the time of this record.
+own empty build folder, ran ``make signoff`` from 19:39:59 to 21:44:24 with
+nothing else on the machine. The builds took until about 20:07, and all 18
+final netlists and DEFs came out at the hashes of this session's working
+build, so the four new layouts have been built twice with one hash. The
+sign-off lanes gave SIGNOFF PASS with ``--release`` on eight configurations
+(30 checks each, the lock 3 of 3 on the six with locked limits of their
+own and 2 of 2 on the others), the three peak configurations' power and
+drop checks passed, and every own check passed. One configuration failed::
+
+  ERROR frozen       0 of 1 items passed, 0 s
+          error run: frozen.start: there is no file build/compact/final/lir.def
+  SIGNOFF FAIL lir_compact_lp (not signed off): 29 passed; failed: frozen; ...
+  not signed off: lir_compact_lp
+
+``lir_compact_lp``'s frozen start named ``build/compact``, the compact
+derivative's new layout, which ``make signoff`` no longer builds since r40
+made ``lir_compact`` an ECO in ``build/compact_mend``. The working build
+still held a ``build/compact`` of an earlier session, so run rt_compact_lp
+passed against it. Commit 704b9cb names ``build/compact_mend``, whose die,
+pins and order are those of the released ``lir_compact``. The clone was
+brought to 704b9cb (that file and the design review change) and ran ``make
+signoff`` again from 21:46:30, with no build step re-run; its lanes would
+have ended at about 23:45, so after ``lir`` had passed again (SIGNOFF PASS,
+30 checks) it was stopped at 22:21, and the whole run of ``lir_compact_lp``
+with ``--release`` ran alone on the clone at 14 threads from 22:22:46 to
+22:30:33::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  frozen       3 of 3 items passed, 120 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS lir_compact_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+=====================================  ============  ==========  ==================================
+Configuration                          Commit        Threads     Verdict (``--release``)
+=====================================  ============  ==========  ==================================
+lir                                    1e1b4c6       6           SIGNOFF PASS, 30 checks
+lir_eco                                1e1b4c6       6           SIGNOFF PASS, 30 checks
+lir_eco_sweep                          1e1b4c6       6           SIGNOFF PASS, 30 checks
+lir_compact                            1e1b4c6       6           SIGNOFF PASS, 30 checks
+lir_compact_lp                         704b9cb       14          SIGNOFF PASS, 30 checks (at
+                                                                 1e1b4c6 FAIL on frozen)
+lir_compact_wide                       1e1b4c6       6           SIGNOFF PASS, 30 checks
+lir_fast                               1e1b4c6       6           SIGNOFF PASS, 30 checks
+lir_fast_eco                           1e1b4c6       6           SIGNOFF PASS, 30 checks
+lir_compact_wide_fast                  1e1b4c6       6           SIGNOFF PASS, 30 checks
+lir_compact_lp_peak (power, ir)        1e1b4c6       3           2 passed, 77.15 mW, drop 1.26%
+lir_compact_wide_peak (power, ir)      1e1b4c6       3           2 passed, 70.52 mW, drop 1.21%
+lir_compact_wide_fast_peak (power,     1e1b4c6       3           2 passed, 83.39 mW, drop 1.50%
+ir)
+=====================================  ============  ==========  ==================================
+
+Used memory, sampled each minute, peaked at 33.5 GB of 47 in the first
+run. Every figure of the whole runs (setup and hold slack, power,
+synthesized cells, cell area, wire length, timed and excepted endpoints,
+drop) equals that of the run rt_* of section 6 on the same configuration.
+The drops are estimates (typical-only SRAM Liberty), each within 3%. The
+excerpt of the first run's log and of ``lir_compact_lp``'s run is
+``runs/excerpts/release_1_8.txt``.
 
 8. Not run or open
 ==================
 
-* The release run has not ended (section 7).
-* The peak configurations were not run on the mended layouts outside the
-  release run.
-* The new layouts were each built once, so no second build has shown their
-  hashes.
+* No ``make signoff`` passed in one invocation for release 1.8. The first
+  failed ``lir_compact_lp`` on its start path, the second was stopped after
+  ``lir``, and ``lir_compact_lp`` was then run alone on the same clone and
+  builds at 704b9cb, which changes only its setup file and the design
+  review.
 * The model runs were made on a machine shared with sign-off runs, in a
   second checkout holding the same files.
 * No simulation or model covers an ``apb_rst_n`` pulse that holds no
   ``apb_clk`` edge in test mode.
+* ``make compact`` and ``make compact-wide-fast`` (new layouts of the mended
+  RTL in the compact outline, which CI takes through placement) were not
+  laid out to the end with both mends.
