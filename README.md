@@ -547,7 +547,14 @@ on the released and the unmended RTL among them. On an idle machine a clean
 clone of commit ce65edf with an empty HOME passed the 42 steps of that
 commit in 18 minutes 14 seconds (run record r37), within the 20-minute aim;
 the four steps added since take about three minutes in the group of the
-1.1 GHz block and were not timed on an idle machine. Other targets:
+1.1 GHz block and were not timed on an idle machine. On commit d2ff46a,
+with an empty HOME and a sign-off run's build beside it, a clean clone
+passed all 46 steps in 7 minutes 20 seconds with about 5 GB in `build/`.
+Before the test command, `.ci/run` stops with an error where the checkout
+or `/tmp` holds less than 12 GB (`CI_MIN_FREE_GB`), because CI of commit
+d2ff46a, on a disk that a release run's build had filled, failed two steps
+half-way on compiler errors of a full disk; with `CI_MIN_FREE_GB=100000`
+it fails as it must. Other targets:
 
 | Target | Result |
 |---|---|
