@@ -115,3 +115,16 @@ doc-picture-compact-wide-fast: doc-clean-tree
 	cp build/compact_wide_fast/lir_congestion.png doc/images/lir_compact_wide_fast_congestion.png
 	$(MAKE) --no-print-directory GRADE=compact_wide_fast ir-map IR_RUN=$(COMPACT_WIDE_FAST_IR_RUN)
 	cp $(COMPACT_WIDE_FAST_IR_RUN)/ir_map.png doc/images/lir_compact_wide_fast_ir.png
+
+# The routed layouts of release 1.8's ECOs on the closed block and on the
+# 1.3 GHz grade of the node-wide derivative, from their mend builds
+# (make lir-mend, make compact-wide-fast-mend)
+.PHONY: doc-picture-mend
+doc-picture-mend: doc-clean-tree
+	rm -f build/lir_mend/lir_route.png build/lir_mend/lir_layout.png \
+	  build/compact_wide_fast_mend/lir_route.png build/compact_wide_fast_mend/lir_layout.png
+	$(MAKE) --no-print-directory build/lir_mend/lir_route.png build/compact_wide_fast_mend/lir_route.png
+	cp build/lir_mend/lir_route.png doc/images/lir_mend_route.png
+	cp build/lir_mend/lir_layout.png doc/images/lir_mend_layout.png
+	cp build/compact_wide_fast_mend/lir_route.png doc/images/lir_compact_wide_fast_mend_route.png
+	cp build/compact_wide_fast_mend/lir_layout.png doc/images/lir_compact_wide_fast_mend_layout.png
