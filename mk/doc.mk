@@ -123,7 +123,9 @@ doc-picture-compact-wide-fast: doc-clean-tree
 doc-picture-mend: doc-clean-tree
 	rm -f build/lir_mend/lir_route.png build/lir_mend/lir_layout.png \
 	  build/compact_wide_fast_mend/lir_route.png build/compact_wide_fast_mend/lir_layout.png
-	$(MAKE) --no-print-directory build/lir_mend/lir_route.png build/compact_wide_fast_mend/lir_route.png
+	$(MAKE) --no-print-directory wide-src
+	$(MAKE) --no-print-directory build/lir_mend/lir_route.png
+	$(MAKE) --no-print-directory GRADE=compact_wide_fast build/compact_wide_fast_mend/lir_route.png
 	cp build/lir_mend/lir_route.png doc/images/lir_mend_route.png
 	cp build/lir_mend/lir_layout.png doc/images/lir_mend_layout.png
 	cp build/compact_wide_fast_mend/lir_route.png doc/images/lir_compact_wide_fast_mend_route.png
