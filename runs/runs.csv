@@ -113,3 +113,15 @@ r41_release_compact_lp,704b9cb,signoff,147.1,0.0,9.7,0,0,26669,4400.1
 r41_release_compact_lp_peak,1e1b4c6,signoff,,,,,,,
 r41_release_compact_wide_peak,1e1b4c6,signoff,,,,,,,
 r41_release_compact_wide_fast_peak,1e1b4c6,signoff,,,,,,,
+r42_release_lir,16d68c8,signoff,126.6,0.0,3.8,0,0,26415,4323.5
+r42_release_eco,16d68c8,signoff,126.7,0.0,3.8,0,0,26541,4353.3
+r42_release_eco_sweep,16d68c8,signoff,128.1,0.0,4.3,0,0,26570,4356.5
+r42_release_compact,16d68c8,signoff,105.7,0.0,12.1,0,0,26907,4410.2
+r42_release_compact_lp,16d68c8,signoff,147.1,0.0,9.7,0,0,26669,4400.1
+r42_release_compact_wide,16d68c8,signoff,140.0,0.0,4.5,0,0,27472,4396.6
+r42_release_fast,16d68c8,signoff,82.7,0.0,8.2,0,0,29274,4590.0
+r42_release_fast_eco,16d68c8,signoff,91.7,0.0,15.0,0,0,29019,4595.7
+r42_release_compact_wide_fast,16d68c8,signoff,107.0,0.0,4.3,0,0,29222,4555.6
+r42_release_compact_lp_peak,16d68c8,signoff,,,,,,,
+r42_release_compact_wide_peak,16d68c8,signoff,,,,,,,
+r42_release_compact_wide_fast_peak,16d68c8,signoff,,,,,,,
