@@ -10,75 +10,71 @@ Specification gives the design, its floorplan and clocking, Bergerac-LIR
 Interface the ports, registers and commands, and the Integration Notes what
 chip integration needs; all three are in `doc/`.
 
-<img src="doc/images/lir_compact_wide_fast_route.png" alt="Routed layout of lir_compact_wide_fast" width="480">
+<img src="doc/images/lir_compact_wide_fast_mend_route.png" alt="Routed layout of lir_compact_wide_fast in release 1.8" width="480">
 
-The picture shows the routed layout of `lir_compact_wide_fast` of run
-wf_r01 (drawn at commit eeb9038), as released before the reset mends,
-which its ECO adds in the control unit and the record unit without moving a
-cell: six SRAM
-columns in data-flow order, the
-eight node macros in four columns with the two climbing columns mirrored,
-the exact ways and the record macro, with the logic in the four strips
-between them, the control unit in the north band and the clock trunk along
-the south band, in the compact outline. `make doc-picture`, `make
-doc-picture-fast`, `make doc-picture-compact`, `make
+The picture shows the routed layout of `lir_compact_wide_fast` as signed
+off in release 1.8 (run r42): the ECO of the reset mends on its layout of
+run wf_r01, drawn by `make doc-picture-mend` at commit c2b897e from
+`build/compact_wide_fast_mend/final/lir.def` at the hash given below. Six
+SRAM columns stand in data-flow order, the eight node macros in four
+columns with the two climbing columns mirrored, then the exact ways and the
+record macro, with the logic in the four strips between them, the control
+unit in the north band and the clock trunk along the south band, in the
+compact outline. `make doc-picture-mend` also draws the closed block after
+the mends' ECO (`doc/images/lir_mend_layout.png`). `make doc-picture`,
+`make doc-picture-fast`, `make doc-picture-compact`, `make
 doc-picture-compact-lp`, `make doc-picture-compact-wide` and `make
-doc-picture-compact-wide-fast` draw the pictures of each layout in
-`doc/images/` from committed files, with the compact derivatives'
-congestion maps at global route. `make
+doc-picture-compact-wide-fast` draw into `doc/images/` the pictures of the
+layouts in `build/lir`, `build/fast`, `build/compact`, `build/compact_lp`,
+`build/compact_wide` and `build/compact_wide_fast`, from committed files,
+with the compact derivatives' congestion maps at global route; each
+picture names its build and commit in its caption. `make
 doc-picture-sweep` and `make doc-picture-eco-sweep` draw the cells and nets
 of the sweep change on the grade and on the 1.1 GHz block.
 
 ## Release 1.8
 
-Release 1.8 mends two faults of the core reset in every database.
+Release 1.8 takes two mends of the core reset into every database; run
+records r40 and r41 give the faults they mend, their cases and their runs.
 
-The released RTL resampled the core-in-reset flag through two more
-`apb_clk` flops before the bridge used it, so the bridge first acted on a
-fall of `rst_n` at the third `apb_clk` edge after it. A transfer could then
-complete normally at that edge while the core was in reset, and after a
-short core reset the core served a request that the bridge had raised before
-it saw the flag and then aborted, so a STATUS write that ended with
-`apb_pslverr` still cleared CORE_RESET. Now the bridge reads the flag
-through one flop, so it refuses and aborts from the second edge after the
-fall and serves again from the fourth after the rise. After its reset the
-core arms only once the bridge's view, crossed to `clk` through `lir_sync`,
-has shown the core in reset and then out of it with the request low. A
-transfer that waits for an earlier acknowledge, or for the APB side's own
-reset, when the bridge first sees the flag is refused once the bridge is
-idle.
-
-With `test_mode` at 1 the released flag followed `rst_n` through the
-synchronizer's test bypass, so the bridge's flop missed a pulse between two
-`apb_clk` edges. After such a pulse the core, which arms on the bridge's
-view, never armed, and every APB transfer hung. A test-mode pulse that held
-one `clk` edge also left `out_desc` holding the result loaded at that edge
-after the one cycle that Bergerac-LIR Interface, section 3, allows. Now the
-flag's synchronizer has no test bypass, so the APB side sees every pulse in
-both modes, and CORE_RESET is also set while the core's view of the flag
-shows it in reset, because in test mode a pulse that holds no `clk` edge
-resets no register of the core. The result register's clock gate opens at
-the edge after the last edge in reset, so it then loads zero.
+The core-in-reset flag reaches the bridge through one `apb_clk` flop, so
+the bridge refuses and aborts transfers from the second `apb_clk` edge
+after `rst_n` falls and serves again from the fourth after it rises. After
+its reset the core arms only once the bridge's view, crossed to `clk`
+through `lir_sync`, has shown the core in reset and then out of it with the
+request low, so the core performs no access for a transfer that ends with
+`apb_pslverr`. A transfer that waits for an earlier acknowledge, or for the
+APB side's own reset, when the bridge first sees the flag is refused once
+the bridge is idle. The flag's synchronizer has no test bypass, so the APB
+side sees every `rst_n` pulse in both modes. CORE_RESET is set by every
+core reset, and also while the core's view of the flag shows it in reset,
+because with `test_mode` at 1 a pulse that holds no `clk` edge resets no
+register of the core. The result register's clock gate opens at the edge
+after the last edge in reset, so `out_desc` is 0 from the cycle after it.
 
 Bergerac-LIR Interface, sections 5.2 and 7 to 9, gives the outcome at the
 ports and the software rule that follows from it, the Specification,
 section 6.2, the design, the Integration Notes, section 7, the test-mode
 limit, and Protocol models, rule H6, the rules that the handshake model
-checks (`make model`, with `make model-flag-fails` seeing the released path
-and three partial mends fail). The test `+test=reset_flag` sweeps short
-`rst_n` pulses around a STATUS write of 0x4 and around a read whose
-acknowledge rises before the fall, and `+test=reset_test_mode` drives 72
-pulses of 0.1 to 2 ns with `test_mode` at 1, inside one `apb_clk` period and
-across one of its edges and holding no, one or two `clk` edges, with lookups
-on nine cycles in ten, and reads STATUS after each. Both come as
+checks (`make model`, `make model-test-mode`; `make model-flag-fails` sees
+the flag path of release 1.7 and three partial mends fail, and `make
+model-test-mode-fails` the test-mode run with its dropped check on, at two
+`clk` edges in an `apb_clk` period and with the flag following `rst_n`).
+The test `+test=reset_flag` sweeps short `rst_n` pulses around a STATUS
+write of 0x4 and around a read whose acknowledge rises before the fall, and
+`+test=reset_test_mode` drives
+72 pulses of 0.1 to 2 ns with `test_mode` at 1, inside one `apb_clk` period
+and across one of its edges and holding no, one or two `clk` edges, with
+lookups on nine cycles in ten, and reads STATUS after each. Both come as
 `eco/reset_flag/tb.patch` on a copy of the frozen testbench and run at
 `apb_clk` 5, 10 and 2 ns (`make reset-flag-bench`, `make
-reset-test-mode-bench`). The first fails in all three runs on the released
-RTL (`make reset-flag-bench-released`), and the second on the RTL with the
-flag's mend alone (`make reset-test-mode-bench-unmended`, with
+reset-test-mode-bench`). The first fails in all three runs on the RTL of
+release 1.7 (`make reset-flag-bench-released`), and the second on the RTL
+with the flag's mend alone (`make reset-test-mode-bench-unmended`, with
 `eco/test_mode_reset/rtl.patch` taken back), on a hang after a pulse
-between two `apb_clk` edges that holds a `clk` edge, on CORE_RESET at 0 after a pulse without a
-`clk` edge and on `out_desc` after a pulse with one. CI runs all four.
+between two `apb_clk` edges that holds a `clk` edge, on CORE_RESET at 0
+after a pulse without a `clk` edge and on `out_desc` after a pulse with
+one. CI runs all four.
 
 The mends are in the frozen RTL, and `eco/reset_flag/rtl.patch` holds the
 whole change from release 1.7, which make takes back to rebuild the
@@ -109,31 +105,17 @@ mends' cells) with goals of its own, written after one trial of the flag's
 mend alone; `lir_compact_wide_fast`'s were written again after one trial of
 both, because its goal of 85 rerouted nets failed at 107.
 
-Release 1.8 was signed off by run r41. A clean clone of commit 1e1b4c6
-ran `make signoff` (19:39 to 21:44, nothing else running). It rebuilt the
-nine databases from committed files to the hashes below in 28 minutes (the
-four new layouts for the second time with one hash), gave SIGNOFF PASS with
-`--release` on eight configurations, with nothing pending (30 checks each,
-the lock among them), and failed the frozen check of `lir_compact_lp`,
-whose start named `build/compact`, a folder that `make signoff` no longer
-builds since `lir_compact` became an ECO in `build/compact_mend` (the
-working build still held an old one). The three peak configurations' power
-and drop checks passed, and every own check passed on each layout. Commit
-704b9cb names `build/compact_mend`. On the same clone, brought to that
-commit, a second `make signoff` passed `lir` again and was stopped to leave
-time to land, and the whole run of `lir_compact_lp` with `--release` then
-ran alone (22:22 to 22:30) and gave SIGNOFF PASS. Run record r41 and
-`runs/excerpts/release_1_8.txt` hold the verdicts, and the release run's
-figures equal those of the runs that the tables below name.
-
-Before it, this session's sign-off runs (on the working build of commit
-1e1b4c6) were whole runs with `--record` of eight configurations, each
-SIGNOFF PASS with 29 checks (rt_eco, rt_eco_sweep, rt_compact,
-rt_compact_lp, rt_compact_wide, rt_fast, rt_fast_eco,
-rt_compact_wide_fast), and a whole run of `lir` without it (rt_lir), which
-passed every check but the record check: its count of excepted endpoints
-had moved from 4,368 to 4,366, and a run of the exceptions check with
-`--record` renewed it. The peak figures below are the release run's.
+Release 1.8 is signed off by run r42. A clean clone of commit 16d68c8
+beside the project ran `make signoff` once (22:54 to 01:03, no other
+sign-off or layout run on the machine). It rebuilt the nine databases from
+committed files to the hashes below in 27 minutes, gave SIGNOFF PASS with
+`--release` on all nine configurations with nothing pending (30 checks
+each, the lock among them), passed the three peak configurations' power and
+drop checks, and passed every own check on each layout. Run record r42 and
+`runs/excerpts/release_1_8_r42.txt` hold the verdicts, and the tables below
+give its figures (each equal to that of run record r41's runs on the same
+configuration). The layouts' figures come from commit 16d68c8, whose
+databases the later commits leave unchanged.
 
 ## Release 1.7
 
@@ -264,19 +246,19 @@ a power limit each.
 | Target | lir | lir_eco | lir_eco_sweep | lir_compact | lir_compact_lp | lir_compact_wide | lir_fast | lir_fast_eco | lir_compact_wide_fast |
 |---|---|---|---|---|---|---|---|---|---|
 | Clock period, `clk` | 909 ps | 909 ps | 909 ps | 909 ps | 909 ps | 909 ps | 769 ps | 769 ps | 769 ps |
-| Latency, at most 30 cycles | 29 (rt_lir) | 29 (rt_eco) | 29 (rt_eco_sweep) | 29 (rt_compact) | 29 (rt_compact_lp) | 29 (rt_compact_wide) | 29 (rt_fast) | 29 (rt_fast_eco) | 29 (rt_compact_wide_fast) |
-| Lookup rate, at least 990 M/s (1,170 at 769 ps) | 990.1 (rt_lir) | 990.1 (rt_eco) | 990.1 (rt_eco_sweep) | 990.1 (rt_compact) | 990.1 (rt_compact_lp) | 990.1 (rt_compact_wide) | 1,170.3 (rt_fast) | 1,170.3 (rt_fast_eco) | 1,170.3 (rt_compact_wide_fast) |
+| Latency, at most 30 cycles | 29 (r42) | 29 (r42) | 29 (r42) | 29 (r42) | 29 (r42) | 29 (r42) | 29 (r42) | 29 (r42) | 29 (r42) |
+| Lookup rate, at least 990 M/s (1,170 at 769 ps) | 990.1 (r42) | 990.1 (r42) | 990.1 (r42) | 990.1 (r42) | 990.1 (r42) | 990.1 (r42) | 1,170.3 (r42) | 1,170.3 (r42) | 1,170.3 (r42) |
 | READY after `rst_n` rises, worst legal stream | edge 2,819, erratum (r18) | edge 2,819, erratum | edge 2,564 (r22) | edge 2,564 (RTL of r22) | edge 2,564 (gate-level run of lp_r02) | edge 2,564 (gate-level run of wide_r03) | edge 2,819, erratum (r18) | edge 2,564 (r18) | edge 2,564 (gate-level run of wf_r01) |
-| Setup, SS, slack >= 0 | +126.6 ps (rt_lir) | +126.7 ps (rt_eco) | +128.1 ps (rt_eco_sweep) | +105.7 ps (rt_compact) | +147.1 ps (rt_compact_lp) | +140.0 ps (rt_compact_wide) | +82.7 ps (rt_fast) | +91.7 ps (rt_fast_eco) | +107.0 ps (rt_compact_wide_fast) |
-| Hold, FF, slack >= 0 | +3.83 ps (rt_lir) | +3.83 ps (rt_eco) | +4.35 ps (rt_eco_sweep) | +12.08 ps (rt_compact) | +9.65 ps (rt_compact_lp) | +4.48 ps (rt_compact_wide) | +8.24 ps (rt_fast) | +15.01 ps (rt_fast_eco) | +4.35 ps (rt_compact_wide_fast) |
-| Insertion of `clk`, at most 350 ps (SS) | 324.4 ps (r41) | 324.4 ps (r41) | 324.4 ps (r41) | 315.2 ps (r41) | 337.1 ps (r41) | 305.5 ps (r41) | 345.7 ps (r41) | 321.1 ps (r41) | 307.9 ps (r41) |
-| Skew of `clk`, at most 80 ps (SS) | 43.5 ps (r41) | 43.4 ps (r41) | 43.4 ps (r41) | 50.8 ps (r41) | 54.8 ps (r41) | 49.5 ps (r41) | 46.7 ps (r41) | 36.7 ps (r41) | 41.2 ps (r41) |
-| SLVT share, at most 32% | 7.9% (r41) | 8.1% (r41) | 8.1% (r41) | 11.0% (r41) | 12.6% (r41) | 14.2% (r41) | 13.1% (r41) | 17.9% (r41) | 17.9% (r41) |
-| Static IR drop, worst rail, at most 3% (estimate) | 1.28% (rt_lir) | 1.28% (rt_eco) | 1.28% (rt_eco_sweep) | 1.16% (rt_compact) | 0.88% (rt_compact_lp); 1.26% at peak (r41) | 1.14% (rt_compact_wide); 1.21% at peak (r41) | 1.71% (rt_fast) | 1.35% (rt_fast_eco) | 1.22% (rt_compact_wide_fast); 1.50% at peak (r41) |
+| Setup, SS, slack >= 0 | +126.6 ps (r42) | +126.7 ps (r42) | +128.1 ps (r42) | +105.7 ps (r42) | +147.1 ps (r42) | +140.0 ps (r42) | +82.7 ps (r42) | +91.7 ps (r42) | +107.0 ps (r42) |
+| Hold, FF, slack >= 0 | +3.83 ps (r42) | +3.83 ps (r42) | +4.35 ps (r42) | +12.08 ps (r42) | +9.65 ps (r42) | +4.48 ps (r42) | +8.24 ps (r42) | +15.01 ps (r42) | +4.35 ps (r42) |
+| Insertion of `clk`, at most 350 ps (SS) | 324.4 ps (r42) | 324.4 ps (r42) | 324.4 ps (r42) | 315.2 ps (r42) | 337.1 ps (r42) | 305.5 ps (r42) | 345.7 ps (r42) | 321.1 ps (r42) | 307.9 ps (r42) |
+| Skew of `clk`, at most 80 ps (SS) | 43.5 ps (r42) | 43.4 ps (r42) | 43.4 ps (r42) | 50.8 ps (r42) | 54.8 ps (r42) | 49.5 ps (r42) | 46.7 ps (r42) | 36.7 ps (r42) | 41.2 ps (r42) |
+| SLVT share, at most 32% | 7.9% (r42) | 8.1% (r42) | 8.1% (r42) | 11.0% (r42) | 12.6% (r42) | 14.2% (r42) | 13.1% (r42) | 17.9% (r42) | 17.9% (r42) |
+| Static IR drop, worst rail, at most 3% (estimate) | 1.28% (r42) | 1.28% (r42) | 1.28% (r42) | 1.16% (r42) | 0.88% (r42); 1.26% at peak (r42) | 1.14% (r42); 1.21% at peak (r42) | 1.71% (r42) | 1.35% (r42) | 1.22% (r42); 1.50% at peak (r42) |
 | Die and pins | 291.168 x 219.510 um (full_r12b) | same die and pins (eco_r01) | same die and pins (esw_r02) | 271.458 x 204.930 um, at most 55,850 um2 and 1.32 to 1.335 wide to high; pin order of lir_eco_sweep (cmp_r02) | same die, pins and order of lir_compact (lp_r02; pin order in its sign-off, die and pins compared since, run record r36) | same die, pins and order of lir_compact_lp (wide_r03; likewise) | same die and pins (fast_r05) | same die and pins (fast_eco_r02) | same die, pins and order of lir_compact_wide (wf_r01) |
-| Cells, at most 34,600 synthesized | 17,254 (rt_lir) | 17,333 (rt_eco) | 17,356 (rt_eco_sweep) | 17,356 (rt_compact) | 17,338 (rt_compact_lp) | 17,347 (rt_compact_wide) | 17,332 (rt_fast) | 17,330 (rt_fast_eco) | 17,579 (rt_compact_wide_fast) |
-| Cells placed | 26,415 (rt_lir) | 26,541 (rt_eco) | 26,570 (rt_eco_sweep) | 26,907 (rt_compact) | 26,669 (rt_compact_lp) | 27,472 (rt_compact_wide) | 29,274 (rt_fast) | 29,019 (rt_fast_eco) | 29,222 (rt_compact_wide_fast) |
-| Power on the workload (line rate) at TT, estimate; lir_compact_lp at most 72 mW, lir_compact_wide at most 35 mW, lir_compact_wide_fast at most 41.4 mW | 80.3 mW (rt_lir) | 80.3 mW (rt_eco) | 80.3 mW (rt_eco_sweep) | 81.6 mW (rt_compact) | 35.3 mW (rt_compact_lp) | 30.0 mW (rt_compact_wide) | 95.4 mW (rt_fast) | 95.6 mW (rt_fast_eco) | 35.2 mW (rt_compact_wide_fast) |
+| Cells, at most 34,600 synthesized | 17,254 (r42) | 17,333 (r42) | 17,356 (r42) | 17,356 (r42) | 17,338 (r42) | 17,347 (r42) | 17,332 (r42) | 17,330 (r42) | 17,579 (r42) |
+| Cells placed | 26,415 (r42) | 26,541 (r42) | 26,570 (r42) | 26,907 (r42) | 26,669 (r42) | 27,472 (r42) | 29,274 (r42) | 29,019 (r42) | 29,222 (r42) |
+| Power on the workload (line rate) at TT, estimate; lir_compact_lp at most 72 mW, lir_compact_wide at most 35 mW, lir_compact_wide_fast at most 41.4 mW | 80.3 mW (r42) | 80.3 mW (r42) | 80.3 mW (r42) | 81.6 mW (r42) | 35.3 mW (r42) | 30.0 mW (r42) | 95.4 mW (r42) | 95.6 mW (r42) | 35.2 mW (r42) |
 
 Each change and each compact database have goals of their own. The goals
 of the mends' ECOs were written after one trial of the flag's mend's stages
@@ -291,13 +273,13 @@ following table.
 
 | Database | Goals and figures |
 |---|---|
-| `lir` (rt_lir) | the mends against the released layout: cells added 31 of at most 37, nets rerouted 85 of at most 92 |
-| `lir_eco` (rt_eco) | the mends against the released layout: cells added 28 of at most 37, nets rerouted 84 of at most 90 |
-| `lir_eco_sweep` (rt_eco_sweep) | the mends against the released layout: cells added 25 of at most 38, nets rerouted 92 of at most 99; worst setup +128.13 ps and hold +4.35 ps, no lower than `lir_eco`'s +126.54 ps and +3.83 ps of release run r21 |
-| `lir_compact` (rt_compact) | standard cell area 4,410.2 of at most 4,428 um2 (`lir_eco_sweep`'s 4,354.1 plus 73.8 for the 23 spare groups it lacks); die 55,630 of at most 55,850 um2; the mends: cells added 21 of at most 35, nets rerouted 87 of at most 99 |
-| `lir_compact_lp` (rt_compact_lp) | power on the workload 35.27 of at most 45.4 mW (`lir_compact`'s 81.63 less 80% of the 45.24 mW of avoidable macro energy, run record r27); standard cell area 4,400.1 of at most 4,428 um2 |
-| `lir_compact_wide` (rt_compact_wide) | standard cell area 4,396.6 of at most 4,428 um2 (the compact derivative's goal) |
-| `lir_compact_wide_fast` (rt_compact_wide_fast) | standard cell area 4,555.6 of at most 4,584 um2 (`lir_compact_wide`'s 4,411.8 plus the 3.9% that `lir_fast` grew over `lir_eco`); the mends: cells added 28 of at most 41, nets rerouted 107 of at most 126 (written again after one trial of both mends, because the flag's mend's goal of 85 failed) |
+| `lir` (r42) | the mends against the released layout: cells added 31 of at most 37, nets rerouted 85 of at most 92 |
+| `lir_eco` (r42) | the mends against the released layout: cells added 28 of at most 37, nets rerouted 84 of at most 90 |
+| `lir_eco_sweep` (r42) | the mends against the released layout: cells added 25 of at most 38, nets rerouted 92 of at most 99; worst setup +128.13 ps and hold +4.35 ps, no lower than `lir_eco`'s +126.54 ps and +3.83 ps of release run r21 |
+| `lir_compact` (r42) | standard cell area 4,410.2 of at most 4,428 um2 (`lir_eco_sweep`'s 4,354.1 plus 73.8 for the 23 spare groups it lacks); die 55,630 of at most 55,850 um2; the mends: cells added 21 of at most 35, nets rerouted 87 of at most 99 |
+| `lir_compact_lp` (r42) | power on the workload 35.27 of at most 45.4 mW (`lir_compact`'s 81.63 less 80% of the 45.24 mW of avoidable macro energy, run record r27); standard cell area 4,400.1 of at most 4,428 um2 |
+| `lir_compact_wide` (r42) | standard cell area 4,396.6 of at most 4,428 um2 (the compact derivative's goal) |
+| `lir_compact_wide_fast` (r42) | standard cell area 4,555.6 of at most 4,584 um2 (`lir_compact_wide`'s 4,411.8 plus the 3.9% that `lir_fast` grew over `lir_eco`); the mends: cells added 28 of at most 41, nets rerouted 107 of at most 126 (written again after one trial of both mends, because the flag's mend's goal of 85 failed) |
 
 The cells-added goal of `lir_eco_sweep` allows one repair cell for each of
 the change's 14 new register paths and scan hops, rounded up path by path.
@@ -308,7 +290,7 @@ miss. The goal stays as committed (run record r22).
 The power of the compact databases on the workload falls into four
 groups, with leakage a part of each, given in the following table.
 
-| Group | `lir_compact` (rt_compact) | `lir_compact_lp` (rt_compact_lp) | `lir_compact_wide` (rt_compact_wide) | `lir_compact_wide_fast` (rt_compact_wide_fast, 769 ps) |
+| Group | `lir_compact` (r42) | `lir_compact_lp` (r42) | `lir_compact_wide` (r42) | `lir_compact_wide_fast` (r42, 769 ps) |
 |---|---|---|---|---|
 | SRAM macros | 65.22 mW | 19.80 mW | 15.98 mW | 18.61 mW |
 | Clock network | 7.08 mW | 6.42 mW | 4.97 mW | 5.92 mW |
@@ -316,7 +298,7 @@ groups, with leakage a part of each, given in the following table.
 | Other logic | 2.72 mW | 2.41 mW | 2.51 mW | 2.97 mW |
 | Total | 81.64 mW | 35.27 mW | 30.01 mW | 35.25 mW |
 | Leakage, part of these | 2.78 mW | 2.78 mW | 1.74 mW | 1.76 mW |
-| Drop at peak, worst rail |  | 1.26% at 77.15 mW (r41) | 1.21% at 70.52 mW (r41) | 1.50% at 83.39 mW (r41) |
+| Drop at peak, worst rail |  | 1.26% at 77.15 mW (r42) | 1.21% at 70.52 mW (r42) | 1.50% at 83.39 mW (r42) |
 | Drop on the workload, worst rail | 1.16% | 0.88% | 1.14% | 1.22% |
 
 The IR drop and power rest on the SRAMs' typical-only Liberty and are
@@ -365,12 +347,8 @@ Closed:
   release 1.7, and the mends were taken on each as one ECO; `lir_fast`,
   `lir_fast_eco`, `lir_compact_lp` and `lir_compact_wide` were laid out
   anew (table of section Release 1.8).
-- Sign-off runs of release 1.8 (run record r41, on the working build):
-  SIGNOFF PASS with `--record` on `lir_eco`, `lir_eco_sweep`,
-  `lir_compact`, `lir_compact_lp`, `lir_compact_wide`, `lir_fast`,
-  `lir_fast_eco` and `lir_compact_wide_fast`; `lir` passed every check but
-  the record check of its whole run, whose moved figure was then renewed.
-- Every own check passed on the nine mended layouts: clock insertion and
+- Every own check passed on the nine layouts of release 1.8 in release run
+  r42: clock insertion and
   skew over every register and macro clock pin, SLVT share, utilization,
   the floorplan checks (with the spare gates that the compact ECOs put in
   service), the mode checks on the new layouts, scan shift through all
@@ -381,25 +359,19 @@ Closed:
   mended design: the edges at which transfers are refused and served around
   a core reset in both modes, CORE_RESET set by every pulse of `rst_n`, and
   what a test-mode pulse without a clock edge does.
-- Release 1.8 was signed off by run r41 on a clean clone: SIGNOFF PASS
-  with `--release` on all nine configurations (eight in `make signoff` at
-  commit 1e1b4c6, `lir_compact_lp` at 704b9cb), the lock check passing 3 of
-  3 on the configurations with locked limits, the peak checks and every own
-  check passing.
+- Release 1.8 was signed off by run r42: one `make signoff` on a clean
+  clone of commit 16d68c8 beside the project, SIGNOFF PASS with `--release`
+  on all nine configurations, the lock check passing 3 of 3 on the six
+  configurations with locked limits of their own and 2 of 2 on the other
+  three, the peak checks and every own check passing. A clone without the
+  locked limits beside it reports the lock check as not applicable, so only
+  a run beside them counts.
 - Release 1.7 was signed off by run r39 (one `make signoff` on a clean
   clone of commit e9a487c, SIGNOFF PASS with `--release` on all nine
   configurations).
 
 Open, and limits of what was run:
 
-- Release 1.8 has no `make signoff` that passed in one invocation: the
-  first failed `lir_compact_lp` on its configuration's start path, and after
-  the fix that configuration's whole run with `--release` ran alone on the
-  same clone and builds (the fix changes only its setup file). This
-  session's other sign-off runs were whole runs with `--record` (not
-  `--release`) on the working build, made in two lanes of seven threads
-  side by side. A clone without the locked limits beside it reports the
-  lock check as not applicable, so only a run beside them counts.
 - With `test_mode` at 1 a `rst_n` pulse that holds no rising `clk` edge
   resets no register of the core while the APB side sees it, so a transfer
   that the core served before the APB side saw the pulse can end with
@@ -410,11 +382,11 @@ Open, and limits of what was run:
   can see the next one complete with the dropped answer (Integration
   Notes, section 7); neither is simulated, and the model keeps the APB
   side's reset synchronizer in test mode.
-- The four-state reset check with `test_mode` at 1 now starts its first
-  access at the fourth `apb_clk` edge after `rst_n` rises, because the flag
-  keeps its synchronizer in test mode and may refuse a transfer before
-  then; before the mend that access started as `apb_rst_n` rose and was
-  served.
+- The four-state reset check with `test_mode` at 1 starts its first access
+  at the fourth `apb_clk` edge after `rst_n` rises
+  (`tests/cases/xcheck_test_mode.sed`), because the flag keeps its
+  synchronizer in test mode and may refuse a transfer before then; in
+  release 1.7 that access started as `apb_rst_n` rose (run record r41).
 - The handshake model's test-mode runs use three `clk` edges in an
   `apb_clk` period (the clocks give 5.5); at two, a STATUS write can clear
   CORE_RESET at the edge where the core's view first reads low.
@@ -479,7 +451,7 @@ Open, and limits of what was run:
   databases only the sign-off judges hold there.
 - The router's aimed view and the sign-off differ by about 110 ps of setup
   on `lir_compact_wide_fast` (-7.3 against +106.7 ps in release 1.7, and
-  the sign-off reads +107.1 ps in run rt_compact_wide_fast); only the
+  the sign-off reads +107.0 ps in release run r42); only the
   sign-off judges timing, and the mends' ECO judged the change's own
   endpoints.
 - No check here judges crosstalk. On `lir_eco_sweep` a new net beside
@@ -502,7 +474,7 @@ Open, and limits of what was run:
 - Hold at FF has 3.83 to 4.35 ps of margin on the 1.1 GHz databases, 8.24
   and 15.01 ps on the grades in the block's slot, 12.08 and 9.65 ps on the
   first two compact databases, 4.48 ps on `lir_compact_wide` and 4.35 ps on
-  `lir_compact_wide_fast` (runs rt_* of run record r41).
+  `lir_compact_wide_fast` (release run r42).
 - Ten mutant survivors of release 1.1 stay with their reasons (run record
   r15); the reset flag's test kills the one of `u_core_flag.held`, which
   the frozen testbench cannot.
@@ -548,11 +520,11 @@ clone of commit ce65edf with an empty HOME passed the 42 steps of that
 commit in 18 minutes 14 seconds (run record r37), within the 20-minute aim;
 the four steps added since take about three minutes in the group of the
 1.1 GHz block and were not timed on an idle machine. On commit d2ff46a,
-with an empty HOME and a sign-off run's build beside it, a clean clone
-passed all 46 steps in 7 minutes 20 seconds with about 5 GB in `build/`.
+with an empty HOME, a clean clone passed all 46 steps in 7 minutes 20
+seconds, with up to 4.7 GB in `build/`.
 Before the test command, `.ci/run` stops with an error where the checkout
 or `/tmp` holds less than 12 GB (`CI_MIN_FREE_GB`), because CI of commit
-d2ff46a, on a disk that a release run's build had filled, failed two steps
+d2ff46a, on a disk that sign-off builds had filled, failed two steps
 half-way on compiler errors of a full disk; with `CI_MIN_FREE_GB=100000`
 it fails as it must. Other targets:
 
