@@ -28,10 +28,10 @@ one set of supply pins:
 - the 1.3 GHz grade ``lir_fast``, a new layout of the function after the
   late change, signed off by ``signoff/lir_fast.toml``, whose sign-off
   compares its outline, pins and pin order with the closed database's;
-- the grade after the sweep change ``lir_fast_eco`` (release 1.2), taken in
-  metal on the grade's released layout and signed off by
-  ``signoff/lir_fast_eco.toml``, with the grade's cells, fill, clock tree,
-  pins and every layer from V5 up unchanged;
+- the grade after the sweep change ``lir_fast_eco`` (release 1.2), a new
+  layout of the function after the sweep change with the grade's flow,
+  signed off by ``signoff/lir_fast_eco.toml``, whose sign-off holds the
+  outline, pins and their order against ``lir_fast``'s layout;
 - the same sweep change on the 1.1 GHz block ``lir_eco_sweep`` (release
   1.3), placed on the late change's routed layout with every existing cell
   fixed in place and signed off by ``signoff/lir_eco_sweep.toml``, with the
@@ -44,6 +44,17 @@ rise as late as edge 2,819 after ``rst_n`` rises, against 2,564 for
 Software that waits for READY after a core reset sees only the longer wait.
 
 Any of them drops into the same slot of the parent's floorplan.
+
+Every database of release 1.8 holds the two mends of the core reset
+(Bergerac-LIR Interface, section 7). ``lir``, ``lir_eco``, ``lir_eco_sweep``,
+``lir_compact`` and ``lir_compact_wide_fast`` take them as an ECO on their
+layouts as released, with every other cell in place; ``lir_fast``,
+``lir_fast_eco``, ``lir_compact_lp`` and ``lir_compact_wide`` are laid out
+anew, and the sign-off of each new layout holds its outline, pins and
+their order against a database of the same slot (``lir_fast`` against the
+closed block, ``lir_fast_eco`` against ``lir_fast``, ``lir_compact_lp``
+against ``lir_compact``, ``lir_compact_wide`` against ``lir_compact_lp``),
+so no parent changes.
 
 The compact derivative ``lir_compact`` (release 1.4), signed off by
 ``signoff/lir_compact.toml``, is the function of ``lir_eco_sweep`` at
@@ -135,9 +146,9 @@ synchronizers' clear pins, so a parent times those resets only to the pin.
 ===================
 
 ``clk`` enters at the southwest corner. Its insertion to every register
-and macro clock pin is at most 324.4 ps at SS on the closed block (run r12),
-with 43.5 ps of skew, and 332.9 ps with 43.3 ps of skew on ``lir_fast``
-(run r16). The timing views carry this latency, so the
+and macro clock pin is at most 324.4 ps at SS on the closed block,
+with 43.5 ps of skew, and 345.7 ps with 46.7 ps of skew on ``lir_fast``
+(release run r42). The timing views carry this latency, so the
 integrator's clock must reach the ``clk`` pin as the chip's other sinks of
 that spine do. ``apb_clk`` enters on the north edge and feeds the north
 band alone. The two clocks are asynchronous to each other, and the
@@ -182,19 +193,19 @@ bit is reserved, must be written 0 and reads 0.
 The supply pins are VDD and VSS, each as 14 M9 straps over the core. The
 static drop inside the block is judged against the specification's 3% per
 rail with the supply fed ideally at those straps. The drop of the closed
-block is 1.28% on VDD and 1.24% on VSS (run r12b), and that of the ECO
-database is given in the README. The chip's grid, from its bumps to the
-block's M9 straps, may therefore take 1.7% of the supply on each rail. The
-SRAM power in that check is the Liberty's, which is above the
-specification's figures and rests on typical-only SRAM models, so the drop
-and power figures (80.3 mW on the workload at TT) are estimates.
+block is 1.28% on VDD and 1.24% on VSS (release run r42), and that of
+each other database is given in the README. The chip's grid, from its
+bumps to the block's M9 straps, may therefore take 1.7% of the supply on
+each rail. The SRAM power in that check is the Liberty's, which is above
+the specification's figures and rests on typical-only SRAM models, so the
+drop and power figures (80.3 mW on the workload at TT) are estimates.
 
 On ``lir_fast`` the macros' Liberty power rises with the clock, and the
-block draws 94.9 mW on the workload at TT, 76.6 mW of it in the macros.
-Its drop is 1.56% on VDD and 1.34% on VSS (run r16), also estimates.
+block draws 95.4 mW on the workload at TT, 76.6 mW of it in the macros.
+Its drop is 1.69% on VDD and 1.71% on VSS (run r42), also estimates.
 
 The compact derivative draws 81.6 mW on the workload at TT, and its drop
-is 1.16% on VDD and 1.05% on VSS (run cmp_r02), estimates on the same
+is 1.16% on VDD and 1.05% on VSS (run r42), estimates on the same
 grounds.
 
 The workload is a line-rate stream, nine lookups in ten slots, so these
@@ -204,14 +215,14 @@ table.
 
 =================  ==================  =====================  =========================  ===========================
 Group              ``lir_compact``     ``lir_compact_lp``     ``lir_compact_wide``       ``lir_compact_wide_fast``
-                   (cmp_r02)           (lp_r02)               (wide_r03)                 (wf_r01, 769 ps)
+                   (r42)               (r42)                  (r42)                      (r42, 769 ps)
 =================  ==================  =====================  =========================  ===========================
-SRAM macros        65.22 mW            19.79 mW               15.98 mW                   18.61 mW
-Clock network      7.07 mW             5.73 mW                4.78 mW                    5.91 mW
-Registers          6.62 mW             6.56 mW                6.53 mW                    7.75 mW
-Other logic        2.72 mW             2.37 mW                2.42 mW                    2.97 mW
-Total              81.63 mW            34.46 mW               29.72 mW                   35.24 mW
-Leakage, in these  2.78 mW             2.78 mW                1.72 mW                    1.76 mW
+SRAM macros        65.22 mW            19.80 mW               15.98 mW                   18.61 mW
+Clock network      7.08 mW             6.42 mW                4.97 mW                    5.92 mW
+Registers          6.63 mW             6.64 mW                6.55 mW                    7.75 mW
+Other logic        2.72 mW             2.41 mW                2.51 mW                    2.97 mW
+Total              81.64 mW            35.27 mW               30.01 mW                   35.25 mW
+Leakage, in these  2.78 mW             2.78 mW                1.74 mW                    1.76 mW
 =================  ==================  =====================  =========================  ===========================
 
 The SRAM Liberty is typical only and charges its read energy, 1.345 pJ,
@@ -219,10 +230,10 @@ on every clock edge whatever ``ce_in`` says. The 45.2 mW that the gates of
 ``lir_compact_lp`` save is therefore the model's saving. In silicon it
 depends on the SRAM's clock energy on a deselected edge, which no model
 here gives. With gated macros the drop is judged at a peak stream in which
-every macro reads on nine edges in ten: 1.24% on VDD and 1.11% on VSS at
-76.3 mW (run peak_r02), against 0.96% and 0.86% on the workload (run
-lp_r02). The chip's grid should be sized for the peak, because the
-workload's lower current depends on how often the tables are walked.
+every macro reads on nine edges in ten: 1.26% on VDD and 1.03% on VSS at
+77.15 mW, against 0.88% and 0.81% on the workload (release run r42). The
+chip's grid should be sized for the peak, because the workload's lower
+current depends on how often the tables are walked.
 
 In the SRAM Liberty a node macro of ``lir_compact_wide`` draws what one
 256x128 macro draws, 1.345 pJ on each clock edge and 128.9 uW of leakage,
@@ -231,12 +242,12 @@ Its saving against ``lir_compact_lp``, one macro's clock energy and leakage
 per tree level, is therefore the model's, and the saving of its gates
 rests on the same caveat as that of ``lir_compact_lp``. Its drop is judged
 at the same peak with each node macro at 5.0 mW, twice the specification's
-figure for a 256x128 macro. There it is 1.10% on VDD and 1.23% on VSS at
-70.16 mW (run wide_peak_r01), against 1.01% and 1.15% on the workload (run
-wide_r03). At 1.3 GHz, ``lir_compact_wide_fast`` takes each node macro at
-5.91 mW, the same figure scaled by 909 / 769, and its drop is 1.47% on VDD
-and 1.50% on VSS at 83.38 mW at peak (run wf_peak_r01), against 1.22% on
-each rail on the workload (run wf_r01). These figures are estimates.
+figure for a 256x128 macro. There it is 1.18% on VDD and 1.21% on VSS at
+70.52 mW, against 1.09% and 1.14% on the workload. At 1.3 GHz,
+``lir_compact_wide_fast`` takes each node macro at 5.91 mW, the same figure
+scaled by 909 / 769, and its drop is 1.47% on VDD and 1.50% on VSS at
+83.39 mW at peak, against 1.22% and 1.22% on the workload (all of
+release run r42). These figures are estimates.
 
 ================
 6 Hand-off views
@@ -305,12 +316,12 @@ reason, and the nets rerouted with their layers. The runs table in
   every figure that touches them is an estimate, and their timing carries
   10% more derate.
 - The DRC deck runs on 132 of the die's 660 windows in each sign-off run.
-- The block's hold margin at FF is 3.8 ps on the closed database,
-  4.35 ps on ``lir_eco_sweep`` (run esw_r02), 11.6 ps on ``lir_fast``,
-  11.7 ps on ``lir_fast_eco`` and 12.1 ps on ``lir_compact`` (run
-  cmp_r02), 13.7 ps on ``lir_compact_lp`` (run lp_r02) and
-  8.4 ps on ``lir_compact_wide`` (run wide_r03) and 4.35 ps on
-  ``lir_compact_wide_fast`` (run wf_r01). Timed flat
+- The block's hold margin at FF is 3.83 ps on the closed database
+  and 3.83 ps on ``lir_eco``, 4.35 ps on ``lir_eco_sweep``,
+  8.24 ps on ``lir_fast``, 15.01 ps on ``lir_fast_eco``,
+  12.08 ps on ``lir_compact``, 9.65 ps on ``lir_compact_lp``,
+  4.48 ps on ``lir_compact_wide`` and 4.35 ps on
+  ``lir_compact_wide_fast`` (release run r42). Timed flat
   inside a parent, hold can read a few picoseconds worse than the block
   alone, so the parent must time the block flat or keep that margin.
 - The reset bypass for the tester is simulated by the four-state reset
