@@ -48,9 +48,9 @@ APB side's own reset, when the bridge first sees the flag is refused once
 the bridge is idle. The flag's synchronizer has no test bypass, so the APB
 side sees every `rst_n` pulse in both modes. CORE_RESET is set by every
 core reset, and also while the core's view of the flag shows it in reset,
-because with `test_mode` at 1 a pulse that holds no `clk` edge resets no
-register of the core. The result register's clock gate opens at the edge
-after the last edge in reset, so `out_desc` is 0 from the cycle after it.
+so that a test-mode pulse sets it too (the test-mode limit is given under
+Closed and open). The result register's clock gate opens at the edge after
+the last edge in reset, so `out_desc` is 0 from the cycle after it.
 
 Bergerac-LIR Interface, sections 5.2 and 7 to 9, gives the outcome at the
 ports and the software rule that follows from it, the Specification,
@@ -348,8 +348,8 @@ Closed:
   `lir_fast_eco`, `lir_compact_lp` and `lir_compact_wide` were laid out
   anew (table of section Release 1.8).
 - Every own check passed on the nine layouts of release 1.8 in release run
-  r42: clock insertion and
-  skew over every register and macro clock pin, SLVT share, utilization,
+  r42: clock insertion and skew over every register and macro clock pin,
+  SLVT share, utilization,
   the floorplan checks (with the spare gates that the compact ECOs put in
   service), the mode checks on the new layouts, scan shift through all
   eight chains, the four-state reset check with `test_mode` at 0 on all and
